@@ -1,0 +1,102 @@
+// ============================================================================
+// lane_return.sv  Element extraction from a returned sector
+// ============================================================================
+
+module lane_return (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                scan_enable,
+
+    // Lane input flops, retire cycle
+    input  logic                ret_valid,
+    input  logic [255:0]        ret_data,
+
+    // Retired slot, cycle after the retire
+    input  logic                ret_accept,
+    input  logic [3:0]          ret_banks,
+    input  logic [63:0]         ret_dest,
+
+    // Staging writes
+    output logic [3:0]          write_enable,
+    output logic [3:0][6:0]     write_row,
+    output logic [3:0][63:0]    write_data,
+    output logic [3:0][63:0]    write_mask,
+    output logic [3:0][1:0]     write_words
+);
+
+    // ========================================================================
+    // Sector data delay
+    // ========================================================================
+
+    logic                       sector_clk;
+    logic [255:0]               sector;
+
+    sge_clock_gate u_sector_gate (
+        .clk         (clk),
+        .enable      (ret_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (sector_clk)
+    );
+
+    always_ff @(posedge sector_clk) begin
+        sector <= ret_data;
+    end
+
+    // ========================================================================
+    // Extraction
+    // ========================================================================
+
+    logic [3:0][15:0]           field;
+    logic [3:0][31:0]           low_data;
+    logic [3:0][31:0]           high_data;
+    logic [3:0]                 bank_enable;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            field[b]       = ret_dest[16*b +: 16];
+            low_data[b]    = sector[32*field[b][11:9] +: 32];
+            high_data[b]   = sector[32*field[b][14:12] +: 32];
+            bank_enable[b] = ret_accept & ret_banks[b];
+        end
+    end
+
+    // ========================================================================
+    // Staging write register
+    // ========================================================================
+
+    logic                       extract_clk;
+    logic [3:0][1:0]            half_valid;
+
+    sge_clock_gate u_extract_gate (
+        .clk         (clk),
+        .enable      (ret_accept),
+        .scan_enable (scan_enable),
+        .gated_clk   (extract_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_enable <= 4'b0000;
+        end
+        else begin
+            write_enable <= bank_enable;
+        end
+    end
+
+    always_ff @(posedge extract_clk) begin
+        for (int b = 0; b < 4; b++) begin
+            write_row[b]  <= field[b][6:0];
+            write_data[b] <= {high_data[b], low_data[b]};
+            half_valid[b] <= field[b][8:7];
+        end
+    end
+
+    // Half masks and row word bits
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            write_mask[b]  = {{32{half_valid[b][1]}}, {32{half_valid[b][0]}}};
+            write_words[b] = half_valid[b] & {2{write_enable[b]}};
+        end
+    end
+
+endmodule

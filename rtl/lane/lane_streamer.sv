@@ -1,0 +1,392 @@
+// ============================================================================
+// lane_streamer.sv  In-order vector output from the staging ring
+// ============================================================================
+
+module lane_streamer (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    // Lane ports
+    input  logic         out_pull,
+    output logic         out_avail,
+    output logic [6:0]   out_beats,
+    output logic         out_valid,
+    output logic [255:0] out_data,
+    output logic [31:0]  out_keep,
+    output logic         out_last,
+    output logic [7:0]   out_dest,
+    output logic [7:0]   out_id,
+
+    // Vector allocation
+    input  logic         alloc_valid,
+    input  logic [7:0]   alloc_rows,
+    input  logic [6:0]   alloc_beats,
+    input  logic         alloc_shift,
+    input  logic [5:0]   alloc_last_bytes,
+    input  logic [7:0]   alloc_dest,
+    input  logic [7:0]   alloc_id,
+    output logic         alloc_ready,
+    output logic [6:0]   alloc_row_start,
+
+    // Staging
+    input  logic [127:0] row_complete,
+    output logic         read_enable,
+    output logic [6:0]   read_row,
+    input  logic [255:0] read_data,
+    output logic         clear_valid,
+    output logic [6:0]   clear_row,
+
+    output logic         busy
+);
+
+    // ========================================================================
+    // Vector queue
+    // ========================================================================
+
+    logic [6:0]  queue_beats      [16];
+    logic        queue_shift      [16];
+    logic [5:0]  queue_last_bytes [16];
+    logic [7:0]  queue_dest       [16];
+    logic [7:0]  queue_id         [16];
+
+    // Written, complete and announced pointers, with a wrap bit
+    logic [4:0]  queue_write;
+    logic [4:0]  queue_complete;
+    logic [4:0]  queue_announce;
+    logic [4:0]  queue_next;
+    logic        queue_full;
+    logic        alloc_take;
+
+    assign queue_next  = queue_announce + 5'd1;
+    assign queue_full  = (queue_write[3:0] == queue_announce[3:0]) & (queue_write[4] != queue_announce[4]);
+
+    always_ff @(posedge clk) begin
+        if (alloc_take) begin
+            queue_beats[queue_write[3:0]]      <= alloc_beats;
+            queue_shift[queue_write[3:0]]      <= alloc_shift;
+            queue_last_bytes[queue_write[3:0]] <= alloc_last_bytes;
+            queue_dest[queue_write[3:0]]       <= alloc_dest;
+            queue_id[queue_write[3:0]]         <= alloc_id;
+        end
+    end
+
+    // ========================================================================
+    // Staging ring
+    // ========================================================================
+
+    logic [6:0]  ring_head;
+    logic [7:0]  free_rows;
+    logic        row_freed;
+    logic        mark_valid;
+    logic [6:0]  mark_row;
+    logic [7:0]  mark_rows;
+
+    assign alloc_ready     = ~queue_full & (free_rows >= alloc_rows);
+    assign alloc_row_start = ring_head;
+    assign alloc_take      = alloc_valid & alloc_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queue_write <= 5'd0;
+            ring_head   <= 7'd0;
+            free_rows   <= 8'd128;
+            mark_valid  <= 1'b0;
+        end
+        else begin
+            if (alloc_take) begin
+                queue_write <= queue_write + 5'd1;
+                ring_head   <= ring_head + alloc_rows[6:0];
+            end
+            free_rows  <= free_rows - (alloc_take ? alloc_rows : 8'd0) + 8'(row_freed);
+            mark_valid <= alloc_take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (alloc_take) begin
+            mark_row  <= ring_head + alloc_rows[6:0] - 7'd1;
+            mark_rows <= alloc_rows;
+        end
+    end
+
+    // ========================================================================
+    // Ready pointer
+    // ========================================================================
+
+    // One-hot ready pointer over the ring, advanced by up to two complete
+    // rows a cycle; the last row of every vector is marked at allocation
+    logic [127:0] scan_position;
+    logic [127:0] scan_second;
+    logic [127:0] last_rows;
+    logic [7:0]   pending_rows;
+    logic         scan_first_done;
+    logic         scan_second_done;
+    logic         first_ends;
+    logic         second_ends;
+    logic [1:0]   vectors_done;
+
+    assign scan_second = {scan_position[126:0], scan_position[127]};
+
+    assign scan_first_done  = (|(scan_position & row_complete)) & (pending_rows != 8'd0);
+    assign scan_second_done = scan_first_done & (|(scan_second & row_complete)) & (pending_rows >= 8'd2);
+    assign first_ends       = |(scan_position & last_rows);
+    assign second_ends      = |(scan_second & last_rows);
+    assign vectors_done     = 2'(scan_first_done & first_ends) + 2'(scan_second_done & second_ends);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            scan_position  <= 128'd1;
+            last_rows      <= 128'd0;
+            pending_rows   <= 8'd0;
+            queue_complete <= 5'd0;
+        end
+        else begin
+            if (scan_second_done) begin
+                scan_position <= {scan_position[125:0], scan_position[127:126]};
+            end
+            else if (scan_first_done) begin
+                scan_position <= scan_second;
+            end
+            last_rows <= (last_rows
+                          & ~(scan_first_done ? scan_position : 128'd0)
+                          & ~(scan_second_done ? scan_second : 128'd0))
+                       | (mark_valid ? (128'd1 << mark_row) : 128'd0);
+            pending_rows   <= pending_rows - 8'(scan_first_done) - 8'(scan_second_done)
+                            + (mark_valid ? mark_rows : 8'd0);
+            queue_complete <= queue_complete + 5'(vectors_done);
+        end
+    end
+
+    // ========================================================================
+    // Beat sequencer
+    // ========================================================================
+
+    logic        pull;
+    logic        first_pull;
+    logic        beat_last;
+    logic        beat_shift;
+    logic [5:0]  beat_last_bytes;
+    logic        beat_read;
+    logic        preloaded;
+    logic        preload;
+    logic        head_complete;
+    logic        next_complete;
+    logic        head_ready;
+    logic        next_ready;
+
+    logic [6:0]  emit_left;
+    logic        emit_shift;
+    logic [5:0]  emit_last_bytes;
+    logic [7:0]  emit_dest;
+    logic [7:0]  emit_id;
+    logic [6:0]  emit_row;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pull <= 1'b0;
+        end
+        else begin
+            pull <= out_pull;
+        end
+    end
+
+    assign first_pull    = pull & (emit_left == 7'd0);
+    assign head_complete = queue_announce != queue_complete;
+    assign next_complete = queue_next != queue_complete;
+    assign head_ready    = head_complete & (~queue_shift[queue_announce[3:0]] | preloaded | preload);
+    assign next_ready    = next_complete & ~queue_shift[queue_next[3:0]];
+
+    // A shifted vector reads its first row ahead, once the previous vector
+    // has issued its last read
+    assign preload = ~pull & (emit_left == 7'd0) & head_complete & queue_shift[queue_announce[3:0]] & ~preloaded;
+
+    always_comb begin
+        if (first_pull) begin
+            beat_last       = queue_beats[queue_announce[3:0]] == 7'd1;
+            beat_shift      = queue_shift[queue_announce[3:0]];
+            beat_last_bytes = queue_last_bytes[queue_announce[3:0]];
+        end
+        else begin
+            beat_last       = emit_left == 7'd1;
+            beat_shift      = emit_shift;
+            beat_last_bytes = emit_last_bytes;
+        end
+    end
+
+    // The last beat of a shifted vector needs no new row when its bytes fit
+    // in bytes 4 to 31 of the row already read
+    assign beat_read = ~beat_shift | ~beat_last | (beat_last_bytes > 6'd28);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queue_announce <= 5'd0;
+            emit_left      <= 7'd0;
+            emit_row       <= 7'd0;
+            preloaded      <= 1'b0;
+            out_avail      <= 1'b0;
+            out_beats      <= 7'd0;
+        end
+        else begin
+            if (first_pull) begin
+                queue_announce <= queue_next;
+                emit_left      <= queue_beats[queue_announce[3:0]] - 7'd1;
+                preloaded      <= 1'b0;
+            end
+            else if (pull) begin
+                emit_left <= emit_left - 7'd1;
+            end
+            else if (preload) begin
+                preloaded <= 1'b1;
+            end
+            if ((pull && beat_read) || preload) begin
+                emit_row <= emit_row + 7'd1;
+            end
+
+            // The complete pointer is the one before this cycle's scan, which
+            // only delays a vector
+            if (first_pull) begin
+                out_avail <= next_ready;
+                out_beats <= next_ready ? queue_beats[queue_next[3:0]] : 7'd0;
+            end
+            else begin
+                out_avail <= head_ready;
+                out_beats <= head_ready ? queue_beats[queue_announce[3:0]] : 7'd0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (first_pull) begin
+            emit_shift      <= queue_shift[queue_announce[3:0]];
+            emit_last_bytes <= queue_last_bytes[queue_announce[3:0]];
+            emit_dest       <= queue_dest[queue_announce[3:0]];
+            emit_id         <= queue_id[queue_announce[3:0]];
+        end
+    end
+
+    // ========================================================================
+    // Row read
+    // ========================================================================
+
+    logic        request_read;
+    logic        request_beat;
+    logic        request_last;
+    logic        request_shift;
+    logic [5:0]  request_last_bytes;
+    logic [7:0]  request_dest;
+    logic [7:0]  request_id;
+    logic [6:0]  request_row;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            request_read <= 1'b0;
+            request_beat <= 1'b0;
+            row_freed    <= 1'b0;
+        end
+        else begin
+            request_read <= (pull & beat_read) | preload;
+            request_beat <= pull;
+            row_freed    <= request_read;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        request_row        <= emit_row;
+        request_last       <= beat_last;
+        request_shift      <= beat_shift;
+        request_last_bytes <= beat_last_bytes;
+        request_dest       <= first_pull ? queue_dest[queue_announce[3:0]] : emit_dest;
+        request_id         <= first_pull ? queue_id[queue_announce[3:0]] : emit_id;
+    end
+
+    // A row is cleared when it is read, and freed one cycle later so that
+    // row_complete has settled before the row can be allocated again
+    assign read_enable = request_read;
+    assign read_row    = request_row;
+    assign clear_valid = request_read;
+    assign clear_row   = request_row;
+
+    // ========================================================================
+    // Beat assembly
+    // ========================================================================
+
+    logic         data_read;
+    logic         data_beat;
+    logic         data_last;
+    logic         data_shift;
+    logic [5:0]   data_last_bytes;
+    logic [7:0]   data_dest;
+    logic [7:0]   data_id;
+    logic [223:0] held_row;
+    logic [31:0]  beat_keep;
+    logic [255:0] beat_aligned;
+    logic [255:0] beat_data;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            data_read <= 1'b0;
+            data_beat <= 1'b0;
+        end
+        else begin
+            data_read <= request_read;
+            data_beat <= request_beat;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        data_last       <= request_last;
+        data_shift      <= request_shift;
+        data_last_bytes <= request_last_bytes;
+        data_dest       <= request_dest;
+        data_id         <= request_id;
+    end
+
+    // Bytes 4 to 31 of the last row read
+    always_ff @(posedge clk) begin
+        if (data_read) begin
+            held_row <= read_data[255:32];
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < 32; i++) begin
+            beat_keep[i] = ~data_last | (6'(i) < data_last_bytes);
+        end
+    end
+
+    // Unkept bytes are driven as zero
+    always_comb begin
+        beat_aligned = data_shift ? {read_data[31:0], held_row} : read_data;
+        for (int i = 0; i < 32; i++) begin
+            beat_data[8*i +: 8] = beat_aligned[8*i +: 8] & {8{beat_keep[i]}};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_last  <= 1'b0;
+        end
+        else begin
+            out_valid <= data_beat;
+            out_last  <= data_beat & data_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_data <= beat_data;
+        out_keep <= beat_keep;
+        out_dest <= data_dest;
+        out_id   <= data_id;
+    end
+
+    assign busy = (queue_write != queue_announce) | (emit_left != 7'd0) | pull | request_read
+                | request_beat | data_beat | out_valid;
+
+    // ========================================================================
+    // Assertions
+    // ========================================================================
+
+    pull_latency: assert property (@(posedge clk) disable iff (!rst_n) $past(out_pull, 4) |-> out_valid);
+
+endmodule
