@@ -1,0 +1,341 @@
+.. ============================================================================
+.. spec.rst  Sapajou-SGE specification and implementation plan
+.. ============================================================================
+
+=========================
+Sapajou-SGE specification
+=========================
+
+1. Design
+=========
+
+Sapajou-SGE is the sparse-gather request engine of one memory-chiplet port of an
+AI accelerator's compute die. The die carries four engines, one per chiplet
+port. Compute tiles push gather descriptors and their 32-bit index lists on a
+256-bit AXI4-Stream. The engine reads every addressed element from the memory
+chiplet, one 32-byte sector at a time, through a die-to-die PHY, and returns
+the gathered dense vectors on a second 256-bit AXI4-Stream. Control and
+statistics registers sit on AXI4-Lite.
+
+The engine is built in ASAP7 for a 943 ps core clock (1.06 GHz) at the slow
+corner (SS, 0.63 V, 100 C). It is one top level, ``sge_top``, that holds eight
+copies of one hardened partition, ``sge_lane``, the PHY black box ``d2d_phy``,
+and the shared logic that feeds and drains the lanes. Ports, formats and
+registers are given in the interface specification. This document gives the
+structure, the sizes and the implementation plan.
+
+2. Operation
+============
+
+2.1 Descriptors and lanes
+-------------------------
+
+The distributor parses each descriptor header, checks it and hands the whole
+descriptor to one lane. It keeps credits for every lane (index buffer words and
+descriptor entries) and picks, round robin, a lane that can take all of the
+descriptor's indices. The indices are written into that lane at 64 bits a cycle,
+and the next header is parsed while the last word is written, so a descriptor of
+N indices takes N/2 cycles.
+
+In the lane, index expansion reads two indices a cycle and forms two element
+addresses. The sector table compares both addresses with every open slot,
+coalesces elements that fall in one sector into one read, and sends one request
+per new slot. The packer gathers the requests of all lanes, up to one a lane a
+cycle, into 512-bit transmit beats of ten requests each.
+
+2.2 Returns
+-----------
+
+The chiplet answers in four-beat return flits that carry up to seven sectors,
+each with its tag and a sector-valid bit. The unpacker decodes the tags and
+sends each beat with its two sectors up the spine. Beside each pair of lanes a
+select stage hands each lane its own sector. The lane retires the slot, reads
+the slot's destinations, extracts the elements into its staging buffer, and the
+streamer sends each vector once all of its rows are complete. The merger drains
+finished vectors from all lanes onto the output stream, one beat a cycle.
+
+The table below gives the register stages of the return path, counted from the
+PHY's receive pins.
+
+.. table:: Return path stages
+
+   =====  =========================================  ============
+   Edge   Stage                                      Unit
+   =====  =========================================  ============
+   1      PHY interface register                     sge_phy_if
+   2      tag decode, drain drop                     sge_unpacker
+   3      spine and per-lane select                  sge_return_select
+   4      lane input register                        sge_lane
+   5      slot retire and destination read           lane_sector_table
+   6      element extraction                         lane_return
+   7      staging write                              lane_staging
+   8      spare: the select stage's hold register    sge_return_select
+   =====  =========================================  ============
+
+A sector is therefore written at most eight cycles after it was at the PHY's
+pins, which the requirements bound at eight.
+
+2.3 Two sectors for one lane
+----------------------------
+
+Both sectors of a return beat may belong to one lane, and nothing in the link
+protocol prevents it. A lane writes one sector a cycle, so its select stage has
+one hold register. In each cycle the lane takes the held sector if there is one,
+else an arriving one, and an arriving sector that the lane does not take enters
+the hold register if it is free. A sector that finds the hold register taken is
+not dropped. Its tag goes to the lane as a retry, the slot stays open and
+waiting, and the lane requests the sector again with the same tag ahead of new
+requests. The retry costs one more round trip for that sector and is counted. A
+held sector takes the spare stage of the return path, so the eight-cycle bound
+holds for every sector that is written.
+
+2.4 Sector table
+----------------
+
+Each lane has ``SLOTS`` slots (64). A slot holds a sector address, a waiting bit,
+an open bit, a generation bit, a four-bit mask of the staging banks that it
+already writes, and a retry bit. Its destinations sit in one 64-bit word of the
+destination RAM, one 16-bit field per staging bank, each naming the staging row
+and the sector word that each 4-byte half of the bank word takes.
+
+An element joins the open slot of its sector when its banks are free in that
+slot at the start of the cycle, or when the other element of its pair joins the
+same slot in the same cycle at the same bank word. Otherwise the open slot is
+closed to new elements, and the element allocates a new slot and a new read of
+the same sector. At most one slot per sector is open, and a sector writes each
+staging bank at most once, so a lane extracts one sector a cycle.
+
+The destination RAM has one write port. A pair whose elements go to one slot is
+taken in one cycle, and a pair that needs two slots in two. Random gathers need
+about 0.22 sectors a lane a cycle, so this costs no throughput there.
+
+A return and a request can meet on one slot. The slot that a return retires is
+closed in the cycle of its destination read, so a request in that cycle
+allocates a new slot for the sector, and a request in the next cycle joins the
+new slot. The destination write of a join is made at the clock edge that ends
+the match cycle, so a retire in the next cycle reads it. Compare and update form
+one cycle with no bypass.
+
+The generation bit of a slot flips at each allocation, and a return whose
+generation differs from the slot's is dropped and counted.
+
+2.5 Staging and vectors
+-----------------------
+
+Staging holds 128 rows of 32 bytes in four banks of 64-bit words. Rows are
+allocated as a ring, by vector length, and up to 16 vectors a lane are in
+flight, each with its own completion, ``tdest`` and ``tid``. The index buffer
+(128 words of two indices) is a ring too, and up to four descriptors wait in a
+lane for expansion. A vector of 4-byte elements whose first element has address
+bit 2 set is placed 4 bytes late, and the streamer shifts it back, so that a
+contiguous run of indices maps each sector onto one staging word per bank.
+
+Each row keeps one bit per 4-byte word. Padding words (the shifted word and the
+tail of the last row) are marked when the vector is allocated, and the row is
+complete when all eight bits are set. The streamer advances a pointer over the
+complete rows and offers the head vector to the merger once all of its rows are
+complete.
+
+3. Units
+========
+
+The top's units are listed below. Each unit is one module in its own file.
+
+.. table:: Units of ``sge_top``
+
+   =======================  ================================================================
+   Unit                     Function
+   =======================  ================================================================
+   ``sge_distributor``      header check, lane choice, index words into the lanes
+   ``sge_packer``           request queues of the lanes, ten requests a transmit beat
+   ``sge_phy_if``           PHY interface registers and the test-mode blocking
+   ``sge_unpacker``         flit decode, sector-valid bits, drain drop
+   ``sge_return_select``    per pair of lanes: select, hold register, retry
+   ``sge_merger``           whole vectors from the lanes onto ``m_axis``, rejection beats
+   ``sge_regs``             AXI4-Lite register block (``lite_clk``)
+   ``sge_stats``            statistics counters and interrupt status (``core_clk``)
+   ``sge_phy_cfg_bridge``   register accesses to the PHY's configuration port (``sb_clk``)
+   ``sge_reset_ctrl``       reset synchronizers, reset state across domains, drain timer
+   =======================  ================================================================
+
+The lane's units are listed below.
+
+.. table:: Units of ``sge_lane``
+
+   =======================  ================================================================
+   Unit                     Function
+   =======================  ================================================================
+   ``lane_ingress``         descriptor queue and the index buffer ring
+   ``lane_expand``          two element addresses a cycle, staging positions, allocation
+   ``lane_sector_table``    compare, coalesce, allocate, retire, destination RAM, requests
+   ``lane_return``          destination read and element extraction
+   ``lane_staging``         four staging banks and the row completion bits
+   ``lane_streamer``        in-order vector queue and output beats
+   =======================  ================================================================
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``sge_ram_128x64``, ``sge_ram_64x64``, ``sge_clock_gate``, ``sge_sync`` and
+``sge_reset_sync``.
+
+4. Memories
+===========
+
+Every lane holds the six macros in the following table, so the engine places 48.
+
+.. table:: Lane macros
+
+   ==================  ======================  ============  ==========================================
+   Instance            Macro                   Size (um)     Use
+   ==================  ======================  ============  ==========================================
+   index buffer        ``fakeregfile_128x64``  8.36 x 33.6   256 indices, one word written and one read
+                                                             a cycle
+   destination RAM     ``fakeregfile_64x64``   8.36 x 28.0   one 64-bit word a slot, bit-masked writes
+   staging bank 0..3   ``fakeregfile_128x64``  8.36 x 33.6   128 rows of 256 bits, bit-masked writes
+   ==================  ======================  ============  ==========================================
+
+The kit ships only a typical timing view of these macros (clock to read data
+218 ps, setup and hold 50 ps), so they are timed with a 10% derate, and every
+figure that rests on them is an estimate. The kit's simulation models have other
+ports than the LEF, so the project has its own models with the LEF's pin names.
+The destination RAM is 64 deep, so ``SLOTS`` can be 48 to 64. The tag is
+{lane[2:0], generation, slot[5:0]}.
+
+5. Clocks, resets and modes
+===========================
+
+The core clock (943 ps) enters on the north edge from the die's clock grid. The
+register clock ``lite_clk`` (1886 ps) is synchronous with it and edge-aligned,
+and is timed with it. The sideband clock ``sb_clk`` (10 ns) is asynchronous to
+both, and only the PHY configuration bridge crosses it.
+
+Each domain has its own asynchronous reset port, asserted asynchronously and
+released through a synchronizer. Logic flops use the synchronized reset
+synchronously, because ASAP7 has no scan flop with an asynchronous reset. The
+reset synchronizers themselves use the kit's asynchronous-reset flop and are
+left out of the scan chains. Each domain's reset state reaches the others
+through synchronizers.
+
+The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
+10 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate passes its
+clock. Each lane has four chains with their own inputs and outputs at the top,
+so the top's lane selection and arbitration can be tested with different data in
+each lane. The top has one chain per clock domain. The PHY is outside the
+chains. Its interface registers are in the top's chains, and in ``test_mode``
+the PHY's outputs are blocked at those registers and ``tx_valid`` and
+``cfg_req`` are forced low at the PHY's pins, so shifting never sends the PHY a
+beat or a write.
+
+6. Performance
+==============
+
+6.1 Slots and latency
+---------------------
+
+A lane keeps a slot from allocation to release. With 64 slots in each of eight
+lanes and a return rate of 1.75 sectors a cycle, the slot lifetime that the
+engine covers is 8 x 64 / 1.75 = 292.6 cycles. This is the reading under which
+the requirements' 290-cycle round trip at 64 slots holds, so the round trip is
+counted as the slot lifetime. The engine's own request and return stages take
+about 10 cycles of it, so the chiplet may take about 282 cycles between the
+PHY's pins. Both figures scale with ``SLOTS``.
+
+6.2 Rates
+---------
+
+The rates that the engine is built for are listed below.
+
+.. table:: Rates
+
+   ===============================  ===============================================================
+   Figure                           Value
+   ===============================  ===============================================================
+   Returned sectors                 7 every 4 cycles, at most one a lane a cycle plus one held
+   Ingress                          2 indices a cycle, one descriptor at a time
+   Output, 16- and 32-byte          1 beat a cycle from any lane with a finished vector
+   Output, 8-byte elements          0.5 beats a cycle, bound by ingress
+   Output, 4-byte elements          0.25 beats a cycle, bound by ingress
+   Vectors in flight                16 a lane
+   ===============================  ===============================================================
+
+Short descriptors keep the slots full because up to 16 vectors a lane are in
+flight. With eight 16-byte elements a descriptor, a lane receives a descriptor
+every 32 cycles, so about nine vectors a lane are in flight over a 290-cycle
+lifetime. A 2 KB vector of 4-byte elements with the shift takes 65 rows, so the
+next such vector in the same lane waits for two rows to drain.
+
+7. Floorplan
+============
+
+The planned sizes are derived in the table below. The lane's cell area is
+counted from its named structures and grown 15% for repair, clock tree and hold
+buffers. The outline is set again from the first synthesis and frozen with the
+RTL.
+
+.. table:: First floorplan
+
+   ==========================  ===============  =============================================
+   Item                        Value            Derivation
+   ==========================  ===============  =============================================
+   Lane cell area              4,060 um2        3,530 um2 counted, plus 15%
+   Lane macro area             1,639 um2        5 x 280.9 + 234.1
+   Lane core                   168 x 66 um      (4,060 + 1,639) / 0.52 = 10,960 um2
+   Channel between lanes       6 um             at most 12 um
+   Top outline                 580 x 290 um     2 x 168 + 228 + 16 wide, 4 x 66 + 3 x 6 + 8 high
+   PHY                         180 x 60 um      at x 200, y 0, 5 um keep-out, M1 to M7 blocked
+   ==========================  ===============  =============================================
+
+A 228 um spine runs north to south through the centre of the top and holds the
+top's logic, with the PHY at its south end. Four lanes stack on each side, each
+with its pin edge facing the spine, and the west copies are mirrored about the y
+axis. The spine leaves 24 um of routing on each side of the PHY body for the two
+south lanes. The stream ports and ``core_clk`` are on the north edge above the
+spine. The west edge ports sit at the mouths of the channels between lanes,
+because partitions block M1 to M6 and the top's only signal layer above them,
+M7, runs north to south.
+
+In the lane, the six macros stand unrotated in one row along the south edge,
+mirrored in pairs so that each pair's pin sides face a shared gap of about 12 um
+that opens toward the logic. The staging banks are nearest the spine edge. The
+sector table sits in the middle of the lane.
+
+The top places the unpacker, the packer and the PHY interface registers just
+north of the PHY keep-out, and the return select stages beside each pair of
+lanes, the south pair's north of the keep-out. The distributor and merger sit at
+the north end under the stream pins. The register block and the bridge sit at
+the spine's west side by the middle channel.
+
+Utilization is the area of standard cells (taps included, fill and decap
+excluded) and macros over the core area, measured on the routed database. The
+target is 52% in each partition.
+
+8. Clock tree
+=============
+
+The core clock runs down the spine as a trunk with taps at each pair of lanes, at
+the PHY and at the top's register clusters. The compute tiles are balanced to
+600 ps, so every core clock sink (flops, SRAM clock pins, and the PHY's internal
+flops at its clock pin plus 120 ps) is built to arrive between 550 and 600 ps at
+the slow corner. The 5% derates widen that 50 ps spread to about 100 ps, the
+skew limit across both levels, measured flat with derates. The lane's own tree
+is expected near 200 ps, and the top makes up the rest ahead of each lane pin.
+``lite_clk`` is balanced to the core tree at the registers that pass data
+between the two.
+
+9. Power
+========
+
+VDD and VSS bumps alternate on a 45 um grid outside the PHY footprint, and each
+bump is a source on M9. The top's mesh runs on M8 and M9 and reaches each lane's
+M6 power pins through M7. The PHY draws 120 mA from its M8 and M9 pins. The
+static drop limit of 3% is shared as 1% inside a lane and 2% in the top, and the
+PHY's pins are held to 2%. IR analysis counts 4 mW for each 128x64 macro and
+2 mW for each 64x64 macro.
+
+10. Sign-off levels
+===================
+
+The levels are ``sge_lane`` and ``sge_top``. The lane is signed off first and
+enters the top as a macro with LEF, GDS and a Liberty view for each corner. The
+PHY is a black box with LEF, Liberty for each corner and a behavioural model,
+written from the PHY team's figures. The top sets each lane's port budgets and
+confirms them by flat timing on extracted parasitics of both levels.
