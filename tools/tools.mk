@@ -1,0 +1,43 @@
+# ============================================================================
+# tools.mk  Tool commands and the recipes that run them
+# ============================================================================
+
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+TOOLS_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL     := gatesyn
+ROUTER_TOOL    := laypnr
+VIEWER_TOOL    := openroad
+PYTHON         ?= python3
+THREADS        ?= 8
+
+# Versions go into every stage hash, so a new tool rebuilds its stages.
+TOOL_VERSIONS  := $(shell $(SYNTH_TOOL) --version 2>&1 | head -n 1) $(shell $(ROUTER_TOOL) -version 2>&1 | head -n 1)
+
+# ----------------------------------------------------------------------------
+# Recipes
+# ----------------------------------------------------------------------------
+
+# Synthesis of one level: $(1) log. The script reads its settings from the
+# environment (SYNTH_* and the kit variables).
+define run_synthesis
+$(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
+endef
+
+# One stage of the router: $(1) script, $(2) log.
+define run_router
+$(ROUTER_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# A picture of a DEF: $(1) script, $(2) log. The router draws none.
+define run_viewer
+QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+endef
+
+endif
