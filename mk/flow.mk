@@ -1,0 +1,243 @@
+# ============================================================================
+# flow.mk  Synthesis to detailed placement of the lane and the top
+# ============================================================================
+
+FLOW_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_ROOT)/tools/tools.mk
+
+FLOW_DIR       := $(FLOW_ROOT)/flow
+BUILD          := $(FLOW_ROOT)/build
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+NLDM           := $(PLATFORM_DIR)/lib/NLDM
+FLOORPLAN      := $(FLOW_DIR)/floorplan.toml
+
+# ----------------------------------------------------------------------------
+# Kit settings, common to both levels
+# ----------------------------------------------------------------------------
+
+# Synthesis prices the leakage of SLVT, so it lands mostly on late paths, and
+# every stage check holds it to 25 % of the cells.
+VT_FLAVOURS    := RVT LVT SLVT
+
+# The thin cells crowd the pins. The sequential cells named here have no scan
+# twin (DFFHQx4 has only Q), and scan flops come from the swap.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*
+
+SYNTH_EFFORT   ?= medium
+SDC_HELPER_DIR ?= /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+
+json_list  = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
+json_files = $(patsubst $(FLOW_ROOT)/%,%,$(foreach pattern,$(call json_list,$(1),$(2)),$(sort $(wildcard $(FLOW_ROOT)/$(pattern)))))
+
+LANE_TOP           := sge_lane
+LANE_JSON          := designs/sge_lane.json
+LANE_SDC           := constraints/sge_lane.sdc
+LANE_FILES         := $(call json_files,$(FLOW_ROOT)/$(LANE_JSON),files)
+LANE_INCLUDES      := $(call json_list,$(FLOW_ROOT)/$(LANE_JSON),inc)
+LANE_UNITS          = $(filter-out $(LANE_TOP),$(basename $(notdir $(filter rtl/lane/%,$(LANE_FILES)))))
+LANE_BLACKBOXES    := fakeregfile_128x64 fakeregfile_64x64
+LANE_MACRO_LEFS    := $(foreach m,$(LANE_BLACKBOXES),$(PLATFORM_DIR)/lef/$(m).lef)
+LANE_MACRO_LIBS    := $(foreach m,$(LANE_BLACKBOXES),$(NLDM)/$(m).lib)
+LANE_PLACE_DENSITY ?= 0.60
+
+TOP_TOP            := sge_top
+TOP_JSON           := design.json
+TOP_SDC            := constraints/sge_top.sdc
+TOP_FILES          := $(call json_files,$(FLOW_ROOT)/$(TOP_JSON),files)
+TOP_INCLUDES       := $(call json_list,$(FLOW_ROOT)/$(TOP_JSON),inc)
+TOP_UNITS           = $(filter-out $(TOP_TOP) $(TOP_BLACKBOXES),$(basename $(notdir $(filter-out rtl/lane/% rtl/lib/%,$(filter rtl/%,$(TOP_FILES))))))
+TOP_BLACKBOXES     := $(LANE_TOP) d2d_phy
+LANE_VIEWS         := $(BUILD)/lane/abstract
+PHY_LEF            ?= views/d2d_phy.lef
+PHY_LIB_SLOW       ?= views/d2d_phy_ss.lib
+PHY_LIB_FAST       ?= views/d2d_phy_ff.lib
+TOP_MACRO_LEFS      = $(LANE_VIEWS)/$(LANE_TOP).lef $(FLOW_ROOT)/$(PHY_LEF)
+TOP_MACRO_LIBS      = $(LANE_VIEWS)/$(LANE_TOP)_slow.lib $(FLOW_ROOT)/$(PHY_LIB_SLOW)
+TOP_MACRO_LIBS_FAST = $(LANE_VIEWS)/$(LANE_TOP)_fast.lib $(FLOW_ROOT)/$(PHY_LIB_FAST)
+TOP_PLACE_DENSITY  ?= 0.55
+
+# ----------------------------------------------------------------------------
+# Stage hashes
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs and settings changes, never on
+# file dates alone: the hash file is rewritten only when its content moves.
+define update_hash
+@mkdir -p $(dir $(1))
+@cd $(FLOW_ROOT) && { sha256sum $(2) && echo '$(3)'; } > $(1).new || { rm -f $(1).new; exit 1; }
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FLOW_COMMON    := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/check.tcl $(FLOORPLAN) $(TOOLS_DIR)/tools.mk
+KIT_SETTINGS   := $(TOOL_VERSIONS) | $(PLATFORM_DIR) | $(VT_FLAVOURS) | $(DONT_USE)
+
+lane_settings   = $(KIT_SETTINGS) | $(LANE_PLACE_DENSITY)
+top_settings    = $(KIT_SETTINGS) | $(TOP_PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Environment of each level's router stages
+# ----------------------------------------------------------------------------
+
+# The constraints leave the scan enable free under SGE_SCAN_FREE, so that the
+# router also repairs the shift paths, and drop the clock's driver under
+# SGE_VIEWS for the timing views.
+kit_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) \
+          VT_FLAVOURS='$(VT_FLAVOURS)' DONT_USE='$(DONT_USE)' SGE_SCAN_FREE=1
+
+lane_env = $(kit_env) FLOW_LEVEL=lane FLOW_TOP=$(LANE_TOP) FLOW_SDC=$(LANE_SDC) \
+           FLOW_OUT=$(BUILD)/lane FLOW_GEOMETRY=$(BUILD)/lane/floorplan/geometry.tcl \
+           FLOW_PINS=$(BUILD)/lane/floorplan/pins.tcl PLACE_DENSITY=$(LANE_PLACE_DENSITY) \
+           MACRO_LEFS='$(LANE_MACRO_LEFS)' MACRO_LIBS='$(LANE_MACRO_LIBS)' \
+           MACRO_LIBS_FAST='$(LANE_MACRO_LIBS)'
+
+top_env  = $(kit_env) FLOW_LEVEL=top FLOW_TOP=$(TOP_TOP) FLOW_SDC=$(TOP_SDC) \
+           FLOW_OUT=$(BUILD)/top FLOW_GEOMETRY=$(BUILD)/top/floorplan/geometry.tcl \
+           FLOW_PINS=$(BUILD)/top/floorplan/pins.tcl PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+           MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
+           MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)'
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) top module, $(3) JSON, $(4) SDC, $(5) files, $(6) includes,
+# $(7) units kept, $(8) black boxes, $(9) macro timing views
+define synthesis_stage
+$(BUILD)/$(1)/.hash/synth: $(9) FORCE
+	$$(call update_hash,$$@,$(3) $(4) $(5) $(9) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(KIT_SETTINGS) | $(SYNTH_EFFORT) | $(7) | $(8))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/.hash/synth
+	@mkdir -p $(BUILD)/$(1)/synth
+	@echo "$(1): synthesis"
+	@cd $(FLOW_ROOT) && THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VT_FLAVOURS='$(VT_FLAVOURS)' \
+	    DONT_USE='$(DONT_USE)' SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_TOP=$(2) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=$(4) SYNTH_FILES='$(5)' \
+	    SYNTH_INCLUDES='$(6)' SYNTH_KEEP_MODULES='$(7)' SYNTH_BLACKBOXES='$(8)' \
+	    SYNTH_MACRO_LIBS='$(9)' \
+	    $$(call run_synthesis,$(BUILD)/$(1)/synth/synth.log)
+	@cat $(BUILD)/$(1)/synth/results.txt
+
+$(1)-synth: $(BUILD)/$(1)/synth/synth.v
+endef
+
+$(eval $(call synthesis_stage,lane,$(LANE_TOP),$(LANE_JSON),$(LANE_SDC),$(LANE_FILES),$(LANE_INCLUDES),$(LANE_UNITS),$(LANE_BLACKBOXES),$(LANE_MACRO_LIBS)))
+$(eval $(call synthesis_stage,top,$(TOP_TOP),$(TOP_JSON),$(TOP_SDC),$(TOP_FILES),$(TOP_INCLUDES),$(TOP_UNITS),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS)))
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, macros and pins from Python, then the router
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) top module, $(3) macro LEFs, $(4) extra floorplan.py words
+define floorplan_stage
+$(BUILD)/$(1)/.hash/floorplan: $(BUILD)/$(1)/synth/synth.v FORCE
+	$$(call update_hash,$$@,$(BUILD)/$(1)/synth/synth.v $(3) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl \
+	    $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pins.py $$($(1)_sdc),$$($(1)_settings))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/.hash/floorplan
+	@mkdir -p $(BUILD)/$(1)/floorplan $(BUILD)/$(1)/logs
+	@echo "$(1): floorplan"
+	@cd $(FLOW_ROOT) && $(PYTHON) $(FLOW_DIR)/floorplan.py --level $(1) --config $(FLOORPLAN) \
+	    --lef $(3) --synth-area $$$$(awk '/^area /{print $$$$2}' $(BUILD)/$(1)/synth/results.txt) \
+	    --out $(BUILD)/$(1)/floorplan/geometry.tcl --report $(BUILD)/$(1)/floorplan/outline.txt $(4)
+	@cd $(FLOW_ROOT) && $(PYTHON) $(FLOW_DIR)/pins.py --level $(1) --config $(FLOORPLAN) --lef $(3) \
+	    --netlist $(BUILD)/$(1)/synth/synth.v --top $(2) --out $(BUILD)/$(1)/floorplan/pins.tcl
+	@cd $(FLOW_ROOT) && $$($(1)_env) FLOW_INPUT=$(BUILD)/$(1)/synth/synth.v \
+	    $$(call run_router,$(FLOW_DIR)/floorplan.tcl,$(BUILD)/$(1)/logs/floorplan.log)
+
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+endef
+
+lane_sdc = $(LANE_SDC)
+top_sdc  = $(TOP_SDC)
+
+$(eval $(call floorplan_stage,lane,$(LANE_TOP),$(LANE_MACRO_LEFS),))
+$(eval $(call floorplan_stage,top,$(TOP_TOP),$(TOP_MACRO_LEFS),--sources $(BUILD)/top/floorplan/power_sources.toml))
+
+# ----------------------------------------------------------------------------
+# Router stages after the floorplan
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) stage, $(3) script, $(4) input stage
+define router_stage
+$(BUILD)/$(1)/.hash/$(2): $(BUILD)/$(1)/$(4).odb FORCE
+	$$(call update_hash,$$@,$(BUILD)/$(1)/$(4).odb $(BUILD)/$(1)/floorplan/geometry.tcl $(FLOW_DIR)/$(3) \
+	    $(FLOW_COMMON) $$($(1)_sdc) $$(MACRO_VIEWS_$(1)),$$($(1)_settings))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.hash/$(2)
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(2)"
+	@cd $(FLOW_ROOT) && $$($(1)_env) FLOW_INPUT=$(BUILD)/$(1)/$(4).odb \
+	    $$(call run_router,$(FLOW_DIR)/$(3),$(BUILD)/$(1)/logs/$(2).log)
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+MACRO_VIEWS_lane = $(LANE_MACRO_LEFS) $(LANE_MACRO_LIBS)
+MACRO_VIEWS_top  = $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
+
+STAGES := swap:scan_swap.tcl:floorplan pdn:pdn.tcl:swap gplace:place_global.tcl:pdn \
+          stitch:scan_stitch.tcl:gplace place:place_detail.tcl:stitch
+
+$(foreach level,lane top,$(foreach s,$(STAGES),$(eval $(call router_stage,$(level),$(word 1,$(subst :, ,$(s))),$(word 2,$(subst :, ,$(s))),$(word 3,$(subst :, ,$(s)))))))
+
+# ----------------------------------------------------------------------------
+# Lane views for the top
+# ----------------------------------------------------------------------------
+
+# One session per corner, so that each view keeps its own delays.
+$(BUILD)/lane/.hash/abstract: $(BUILD)/lane/place.odb FORCE
+	$(call update_hash,$@,$(BUILD)/lane/place.odb $(FLOW_DIR)/abstract.tcl $(FLOW_COMMON) $(LANE_SDC),$(lane_settings))
+
+$(LANE_VIEWS)/$(LANE_TOP).lef: $(BUILD)/lane/.hash/abstract
+	@mkdir -p $(BUILD)/lane/logs
+	@echo "lane: views"
+	@cd $(FLOW_ROOT) && $(lane_env) FLOW_INPUT=$(BUILD)/lane/place.odb FLOW_CORNER=SS SGE_VIEWS=1 \
+	    $(call run_router,$(FLOW_DIR)/abstract.tcl,$(BUILD)/lane/logs/abstract_slow.log)
+	@cd $(FLOW_ROOT) && $(lane_env) FLOW_INPUT=$(BUILD)/lane/place.odb FLOW_CORNER=TT SGE_VIEWS=1 \
+	    $(call run_router,$(FLOW_DIR)/abstract.tcl,$(BUILD)/lane/logs/abstract_typical.log)
+	@cd $(FLOW_ROOT) && $(lane_env) FLOW_INPUT=$(BUILD)/lane/place.odb FLOW_CORNER=FF SGE_VIEWS=1 \
+	    $(call run_router,$(FLOW_DIR)/abstract.tcl,$(BUILD)/lane/logs/abstract_fast.log)
+
+$(foreach view,slow typical fast,$(LANE_VIEWS)/$(LANE_TOP)_$(view).lib): $(LANE_VIEWS)/$(LANE_TOP).lef
+
+lane-abstract: $(LANE_VIEWS)/$(LANE_TOP).lef
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+IMAGE_RESOLUTION_lane := 0.1
+IMAGE_RESOLUTION_top  := 0.15
+
+# $(1) level
+define image_stage
+$(BUILD)/$(1)/.hash/image: $(BUILD)/$(1)/place.odb FORCE
+	$$(call update_hash,$$@,$(BUILD)/$(1)/place.def $(FLOW_DIR)/image.tcl,$$(IMAGE_RESOLUTION_$(1)))
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/.hash/image
+	@echo "$(1): picture"
+	@cd $(FLOW_ROOT) && $$($(1)_env) IMAGE_DEF=$(BUILD)/$(1)/place.def IMAGE_PNG=$$@ \
+	    IMAGE_RESOLUTION=$$(IMAGE_RESOLUTION_$(1)) \
+	    $$(call run_viewer,$(FLOW_DIR)/image.tcl,$(BUILD)/$(1)/logs/image.log)
+
+$(1)-image: $(BUILD)/$(1)/place.png
+endef
+
+$(eval $(call image_stage,lane))
+$(eval $(call image_stage,top))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+# CI runs the lane through global placement, which ends in the stage check.
+flow-ci: lane-gplace
+
+.PHONY: FORCE flow-ci lane-abstract \
+        $(foreach level,lane top,$(foreach s,synth floorplan swap pdn gplace stitch place image,$(level)-$(s)))
+FORCE:
