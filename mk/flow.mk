@@ -236,7 +236,9 @@ $(eval $(call image_stage,top))
 # ----------------------------------------------------------------------------
 
 # CI runs the lane through global placement, which ends in the stage check.
-flow-ci: lane-gplace
+# CI takes the lane through detailed placement, the first stage with legal
+# cells and stitched chains, which the floorplan check and equivalence read.
+flow-ci: lane-place
 
 .PHONY: FORCE flow-ci lane-abstract \
         $(foreach level,lane top,$(foreach s,synth floorplan swap pdn gplace stitch place image,$(level)-$(s)))
