@@ -1,0 +1,144 @@
+// ============================================================================
+// sge_return_select.sv  Returned sector select for one pair of lanes
+// ============================================================================
+
+module sge_return_select #(
+    parameter logic [1:0]        PAIR = 2'd0
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 scan_en,
+
+    // Sector spine, low half in index 0
+    input  logic [1:0]           spine_valid,
+    input  logic [1:0][2:0]      spine_lane,
+    input  logic [1:0][6:0]      spine_tag,
+    input  logic [511:0]         spine_data,
+
+    // Lanes 2*PAIR and 2*PAIR+1
+    output logic [1:0]           ret_valid,
+    output logic [1:0][6:0]      ret_tag,
+    output logic [1:0][255:0]    ret_data,
+    output logic [1:0]           ret_retry_valid,
+    output logic [1:0][6:0]      ret_retry_tag
+);
+
+    logic [255:0]                low_data;
+    logic [255:0]                high_data;
+    logic [1:0]                  low_match;
+    logic [1:0]                  high_match;
+    logic [1:0]                  hold_full;
+    logic [1:0][6:0]             hold_tag;
+    logic [1:0][255:0]           hold_data;
+    logic [1:0]                  deliver;
+    logic [1:0]                  hold_load;
+    logic [1:0]                  retry;
+
+    assign low_data  = spine_data[255:0];
+    assign high_data = spine_data[511:256];
+
+    // Per-lane state is declared here, outside the loop, so that the checks
+    // below see each lane's own copy in every simulator
+
+    for (genvar j = 0; j < 2; j++) begin : g_lane
+
+        // ====================================================================
+        // Sectors for this lane
+        // ====================================================================
+
+        assign low_match[j]  = spine_valid[0] & (spine_lane[0] == {PAIR, 1'(j)});
+        assign high_match[j] = spine_valid[1] & (spine_lane[1] == {PAIR, 1'(j)});
+
+        // The held sector goes first and an arriving one takes its place. A
+        // second sector in one beat waits in the hold register, and a sector
+        // that finds the hold taken goes back to the lane as a retry.
+        assign deliver[j]   = hold_full[j] | low_match[j] | high_match[j];
+        assign hold_load[j] = (hold_full[j] & (low_match[j] | high_match[j])) | (low_match[j] & high_match[j]);
+        assign retry[j]     = hold_full[j] & low_match[j] & high_match[j];
+
+        // ====================================================================
+        // Hold register
+        // ====================================================================
+
+        logic                    hold_clk;
+        logic [255:0]            held;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                hold_full[j] <= 1'b0;
+            end
+            else begin
+                hold_full[j] <= hold_load[j];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (hold_load[j]) begin
+                hold_tag[j] <= high_match[j] ? spine_tag[1] : spine_tag[0];
+            end
+        end
+
+        sge_clock_gate u_hold_gate (
+            .clk         (clk),
+            .enable      (hold_load[j]),
+            .scan_enable (scan_en),
+            .gated_clk   (hold_clk)
+        );
+
+        always_ff @(posedge hold_clk) begin
+            held <= high_match[j] ? high_data : low_data;
+        end
+
+        assign hold_data[j] = held;
+
+        // ====================================================================
+        // Lane port registers
+        // ====================================================================
+
+        logic                    port_clk;
+        logic [255:0]            port_data;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                ret_valid[j]       <= 1'b0;
+                ret_retry_valid[j] <= 1'b0;
+            end
+            else begin
+                ret_valid[j]       <= deliver[j];
+                ret_retry_valid[j] <= retry[j];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (deliver[j]) begin
+                ret_tag[j] <= hold_full[j] ? hold_tag[j] : (low_match[j] ? spine_tag[0] : spine_tag[1]);
+            end
+            if (retry[j]) begin
+                ret_retry_tag[j] <= spine_tag[0];
+            end
+        end
+
+        sge_clock_gate u_port_gate (
+            .clk         (clk),
+            .enable      (deliver[j]),
+            .scan_enable (scan_en),
+            .gated_clk   (port_clk)
+        );
+
+        always_ff @(posedge port_clk) begin
+            port_data <= hold_full[j] ? hold_data[j] : (low_match[j] ? low_data : high_data);
+        end
+
+        assign ret_data[j] = port_data;
+
+        // ====================================================================
+        // Checks
+        // ====================================================================
+
+        // A held sector never waits a second cycle
+        assert property (@(posedge clk) disable iff (!rst_n)
+            hold_full[j] |=> ret_valid[j] && ret_tag[j] == $past(hold_tag[j]) && ret_data[j] == $past(hold_data[j]));
+
+    end
+
+endmodule
