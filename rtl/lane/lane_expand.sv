@@ -220,31 +220,34 @@ module lane_expand (
     logic        pairing_shift;
     logic        flush_pending;
     logic [31:0] held_index;
-    logic [10:0] pair_offset;
+    logic [10:3] pair_offset;
 
     logic [31:0] word_low;
     logic [31:0] word_high;
     logic        first_shift;
     logic        shift_now;
-    logic [10:0] pair_step;
+    logic [10:3] pair_step;
 
+    // Offsets count 4-byte words, and the first element is always valid
     logic [31:0] next_index   [2];
-    logic [1:0]  next_valid;
-    logic [10:0] next_offset;
+    logic [36:2] next_scaled  [2];
+    logic        next_second;
+    logic [10:2] next_offset;
     logic        next_last;
     logic        next_parity;
     logic [1:0]  next_size;
 
     // Index stage register
-    logic        address_valid;
-    logic        index_valid;
-    logic        index_last;
-    logic        index_parity;
-    logic [1:0]  index_size;
-    logic [1:0]  index_elem_valid;
-    logic [10:0] index_offset;
-    logic [36:0] index_scaled [2];
-    logic [39:0] index_base;
+    logic         address_valid;
+    logic         index_valid;
+    logic         index_last;
+    logic         index_parity;
+    logic [1:0]   index_size;
+    logic         index_second;
+    logic [10:2]  index_offset;
+    logic [12:2]  index_low  [2];
+    logic [36:12] index_high [2];
+    logic [39:12] index_base;
 
     assign word_low       = index_read_data[31:0];
     assign word_high      = index_read_data[63:32];
@@ -259,7 +262,7 @@ module lane_expand (
     assign flush         = advance & flush_pending;
     assign consume       = advance & ~flush_pending & ram_valid & first_allowed;
 
-    assign pair_step = 11'd8 << ram_size;
+    assign pair_step = 8'd1 << ram_size;
 
     // Selects come from flops alone; a pair that is not taken is not loaded
     assign next_index[0] = (flush_pending | (~ram_first & pairing_shift)) ? held_index : word_low;
@@ -267,28 +270,28 @@ module lane_expand (
 
     // Pairs of a shifted vector are (pad, e0), (e1, e2), (e3, e4) and on
     always_comb begin
-        next_valid  = 2'b11;
-        next_offset = ram_first ? 11'd0 : pair_offset;
+        next_second = 1'b1;
+        next_offset = ram_first ? 9'd0 : {pair_offset, 1'b0};
         next_last   = ram_last;
         next_parity = ram_parity;
         next_size   = ram_size;
         if (flush_pending) begin
-            next_valid  = 2'b01;
-            next_offset = pair_offset;
+            next_second = 1'b0;
+            next_offset = {pair_offset, 1'b0};
             next_last   = 1'b1;
             next_parity = pairing_parity;
             next_size   = 2'd0;
         end
         else if (shift_now && ram_first) begin
-            next_valid  = 2'b01;
-            next_offset = 11'd4;
+            next_second = 1'b0;
+            next_offset = 9'd1;
             next_last   = ram_last & ram_count_odd;
         end
         else if (shift_now) begin
             next_last = ram_last & ram_count_odd;
         end
         else if (ram_last && ram_count_odd) begin
-            next_valid = 2'b01;
+            next_second = 1'b0;
         end
     end
 
@@ -309,11 +312,20 @@ module lane_expand (
             pairing_parity <= ram_parity;
             pairing_shift  <= shift_now;
             held_index     <= word_high;
-            pair_offset    <= (ram_first ? 11'd0 : pair_offset) + pair_step;
+            pair_offset    <= (ram_first ? 8'd0 : pair_offset) + pair_step;
         end
     end
 
-    // Scale by the element size here, so the next stage holds only the add
+    // Scale by the element size here. The 38-bit sum of base and scaled index
+    // is spread over three stages, each adding one part and handing its carry
+    // on: bits 11:2 here behind the index buffer, bits 23:12 in the address
+    // stage and bits 39:24 as the pair is registered.
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            next_scaled[e] = 35'(next_index[e]) << next_size;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             index_valid <= 1'b0;
@@ -325,14 +337,16 @@ module lane_expand (
 
     always_ff @(posedge clk) begin
         if (flush || consume) begin
-            index_last       <= next_last;
-            index_parity     <= next_parity;
-            index_size       <= next_size;
-            index_elem_valid <= next_valid;
-            index_offset     <= next_offset;
-            index_base       <= context_base[next_parity];
-            index_scaled[0]  <= 37'(next_index[0]) << (5'd2 + 5'(next_size));
-            index_scaled[1]  <= 37'(next_index[1]) << (5'd2 + 5'(next_size));
+            index_last   <= next_last;
+            index_parity <= next_parity;
+            index_size   <= next_size;
+            index_second <= next_second;
+            index_offset <= next_offset;
+            index_base   <= context_base[next_parity][39:12];
+            for (int e = 0; e < 2; e++) begin
+                index_low[e]  <= {1'b0, context_base[next_parity][11:2]} + {1'b0, next_scaled[e][11:2]};
+                index_high[e] <= next_scaled[e][36:12];
+            end
         end
     end
 
@@ -340,19 +354,26 @@ module lane_expand (
     // Vector allocation
     // ========================================================================
 
+    // A vector has at most 65 rows and its last beat whole words, so the
+    // top row bit and the low byte bits are zero. The shift pads word 0 of
+    // the first row, and the tail pad never covers word 0.
     logic [2:0]  vector_end;
-    logic [7:0]  vector_rows;
-    logic [7:0]  tail_words;
+    logic [6:0]  vector_rows;
+    logic [7:1]  tail_words;
     logic        alloc_take;
     logic        alloc_parity;
-    logic [7:0]  alloc_first_words;
-    logic [7:0]  alloc_tail_words;
+    logic [6:0]  alloc_row_count;
+    logic [5:2]  alloc_last_words;
+    logic [7:1]  alloc_tail_words;
 
     // The shift adds a row only when the last row was full
     assign vector_end  = ram_tail + 3'(first_shift);
-    assign vector_rows = 8'((first_shift & (ram_tail == 3'd0)) ? context_beats_more[ram_parity] : context_beats[ram_parity]);
-    assign tail_words  = (vector_end == 3'd0) ? 8'h00 : (8'hff << vector_end);
+    assign vector_rows = (first_shift & (ram_tail == 3'd0)) ? context_beats_more[ram_parity] : context_beats[ram_parity];
+    assign tail_words  = (vector_end == 3'd0) ? 7'h00 : (7'h7f << (vector_end - 3'd1));
     assign alloc_take  = alloc_valid & alloc_ready;
+
+    assign alloc_rows       = {1'b0, alloc_row_count};
+    assign alloc_last_bytes = {alloc_last_words, 2'b00};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -368,15 +389,14 @@ module lane_expand (
 
     always_ff @(posedge clk) begin
         if (consume && ram_first) begin
-            alloc_rows        <= vector_rows;
-            alloc_beats       <= context_beats[ram_parity];
-            alloc_shift       <= first_shift;
-            alloc_last_bytes  <= (ram_tail == 3'd0) ? 6'd32 : {1'b0, ram_tail, 2'b00};
-            alloc_dest        <= context_dest[ram_parity];
-            alloc_id          <= context_id[ram_parity];
-            alloc_parity      <= ram_parity;
-            alloc_first_words <= first_shift ? 8'h01 : 8'h00;
-            alloc_tail_words  <= tail_words;
+            alloc_row_count  <= vector_rows;
+            alloc_beats      <= context_beats[ram_parity];
+            alloc_shift      <= first_shift;
+            alloc_last_words <= (ram_tail == 3'd0) ? 4'd8 : {1'b0, ram_tail};
+            alloc_dest       <= context_dest[ram_parity];
+            alloc_id         <= context_id[ram_parity];
+            alloc_parity     <= ram_parity;
+            alloc_tail_words <= tail_words;
         end
     end
 
@@ -400,8 +420,8 @@ module lane_expand (
     logic        preset_single_row;
     logic [6:0]  preset_base;
     logic [6:0]  preset_last_offset;
-    logic [7:0]  preset_first_words;
-    logic [7:0]  preset_tail_words;
+    logic        preset_shift;
+    logic [7:1]  preset_tail_words;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -421,18 +441,18 @@ module lane_expand (
                 preset_tail_pending <= 1'b0;
             end
             if (alloc_take) begin
-                preset_first_pending <= alloc_first_words != 8'h00;
-                preset_tail_pending  <= alloc_tail_words != 8'h00;
+                preset_first_pending <= alloc_shift;
+                preset_tail_pending  <= alloc_tail_words != 7'h00;
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (alloc_take) begin
-            preset_single_row  <= alloc_rows == 8'd1;
+            preset_single_row  <= alloc_row_count == 7'd1;
             preset_base        <= alloc_row_start;
-            preset_last_offset <= 7'(alloc_rows - 8'd1);
-            preset_first_words <= alloc_first_words;
+            preset_last_offset <= alloc_row_count - 7'd1;
+            preset_shift       <= alloc_shift;
             preset_tail_words  <= alloc_tail_words;
         end
     end
@@ -440,11 +460,11 @@ module lane_expand (
     always_ff @(posedge clk) begin
         if (preset_first_pending) begin
             preset_row   <= preset_base;
-            preset_words <= preset_first_words | (preset_single_row ? preset_tail_words : 8'h00);
+            preset_words <= {preset_single_row ? preset_tail_words : 7'h00, preset_shift};
         end
         else begin
             preset_row   <= preset_base + preset_last_offset;
-            preset_words <= preset_tail_words;
+            preset_words <= {preset_tail_words, 1'b0};
         end
     end
 
@@ -452,12 +472,16 @@ module lane_expand (
     // Address stage
     // ========================================================================
 
-    logic        address_last;
-    logic        address_parity;
-    logic [1:0]  address_size;
-    logic [1:0]  address_elem_valid;
-    logic [10:0] address_offset;
-    logic [39:0] address      [2];
+    logic         address_last;
+    logic         address_parity;
+    logic [1:0]   address_size;
+    logic         address_second;
+    logic [10:2]  address_offset;
+    logic [24:12] middle_sum    [2];
+    logic [23:2]  address       [2];
+    logic         address_carry [2];
+    logic [36:24] address_upper [2];
+    logic [39:24] address_base;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -468,15 +492,25 @@ module lane_expand (
         end
     end
 
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            middle_sum[e] = {1'b0, index_base[23:12]} + {1'b0, index_high[e][23:12]} + 13'(index_low[e][12]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (advance && index_valid) begin
-            address_last       <= index_last;
-            address_parity     <= index_parity;
-            address_size       <= index_size;
-            address_elem_valid <= index_elem_valid;
-            address_offset     <= index_offset;
-            address[0]         <= index_base + 40'(index_scaled[0]);
-            address[1]         <= index_base + 40'(index_scaled[1]);
+            address_last   <= index_last;
+            address_parity <= index_parity;
+            address_size   <= index_size;
+            address_second <= index_second;
+            address_offset <= index_offset;
+            address_base   <= index_base[39:24];
+            for (int e = 0; e < 2; e++) begin
+                address[e]       <= {middle_sum[e][23:12], index_low[e][11:2]};
+                address_carry[e] <= middle_sum[e][24];
+                address_upper[e] <= index_high[e][36:24];
+            end
         end
     end
 
@@ -504,23 +538,25 @@ module lane_expand (
     // Wait for the row start of this pair's vector; no bypass from the streamer
     assign address_stall = alloc_valid & (alloc_parity == address_parity);
 
-    logic [10:0] place_byte [2];
+    logic [10:2] place_word [2];
     logic [6:0]  place_row  [2];
 
     always_comb begin
-        place_byte[0] = address_offset;
-        place_byte[1] = address_offset | (11'd4 << address_size);
+        place_word[0] = address_offset;
+        place_word[1] = address_offset | (9'd1 << address_size);
         for (int e = 0; e < 2; e++) begin
-            place_row[e] = row_start[address_parity] + 7'(place_byte[e][10:5]);
+            place_row[e] = row_start[address_parity] + 7'(place_word[e][10:5]);
         end
     end
 
-    // Output pair, fields kept compact and decoded below
+    // Output pair, fields kept compact and decoded below. A pair with one
+    // element has it in position 0.
     logic [1:0]  out_bank [2];
     logic        out_half [2];
     logic [2:0]  out_word [2];
     logic [6:0]  out_row  [2];
     logic [1:0]  out_size;
+    logic        out_second;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -536,13 +572,13 @@ module lane_expand (
 
     always_ff @(posedge clk) begin
         if (advance && address_valid) begin
-            elem_valid  <= address_elem_valid;
-            pair_shared <= (address_size == 2'd0) & (address_elem_valid == 2'b11);
+            out_second  <= address_second;
+            pair_shared <= (address_size == 2'd0) & address_second;
             out_size    <= address_size;
             for (int e = 0; e < 2; e++) begin
-                elem_sector[e] <= address[e][39:5];
-                out_bank[e]    <= place_byte[e][4:3];
-                out_half[e]    <= place_byte[e][2];
+                elem_sector[e] <= {address_base + 16'(address_upper[e]) + 16'(address_carry[e]), address[e][23:5]};
+                out_bank[e]    <= place_word[e][4:3];
+                out_half[e]    <= place_word[e][2];
                 out_word[e]    <= address[e][4:2];
                 out_row[e]     <= place_row[e];
             end
@@ -592,6 +628,8 @@ module lane_expand (
             end
         end
     end
+
+    assign elem_valid = {out_second, 1'b1};
 
     // Two 4-byte elements of one bank word carry the merged word in both
     assign elem_dest[0] = own_dest[0] | (pair_shared ? own_dest[1] : 64'd0);

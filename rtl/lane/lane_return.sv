@@ -19,6 +19,7 @@ module lane_return (
     // Staging writes
     output logic [3:0]          write_enable,
     output logic [3:0][6:0]     write_row,
+    output logic [3:0][6:0]     write_word_row,
     output logic [3:0][63:0]    write_data,
     output logic [3:0][63:0]    write_mask,
     output logic [3:0][1:0]     write_words
@@ -83,11 +84,14 @@ module lane_return (
         end
     end
 
+    // The row goes twice: to the bank's address pins, and to the row word
+    // decode in the logic, so that neither drives the wire to the other
     always_ff @(posedge extract_clk) begin
         for (int b = 0; b < 4; b++) begin
-            write_row[b]  <= field[b][6:0];
-            write_data[b] <= {high_data[b], low_data[b]};
-            half_valid[b] <= field[b][8:7];
+            write_row[b]      <= field[b][6:0];
+            write_word_row[b] <= field[b][6:0];
+            write_data[b]     <= {high_data[b], low_data[b]};
+            half_valid[b]     <= field[b][8:7];
         end
     end
 

@@ -16,7 +16,9 @@ module lane_sector_table #(
     input  logic [1:0]          elem_valid,
     input  logic [1:0][34:0]    elem_sector,
     input  logic [1:0][3:0]     elem_banks,
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [1:0][63:0]    elem_dest,
+    // verilator lint_on UNUSEDSIGNAL
     input  logic                pair_shared,
 
     // Returns and retries from the lane input flops
@@ -68,18 +70,15 @@ module lane_sector_table #(
     logic [5:0]              free_index;
     logic                    free_valid;
 
-    // Last allocation, merged into the slot state a cycle late
+    // Last allocation, merged into the slot state a cycle late. The slot is
+    // kept one-hot, as the free choice is, so no decode enters the compare.
     logic                    fresh;
-    logic [5:0]              fresh_index;
+    logic [SLOTS-1:0]        fresh_pick;
     logic [SLOTS-1:0]        fresh_slot;
     logic [SLOTS-1:0]        waiting;
     logic [SLOTS-1:0]        open;
 
-    always_comb begin
-        for (int s = 0; s < SLOTS; s++) begin
-            fresh_slot[s] = fresh & (fresh_index == 6'(s));
-        end
-    end
+    assign fresh_slot = fresh ? fresh_pick : '0;
 
     assign waiting = slot_waiting | fresh_slot;
     assign open    = slot_open | fresh_slot;
@@ -97,15 +96,18 @@ module lane_sector_table #(
     logic [1:0][3:0]         entry_lead_banks;
     logic [1:0][3:0]         entry_second_banks;
     logic [1:0][3:0]         entry_group_banks;
-    logic [1:0][63:0]        entry_lead_dest;
-    logic [1:0][63:0]        entry_second_dest;
+    logic [1:0][3:0][14:0]   entry_lead_dest;
+    logic [1:0][3:0][14:0]   entry_second_dest;
     logic                    read_pointer;
     logic                    write_pointer;
     logic                    phase;
     logic                    pair_ready_q;
 
-    // Copy of the head's lead sector, so the compare starts at a flop
+    // Copies of the head's lead sector, so the compare starts at a flop.
+    // The store copy feeds the slot and queue writes, which leaves the
+    // compare copy a fanout of one comparator a slot.
     logic [34:0]             match_sector;
+    logic [34:0]             store_sector;
 
     // Incoming pair, sorted into lead and second element
     logic                    in_any;
@@ -120,6 +122,8 @@ module lane_sector_table #(
     logic [3:0]              in_lead_banks;
     logic [3:0]              in_group_banks;
     logic [63:0]             in_lead_dest;
+    logic [3:0][14:0]        in_lead_fields;
+    logic [3:0][14:0]        in_second_fields;
     logic                    push;
 
     assign in_any         = elem_valid[0] | elem_valid[1];
@@ -140,6 +144,14 @@ module lane_sector_table #(
     assign in_lead_dest   = elem_valid[0] ? in_dest_low : in_dest_high;
     assign in_group_banks = in_lead_banks | (in_merge ? elem_banks[1] : 4'b0000);
 
+    // Bit 15 of every destination field is zero, so it is not stored
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            in_lead_fields[b]   = in_lead_dest[16*b +: 15];
+            in_second_fields[b] = in_dest_high[16*b +: 15];
+        end
+    end
+
     assign push       = pair_valid & pair_ready_q & in_any;
     assign pair_ready = pair_ready_q;
 
@@ -151,14 +163,21 @@ module lane_sector_table #(
     logic [3:0]              match_lead_banks;
     logic [3:0]              match_group_banks;
     logic [63:0]             match_dest;
+    logic [3:0][14:0]        match_fields;
 
     assign match_valid       = entry_valid[read_pointer];
     assign match_second      = entry_second[read_pointer] & ~phase;
     assign match_merge       = entry_merge[read_pointer] & ~phase;
     assign match_lead_banks  = phase ? entry_second_banks[read_pointer] : entry_lead_banks[read_pointer];
     assign match_group_banks = phase ? entry_second_banks[read_pointer] : entry_group_banks[read_pointer];
-    assign match_dest        = entry_lead_dest[read_pointer]
-                             | (entry_merge[read_pointer] ? entry_second_dest[read_pointer] : 64'd0);
+    assign match_fields      = entry_lead_dest[read_pointer]
+                             | (entry_merge[read_pointer] ? entry_second_dest[read_pointer] : '0);
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            match_dest[16*b +: 16] = {1'b0, match_fields[b]};
+        end
+    end
 
     // ========================================================================
     // Retire and retry decode
@@ -323,7 +342,7 @@ module lane_sector_table #(
     end
 
     always_ff @(posedge clk) begin
-        fresh_index <= free_index;
+        fresh_pick <= free_slot;
     end
 
     // The free slot takes the head's banks every cycle, which counts only on allocation
@@ -354,7 +373,7 @@ module lane_sector_table #(
         );
 
         always_ff @(posedge sector_clk) begin
-            sector <= match_sector;
+            sector <= store_sector;
         end
 
         assign slot_sector[s] = sector;
@@ -422,13 +441,18 @@ module lane_sector_table #(
         end
     end
 
+    // The pop comes late from the compare, so it only chooses between two
+    // values formed from flops: the next head, or this head kept or moved on
+    // to its second element (a split is never a pop)
+    logic [34:0]             next_lead_sector;
+    logic [34:0]             kept_sector;
+
+    assign next_lead_sector = entry_valid[~read_pointer] ? entry_lead_sector[~read_pointer] : in_lead_sector;
+    assign kept_sector      = split_early ? entry_second_sector[read_pointer] : match_sector;
+
     always_ff @(posedge clk) begin
-        if (pop | ~match_valid) begin
-            match_sector <= entry_valid[~read_pointer] ? entry_lead_sector[~read_pointer] : in_lead_sector;
-        end
-        else if (split_early) begin
-            match_sector <= entry_second_sector[read_pointer];
-        end
+        match_sector <= (pop | ~match_valid) ? next_lead_sector : kept_sector;
+        store_sector <= (pop | ~match_valid) ? next_lead_sector : kept_sector;
     end
 
     always_ff @(posedge clk) begin
@@ -459,8 +483,8 @@ module lane_sector_table #(
                 entry_lead_banks[e]    <= in_lead_banks;
                 entry_second_banks[e]  <= elem_banks[1];
                 entry_group_banks[e]   <= in_group_banks;
-                entry_lead_dest[e]     <= in_lead_dest;
-                entry_second_dest[e]   <= in_dest_high;
+                entry_lead_dest[e]     <= in_lead_fields;
+                entry_second_dest[e]   <= in_second_fields;
             end
             else if (split_early && read_pointer == 1'(e)) begin
                 entry_second[e]        <= 1'b0;
@@ -488,7 +512,7 @@ module lane_sector_table #(
     always_ff @(posedge clk) begin
         if (~queue_full) begin
             queue_tag[queue_tail]    <= {free_generation, free_index};
-            queue_sector[queue_tail] <= match_sector;
+            queue_sector[queue_tail] <= store_sector;
         end
     end
 
@@ -617,24 +641,31 @@ module lane_sector_table #(
     // Events
     // ========================================================================
 
-    // Two drops can come in one cycle and leave as one pulse a cycle
+    // Two drops can come in one cycle and leave as one pulse a cycle. One
+    // pulse leaves in every cycle with a drop or a backlog, so no drop keeps
+    // the backlog, one keeps it, and two grow it up to 127. The three
+    // results come from the backlog alone and the late drops only choose.
     logic [6:0]              drop_backlog;
-    logic [1:0]              drop_events;
-    logic [7:0]              drop_total;
+    logic                    drop_return;
+    logic                    drop_retry;
+    logic [6:0]              backlog_less;
+    logic [6:0]              backlog_more;
 
-    assign drop_events  = {1'b0, ret_valid & ~accept} + {1'b0, ret_retry_valid & ~retry_taken};
-    assign drop_total   = 8'(drop_backlog) + 8'(drop_events);
-    assign stat_dropped = drop_total != 8'd0;
+    assign drop_return  = ret_valid & ~accept;
+    assign drop_retry   = ret_retry_valid & ~retry_taken;
+    assign backlog_less = (drop_backlog == 7'd0) ? 7'd0 : drop_backlog - 7'd1;
+    assign backlog_more = (drop_backlog == 7'd127) ? 7'd127 : drop_backlog + 7'd1;
+    assign stat_dropped = drop_return | drop_retry | (drop_backlog != 7'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             drop_backlog <= 7'd0;
         end
-        else if (drop_total > 8'd128) begin
-            drop_backlog <= 7'd127;
+        else if (drop_return && drop_retry) begin
+            drop_backlog <= backlog_more;
         end
-        else begin
-            drop_backlog <= 7'(drop_total - 8'(stat_dropped));
+        else if (!drop_return && !drop_retry) begin
+            drop_backlog <= backlog_less;
         end
     end
 
@@ -679,8 +710,7 @@ module lane_sector_table #(
         any_lead |=> ((joined_slot & waiting) == joined_slot));
 
     a_alloc_visible: assert property (@(posedge clk) disable iff (!rst_n)
-        fresh |-> waiting[fresh_index] && open[fresh_index] && !slot_retry[fresh_index]
-              && slot_sector[fresh_index] == new_sector && slot_banks[fresh_index] == new_banks);
+        fresh |-> $onehot(fresh_slot) && (fresh_slot & waiting & open & ~slot_retry) == fresh_slot);
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot_check
         a_join_banks: assert property (@(posedge clk) disable iff (!rst_n)
@@ -692,6 +722,9 @@ module lane_sector_table #(
 
         a_open_waiting: assert property (@(posedge clk) disable iff (!rst_n)
             slot_open[s] |-> slot_waiting[s]);
+
+        a_alloc_state: assert property (@(posedge clk) disable iff (!rst_n)
+            fresh_slot[s] |-> slot_sector[s] == new_sector && slot_banks[s] == new_banks);
     end
 
     a_credits: assert property (@(posedge clk) disable iff (!rst_n)

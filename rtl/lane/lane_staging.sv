@@ -12,6 +12,7 @@ module lane_staging (
     input  logic [3:0][63:0]    write_data,
     input  logic [3:0][63:0]    write_mask,
     input  logic [3:0][1:0]     write_words,
+    input  logic [3:0][6:0]     write_word_row,
 
     // Padding words
     input  logic                preset_valid,
@@ -51,35 +52,36 @@ module lane_staging (
     // ========================================================================
 
     logic [ROWS-1:0][7:0]       row_words;
-    logic [ROWS-1:0][7:0]       row_words_next;
+    logic [ROWS-1:0][7:0]       row_words_set;
+    logic [ROWS-1:0]            row_clear;
 
-    // Bank b marks words 2b and 2b+1 of its row, clear wins
+    // Bank b marks words 2b and 2b+1 of its row
     always_comb begin
         for (int r = 0; r < ROWS; r++) begin
-            row_words_next[r] = row_words[r];
+            row_words_set[r] = row_words[r];
             if (preset_valid && preset_row == 7'(r)) begin
-                row_words_next[r] = row_words_next[r] | preset_words;
+                row_words_set[r] = row_words_set[r] | preset_words;
             end
             for (int b = 0; b < 4; b++) begin
-                if (write_row[b] == 7'(r)) begin
-                    row_words_next[r][2*b +: 2] = row_words_next[r][2*b +: 2] | write_words[b];
+                if (write_word_row[b] == 7'(r)) begin
+                    row_words_set[r][2*b +: 2] = row_words_set[r][2*b +: 2] | write_words[b];
                 end
             end
-            if (clear_valid && clear_row == 7'(r)) begin
-                row_words_next[r] = 8'h00;
-            end
+            row_clear[r] = clear_valid & (clear_row == 7'(r));
         end
     end
 
+    // Clear wins, and is applied after the completion test so that the
+    // streamer's row decode stays off that test
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             row_words    <= '0;
             row_complete <= '0;
         end
         else begin
-            row_words <= row_words_next;
             for (int r = 0; r < ROWS; r++) begin
-                row_complete[r] <= &row_words_next[r];
+                row_words[r]    <= row_clear[r] ? 8'h00 : row_words_set[r];
+                row_complete[r] <= ~row_clear[r] & (&row_words_set[r]);
             end
         end
     end
@@ -88,10 +90,13 @@ module lane_staging (
     // Assertions
     // ========================================================================
 
-    // A word is written once between clears
+    // A word is written once between clears, and both row copies agree
     for (genvar b = 0; b < 4; b++) begin : g_bank_check
         a_write_once: assert property (@(posedge clk) disable iff (!rst_n)
             write_enable[b] |-> (row_words[write_row[b]][2*b +: 2] & write_words[b]) == 2'b00);
+
+        a_word_row: assert property (@(posedge clk) disable iff (!rst_n)
+            write_enable[b] |-> write_word_row[b] == write_row[b]);
     end
 
 endmodule

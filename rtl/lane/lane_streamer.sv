@@ -22,7 +22,9 @@ module lane_streamer (
     input  logic [7:0]   alloc_rows,
     input  logic [6:0]   alloc_beats,
     input  logic         alloc_shift,
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [5:0]   alloc_last_bytes,
+    // verilator lint_on UNUSEDSIGNAL
     input  logic [7:0]   alloc_dest,
     input  logic [7:0]   alloc_id,
     output logic         alloc_ready,
@@ -43,9 +45,10 @@ module lane_streamer (
     // Vector queue
     // ========================================================================
 
+    // Byte counts of the last beat are whole words, so bits 1:0 are not kept
     logic [6:0]  queue_beats      [16];
     logic        queue_shift      [16];
-    logic [5:0]  queue_last_bytes [16];
+    logic [5:2]  queue_last_bytes [16];
     logic [7:0]  queue_dest       [16];
     logic [7:0]  queue_id         [16];
 
@@ -64,7 +67,7 @@ module lane_streamer (
         if (alloc_take) begin
             queue_beats[queue_write[3:0]]      <= alloc_beats;
             queue_shift[queue_write[3:0]]      <= alloc_shift;
-            queue_last_bytes[queue_write[3:0]] <= alloc_last_bytes;
+            queue_last_bytes[queue_write[3:0]] <= alloc_last_bytes[5:2];
             queue_dest[queue_write[3:0]]       <= alloc_dest;
             queue_id[queue_write[3:0]]         <= alloc_id;
         end
@@ -76,12 +79,16 @@ module lane_streamer (
 
     logic [6:0]  ring_head;
     logic [7:0]  free_rows;
+    logic [8:0]  free_after;
     logic        row_freed;
     logic        mark_valid;
     logic [6:0]  mark_row;
-    logic [7:0]  mark_rows;
+    logic [6:0]  mark_rows;
 
-    assign alloc_ready     = ~queue_full & (free_rows >= alloc_rows);
+    // The borrow of the difference is the room test, so the new count is
+    // only chosen by the take
+    assign free_after      = {1'b0, free_rows} - {1'b0, alloc_rows};
+    assign alloc_ready     = ~queue_full & ~free_after[8];
     assign alloc_row_start = ring_head;
     assign alloc_take      = alloc_valid & alloc_ready;
 
@@ -97,15 +104,16 @@ module lane_streamer (
                 queue_write <= queue_write + 5'd1;
                 ring_head   <= ring_head + alloc_rows[6:0];
             end
-            free_rows  <= free_rows - (alloc_take ? alloc_rows : 8'd0) + 8'(row_freed);
+            free_rows  <= alloc_take ? free_after[7:0] + 8'(row_freed) : free_rows + 8'(row_freed);
             mark_valid <= alloc_take;
         end
     end
 
+    // Loaded while the allocation waits, so the last load is the take
     always_ff @(posedge clk) begin
-        if (alloc_take) begin
+        if (alloc_valid) begin
             mark_row  <= ring_head + alloc_rows[6:0] - 7'd1;
-            mark_rows <= alloc_rows;
+            mark_rows <= alloc_rows[6:0];
         end
     end
 
@@ -119,6 +127,7 @@ module lane_streamer (
     logic [127:0] scan_second;
     logic [127:0] last_rows;
     logic [7:0]   pending_rows;
+    logic [7:0]   pending_marked;
     logic         scan_first_done;
     logic         scan_second_done;
     logic         first_ends;
@@ -132,6 +141,7 @@ module lane_streamer (
     assign first_ends       = |(scan_position & last_rows);
     assign second_ends      = |(scan_second & last_rows);
     assign vectors_done     = 2'(scan_first_done & first_ends) + 2'(scan_second_done & second_ends);
+    assign pending_marked   = pending_rows + (mark_valid ? {1'b0, mark_rows} : 8'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -151,21 +161,60 @@ module lane_streamer (
                           & ~(scan_first_done ? scan_position : 128'd0)
                           & ~(scan_second_done ? scan_second : 128'd0))
                        | (mark_valid ? (128'd1 << mark_row) : 128'd0);
-            pending_rows   <= pending_rows - 8'(scan_first_done) - 8'(scan_second_done)
-                            + (mark_valid ? mark_rows : 8'd0);
+            if (scan_second_done) begin
+                pending_rows <= pending_marked - 8'd2;
+            end
+            else if (scan_first_done) begin
+                pending_rows <= pending_marked - 8'd1;
+            end
+            else begin
+                pending_rows <= pending_marked;
+            end
             queue_complete <= queue_complete + 5'(vectors_done);
         end
+    end
+
+    // ========================================================================
+    // Head entries
+    // ========================================================================
+
+    // Copies of the announced entry and the one after it, loaded with the
+    // pointer that the edge leaves and with the write of the same edge, so
+    // they always equal the queue at those pointers. The pull logic then
+    // starts at flops rather than at a read of the queue.
+    logic        pull;
+    logic        first_pull;
+    logic [3:0]  head_index;
+    logic [3:0]  follow_index;
+    logic        head_written;
+    logic        follow_written;
+
+    logic [6:0]  head_beats;
+    logic        head_shift;
+    logic [5:2]  head_last_bytes;
+    logic [6:0]  follow_beats;
+    logic        follow_shift;
+
+    assign head_index     = first_pull ? queue_next[3:0] : queue_announce[3:0];
+    assign follow_index   = first_pull ? queue_announce[3:0] + 4'd2 : queue_next[3:0];
+    assign head_written   = alloc_take & (queue_write[3:0] == head_index);
+    assign follow_written = alloc_take & (queue_write[3:0] == follow_index);
+
+    always_ff @(posedge clk) begin
+        head_beats      <= head_written ? alloc_beats : queue_beats[head_index];
+        head_shift      <= head_written ? alloc_shift : queue_shift[head_index];
+        head_last_bytes <= head_written ? alloc_last_bytes[5:2] : queue_last_bytes[head_index];
+        follow_beats    <= follow_written ? alloc_beats : queue_beats[follow_index];
+        follow_shift    <= follow_written ? alloc_shift : queue_shift[follow_index];
     end
 
     // ========================================================================
     // Beat sequencer
     // ========================================================================
 
-    logic        pull;
-    logic        first_pull;
     logic        beat_last;
     logic        beat_shift;
-    logic [5:0]  beat_last_bytes;
+    logic [5:2]  beat_last_bytes;
     logic        beat_read;
     logic        preloaded;
     logic        preload;
@@ -176,7 +225,7 @@ module lane_streamer (
 
     logic [6:0]  emit_left;
     logic        emit_shift;
-    logic [5:0]  emit_last_bytes;
+    logic [5:2]  emit_last_bytes;
     logic [7:0]  emit_dest;
     logic [7:0]  emit_id;
     logic [6:0]  emit_row;
@@ -193,18 +242,18 @@ module lane_streamer (
     assign first_pull    = pull & (emit_left == 7'd0);
     assign head_complete = queue_announce != queue_complete;
     assign next_complete = queue_next != queue_complete;
-    assign head_ready    = head_complete & (~queue_shift[queue_announce[3:0]] | preloaded | preload);
-    assign next_ready    = next_complete & ~queue_shift[queue_next[3:0]];
+    assign head_ready    = head_complete & (~head_shift | preloaded | preload);
+    assign next_ready    = next_complete & ~follow_shift;
 
     // A shifted vector reads its first row ahead, once the previous vector
     // has issued its last read
-    assign preload = ~pull & (emit_left == 7'd0) & head_complete & queue_shift[queue_announce[3:0]] & ~preloaded;
+    assign preload = ~pull & (emit_left == 7'd0) & head_complete & head_shift & ~preloaded;
 
     always_comb begin
         if (first_pull) begin
-            beat_last       = queue_beats[queue_announce[3:0]] == 7'd1;
-            beat_shift      = queue_shift[queue_announce[3:0]];
-            beat_last_bytes = queue_last_bytes[queue_announce[3:0]];
+            beat_last       = head_beats == 7'd1;
+            beat_shift      = head_shift;
+            beat_last_bytes = head_last_bytes;
         end
         else begin
             beat_last       = emit_left == 7'd1;
@@ -215,7 +264,7 @@ module lane_streamer (
 
     // The last beat of a shifted vector needs no new row when its bytes fit
     // in bytes 4 to 31 of the row already read
-    assign beat_read = ~beat_shift | ~beat_last | (beat_last_bytes > 6'd28);
+    assign beat_read = ~beat_shift | ~beat_last | (beat_last_bytes == 4'd8);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -229,7 +278,7 @@ module lane_streamer (
         else begin
             if (first_pull) begin
                 queue_announce <= queue_next;
-                emit_left      <= queue_beats[queue_announce[3:0]] - 7'd1;
+                emit_left      <= head_beats - 7'd1;
                 preloaded      <= 1'b0;
             end
             else if (pull) begin
@@ -246,19 +295,20 @@ module lane_streamer (
             // only delays a vector
             if (first_pull) begin
                 out_avail <= next_ready;
-                out_beats <= next_ready ? queue_beats[queue_next[3:0]] : 7'd0;
+                out_beats <= next_ready ? follow_beats : 7'd0;
             end
             else begin
                 out_avail <= head_ready;
-                out_beats <= head_ready ? queue_beats[queue_announce[3:0]] : 7'd0;
+                out_beats <= head_ready ? head_beats : 7'd0;
             end
         end
     end
 
+    // Fields of the vector in flight, read again at the beat assembly
     always_ff @(posedge clk) begin
         if (first_pull) begin
-            emit_shift      <= queue_shift[queue_announce[3:0]];
-            emit_last_bytes <= queue_last_bytes[queue_announce[3:0]];
+            emit_shift      <= head_shift;
+            emit_last_bytes <= head_last_bytes;
             emit_dest       <= queue_dest[queue_announce[3:0]];
             emit_id         <= queue_id[queue_announce[3:0]];
         end
@@ -272,31 +322,23 @@ module lane_streamer (
     logic        request_beat;
     logic        request_last;
     logic        request_shift;
-    logic [5:0]  request_last_bytes;
-    logic [7:0]  request_dest;
-    logic [7:0]  request_id;
     logic [6:0]  request_row;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             request_read <= 1'b0;
             request_beat <= 1'b0;
-            row_freed    <= 1'b0;
         end
         else begin
             request_read <= (pull & beat_read) | preload;
             request_beat <= pull;
-            row_freed    <= request_read;
         end
     end
 
     always_ff @(posedge clk) begin
-        request_row        <= emit_row;
-        request_last       <= beat_last;
-        request_shift      <= beat_shift;
-        request_last_bytes <= beat_last_bytes;
-        request_dest       <= first_pull ? queue_dest[queue_announce[3:0]] : emit_dest;
-        request_id         <= first_pull ? queue_id[queue_announce[3:0]] : emit_id;
+        request_row   <= emit_row;
+        request_last  <= beat_last;
+        request_shift <= beat_shift;
     end
 
     // A row is cleared when it is read, and freed one cycle later so that
@@ -310,17 +352,20 @@ module lane_streamer (
     // Beat assembly
     // ========================================================================
 
+    // The emit fields load at the same pulls as a request stage copy would,
+    // so they equal it and the data stage takes them directly
     logic         data_read;
     logic         data_beat;
     logic         data_last;
     logic         data_shift;
-    logic [5:0]   data_last_bytes;
+    logic [5:2]   data_last_bytes;
     logic [7:0]   data_dest;
     logic [7:0]   data_id;
     logic [223:0] held_row;
-    logic [31:0]  beat_keep;
+    logic [7:0]   beat_keep;
     logic [255:0] beat_aligned;
     logic [255:0] beat_data;
+    logic [7:0]   keep_words;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -333,12 +378,14 @@ module lane_streamer (
         end
     end
 
+    assign row_freed = data_read;
+
     always_ff @(posedge clk) begin
         data_last       <= request_last;
         data_shift      <= request_shift;
-        data_last_bytes <= request_last_bytes;
-        data_dest       <= request_dest;
-        data_id         <= request_id;
+        data_last_bytes <= emit_last_bytes;
+        data_dest       <= emit_dest;
+        data_id         <= emit_id;
     end
 
     // Bytes 4 to 31 of the last row read
@@ -348,17 +395,18 @@ module lane_streamer (
         end
     end
 
+    // Keep by 4-byte word
     always_comb begin
-        for (int i = 0; i < 32; i++) begin
-            beat_keep[i] = ~data_last | (6'(i) < data_last_bytes);
+        for (int w = 0; w < 8; w++) begin
+            beat_keep[w] = ~data_last | (4'(w) < data_last_bytes);
         end
     end
 
     // Unkept bytes are driven as zero
     always_comb begin
         beat_aligned = data_shift ? {read_data[31:0], held_row} : read_data;
-        for (int i = 0; i < 32; i++) begin
-            beat_data[8*i +: 8] = beat_aligned[8*i +: 8] & {8{beat_keep[i]}};
+        for (int w = 0; w < 8; w++) begin
+            beat_data[32*w +: 32] = beat_aligned[32*w +: 32] & {32{beat_keep[w]}};
         end
     end
 
@@ -374,10 +422,17 @@ module lane_streamer (
     end
 
     always_ff @(posedge clk) begin
-        out_data <= beat_data;
-        out_keep <= beat_keep;
-        out_dest <= data_dest;
-        out_id   <= data_id;
+        out_data   <= beat_data;
+        keep_words <= beat_keep;
+        out_dest   <= data_dest;
+        out_id     <= data_id;
+    end
+
+    // Each keep flop drives the four bits of its word
+    always_comb begin
+        for (int i = 0; i < 32; i++) begin
+            out_keep[i] = keep_words[i / 4];
+        end
     end
 
     assign busy = (queue_write != queue_announce) | (emit_left != 7'd0) | pull | request_read

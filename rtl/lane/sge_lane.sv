@@ -274,21 +274,23 @@ module sge_lane #(
     logic [3:0][63:0]     write_data;
     logic [3:0][63:0]     write_mask;
     logic [3:0][1:0]      write_words;
+    logic [3:0][6:0]      write_word_row;
 
     lane_return u_return (
-        .clk          (core_clk),
-        .rst_n        (reset_n),
-        .scan_enable  (scan_en),
-        .ret_valid    (return_valid),
-        .ret_data     (return_data),
-        .ret_accept   (retire_accept),
-        .ret_banks    (retire_banks),
-        .ret_dest     (retire_dest),
-        .write_enable (write_enable),
-        .write_row    (write_row),
-        .write_data   (write_data),
-        .write_mask   (write_mask),
-        .write_words  (write_words)
+        .clk            (core_clk),
+        .rst_n          (reset_n),
+        .scan_enable    (scan_en),
+        .ret_valid      (return_valid),
+        .ret_data       (return_data),
+        .ret_accept     (retire_accept),
+        .ret_banks      (retire_banks),
+        .ret_dest       (retire_dest),
+        .write_enable   (write_enable),
+        .write_row      (write_row),
+        .write_data     (write_data),
+        .write_mask     (write_mask),
+        .write_words    (write_words),
+        .write_word_row (write_word_row)
     );
 
     logic                 read_enable;
@@ -299,22 +301,23 @@ module sge_lane #(
     logic [127:0]         row_complete;
 
     lane_staging u_staging (
-        .clk          (core_clk),
-        .rst_n        (reset_n),
-        .write_enable (write_enable),
-        .write_row    (write_row),
-        .write_data   (write_data),
-        .write_mask   (write_mask),
-        .write_words  (write_words),
-        .preset_valid (preset_valid),
-        .preset_row   (preset_row),
-        .preset_words (preset_words),
-        .read_enable  (read_enable),
-        .read_row     (read_row),
-        .read_data    (read_data),
-        .clear_valid  (clear_valid),
-        .clear_row    (clear_row),
-        .row_complete (row_complete)
+        .clk            (core_clk),
+        .rst_n          (reset_n),
+        .write_enable   (write_enable),
+        .write_row      (write_row),
+        .write_data     (write_data),
+        .write_mask     (write_mask),
+        .write_words    (write_words),
+        .write_word_row (write_word_row),
+        .preset_valid   (preset_valid),
+        .preset_row     (preset_row),
+        .preset_words   (preset_words),
+        .read_enable    (read_enable),
+        .read_row       (read_row),
+        .read_data      (read_data),
+        .clear_valid    (clear_valid),
+        .clear_row      (clear_row),
+        .row_complete   (row_complete)
     );
 
     // ========================================================================
