@@ -35,6 +35,12 @@ define run_router
 $(ROUTER_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
+# A four-state simulation run: $(1) file list, $(2) top, $(3) plusargs,
+# $(4) cache folder. It exits 1 on an error or a failed assertion.
+define run_four_state
+poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 1 --cache $(4) $(3)
+endef
+
 # A picture of a DEF: $(1) script, $(2) log. The router draws none.
 define run_viewer
 QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
