@@ -1,0 +1,253 @@
+.. ============================================================================
+.. verification.rst  Top-level testbench of Sapajou-SGE
+.. ============================================================================
+
+===============================
+Sapajou-SGE top-level testbench
+===============================
+
+1. Structure
+============
+
+The testbench ``sge_tb`` drives ``sge_top`` (instance ``dut``) only at its ports
+and checks every output vector, every request at the PHY pins and every
+register that the interface specification defines. It is written from the
+interface specification and the design review, and it reads nothing inside the
+engine. The PHY inside the engine is the behavioural model ``d2d_phy``, which
+exchanges beats with the testbench through the package ``sge_phy_link_pkg``.
+
+The parts are listed below.
+
+.. table:: Parts of the testbench
+
+   ====================  ==============================  =====================================================
+   Part                  File                            Function
+   ====================  ==============================  =====================================================
+   Top, drivers, checks  tb/sge_tb.sv                    clocks, resets, stream and AXI4-Lite drivers, chiplet
+                                                         model, vector scoreboard, register checks, the runs
+   Link package          tb/sge_phy_link_pkg.sv          transmit requests seen, receive beats to drive,
+                                                         ``tx_ready`` rate, PHY register file and access log
+   PHY model             views/d2d_phy_model.sv          the pins of ``d2d_phy``; takes a transmit beat when
+                                                         ``tx_valid`` and ``tx_ready`` are high, drives one
+                                                         receive beat a cycle, answers a configuration access
+                                                         after ``cfg_ack_delay`` ``cfg_clk`` cycles with a
+                                                         one-cycle ``cfg_ack``
+   Reference model       model/sge_model.py              descriptor rules, addresses, vector bytes, ``tkeep``,
+                                                         memory pattern, sector reads and lane retries
+   Directed cases        tests/cases/coalesce.mem        coalescing cases written by model/gen_cases.py
+   Build and runs        mk/bench.mk                     ``make bench`` and ``make bench-four-state``
+   ====================  ==============================  =====================================================
+
+The clocks are generated as the specification gives them. ``core_clk`` takes its
+period from ``+period_ns`` (0.943 ns by default), ``lite_clk`` toggles on every
+rising edge of ``core_clk`` in the same process, so their rising edges are
+aligned, and ``sb_clk`` runs at 10 ns with its first edge at 3.137 ns. Every
+reset is asserted and released a fraction of a period away from any clock edge.
+At start-up all three resets are low, the sideband and register domains are
+released first, ``DRAIN_CYCLES`` and ``IRQ_ENABLE`` are written while the core is
+still in reset, and the run starts after the drain.
+
+Stream inputs are driven just after the rising edge and outputs are sampled at
+the falling edge, so a transfer is decided on values that are stable. Register
+inputs are driven 50 ps after a ``lite_clk`` edge and sampled at the last
+``core_clk`` falling edge before the next one. Each AXI4-Lite channel pair is
+served by one process that takes jobs from the runs.
+
+2. Chiplet model
+================
+
+The chiplet answers every request seen at the transmit pins once, after a
+latency that the run sets (fixed, or uniform between two bounds). It builds
+return flits of four beats as the specification lays them out, queues them
+behind the PHY's receive queue so that flits follow each other without a gap,
+and follows the following rules.
+
+- A flit takes up to seven sectors whose latency has passed, in request order or
+  at random. A flit may be partly filled, with its sectors at random positions.
+- A field whose sector-valid bit is 0 carries random data and, where the run
+  asks for it, the tag of a request that is still waiting.
+- Sector ``s`` of address ``A`` holds ``memory_byte(A + j)`` in byte ``j``. Each
+  8-byte word is the splitmix64 hash of its word address (``A >> 3``), so a sector
+  or word from the wrong place differs in every byte.
+- A return that the engine must drop carries the hash of another key, so that if
+  it were taken, the vector would show it.
+- Options: pairs of one lane in the two halves of a beat, beats of two different
+  lanes only, a repeated tag while the slot waits under the other generation,
+  tags of idle slots, and directed flits.
+- When the core is reset, every request not yet answered is returned during the
+  drain, and what the PHY still held at the reset comes out first. No return is
+  placed within 12 cycles of the end of the drain, where either count would be
+  right.
+- Where a probe sector is due within four cycles, no other flit is started, so
+  that the probe lands on its cycle.
+
+The retry rule of the specification is followed beat by beat. Each lane takes
+one sector a cycle and holds one more, and a sector that finds both taken is
+expected back as a request with its own tag. The count this gives must equal both
+the requests seen again with an answered tag and ``RETRIES``.
+
+Times are kept as the edge number at which the receiver samples a beat. The
+pin-to-pin latency is the sampling edge of a sector's receive beat less that of
+its request's transmit beat.
+
+3. Checks
+=========
+
+The checks that every run applies are listed below.
+
+.. table:: Checks in every run
+
+   ==========================  ===============================================================================
+   Subject                     Check
+   ==========================  ===============================================================================
+   Vectors                     matched by ``tdest`` and ``tid`` to a descriptor in flight; every byte under
+                               ``tkeep``, ``tkeep`` on every beat, ``tlast`` on the last beat only, ``tuser``
+                               0, the beat count, no beat of another vector inside a vector
+   Rejections                  one beat, ``tdata`` zero, ``tkeep`` all ones, ``tlast`` and ``tuser`` set
+   Lanes                       the requests of one descriptor name one lane, and vectors of one lane leave in
+                               descriptor order (the lane is read from the tags of sectors that only one
+                               descriptor in flight needs)
+   Requests                    only for a sector that a descriptor in flight needs; slot below ``SLOTS``;
+                               never while the tag's earlier request waits; a new allocation of a slot flips
+                               its generation; no request during a core reset or before the drain ends;
+                               address bits 4:0 and reserved bits zero; at least one valid request a beat
+   Configuration port          request, write, address and data steady until ``cfg_ack``, ``cfg_req`` low in
+                               the cycle after it, no request while ``cfg_rst_n`` is low
+   Ports in reset              ``s_axis_tready``, ``m_axis_tvalid`` and ``tx_valid`` low while ``core_rst_n`` is
+                               low; ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq`` low
+                               while ``lite_rst_n`` is low; no ``bvalid`` or ``rvalid`` without an access
+   Counters at the end         ``DESC_ACCEPTED``, ``DESC_REJECTED``, ``FRAMING_ERRORS``, ``SECTOR_REQUESTS``,
+                               ``SECTOR_RETURNS``, ``RETURNS_DROPPED``, ``RETRIES`` and ``VECTORS_OUT`` equal the
+                               testbench's own counts; ``SECTOR_REREADS`` at most ``SECTOR_REQUESTS``
+   Interrupt at the end        ``IRQ_STATUS`` equals the events seen since it was last cleared, and ``irq`` equals
+                               any bit set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``
+   Idle                        ``STATUS`` shows no drain, no reset, no busy lane and no busy bridge
+   Watchdog                    no progress for 3000 cycles while work is outstanding, or more than 200,000
+                               cycles in a run, ends the run with ``BENCH FAIL``
+   ==========================  ===============================================================================
+
+A run prints ``BENCH PASS`` as its last line only when no check failed, and
+otherwise ``BENCH FAIL`` with the run's name, the count and the first failure.
+Every failure is printed with its simulation time and core cycle.
+
+4. Runs
+=======
+
+The twelve runs are listed below with the review finding or design decision
+that each covers. The times are those of one Verilator run on the full design;
+all twelve take about 8 s of processor time together.
+
+.. table:: Runs
+
+   ============  ==========================================================  ===========  ============================  ======  =====
+   Run           Covers                                                      Review       Figure                        Cycles  Time
+   ============  ==========================================================  ===========  ============================  ======  =====
+   workload      random 16-byte gathers, 8-index descriptors then 2 KB       R2, R3, R10  ``sectors_per_kcycle``,       9,400   1.9 s
+                 ones, slot lifetime 290 x ``SLOTS`` / 64 without a backlog               ``slot_lifetime_cycles``,
+                                                                                          ``pin_latency_cycles``
+   dense32       contiguous 32-byte elements in 2 KB descriptors             output rate  ``beats_per_kcycle``          4,200   0.8 s
+   dense4        contiguous 4-byte then 8-byte elements, odd and even        R2           ``dense4_bytes_per_kcycle``,  4,700   0.6 s
+                 word starts                                                              ``dense8_bytes_per_kcycle``
+   coalesce      28 directed cases from the reference model: odd starts,     R1, R4, D6   none                          4,900   1.0 s
+                 parity changes, repeated 4-, 8-, 16- and 32-byte elements,
+                 the top of the address space; requests per case at the
+                 pins, ``SECTOR_REQUESTS`` and ``SECTOR_REREADS``
+   retire        a sector's slot retiring as later pairs join it, swept      R1, R8       ``slot_overhead_cycles``      2,100   0.4 s
+                 cycle by cycle, twice
+   reject        every rejection rule, the 2 KB and 256-index limits,        R3, R5       none                          4,200   0.6 s
+                 framing errors, junk in ignored fields, a random mix
+                 with gaps
+   core_reset    core reset alone in traffic, a descriptor offered in the    R6, drain    none                          6,000   1.2 s
+                 first cycle after it, returns during the drain, then a
+                 reset released while the register domain is in reset
+                 (1024-cycle drain)
+   lite_reset    register reset alone in traffic and during accesses, an     R6 case B    none                          2,200   0.4 s
+                 access in the first cycle after it, a reset shorter than
+                 one ``sb_clk`` period while ``cfg_ack`` is high, and one
+                 while the access waits in the sideband domain
+   sb_reset      sideband reset while a PHY access waits, SLVERR at once     R6 case A    none                          2,100   0.3 s
+                 while held, an access in the first cycle after it
+   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          5,400   1.0 s
+                 retries), repeated tags after reuse, idle-slot tags,        D1, D2
+                 partly filled flits, junk in invalid fields
+   backpressure  ``tx_ready`` at 35 to 80%, ``m_axis_tready`` at 15 to 55%,  D7           none                          5,400   0.9 s
+                 gaps on ``s_axis``, random latency 5 to 200 and order,
+                 random register timing, rejections in the mix
+   registers     reset values, read-only writes, SLVERR addresses, RW1C,     R9 (part)    none                          7,700   1.2 s
+                 masking, ``STATS_CLEAR``, a write and a read in one cycle,
+                 the PHY window at both ends, partial strobes,
+                 ``BRIDGE_BUSY``, then 300 cycles of scan shift
+   ============  ==========================================================  ===========  ============================  ======  =====
+
+Every run also prints ``FIGURE cycles``. The workload measures the engine's own
+share of a slot lifetime first, by the probe of the retire run (section 5), and
+sets the chiplet latency so that the lifetime without a chiplet backlog is
+``290 x SLOTS / 64`` cycles: the measured share, the latency, and 3 cycles of
+flit framing (the wait for the next flit and for the sector's beat). The sector
+rate counts whole flits whose first beat falls in a window of 1200 cycles for
+8-index descriptors and 3000 cycles for 2 KB descriptors, after warm-ups of 700
+and 1800 cycles. The figure ``sectors_per_kcycle`` is the lower of the two. The
+dense rates count whole vectors between the first and last one completed in a
+window of 1500 cycles, and the beat rate counts beats in a window of 1000 cycles
+with the output saturated.
+
+5. Probe of the slot lifetime
+=============================
+
+A probe is a descriptor of 64 4-byte elements, 32 pairs. Pair 0 opens sector X at
+bank 0, pairs 1 to 28 each read a sector of their own, and pairs 29 to 31 join X
+at banks 1 to 3 in three consecutive cycles. The return of X is swept from probe
+to probe. When X's slot retires before a late pair is compared, that pair opens
+a new read, so X is read once or twice and never three times, and the fillers
+once each. The smallest gap between X at the receive pins and its second request
+at the transmit pins is the engine's issue and return share of a slot lifetime
+(10 cycles on the present design, 9 when the sweep has single-cycle steps). The
+retire run checks every probe's data and counts, and fails unless the sweep
+gives both outcomes.
+
+6. Reference model and directed cases
+=====================================
+
+The reference model reads a descriptor as the specification defines it. It
+gives element addresses modulo 2^40, the vector bytes and ``tkeep``, the rejection
+rules, the memory pattern, the lane retry rule, and the sector reads of a
+descriptor alone in its lane. For the reads, elements are taken in order. An
+element joins the open slot of its sector when its staging banks are free there,
+or when the other 4-byte element of its staging word joined that slot just
+before it, and otherwise opens a new slot, a reread when a slot was open. A
+4-byte vector whose first element has address bit 2 set is placed 4 bytes later.
+The counts assume that every return arrives after the last element reached the
+table, so the coalesce run holds all returns until the transmit pins have been
+quiet for 150 cycles.
+
+``python3 model/sge_model.py`` runs the model's own cases (10 pass), and
+``python3 model/gen_cases.py`` writes the directed cases. The coalesce run checks
+the requests of each case at the pins, and the growth of ``SECTOR_REQUESTS``
+less ``RETRIES`` and of ``SECTOR_REREADS`` for each group of cases.
+
+7. Running
+==========
+
+``make bench`` builds the testbench with Verilator under build/bench/verilator
+(about a minute on four threads) and runs every run named in the design's
+description, each with ``+period_ns`` last. ``make bench-four-state`` runs the same
+runs in the four-state simulator under build/bench/four_state. Both print a table of
+results and figures and fail unless every run ends with ``BENCH PASS``.
+
+8. Not checked
+==============
+
+The following are not checked by this testbench.
+
+- Counter wrap at 2^32, ``STATS_CLEAR`` in the same cycle as an event, and a
+  status event in the same cycle as its clearing write.
+- Scan chain contents. The registers run only checks that the PHY sees no
+  transmit beat and no configuration request during 300 cycles of shift.
+- ``tdata`` bytes outside ``tkeep`` on the last beat of a vector.
+- ``SECTOR_REREADS`` when a slot retired before a later element of its sector
+  reached the table (the retire run bounds only ``SECTOR_REQUESTS``).
+- ``STATUS.DRAIN`` while ``core_rst_n`` is low, and the busy bits of the lanes
+  other than their being clear when idle.
+- The PHY's own timing, and anything the engine does at the PHY pins in test
+  mode beyond ``tx_valid`` and ``cfg_req``.
+- Bits of registers outside their stated fields.

@@ -1,0 +1,115 @@
+# ============================================================================
+# bench.mk  Testbench builds and runs, two- and four-state
+# ============================================================================
+
+BENCH_DIR     ?= build/bench
+BENCH_THREADS ?= 4
+BENCH_PERIOD  ?= 0.943
+BENCH_TIMEOUT ?= 600
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The RTL, the bench and its runs come from design.json, where it exists.
+# The PHY's port stub gives way to its behavioural model. A run is named by
+# its plusargs without the test= prefix, for example reject_seed-2.
+BENCH_JSON = python3 -c 'import glob, json; d = json.load(open("design.json")); $(1)' 2>/dev/null
+
+ifneq ($(wildcard design.json),)
+BENCH_RTL     := $(shell $(call BENCH_JSON,print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))))
+BENCH_SOURCES := $(shell $(call BENCH_JSON,print(" ".join(d["bench"]["files"]))))
+BENCH_ARGS    := $(shell $(call BENCH_JSON,print(" ".join(a.strip().replace(" ", "@") for a in d["bench"]["plusargs"]))))
+endif
+
+ifeq ($(strip $(BENCH_RTL)),)
+BENCH_RTL     := $(wildcard rtl/lib/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard rtl/*.sv)
+BENCH_SOURCES := tb/sge_phy_link_pkg.sv tb/sge_tb.sv
+BENCH_ARGS    := +test=workload +test=dense32 +test=dense4 +test=coalesce +test=retire +test=reject \
+                 +test=core_reset +test=lite_reset +test=sb_reset +test=protocol +test=backpressure \
+                 +test=registers
+endif
+
+bench_name = $(subst =,-,$(subst @+,_,$(patsubst +test=%,%,$(1))))
+BENCH_RUNS    := $(foreach args,$(BENCH_ARGS),$(call bench_name,$(args)))
+
+BENCH_MODELS  := views/fakeregfile_128x64.sv views/fakeregfile_64x64.sv views/asap7_icg_model.sv \
+                 views/d2d_phy_model.sv
+BENCH_FILES   := $(filter %_pkg.sv,$(BENCH_SOURCES)) $(BENCH_MODELS) \
+                 $(filter-out rtl/d2d_phy.sv,$(BENCH_RTL)) $(filter-out %_pkg.sv,$(BENCH_SOURCES))
+BENCH_DATA    := tests/cases/coalesce.mem
+
+# plusargs of a run, the clock period last as in sign-off
+bench_args = $(subst @, ,$(firstword $(foreach args,$(BENCH_ARGS),$(if $(filter $(1),$(call bench_name,$(args))),$(args))))) \
+             +period_ns=$(BENCH_PERIOD)
+
+# Verdict of one log: the last line before the simulator's closing report
+# must be BENCH PASS, with no failure or error anywhere
+define bench_verdict
+	@printf '%-24s %-6s %8s  %s\n' run result seconds figures; \
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(1)/run.$$run.log; \
+	    last=$$(grep -v -E '^- |^FIGURE |^SIGNOFF |^\s*$$' $$log 2>/dev/null | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+	        result=PASS; \
+	    else \
+	        result=FAIL; status=1; \
+	    fi; \
+	    figures=$$(grep -E '^FIGURE ' $$log 2>/dev/null | grep -v ' cycles ' | cut -d' ' -f2- | paste -sd' '); \
+	    printf '%-24s %-6s %8s  %s\n' $$run $$result "$$(cat $(1)/run.$$run.time 2>/dev/null)" "$$figures"; \
+	    if [ $$result = FAIL ]; then grep -m3 -E 'ERROR|BENCH FAIL|%Error' $$log | sed 's/^/    /'; fi; \
+	done; \
+	awk '{ total += $$1 } END { printf "total %.1f s\n", total }' $(BENCH_RUNS:%=$(1)/run.%.time); \
+	exit $$status
+endef
+
+.PHONY: bench bench-build bench-four-state
+
+# ----------------------------------------------------------------------------
+# Two-state build and runs
+# ----------------------------------------------------------------------------
+
+BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module sge_tb \
+                         --x-initial unique --x-assign unique \
+                         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+                         -Wno-MODDUP -Wno-TIMESCALEMOD -j $(BENCH_THREADS)
+
+$(BENCH_DIR)/verilator/bench: $(BENCH_FILES) mk/bench.mk
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/verilator/obj -o ../bench \
+	    -CFLAGS -O1 $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	    || { grep -m5 '%Error' $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+$(BENCH_DIR)/verilator/run.%.log: $(BENCH_DIR)/verilator/bench $(BENCH_DATA)
+	-@/usr/bin/time -f '%e' -o $(BENCH_DIR)/verilator/run.$*.time \
+	    timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/verilator/bench +verilator+seed+1 \
+	    $(call bench_args,$*) > $@ 2>&1
+
+bench-build: $(BENCH_DIR)/verilator/bench
+
+bench: bench-build
+	@rm -f $(BENCH_DIR)/verilator/run.*.log $(BENCH_DIR)/verilator/run.*.time
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BENCH_RUNS:%=$(BENCH_DIR)/verilator/run.%.log)
+	$(call bench_verdict,$(BENCH_DIR)/verilator)
+
+# ----------------------------------------------------------------------------
+# Four-state runs in the simulator
+# ----------------------------------------------------------------------------
+
+# The simulator's command is the recipe run_four_state of the tool include:
+# $(1) file list, $(2) top, $(3) plusargs, $(4) work folder
+$(BENCH_DIR)/four_state/files.f: $(BENCH_FILES) mk/bench.mk
+	@mkdir -p $(BENCH_DIR)/four_state
+	@printf '%s\n' $(BENCH_FILES) > $@
+
+$(BENCH_DIR)/four_state/run.%.log: $(BENCH_DIR)/four_state/files.f $(BENCH_DATA)
+	$(if $(value run_four_state),,$(error the tool include defines no run_four_state recipe))
+	-@/usr/bin/time -f '%e' -o $(BENCH_DIR)/four_state/run.$*.time timeout $(BENCH_TIMEOUT) \
+	    $(call run_four_state,$(BENCH_DIR)/four_state/files.f,sge_tb,$(call bench_args,$*),$(BENCH_DIR)/four_state/work) \
+	    > $@ 2>&1
+
+bench-four-state: $(BENCH_DIR)/four_state/files.f
+	@rm -f $(BENCH_DIR)/four_state/run.*.log $(BENCH_DIR)/four_state/run.*.time
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BENCH_RUNS:%=$(BENCH_DIR)/four_state/run.%.log)
+	$(call bench_verdict,$(BENCH_DIR)/four_state)

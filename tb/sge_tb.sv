@@ -1,0 +1,3212 @@
+// ============================================================================
+// sge_tb.sv  Self-checking top-level testbench of the gather engine
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module sge_tb;
+
+    import sge_phy_link_pkg::*;
+
+    // ========================================================================
+    // Register map
+    // ========================================================================
+
+    localparam logic [11:0] REG_ID              = 12'h000;
+    localparam logic [11:0] REG_CONTROL         = 12'h004;
+    localparam logic [11:0] REG_STATUS          = 12'h008;
+    localparam logic [11:0] REG_IRQ_STATUS      = 12'h00C;
+    localparam logic [11:0] REG_IRQ_ENABLE      = 12'h010;
+    localparam logic [11:0] REG_DRAIN_CYCLES    = 12'h014;
+    localparam logic [11:0] REG_SLOTS           = 12'h018;
+    localparam logic [11:0] REG_DESC_ACCEPTED   = 12'h020;
+    localparam logic [11:0] REG_DESC_REJECTED   = 12'h024;
+    localparam logic [11:0] REG_FRAMING_ERRORS  = 12'h028;
+    localparam logic [11:0] REG_SECTOR_REQUESTS = 12'h02C;
+    localparam logic [11:0] REG_SECTOR_RETURNS  = 12'h030;
+    localparam logic [11:0] REG_RETURNS_DROPPED = 12'h034;
+    localparam logic [11:0] REG_SECTOR_REREADS  = 12'h038;
+    localparam logic [11:0] REG_RETRIES         = 12'h03C;
+    localparam logic [11:0] REG_VECTORS_OUT     = 12'h040;
+    localparam logic [11:0] REG_PHY_WINDOW      = 12'h800;
+
+    localparam logic [31:0] ID_VALUE            = 32'h5347_4501;
+    localparam logic [1:0]  OKAY                = 2'b00;
+    localparam logic [1:0]  SLVERR              = 2'b10;
+
+    localparam logic [3:0]  IRQ_REJECT          = 4'b0001;
+    localparam logic [3:0]  IRQ_FRAMING         = 4'b0010;
+    localparam logic [3:0]  IRQ_DROPPED         = 4'b0100;
+    localparam logic [3:0]  IRQ_DRAIN_DONE      = 4'b1000;
+
+    localparam int          STATUS_DRAIN        = 0;
+    localparam int          STATUS_CORE_RESET   = 1;
+    localparam int          STATUS_SB_RESET     = 2;
+    localparam int          STATUS_BRIDGE_BUSY  = 16;
+
+    localparam longint      FOREVER             = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    // ========================================================================
+    // Ports of the engine
+    // ========================================================================
+
+    logic         core_clk;
+    logic         core_rst_n;
+    logic         lite_clk;
+    logic         lite_rst_n;
+    logic         sb_clk;
+    logic         sb_rst_n;
+
+    logic         s_axis_tvalid;
+    logic         s_axis_tready;
+    logic [255:0] s_axis_tdata;
+    logic         s_axis_tlast;
+
+    logic         m_axis_tvalid;
+    logic         m_axis_tready;
+    logic [255:0] m_axis_tdata;
+    logic [31:0]  m_axis_tkeep;
+    logic         m_axis_tlast;
+    logic [7:0]   m_axis_tdest;
+    logic [7:0]   m_axis_tid;
+    logic         m_axis_tuser;
+
+    logic         s_axil_awvalid;
+    logic         s_axil_awready;
+    logic [11:0]  s_axil_awaddr;
+    logic         s_axil_wvalid;
+    logic         s_axil_wready;
+    logic [31:0]  s_axil_wdata;
+    logic [3:0]   s_axil_wstrb;
+    logic         s_axil_bvalid;
+    logic         s_axil_bready;
+    logic [1:0]   s_axil_bresp;
+    logic         s_axil_arvalid;
+    logic         s_axil_arready;
+    logic [11:0]  s_axil_araddr;
+    logic         s_axil_rvalid;
+    logic         s_axil_rready;
+    logic [31:0]  s_axil_rdata;
+    logic [1:0]   s_axil_rresp;
+
+    logic         irq;
+    logic         test_mode;
+    logic         scan_en;
+    logic [31:0]  scan_lane_in;
+    logic [31:0]  scan_lane_out;
+    logic [2:0]   scan_top_in;
+    logic [2:0]   scan_top_out;
+
+    sge_top dut (
+        .core_clk       (core_clk),
+        .core_rst_n     (core_rst_n),
+        .lite_clk       (lite_clk),
+        .lite_rst_n     (lite_rst_n),
+        .sb_clk         (sb_clk),
+        .sb_rst_n       (sb_rst_n),
+        .s_axis_tvalid  (s_axis_tvalid),
+        .s_axis_tready  (s_axis_tready),
+        .s_axis_tdata   (s_axis_tdata),
+        .s_axis_tlast   (s_axis_tlast),
+        .m_axis_tvalid  (m_axis_tvalid),
+        .m_axis_tready  (m_axis_tready),
+        .m_axis_tdata   (m_axis_tdata),
+        .m_axis_tkeep   (m_axis_tkeep),
+        .m_axis_tlast   (m_axis_tlast),
+        .m_axis_tdest   (m_axis_tdest),
+        .m_axis_tid     (m_axis_tid),
+        .m_axis_tuser   (m_axis_tuser),
+        .s_axil_awvalid (s_axil_awvalid),
+        .s_axil_awready (s_axil_awready),
+        .s_axil_awaddr  (s_axil_awaddr),
+        .s_axil_wvalid  (s_axil_wvalid),
+        .s_axil_wready  (s_axil_wready),
+        .s_axil_wdata   (s_axil_wdata),
+        .s_axil_wstrb   (s_axil_wstrb),
+        .s_axil_bvalid  (s_axil_bvalid),
+        .s_axil_bready  (s_axil_bready),
+        .s_axil_bresp   (s_axil_bresp),
+        .s_axil_arvalid (s_axil_arvalid),
+        .s_axil_arready (s_axil_arready),
+        .s_axil_araddr  (s_axil_araddr),
+        .s_axil_rvalid  (s_axil_rvalid),
+        .s_axil_rready  (s_axil_rready),
+        .s_axil_rdata   (s_axil_rdata),
+        .s_axil_rresp   (s_axil_rresp),
+        .irq            (irq),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_lane_in   (scan_lane_in),
+        .scan_lane_out  (scan_lane_out),
+        .scan_top_in    (scan_top_in),
+        .scan_top_out   (scan_top_out)
+    );
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    real     period_ns = 0.943;
+    realtime core_high;
+    realtime core_low;
+
+    // lite_clk toggles on every core rising edge in the same process, so both
+    // domains see their edges in one time step with no race
+    initial begin
+        core_clk = 1'b0;
+        lite_clk = 1'b0;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        core_high = real'(int'(period_ns * 500.0)) / 1000.0;
+        core_low  = period_ns - core_high;
+        forever begin
+            #(core_low);
+            core_clk = 1'b1;
+            lite_clk = ~lite_clk;
+            #(core_high);
+            core_clk = 1'b0;
+        end
+    end
+
+    initial begin
+        sb_clk = 1'b0;
+        #3.137;
+        forever begin
+            sb_clk = 1'b1;
+            #5.0;
+            sb_clk = 1'b0;
+            #5.0;
+        end
+    end
+
+    longint unsigned cycle      = 0;
+    longint unsigned lite_cycle = 0;
+
+    always @(posedge core_clk) cycle <= cycle + 1;
+    always @(posedge lite_clk) lite_cycle <= lite_cycle + 1;
+
+    // ========================================================================
+    // Run control and reporting
+    // ========================================================================
+
+    string           test_name     = "workload";
+    int unsigned     errors        = 0;
+    string           first_error   = "";
+    bit              checks_on     = 1'b0;
+    bit              monitors_off  = 1'b0;
+    bit              finishing     = 1'b0;
+    longint unsigned max_cycles    = 200000;
+    longint unsigned last_progress = 0;
+    int unsigned     stall_limit   = 3000;
+
+    function automatic void error(string text);
+        errors++;
+        if (errors == 1) begin
+            first_error = text;
+        end
+        if (errors <= 40) begin
+            $display("ERROR at %0.3f ns (cycle %0d): %s", $realtime, cycle, text);
+        end
+    endfunction
+
+    function automatic void note(string text);
+        $display("NOTE  at %0.3f ns (cycle %0d): %s", $realtime, cycle, text);
+    endfunction
+
+    bit finish_now = 1'b0;
+
+    function automatic void finish_run();
+        finish_now = 1'b1;
+    endfunction
+
+    always @(negedge core_clk) begin
+        if (finish_now && !finishing) begin
+            do_finish();
+        end
+    end
+
+    task automatic do_finish();
+        finishing = 1'b1;
+        foreach (faults[i]) begin
+            error(faults[i]);
+        end
+        faults.delete();
+        $display("FIGURE cycles %0d", cycle);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %s: %0d errors, first: %s", test_name, errors, first_error);
+        end
+        $finish;
+    endtask
+
+    task automatic wait_cycles(int number);
+        repeat (number) @(posedge core_clk);
+    endtask
+
+    // ========================================================================
+    // Memory pattern of the chiplet
+    // ========================================================================
+
+    function automatic logic [63:0] mix64(logic [63:0] value);
+        logic [63:0] z;
+        z = value + 64'h9E37_79B9_7F4A_7C15;
+        z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+        z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+        return z ^ (z >> 31);
+    endfunction
+
+    // Each 8-byte word is a hash of its word address; a poisoned copy hashes
+    // another key, so a dropped return that was taken shows in the data
+    function automatic logic [63:0] memory_word(logic [36:0] word_address, bit poisoned);
+        logic [63:0] key;
+        key = {27'd0, word_address};
+        if (poisoned) begin
+            key = key ^ 64'h0000_A5A5_A5A5_A5A5;
+        end
+        return mix64(key);
+    endfunction
+
+    function automatic logic [255:0] sector_data(logic [39:0] sector_address, bit poisoned);
+        logic [255:0] data;
+        for (int w = 0; w < 4; w++) begin
+            data[64 * w +: 64] = memory_word(sector_address[39:3] + 37'(w), poisoned);
+        end
+        return data;
+    endfunction
+
+    // ========================================================================
+    // Descriptors
+    // ========================================================================
+
+    class Descriptor;
+        int unsigned  number;
+        int unsigned  key;
+        logic [39:0]  base;
+        logic [2:0]   size_code;
+        logic [15:0]  count;
+        logic [7:0]   dest;
+        logic [7:0]   id;
+        logic [31:0]  indices[];
+        bit           rejected;
+        int unsigned  reject_beats;
+        int           tlast_beat;
+        bit           framing;
+        byte unsigned expected[];
+        int unsigned  out_beats;
+        logic [34:0]  sectors[$];
+        int           lane;
+        longint unsigned order;
+    endclass
+
+    Descriptor   descriptors[int unsigned];
+    Descriptor   in_flight[int unsigned];
+    bit          key_busy[int unsigned];
+    int unsigned descriptor_number = 0;
+    int unsigned key_cursor        = 0;
+    bit          header_junk       = 1'b1;
+
+    function automatic bit rule_rejects(logic [39:0] base, logic [2:0] size_code, logic [15:0] count);
+        int unsigned size;
+        if (size_code > 3) begin
+            return 1'b1;
+        end
+        size = 4 << size_code;
+        if ((base & 40'(size - 1)) != 0) begin
+            return 1'b1;
+        end
+        if (count == 0 || count > 256) begin
+            return 1'b1;
+        end
+        return (int'(count) * size > 2048);
+    endfunction
+
+    function automatic int unsigned free_key();
+        for (int tries = 0; tries < 65536; tries++) begin
+            key_cursor = (key_cursor + 40503) & 32'hFFFF;
+            if (!key_busy.exists(key_cursor)) begin
+                return key_cursor;
+            end
+        end
+        error("bench: no free tdest/tid pair");
+        return 0;
+    endfunction
+
+    function automatic Descriptor new_descriptor(logic [39:0] base, logic [2:0] size_code, logic [15:0] count);
+        Descriptor d;
+        d = new();
+        descriptor_number++;
+        d.number       = descriptor_number;
+        d.key          = free_key();
+        key_busy[d.key] = 1'b1;
+        d.base         = base;
+        d.size_code    = size_code;
+        d.count        = count;
+        d.dest         = d.key[15:8];
+        d.id           = d.key[7:0];
+        d.rejected     = rule_rejects(base, size_code, count);
+        d.reject_beats = 1;
+        d.tlast_beat   = -2;
+        d.framing      = 1'b0;
+        d.lane         = -1;
+        d.order        = 0;
+        d.indices      = new[d.rejected ? 0 : int'(count)];
+        foreach (d.indices[k]) begin
+            d.indices[k] = '0;
+        end
+        return d;
+    endfunction
+
+    function automatic void compute_expected(Descriptor d);
+        int unsigned size;
+        int unsigned total;
+        logic [39:0] address;
+        logic [63:0] word;
+        bit          seen[logic [34:0]];
+        if (d.rejected) begin
+            d.out_beats = 1;
+            return;
+        end
+        size  = 4 << d.size_code;
+        total = int'(d.count) * size;
+        d.expected = new[total];
+        for (int k = 0; k < int'(d.count); k++) begin
+            address = d.base + 40'(d.indices[k]) * 40'(size);
+            if (!seen.exists(address[39:5])) begin
+                seen[address[39:5]] = 1'b1;
+                d.sectors.push_back(address[39:5]);
+            end
+            for (int b = 0; b < int'(size); b += 8) begin
+                word = memory_word(address[39:3] + 37'(b / 8), 1'b0);
+                for (int j = 0; j < 8 && b + j < int'(size); j++) begin
+                    d.expected[k * size + b + j] = word[8 * (j + ((size == 4) ? int'(address[2]) * 4 : 0)) +: 8];
+                end
+            end
+        end
+        d.out_beats = (total + 31) / 32;
+    endfunction
+
+    // ========================================================================
+    // Descriptor stream driver
+    // ========================================================================
+
+    typedef struct {
+        logic [255:0] data;
+        bit           last;
+        int unsigned  number;
+        bit           first;
+        bit           final_beat;
+    } stream_beat_t;
+
+    stream_beat_t stream_queue[$];
+    bit           stream_fire         = 1'b0;
+    int unsigned  stream_gap_percent  = 0;
+    bit           stream_partial      = 1'b0;
+    int unsigned  stream_partial_number;
+
+    function automatic logic [255:0] random_word();
+        logic [255:0] word;
+        for (int i = 0; i < 8; i++) begin
+            word[32 * i +: 32] = $urandom;
+        end
+        return word;
+    endfunction
+
+    Descriptor inbox[$];
+
+    function automatic void push_descriptor(Descriptor d);
+        inbox.push_back(d);
+    endfunction
+
+    function automatic bit stream_idle();
+        return inbox.size() == 0 && stream_queue.size() == 0;
+    endfunction
+
+    function automatic void expand_descriptor(Descriptor d);
+        stream_beat_t beat;
+        logic [255:0] header;
+        int unsigned  beats;
+        logic [255:0] word;
+        int           tlast_at;
+        compute_expected(d);
+        descriptors[d.number] = d;
+
+        header = header_junk ? random_word() : '0;
+        header[39:0]  = d.base;
+        header[42:40] = d.size_code;
+        header[63:48] = d.count;
+        header[71:64] = d.dest;
+        header[79:72] = d.id;
+
+        beats    = d.rejected ? d.reject_beats : 1 + (int'(d.count) + 7) / 8;
+        tlast_at = (d.tlast_beat == -2) ? int'(beats) - 1 : d.tlast_beat;
+        for (int n = 0; n < int'(beats); n++) begin
+            if (n == 0) begin
+                word = header;
+            end else if (d.rejected) begin
+                word = random_word();
+            end else begin
+                word = header_junk ? random_word() : '0;
+                for (int f = 0; f < 8; f++) begin
+                    if ((n - 1) * 8 + f < int'(d.count)) begin
+                        word[32 * f +: 32] = d.indices[(n - 1) * 8 + f];
+                    end
+                end
+            end
+            beat.data       = word;
+            beat.last       = d.rejected ? (n == int'(beats) - 1) : (n == tlast_at);
+            beat.number     = d.number;
+            beat.first      = (n == 0);
+            beat.final_beat = (n == int'(beats) - 1);
+            stream_queue.push_back(beat);
+        end
+    endfunction
+
+    // ========================================================================
+    // Expectations and tallies
+    // ========================================================================
+
+    int unsigned     needed[logic [34:0]];
+    int unsigned     owner[logic [34:0]];
+    bit              needed_check     = 1'b1;
+    longint unsigned headers_taken    = 0;
+
+    int unsigned tally_accepted   = 0;
+    int unsigned tally_rejected   = 0;
+    int unsigned tally_framing    = 0;
+    int unsigned tally_requests   = 0;
+    int unsigned tally_real       = 0;
+    int unsigned tally_dropped    = 0;
+    int unsigned tally_retries    = 0;
+    int unsigned tally_retried    = 0;
+    int unsigned tally_vectors    = 0;
+    logic [3:0]  expected_irq     = 4'h0;
+    logic [3:0]  irq_enable       = 4'h0;
+    int unsigned drain_setting    = 1024;
+
+    function automatic void clear_tallies();
+        tally_accepted = 0;
+        tally_rejected = 0;
+        tally_framing  = 0;
+        tally_requests = 0;
+        tally_real     = 0;
+        tally_dropped  = 0;
+        tally_retries  = 0;
+        tally_retried  = 0;
+        tally_vectors  = 0;
+    endfunction
+
+    function automatic void header_taken(Descriptor d);
+        if (in_flight.exists(d.key)) begin
+            error($sformatf("bench: key %h reused while in flight", d.key));
+        end
+        in_flight[d.key] = d;
+        headers_taken++;
+        d.order = headers_taken;
+        if (d.rejected) begin
+            tally_rejected++;
+            expected_irq |= IRQ_REJECT;
+        end else begin
+            tally_accepted++;
+            if (d.framing) begin
+                tally_framing++;
+                expected_irq |= IRQ_FRAMING;
+            end
+            foreach (d.sectors[i]) begin
+                owner[d.sectors[i]] = d.key;
+                if (needed.exists(d.sectors[i])) begin
+                    needed[d.sectors[i]]++;
+                end else begin
+                    needed[d.sectors[i]] = 1;
+                end
+            end
+        end
+    endfunction
+
+    function automatic void release_descriptor(Descriptor d);
+        foreach (d.sectors[i]) begin
+            if (needed.exists(d.sectors[i])) begin
+                if (needed[d.sectors[i]] <= 1) begin
+                    needed.delete(d.sectors[i]);
+                    owner.delete(d.sectors[i]);
+                end else begin
+                    needed[d.sectors[i]]--;
+                end
+            end
+        end
+        in_flight.delete(d.key);
+        key_busy.delete(d.key);
+        descriptors.delete(d.number);
+    endfunction
+
+    // ========================================================================
+    // Vector scoreboard
+    // ========================================================================
+
+    Descriptor       out_current;
+    int unsigned     out_beat         = 0;
+    bit              out_orphan       = 1'b0;
+    bit              out_data_failed  = 1'b0;
+    int unsigned     vectors_checked  = 0;
+    int unsigned     lane_vectors     = 0;
+    longint unsigned beats_out        = 0;
+    longint unsigned bytes_out        = 0;
+    longint unsigned first_out_cycle  = 0;
+
+    // throughput windows
+    longint unsigned window_start     = FOREVER;
+    longint unsigned window_end       = FOREVER;
+    longint unsigned window_beats     = 0;
+    longint unsigned window_bytes     = 0;
+    longint unsigned window_sectors   = 0;
+    longint unsigned window_latency   = 0;
+    longint unsigned window_latency_n = 0;
+    longint unsigned window_first_end = 0;
+    longint unsigned window_last_end  = 0;
+    longint unsigned window_ended     = 0;
+
+    function automatic void vector_beat();
+        int unsigned key;
+        int unsigned size;
+        int unsigned total;
+        logic [31:0] keep;
+        int unsigned ones;
+        key = {m_axis_tdest, m_axis_tid};
+        beats_out++;
+        last_progress = cycle;
+        if (first_out_cycle == 0) begin
+            first_out_cycle = cycle;
+        end
+        ones = $countones(m_axis_tkeep);
+        bytes_out += ones;
+        if (cycle >= window_start && cycle < window_end) begin
+            window_beats++;
+            window_bytes += ones;
+        end
+
+        if ($isunknown({m_axis_tlast, m_axis_tuser, m_axis_tdest, m_axis_tid, m_axis_tkeep})) begin
+            error("m_axis control fields unknown on a valid beat");
+        end
+
+        if (out_orphan) begin
+            if (m_axis_tlast) begin
+                out_orphan = 1'b0;
+            end
+            return;
+        end
+
+        if (out_current == null) begin
+            if (!in_flight.exists(key)) begin
+                error($sformatf("vector with tdest %h tid %h matches no descriptor in flight", m_axis_tdest, m_axis_tid));
+                out_orphan = !m_axis_tlast;
+                return;
+            end
+            out_current     = in_flight[key];
+            out_beat        = 0;
+            out_data_failed = 1'b0;
+        end else if (key != out_current.key) begin
+            error($sformatf("beat of tdest %h tid %h inside the vector of descriptor %0d (tdest %h tid %h), beat %0d",
+                            m_axis_tdest, m_axis_tid, out_current.number, out_current.dest, out_current.id, out_beat));
+        end
+
+        if (out_current.rejected) begin
+            if (m_axis_tdata !== '0 || m_axis_tkeep !== '1 || m_axis_tlast !== 1'b1 || m_axis_tuser !== 1'b1) begin
+                error($sformatf("rejection beat of descriptor %0d: tdata zero %0b, tkeep %h, tlast %b, tuser %b",
+                                out_current.number, m_axis_tdata === '0, m_axis_tkeep, m_axis_tlast, m_axis_tuser));
+            end
+        end else begin
+            size  = 4 << out_current.size_code;
+            total = int'(out_current.count) * size;
+            keep  = '1;
+            if (out_beat == out_current.out_beats - 1) begin
+                keep = 32'hFFFF_FFFF >> (32 - (((total - 1) % 32) + 1));
+            end
+            if (m_axis_tuser !== 1'b0) begin
+                error($sformatf("tuser set on beat %0d of descriptor %0d", out_beat, out_current.number));
+            end
+            if (m_axis_tkeep !== keep) begin
+                error($sformatf("tkeep %h, expected %h, on beat %0d of %0d of descriptor %0d",
+                                m_axis_tkeep, keep, out_beat, out_current.out_beats, out_current.number));
+            end
+            if (m_axis_tlast !== (out_beat == out_current.out_beats - 1)) begin
+                error($sformatf("tlast %b on beat %0d of %0d of descriptor %0d",
+                                m_axis_tlast, out_beat, out_current.out_beats, out_current.number));
+            end
+            if (out_beat < out_current.out_beats && !out_data_failed) begin
+                for (int j = 0; j < 32; j++) begin
+                    if (keep[j] && out_beat * 32 + j < total
+                        && m_axis_tdata[8 * j +: 8] !== out_current.expected[out_beat * 32 + j]) begin
+                        error($sformatf("data of descriptor %0d (base %h, size %0d, count %0d) byte %0d is %h, expected %h",
+                                        out_current.number, out_current.base, size, out_current.count,
+                                        out_beat * 32 + j, m_axis_tdata[8 * j +: 8],
+                                        out_current.expected[out_beat * 32 + j]));
+                        out_data_failed = 1'b1;
+                        break;
+                    end
+                end
+            end
+        end
+
+        out_beat++;
+        if (m_axis_tlast) begin
+            if (out_beat != out_current.out_beats) begin
+                error($sformatf("vector of descriptor %0d ended after %0d beats, expected %0d",
+                                out_current.number, out_beat, out_current.out_beats));
+            end
+            if (out_current.lane >= 0) begin
+                lane_vectors++;
+                foreach (in_flight[other]) begin
+                    if (in_flight[other].lane == out_current.lane && in_flight[other].order < out_current.order) begin
+                        error($sformatf("vector of descriptor %0d left before that of descriptor %0d, both in lane %0d",
+                                        out_current.number, in_flight[other].number, out_current.lane));
+                        break;
+                    end
+                end
+            end
+            tally_vectors++;
+            vectors_checked++;
+            if (cycle >= window_start && cycle < window_end) begin
+                if (window_first_end == 0) begin
+                    window_first_end = cycle;
+                end else begin
+                    window_last_end = cycle;
+                    window_ended += out_current.rejected ? 0 : int'(out_current.count) * (4 << out_current.size_code);
+                end
+            end
+            release_descriptor(out_current);
+            out_current = null;
+        end
+    endfunction
+
+    // ========================================================================
+    // Chiplet model
+    // ========================================================================
+
+    typedef struct {
+        logic [39:0]     address;
+        logic [9:0]      tag;
+        longint unsigned stamp;
+        longint unsigned due;
+        bit              held;
+        bit              stale;
+        bit              probe;
+    } pending_t;
+
+    typedef struct {
+        logic [39:0] address;
+        logic [9:0]  tag;
+        logic [9:0]  while_tag;
+        bit          conditional;
+    } injection_t;
+
+    typedef struct {
+        int              kind[7];
+        longint unsigned stamp[7];
+        logic [39:0]     address[7];
+        logic [9:0]      tag[7];
+    } flit_info_t;
+
+    typedef struct {
+        logic [9:0]  tag;
+        logic [39:0] address;
+        bit          valid;
+        bit          answered;
+    } slot_state_t;
+
+    localparam int KIND_NONE     = 0;
+    localparam int KIND_REAL     = 1;
+    localparam int KIND_POISONED = 2;
+
+    pending_t    pending[$];
+    injection_t  injections[$];
+    flit_info_t  flit_infos[$];
+    slot_state_t slot_state[512];
+
+    int unsigned slots               = 64;
+    int unsigned latency_min         = 40;
+    int unsigned latency_max         = 40;
+    bit          hold_all            = 1'b0;
+    bit          shuffle             = 1'b0;
+    int unsigned partial_percent     = 0;
+    bit          pair_same_lane      = 1'b0;
+    bit          spread_lanes        = 1'b0;
+    bit          junk_invalid_tags   = 1'b0;
+    int unsigned stale_percent       = 0;
+    bit          chiplet_paused      = 1'b0;
+    int          special_latency[logic [34:0]];
+
+    // reset and drain bookkeeping, in stamps (edge number minus one)
+    bit              in_core_reset   = 1'b1;
+    longint unsigned reset_stamp     = 0;
+    longint unsigned release_stamp   = 0;
+    longint unsigned drain_end       = 0;
+    longint unsigned tx_allowed_from = 0;
+
+    // retry model of the lanes: one write a cycle and one hold register
+    int unsigned     hold_count[8];
+    longint unsigned hold_stamp      = 0;
+
+    // current flit on the receive pins
+    flit_info_t      rx_flit;
+    int              rx_beat         = 4;
+
+    // per-sector request counts for directed runs
+    bit          count_sectors       = 1'b0;
+    int unsigned requests_of_sector[logic [34:0]];
+
+    // probes of the issue and return stages
+    int          probe_of_x[logic [34:0]];
+    int unsigned probe_x_requests[int];
+    longint      probe_first_tx[int];
+    longint      probe_first_rx[int];
+    longint      probe_second_tx[int];
+    bit          probe_priority      = 1'b1;
+
+    function automatic bit in_drain(longint unsigned stamp);
+        return stamp >= release_stamp && stamp < drain_end + 2;
+    endfunction
+
+    // Sample stamps near the end of the drain are kept free, so that no
+    // return lands where the engine may count it either way
+    function automatic bit near_drain_end(longint unsigned stamp);
+        return stamp + 12 >= drain_end && stamp <= drain_end + 12;
+    endfunction
+
+    function automatic int unsigned pick_latency();
+        return latency_min + $urandom_range(latency_max - latency_min);
+    endfunction
+
+    function automatic void take_request(request_t request);
+        pending_t    entry;
+        int unsigned index;
+        logic [34:0] sector;
+        slot_state_t state;
+        int          probe;
+        bit          retry;
+        last_progress = cycle;
+        sector = request.address[39:5];
+        index  = {request.tag[9:7], request.tag[5:0]};
+
+        if (in_core_reset) begin
+            error($sformatf("request for %h (tag %h) at stamp %0d, while core_rst_n is low",
+                            request.address, request.tag, request.cycle));
+        end else if (request.cycle < tx_allowed_from) begin
+            error($sformatf("request for %h (tag %h) at stamp %0d, before the drain ends at %0d",
+                            request.address, request.tag, request.cycle, tx_allowed_from));
+        end
+
+        // a request taken in reset goes back, dropped, during the drain
+        if (in_core_reset) begin
+            entry = '{address: request.address, tag: request.tag, stamp: request.cycle, due: 0,
+                      held: 1'b0, stale: 1'b1, probe: 1'b0};
+            pending.push_back(entry);
+            return;
+        end
+
+        if (request.tag[5:0] >= slots) begin
+            error($sformatf("request tag %h names slot %0d of %0d", request.tag, request.tag[5:0], slots));
+        end
+        if (needed_check && !needed.exists(sector)) begin
+            error($sformatf("request for sector %h (tag %h), which no descriptor in flight needs",
+                            request.address, request.tag));
+        end else if (needed.exists(sector) && needed[sector] == 1 && in_flight.exists(owner[sector])) begin
+            note_lane(in_flight[owner[sector]], request.tag[9:7]);
+        end
+
+        tally_requests++;
+        retry = 1'b0;
+        state = slot_state[index];
+        if (state.valid && !state.answered) begin
+            error($sformatf("tag %h requested while request %h of its slot is still outstanding",
+                            request.tag, state.tag));
+        end else if (state.valid && state.tag == request.tag) begin
+            if (state.address != request.address) begin
+                error($sformatf("slot of tag %h reused for %h without a new generation", request.tag, request.address));
+            end else begin
+                tally_retried++;
+                retry = 1'b1;
+            end
+        end else if (state.valid && stale_percent > 0 && $urandom_range(99) < stale_percent) begin
+            injections.push_back('{address: state.address, tag: state.tag, while_tag: request.tag, conditional: 1'b1});
+        end
+        slot_state[index] = '{tag: request.tag, address: request.address, valid: 1'b1, answered: 1'b0};
+
+        if (count_sectors && !retry) begin
+            if (requests_of_sector.exists(sector)) begin
+                requests_of_sector[sector]++;
+            end else begin
+                requests_of_sector[sector] = 1;
+            end
+        end
+
+        entry.address = request.address;
+        entry.tag     = request.tag;
+        entry.stamp   = request.cycle;
+        entry.held    = hold_all;
+        entry.stale   = 1'b0;
+        entry.probe   = 1'b0;
+        entry.due     = request.cycle + pick_latency();
+        if (probe_of_x.exists(sector) && !retry) begin
+            probe = probe_of_x[sector];
+            probe_x_requests[probe]++;
+            if (probe_x_requests[probe] == 1) begin
+                probe_first_tx[probe] = request.cycle;
+                entry.probe = 1'b1;
+                if (special_latency.exists(sector)) begin
+                    entry.due = request.cycle + special_latency[sector];
+                    special_latency.delete(sector);
+                end
+            end else if (probe_x_requests[probe] == 2) begin
+                probe_second_tx[probe] = request.cycle;
+            end
+        end
+        pending.push_back(entry);
+    endfunction
+
+    // The lane of a descriptor shows in the tags of the sectors that it
+    // alone needs
+    function automatic void note_lane(Descriptor d, int lane);
+        if (d.lane < 0) begin
+            d.lane = lane;
+        end else if (d.lane != lane) begin
+            error($sformatf("descriptor %0d has requests from lanes %0d and %0d", d.number, d.lane, lane));
+        end
+    endfunction
+
+    function automatic void release_held();
+        foreach (pending[i]) begin
+            if (pending[i].held) begin
+                pending[i].held = 1'b0;
+                pending[i].due  = cycle + pick_latency();
+            end
+        end
+    endfunction
+
+    logic [511:0] beats[4];
+
+    function automatic void place_sector(int position, logic [255:0] data, logic [9:0] tag, bit valid);
+        if (position == 0) begin
+            beats[0][255:0] = data;
+        end else begin
+            beats[(position + 1) / 2][256 * ((position - 1) % 2) +: 256] = data;
+        end
+        beats[0][256 + 10 * position +: 10] = tag;
+        beats[0][326 + position] = valid;
+    endfunction
+
+    // A sector fits a flit of spread lanes while its lane has fewer sectors
+    // there than the beats that can take one of it
+    function automatic bit spread_fits(int chosen[$], logic [2:0] lane);
+        int same;
+        same = 0;
+        foreach (chosen[i]) begin
+            if (pending[chosen[i]].tag[9:7] == lane) begin
+                same++;
+            end
+        end
+        return same < 4;
+    endfunction
+
+    // Build one flit from the pending list and injections, and queue its
+    // four beats behind the PHY's receive queue
+    function automatic void compose_flit();
+        longint unsigned sample0;
+        int              chosen[$];
+        int              eligible[$];
+        int              position_of[7];
+        int              order[$];
+        int              limit;
+        int              pick;
+        flit_info_t      info;
+        bit              injected;
+        injection_t      injection;
+        int              blocked_lane;
+        int              free_positions[$];
+        rx_beat_t        beat;
+
+        sample0 = cycle + rx_queue.size() + 1;
+        if (near_drain_end(sample0) || near_drain_end(sample0 + 3)) begin
+            return;
+        end
+
+        // returns held over a core reset go back during the drain, dropped
+        if (sample0 >= release_stamp + 4 && sample0 + 3 + 12 < drain_end) begin
+            foreach (pending[i]) begin
+                if (pending[i].stale && chosen.size() < 7) begin
+                    chosen.push_back(i);
+                end
+            end
+        end else if (sample0 >= drain_end) begin
+            for (int i = pending.size() - 1; i >= 0; i--) begin
+                if (pending[i].stale) begin
+                    pending.delete(i);
+                end
+            end
+        end
+
+        if (chosen.size() == 0) begin
+            foreach (pending[i]) begin
+                if (pending[i].probe && !pending[i].held && pending[i].due > sample0 && pending[i].due < sample0 + 4) begin
+                    return;
+                end
+            end
+        end
+
+        injected     = 1'b0;
+        blocked_lane = -1;
+        if (chosen.size() == 0 && sample0 >= drain_end + 12) begin
+            while (injections.size() > 0 && !injected) begin
+                injection = injections.pop_front();
+                if (!injection.conditional
+                    || (slot_state[{injection.while_tag[9:7], injection.while_tag[5:0]}].tag == injection.while_tag
+                        && !slot_state[{injection.while_tag[9:7], injection.while_tag[5:0]}].answered)) begin
+                    injected     = 1'b1;
+                    blocked_lane = injection.tag[9:7];
+                end
+            end
+
+            for (int i = 0; i < pending.size(); i++) begin
+                if (!pending[i].held && !pending[i].stale && pending[i].due <= sample0
+                    && int'(pending[i].tag[9:7]) != blocked_lane) begin
+                    eligible.push_back(i);
+                end else if (!shuffle && latency_min == latency_max && !pending[i].held && !pending[i].stale
+                             && pending[i].due > sample0 && i > 64) begin
+                    break;
+                end
+            end
+
+            limit = injected ? 6 : 7;
+            if (partial_percent > 0 && $urandom_range(99) < partial_percent) begin
+                limit = 1 + $urandom_range(limit - 1);
+            end
+
+            // probe sectors first, then in order or at random
+            foreach (eligible[e]) begin
+                if (pending[eligible[e]].probe && probe_priority && chosen.size() < limit) begin
+                    chosen.push_back(eligible[e]);
+                    eligible[e] = -1;
+                end
+            end
+            while (chosen.size() < limit && eligible.size() > 0) begin
+                pick = shuffle ? $urandom_range(eligible.size() - 1) : 0;
+                if (eligible[pick] >= 0 && (!spread_lanes || spread_fits(chosen, pending[eligible[pick]].tag[9:7]))) begin
+                    chosen.push_back(eligible[pick]);
+                end
+                eligible.delete(pick);
+            end
+        end
+
+        if (chosen.size() == 0 && !injected) begin
+            return;
+        end
+
+        // positions of the sectors in the flit
+        for (int p = 0; p < 7; p++) begin
+            position_of[p] = -1;
+        end
+        if (injected) begin
+            for (int p = 1; p < 7; p++) begin
+                free_positions.push_back(p);
+            end
+        end else begin
+            for (int p = 0; p < 7; p++) begin
+                free_positions.push_back(p);
+            end
+        end
+        if (pair_same_lane) begin
+            // pairs of one lane go to the two halves of beats 1 to 3
+            for (int i = 0; i < chosen.size(); i++) begin
+                order.push_back(chosen[i]);
+            end
+            for (int pair_beat = 1; pair_beat <= 3; pair_beat++) begin
+                for (int a = 0; a < order.size(); a++) begin
+                    for (int b = a + 1; b < order.size(); b++) begin
+                        if (order[a] >= 0 && order[b] >= 0 && position_of[2 * pair_beat - 1] < 0
+                            && pending[order[a]].tag[9:7] == pending[order[b]].tag[9:7]) begin
+                            position_of[2 * pair_beat - 1] = order[a];
+                            position_of[2 * pair_beat]     = order[b];
+                            order[a] = -1;
+                            order[b] = -1;
+                        end
+                    end
+                end
+            end
+            foreach (order[i]) begin
+                if (order[i] >= 0) begin
+                    for (int p = 0; p < free_positions.size(); p++) begin
+                        if (position_of[free_positions[p]] < 0) begin
+                            position_of[free_positions[p]] = order[i];
+                            break;
+                        end
+                    end
+                end
+            end
+        end else if (spread_lanes) begin
+            // the two sectors of a beat go to different lanes
+            foreach (chosen[i]) begin
+                for (int p = 0; p < free_positions.size(); p++) begin
+                    int partner;
+                    partner = (free_positions[p] == 0) ? -1 : (free_positions[p] % 2) ? free_positions[p] + 1 : free_positions[p] - 1;
+                    if (position_of[free_positions[p]] < 0
+                        && (partner < 0 || position_of[partner] < 0
+                            || pending[position_of[partner]].tag[9:7] != pending[chosen[i]].tag[9:7])) begin
+                        position_of[free_positions[p]] = chosen[i];
+                        break;
+                    end
+                end
+            end
+        end else if (partial_percent > 0) begin
+            foreach (chosen[i]) begin
+                pick = $urandom_range(free_positions.size() - 1);
+                position_of[free_positions[pick]] = chosen[i];
+                free_positions.delete(pick);
+            end
+        end else begin
+            foreach (chosen[i]) begin
+                position_of[free_positions[i]] = chosen[i];
+            end
+        end
+
+        // the beats
+        for (int b = 0; b < 4; b++) begin
+            beats[b] = '0;
+        end
+        for (int p = 0; p < 7; p++) begin
+            info.kind[p]    = KIND_NONE;
+            info.stamp[p]   = 0;
+            info.address[p] = '0;
+            info.tag[p]     = '0;
+        end
+        if (injected) begin
+            place_sector(0, sector_data(injection.address, 1'b1), injection.tag, 1'b1);
+            info.kind[0]    = KIND_POISONED;
+            info.address[0] = injection.address;
+            info.tag[0]     = injection.tag;
+        end
+        for (int p = 0; p < 7; p++) begin
+            if (position_of[p] >= 0) begin
+                pending_t entry;
+                entry = pending[position_of[p]];
+                place_sector(p, sector_data(entry.address, entry.stale), entry.tag, 1'b1);
+                info.kind[p]    = entry.stale ? KIND_POISONED : KIND_REAL;
+                info.stamp[p]   = entry.stamp;
+                info.address[p] = entry.address;
+                info.tag[p]     = entry.tag;
+                if (!entry.stale) begin
+                    slot_state[{entry.tag[9:7], entry.tag[5:0]}].answered = 1'b1;
+                end
+            end else if (!(injected && p == 0)) begin
+                // an empty field carries junk, at times the tag of a waiting request
+                logic [9:0] junk_tag;
+                junk_tag = 10'($urandom);
+                if (junk_invalid_tags && pending.size() > 0) begin
+                    junk_tag = pending[$urandom_range(pending.size() - 1)].tag;
+                end
+                place_sector(p, random_word(), junk_tag, 1'b0);
+            end
+        end
+
+        // remove the chosen entries, highest index first
+        for (int i = pending.size() - 1; i >= 0; i--) begin
+            for (int p = 0; p < 7; p++) begin
+                if (position_of[p] == i) begin
+                    pending.delete(i);
+                    break;
+                end
+            end
+        end
+
+        for (int b = 0; b < 4; b++) begin
+            beat.data = beats[b];
+            beat.sof  = (b == 0);
+            rx_queue.push_back(beat);
+        end
+        flit_infos.push_back(info);
+    endfunction
+
+    // Directed flit: entries of the pending list at positions 0 to 6
+    function automatic void compose_directed(int entries[$]);
+        flit_info_t   info;
+        rx_beat_t     beat;
+        for (int b = 0; b < 4; b++) begin
+            beats[b] = '0;
+        end
+        for (int p = 0; p < 7; p++) begin
+            info.kind[p] = KIND_NONE;
+            info.stamp[p] = 0;
+            info.address[p] = '0;
+            info.tag[p] = '0;
+            if (p < entries.size()) begin
+                place_sector(p, sector_data(pending[entries[p]].address, 1'b0), pending[entries[p]].tag, 1'b1);
+                info.kind[p]    = KIND_REAL;
+                info.stamp[p]   = pending[entries[p]].stamp;
+                info.address[p] = pending[entries[p]].address;
+                info.tag[p]     = pending[entries[p]].tag;
+                slot_state[{pending[entries[p]].tag[9:7], pending[entries[p]].tag[5:0]}].answered = 1'b1;
+            end
+        end
+        entries.sort();
+        for (int i = entries.size() - 1; i >= 0; i--) begin
+            pending.delete(entries[i]);
+        end
+        for (int b = 0; b < 4; b++) begin
+            beat.data = beats[b];
+            beat.sof  = (b == 0);
+            rx_queue.push_back(beat);
+        end
+        flit_infos.push_back(info);
+    endfunction
+
+    // Follow every beat that the PHY drove: drops, the retry model, latency
+    function automatic void follow_receive();
+        rx_record_t      record;
+        longint unsigned stamp;
+        int              arrivals[8];
+        int              first;
+        int              last;
+        int              waiting;
+        int              probe;
+        while (rx_log.size() > 0) begin
+            record = rx_log.pop_front();
+            stamp  = record.cycle + 1;
+            if (record.sof) begin
+                if (flit_infos.size() == 0) begin
+                    error("bench: a flit left the PHY that the chiplet did not build");
+                    continue;
+                end
+                rx_flit = flit_infos.pop_front();
+                rx_beat = 0;
+                if (stamp >= window_start && stamp < window_end) begin
+                    for (int p = 0; p < 7; p++) begin
+                        if (rx_flit.kind[p] == KIND_REAL) begin
+                            window_sectors++;
+                        end
+                    end
+                end
+            end else begin
+                rx_beat++;
+            end
+            if (rx_beat > 3) begin
+                error("bench: receive beat outside a flit");
+                continue;
+            end
+            last_progress = cycle;
+
+            first = (rx_beat == 0) ? 0 : 2 * rx_beat - 1;
+            last  = (rx_beat == 0) ? 0 : 2 * rx_beat;
+            for (int l = 0; l < 8; l++) begin
+                arrivals[l] = 0;
+            end
+
+            // sampled while the core was in reset: not seen
+            if (stamp >= reset_stamp && stamp < release_stamp) begin
+                continue;
+            end
+
+            for (int p = first; p <= last; p++) begin
+                if (rx_flit.kind[p] == KIND_NONE) begin
+                    continue;
+                end
+                if (in_drain(stamp)) begin
+                    tally_dropped++;
+                    expected_irq |= IRQ_DROPPED;
+                    continue;
+                end
+                arrivals[rx_flit.tag[p][9:7]]++;
+                if (rx_flit.kind[p] == KIND_POISONED) begin
+                    tally_dropped++;
+                    expected_irq |= IRQ_DROPPED;
+                end else begin
+                    tally_real++;
+                    if (stamp >= window_start && stamp < window_end) begin
+                        window_latency += stamp - rx_flit.stamp[p];
+                        window_latency_n++;
+                    end
+                    if (probe_of_x.exists(rx_flit.address[p][39:5])) begin
+                        probe = probe_of_x[rx_flit.address[p][39:5]];
+                        if (probe_first_rx[probe] < 0) begin
+                            probe_first_rx[probe] = stamp;
+                        end
+                    end
+                end
+            end
+
+            if (in_drain(stamp)) begin
+                continue;
+            end
+            if (stamp > hold_stamp + 1) begin
+                for (int l = 0; l < 8; l++) begin
+                    hold_count[l] = 0;
+                end
+            end
+            for (int l = 0; l < 8; l++) begin
+                waiting = hold_count[l] + arrivals[l];
+                if (waiting > 0) begin
+                    waiting--;
+                end
+                hold_count[l] = (waiting > 0) ? 1 : 0;
+                tally_retries += waiting - hold_count[l];
+            end
+            hold_stamp = stamp;
+        end
+    endfunction
+
+    // ========================================================================
+    // Core-domain sampling, checks and the chiplet, at each falling edge
+    // ========================================================================
+
+    bit clock_mismatch_seen = 1'b0;
+
+    always @(negedge core_clk) begin
+        if (!monitors_off) begin
+            if (phy_cycle != cycle && !clock_mismatch_seen) begin
+                error($sformatf("the PHY counts %0d clock edges and the core %0d", phy_cycle, cycle));
+                clock_mismatch_seen = 1'b1;
+            end
+
+            if (checks_on && !core_rst_n) begin
+                if (s_axis_tready !== 1'b0) begin
+                    error($sformatf("s_axis_tready is %b while core_rst_n is low", s_axis_tready));
+                end
+                if (m_axis_tvalid !== 1'b0) begin
+                    error($sformatf("m_axis_tvalid is %b while core_rst_n is low", m_axis_tvalid));
+                end
+            end else if (checks_on && $isunknown({s_axis_tready, m_axis_tvalid})) begin
+                error($sformatf("s_axis_tready %b or m_axis_tvalid %b unknown", s_axis_tready, m_axis_tvalid));
+            end
+
+            stream_fire = core_rst_n && s_axis_tvalid && (s_axis_tready === 1'b1);
+            if (core_rst_n && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+                vector_beat();
+            end
+
+            while (tx_requests.size() > 0) begin
+                take_request(tx_requests.pop_front());
+            end
+            if (rx_queue.size() < 4 && core_rst_n && !chiplet_paused) begin
+                compose_flit();
+            end
+            follow_receive();
+
+            if (cycle > max_cycles) begin
+                error($sformatf("watchdog: the run passed %0d cycles", max_cycles));
+                finish_run();
+            end
+            if (busy() && cycle > last_progress + stall_limit) begin
+                error($sformatf("watchdog: no progress for %0d cycles (%0d descriptors in flight, %0d beats queued, %0d requests at the chiplet)",
+                                stall_limit, in_flight.size(), stream_queue.size(), pending.size()));
+                dump_state();
+                finish_run();
+            end
+        end
+    end
+
+    function automatic bit busy();
+        return in_flight.size() > 0 || !stream_idle();
+    endfunction
+
+    function automatic void dump_state();
+        int shown;
+        shown = 0;
+        foreach (in_flight[key]) begin
+            if (shown < 8) begin
+                $display("  in flight: descriptor %0d tdest %h tid %h base %h size code %0d count %0d",
+                         in_flight[key].number, in_flight[key].dest, in_flight[key].id, in_flight[key].base,
+                         in_flight[key].size_code, in_flight[key].count);
+            end
+            shown++;
+        end
+        $display("  pending requests %0d, first %s", pending.size(),
+                 pending.size() > 0 ? $sformatf("tag %h due %0d held %0d", pending[0].tag, pending[0].due, pending[0].held) : "none");
+    endfunction
+
+    // ========================================================================
+    // Stream drivers, at each rising edge
+    // ========================================================================
+
+    int unsigned m_ready_percent = 100;
+    int          feed_kind       = 0;
+    bit          feed_on         = 1'b0;
+    bit          feed_rejects    = 1'b0;
+    logic [39:0] dense_cursor    = 40'h0;
+
+    localparam int FEED_SHORT16  = 1;
+    localparam int FEED_LONG16   = 2;
+    localparam int FEED_DENSE32  = 3;
+    localparam int FEED_DENSE4   = 4;
+    localparam int FEED_DENSE8   = 5;
+    localparam int FEED_RANDOM   = 6;
+
+    initial begin
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata  = '0;
+        s_axis_tlast  = 1'b0;
+        m_axis_tready = 1'b0;
+    end
+
+    always @(posedge core_clk) begin
+        stream_beat_t beat;
+        bit           fired;
+        fired = stream_fire;
+        if (stream_fire) begin
+            beat = stream_queue.pop_front();
+            last_progress = cycle;
+            if (beat.first) begin
+                header_taken(descriptors[beat.number]);
+            end
+            stream_partial        = !beat.final_beat;
+            stream_partial_number = beat.number;
+        end
+        stream_fire = 1'b0;
+
+        while (feed_on && inbox.size() == 0 && stream_queue.size() < 24) begin
+            inbox.push_back(feed_descriptor());
+        end
+        while (inbox.size() > 0) begin
+            expand_descriptor(inbox.pop_front());
+        end
+
+        // a beat once offered stays until it is taken
+        if (stream_queue.size() > 0 && ((s_axis_tvalid && !fired) || $urandom_range(99) >= stream_gap_percent)) begin
+            s_axis_tvalid <= 1'b1;
+            s_axis_tdata  <= stream_queue[0].data;
+            s_axis_tlast  <= stream_queue[0].last;
+        end else begin
+            s_axis_tvalid <= 1'b0;
+            s_axis_tlast  <= 1'b0;
+        end
+
+        m_axis_tready <= ($urandom_range(99) < m_ready_percent);
+    end
+
+    function automatic logic [39:0] random_base(int unsigned size);
+        logic [39:0] base;
+        base = {$urandom, $urandom};
+        return base & ~40'(size - 1);
+    endfunction
+
+    function automatic Descriptor feed_descriptor();
+        Descriptor   d;
+        case (feed_kind)
+            FEED_SHORT16, FEED_LONG16: begin
+                d = new_descriptor(random_base(16), 3'd2, (feed_kind == FEED_SHORT16) ? 16'd8 : 16'd128);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = $urandom;
+                end
+            end
+            FEED_DENSE32: begin
+                d = new_descriptor(dense_cursor, 3'd3, 16'd64);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = k;
+                end
+                dense_cursor = dense_cursor + 40'd2048;
+            end
+            FEED_DENSE4: begin
+                d = new_descriptor(dense_cursor | 40'(4 * $urandom_range(1)), 3'd0, 16'd256);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = k;
+                end
+                dense_cursor = dense_cursor + 40'd2048;
+            end
+            FEED_DENSE8: begin
+                d = new_descriptor(dense_cursor, 3'd1, 16'd256);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = k;
+                end
+                dense_cursor = dense_cursor + 40'd2048;
+            end
+            default: begin
+                d = random_descriptor(feed_rejects);
+            end
+        endcase
+        return d;
+    endfunction
+
+    function automatic Descriptor random_descriptor(bit allow_reject);
+        Descriptor   d;
+        int unsigned size_code;
+        int unsigned size;
+        int unsigned count;
+        int unsigned most;
+        int unsigned style;
+        logic [39:0] base;
+        logic [31:0] start;
+        size_code = $urandom_range(3);
+        size      = 4 << size_code;
+        most      = (2048 / size < 256) ? 2048 / size : 256;
+        case ($urandom_range(9))
+            0, 1, 2: count = 1 + $urandom_range(7);
+            3, 4, 5, 6: count = 9 + $urandom_range(55);
+            default: count = 1 + $urandom_range(most - 1);
+        endcase
+        base = random_base(size);
+        if ($urandom_range(9) == 0) begin
+            base = (40'hFF_FFFF_FFFF - 40'(count * size / 2)) & ~40'(size - 1);
+        end
+
+        if (allow_reject && $urandom_range(19) == 0) begin
+            case ($urandom_range(3))
+                0: d = new_descriptor(base, 3'(4 + $urandom_range(3)), 16'(count));
+                1: d = new_descriptor(base | 40'(size / 2), 3'(size_code), 16'(count));
+                2: d = new_descriptor(base, 3'(size_code), ($urandom_range(1) == 0) ? 16'd0 : 16'(257 + $urandom_range(1000)));
+                default: d = new_descriptor(base, 3'(size_code), 16'(most + 1));
+            endcase
+            d.reject_beats = 1 + $urandom_range(3);
+            return d;
+        end
+
+        d     = new_descriptor(base, 3'(size_code), 16'(count));
+        style = $urandom_range(3);
+        start = $urandom;
+        foreach (d.indices[k]) begin
+            case (style)
+                0: d.indices[k] = $urandom;
+                1: d.indices[k] = start + k;
+                2: d.indices[k] = $urandom_range(31);
+                default: d.indices[k] = (k > 0 && $urandom_range(3) == 0) ? d.indices[k - 1] : start + 2 * k;
+            endcase
+        end
+        return d;
+    endfunction
+
+    // ========================================================================
+    // AXI4-Lite master
+    // ========================================================================
+
+    bit              lite_random         = 1'b0;
+    bit              write_waiting       = 1'b0;
+    bit              read_waiting        = 1'b0;
+    longint unsigned write_accept_cycle  = 0;
+    longint unsigned read_accept_cycle   = 0;
+    longint unsigned write_done_cycle    = 0;
+    longint unsigned read_done_cycle     = 0;
+    localparam realtime DRIVE_SKEW       = 0.05;
+
+    initial begin
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr  = '0;
+        s_axil_wvalid  = 1'b0;
+        s_axil_wdata   = '0;
+        s_axil_wstrb   = '0;
+        s_axil_bready  = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr  = '0;
+        s_axil_rready  = 1'b0;
+    end
+
+    // the last core falling edge before a lite rising edge
+    task automatic lite_sample();
+        do begin
+            @(negedge core_clk);
+        end while (lite_clk !== 1'b0);
+    endtask
+
+    task automatic lite_edge();
+        @(posedge lite_clk);
+        #(DRIVE_SKEW);
+    endtask
+
+    // One process a channel drives every access, so that the many call
+    // sites below stay small
+    task automatic serve_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               output logic [1:0] response, output bit abandoned);
+        bit          address_done;
+        bit          data_done;
+        bit          address_fire;
+        bit          data_fire;
+        bit          response_fire;
+        int          skew;
+        longint unsigned start;
+        address_done = 1'b0;
+        data_done    = 1'b0;
+        abandoned    = 1'b0;
+        response     = 2'bxx;
+        skew         = lite_random ? $urandom_range(2) : 0;
+        if (!lite_rst_n) begin
+            abandoned = 1'b1;
+            return;
+        end
+        start = lite_cycle;
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr  = address;
+        s_axil_wvalid  = (skew == 0);
+        s_axil_wdata   = data;
+        s_axil_wstrb   = strobe;
+        s_axil_bready  = !lite_random || $urandom_range(1);
+        forever begin
+            lite_sample();
+            if (!lite_rst_n) begin
+                abandoned = 1'b1;
+                break;
+            end
+            address_fire  = s_axil_awvalid && s_axil_awready === 1'b1;
+            data_fire     = s_axil_wvalid && s_axil_wready === 1'b1;
+            response_fire = address_done && data_done && s_axil_bvalid === 1'b1 && s_axil_bready;
+            if (response_fire) begin
+                response = s_axil_bresp;
+            end
+            lite_edge();
+            if (address_fire) begin
+                address_done   = 1'b1;
+                s_axil_awvalid = 1'b0;
+            end
+            if (data_fire) begin
+                data_done     = 1'b1;
+                s_axil_wvalid = 1'b0;
+            end
+            if ((address_fire || data_fire) && address_done && data_done) begin
+                write_accept_cycle = cycle;
+                write_waiting      = 1'b1;
+            end
+            if (!data_done && !s_axil_wvalid && lite_cycle >= start + skew) begin
+                s_axil_wvalid = 1'b1;
+            end
+            if (response_fire) begin
+                write_done_cycle = cycle;
+                write_waiting    = 1'b0;
+                s_axil_bready    = 1'b0;
+                break;
+            end
+            if (address_done && data_done) begin
+                s_axil_bready = !lite_random || $urandom_range(1);
+            end
+            if (lite_cycle > start + 3000) begin
+                error($sformatf("AXI4-Lite write to %h: no %s after 3000 cycles", address,
+                                (address_done && data_done) ? "response" : "acceptance"));
+                abandoned = 1'b1;
+                break;
+            end
+        end
+        if (abandoned) begin
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid  = 1'b0;
+            s_axil_bready  = 1'b0;
+            write_waiting  = 1'b0;
+        end
+    endtask
+
+    task automatic serve_read(input logic [11:0] address, output logic [31:0] data,
+                              output logic [1:0] response, output bit abandoned);
+        bit          address_done;
+        bit          address_fire;
+        bit          data_fire;
+        longint unsigned start;
+        address_done = 1'b0;
+        abandoned    = 1'b0;
+        response     = 2'bxx;
+        data         = 'x;
+        if (!lite_rst_n) begin
+            abandoned = 1'b1;
+            return;
+        end
+        start = lite_cycle;
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr  = address;
+        s_axil_rready  = !lite_random || $urandom_range(1);
+        forever begin
+            lite_sample();
+            if (!lite_rst_n) begin
+                abandoned = 1'b1;
+                break;
+            end
+            address_fire = s_axil_arvalid && s_axil_arready === 1'b1;
+            data_fire    = address_done && s_axil_rvalid === 1'b1 && s_axil_rready;
+            if (data_fire) begin
+                data     = s_axil_rdata;
+                response = s_axil_rresp;
+            end
+            lite_edge();
+            if (address_fire) begin
+                address_done      = 1'b1;
+                s_axil_arvalid    = 1'b0;
+                read_accept_cycle = cycle;
+                read_waiting      = 1'b1;
+            end
+            if (data_fire) begin
+                read_done_cycle = cycle;
+                read_waiting    = 1'b0;
+                s_axil_rready   = 1'b0;
+                break;
+            end
+            if (address_done) begin
+                s_axil_rready = !lite_random || $urandom_range(1);
+            end
+            if (lite_cycle > start + 3000) begin
+                error($sformatf("AXI4-Lite read of %h: no %s after 3000 cycles", address,
+                                address_done ? "data" : "acceptance"));
+                abandoned = 1'b1;
+                break;
+            end
+        end
+        if (abandoned) begin
+            s_axil_arvalid = 1'b0;
+            s_axil_rready  = 1'b0;
+            read_waiting   = 1'b0;
+        end
+    endtask
+
+    typedef struct {
+        logic [11:0] address;
+        logic [31:0] data;
+        logic [3:0]  strobe;
+    } lite_job_t;
+
+    lite_job_t   write_jobs[$];
+    lite_job_t   read_jobs[$];
+    int unsigned write_posted        = 0;
+    int unsigned write_served        = 0;
+    int unsigned read_posted         = 0;
+    int unsigned read_served         = 0;
+    logic [1:0]  write_result        = 2'b00;
+    bit          write_result_lost   = 1'b0;
+    logic [31:0] read_result         = '0;
+    logic [1:0]  read_result_status  = 2'b00;
+    bit          read_result_lost    = 1'b0;
+
+    always begin
+        lite_job_t  job;
+        logic [1:0] response;
+        bit         abandoned;
+        lite_edge();
+        if (write_jobs.size() > 0) begin
+            job = write_jobs.pop_front();
+            serve_write(job.address, job.data, job.strobe, response, abandoned);
+            write_result      = response;
+            write_result_lost = abandoned;
+            write_served++;
+        end
+    end
+
+    always begin
+        lite_job_t   job;
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          abandoned;
+        lite_edge();
+        if (read_jobs.size() > 0) begin
+            job = read_jobs.pop_front();
+            serve_read(job.address, data, response, abandoned);
+            read_result        = data;
+            read_result_status = response;
+            read_result_lost   = abandoned;
+            read_served++;
+        end
+    end
+
+    task automatic lite_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              output logic [1:0] response, output bit abandoned);
+        int unsigned ticket;
+        write_jobs.push_back('{address: address, data: data, strobe: strobe});
+        write_posted++;
+        ticket = write_posted;
+        while (write_served < ticket) begin
+            @(negedge core_clk);
+        end
+        response  = write_result;
+        abandoned = write_result_lost;
+    endtask
+
+    task automatic lite_read(input logic [11:0] address, output logic [31:0] data,
+                             output logic [1:0] response, output bit abandoned);
+        int unsigned ticket;
+        read_jobs.push_back('{address: address, data: 32'h0, strobe: 4'h0});
+        read_posted++;
+        ticket = read_posted;
+        while (read_served < ticket) begin
+            @(negedge core_clk);
+        end
+        data      = read_result;
+        response  = read_result_status;
+        abandoned = read_result_lost;
+    endtask
+
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+        logic [1:0] response;
+        bit         abandoned;
+        lite_write(address, data, 4'hF, response, abandoned);
+        if (!abandoned && response !== OKAY) begin
+            error($sformatf("write of %h to %h: response %b, expected OKAY", data, address, response));
+        end
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+        logic [1:0] response;
+        bit         abandoned;
+        lite_read(address, data, response, abandoned);
+        if (!abandoned && response !== OKAY) begin
+            error($sformatf("read of %h: response %b, expected OKAY", address, response));
+        end
+        if (!abandoned && $isunknown(data)) begin
+            error($sformatf("read of %h returned unknown bits %h", address, data));
+        end
+    endtask
+
+    task automatic expect_reg(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                              input string what);
+        logic [31:0] data;
+        reg_read(address, data);
+        if ((data & mask) !== (value & mask)) begin
+            error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+        end
+    endtask
+
+    // Response and readiness checks on the register port
+    always begin
+        lite_sample();
+        if (checks_on && !monitors_off) begin
+            if (!lite_rst_n) begin
+                if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq} !== 6'b0) begin
+                    error($sformatf("lite port not idle in reset: awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
+                                    s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq));
+                end
+            end else begin
+                if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq})) begin
+                    error("lite port control outputs unknown");
+                end
+                if (s_axil_bvalid === 1'b1 && !write_waiting) begin
+                    error("bvalid with no write waiting for its response");
+                end
+                if (s_axil_rvalid === 1'b1 && !read_waiting) begin
+                    error("rvalid with no read waiting for its data");
+                end
+            end
+        end
+    end
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    longint unsigned drain_length = 1024;
+
+    // Everything the engine held is gone, and returns of old tags come back
+    // during the drain
+    function automatic void core_reset_begin();
+        in_core_reset = 1'b1;
+        reset_stamp   = cycle;
+        release_stamp = FOREVER;
+        drain_end     = FOREVER;
+        tx_allowed_from = FOREVER;
+
+        foreach (in_flight[key]) begin
+            Descriptor d;
+            d = in_flight[key];
+            key_busy.delete(d.key);
+            descriptors.delete(d.number);
+        end
+        in_flight.delete();
+        needed.delete();
+        owner.delete();
+        if (stream_partial) begin
+            while (stream_queue.size() > 0 && stream_queue[0].number == stream_partial_number) begin
+                void'(stream_queue.pop_front());
+            end
+            descriptors.delete(stream_partial_number);
+            stream_partial = 1'b0;
+        end
+        out_current = null;
+        out_orphan  = 1'b0;
+
+        foreach (pending[i]) begin
+            pending[i].stale = 1'b1;
+            pending[i].held  = 1'b0;
+            pending[i].probe = 1'b0;
+        end
+        injections.delete();
+        for (int i = 0; i < 512; i++) begin
+            slot_state[i].valid = 1'b0;
+        end
+        for (int l = 0; l < 8; l++) begin
+            hold_count[l] = 0;
+        end
+        clear_tallies();
+        expected_irq = 4'h0;
+    endfunction
+
+    task automatic core_reset_assert();
+        @(posedge core_clk);
+        #(0.2 * period_ns);
+        core_rst_n = 1'b0;
+        core_reset_begin();
+    endtask
+
+    task automatic core_reset_release();
+        @(posedge core_clk);
+        #(0.3 * period_ns);
+        drain_length    = lite_rst_n ? drain_setting : 1024;
+        core_rst_n      = 1'b1;
+        release_stamp   = cycle;
+        drain_end       = release_stamp + drain_length;
+        tx_allowed_from = drain_end;
+        in_core_reset   = 1'b0;
+        last_progress   = cycle + drain_length;
+    endtask
+
+    // DRAIN bit while the drain runs, then DRAIN_DONE
+    task automatic do_watch_drain();
+        logic [31:0] status;
+        int          polls;
+        polls = 0;
+        forever begin
+            reg_read(REG_STATUS, status);
+            polls++;
+            if (read_done_cycle + 4 < drain_end && read_accept_cycle > release_stamp + 8 && status[STATUS_DRAIN] !== 1'b1) begin
+                error($sformatf("STATUS.DRAIN is %b during the drain (stamp %0d, drain ends %0d)",
+                                status[STATUS_DRAIN], read_done_cycle, drain_end));
+            end
+            if (read_accept_cycle > drain_end + 12) begin
+                if (status[STATUS_DRAIN] !== 1'b0) begin
+                    error($sformatf("STATUS.DRAIN still %b %0d cycles after the drain", status[STATUS_DRAIN],
+                                    read_accept_cycle - drain_end));
+                end
+                break;
+            end
+            if (polls > 2000) begin
+                error("drain never ended");
+                break;
+            end
+            if (read_done_cycle + 200 < drain_end) begin
+                wait_cycles(100);
+            end
+        end
+        expected_irq |= IRQ_DRAIN_DONE;
+    endtask
+
+    task automatic do_startup(int unsigned drain);
+        logic [31:0] value;
+        core_rst_n   = 1'b0;
+        lite_rst_n   = 1'b0;
+        sb_rst_n     = 1'b0;
+        test_mode    = 1'b0;
+        scan_en      = 1'b0;
+        scan_lane_in = '0;
+        scan_top_in  = '0;
+        rx_log_enable = 1'b1;
+        in_core_reset = 1'b1;
+        core_reset_begin();
+        wait_cycles(6);
+        checks_on    = 1'b1;
+        pins_checked = 1'b1;
+        #(0.37 * period_ns);
+        sb_rst_n = 1'b1;
+        wait_cycles(3);
+        #(0.21 * period_ns);
+        lite_rst_n = 1'b1;
+        repeat (4) lite_edge();
+
+        expect_reg(REG_ID, ID_VALUE, '1, "ID");
+        reg_read(REG_SLOTS, value);
+        slots = value;
+        if (slots < 1 || slots > 64) begin
+            error($sformatf("SLOTS reads %0d", slots));
+            slots = 64;
+        end
+        expect_reg(REG_STATUS, 32'h2, 32'h2, "STATUS.CORE_RESET while the core is in reset");
+        expect_reg(REG_DESC_ACCEPTED, 0, '1, "DESC_ACCEPTED while the core is in reset");
+        if (drain != 1024) begin
+            reg_write(REG_DRAIN_CYCLES, drain);
+        end
+        drain_setting = drain;
+        reg_write(REG_IRQ_ENABLE, 32'hF);
+        irq_enable = 4'hF;
+
+        core_reset_release();
+        do_watch_drain();
+        do_check_irq("after the first drain");
+        reg_write(REG_IRQ_STATUS, 32'(IRQ_DRAIN_DONE));
+        expected_irq = expected_irq & ~IRQ_DRAIN_DONE;
+        do_check_irq("after DRAIN_DONE was cleared");
+    endtask
+
+    task automatic do_check_irq(input string what);
+        logic [31:0] status;
+        reg_read(REG_IRQ_STATUS, status);
+        if (status[3:0] !== expected_irq) begin
+            error($sformatf("IRQ_STATUS %h %s, expected %h", status[3:0], what, expected_irq));
+        end
+        lite_sample();
+        if (irq !== |(expected_irq & irq_enable)) begin
+            error($sformatf("irq is %b %s, status %h enable %h", irq, what, expected_irq, irq_enable));
+        end
+    endtask
+
+    // ========================================================================
+    // Run-level checks
+    // ========================================================================
+
+    task automatic do_wait_idle(input int unsigned limit);
+        longint unsigned start;
+        start = cycle;
+        while (busy() || pending.size() > 0 || rx_queue.size() > 0 || flit_infos.size() > 0
+               || injections.size() > 0 || out_current != null) begin
+            wait_cycles(1);
+            if (cycle > start + limit) begin
+                error($sformatf("not idle after %0d cycles: %0d descriptors in flight, %0d beats queued, %0d requests at the chiplet",
+                                limit, in_flight.size(), stream_queue.size(), pending.size()));
+                dump_state();
+                finish_run();
+            end
+        end
+        wait_cycles(40);
+        follow_receive();
+    endtask
+
+    task automatic expect_count(input logic [11:0] address, input int unsigned value, input string name);
+        logic [31:0] data;
+        reg_read(address, data);
+        if (data !== value) begin
+            error($sformatf("%s reads %0d, expected %0d", name, data, value));
+        end
+    endtask
+
+    task automatic do_check_counters(input string when);
+        logic [31:0] data;
+        expect_count(REG_DESC_ACCEPTED,   tally_accepted,               {"DESC_ACCEPTED ", when});
+        expect_count(REG_DESC_REJECTED,   tally_rejected,               {"DESC_REJECTED ", when});
+        expect_count(REG_FRAMING_ERRORS,  tally_framing,                {"FRAMING_ERRORS ", when});
+        expect_count(REG_SECTOR_REQUESTS, tally_requests,               {"SECTOR_REQUESTS ", when});
+        expect_count(REG_SECTOR_RETURNS,  tally_real - tally_retries,   {"SECTOR_RETURNS ", when});
+        expect_count(REG_RETURNS_DROPPED, tally_dropped,                {"RETURNS_DROPPED ", when});
+        expect_count(REG_RETRIES,         tally_retries,                {"RETRIES ", when});
+        expect_count(REG_VECTORS_OUT,     tally_vectors,                {"VECTORS_OUT ", when});
+        if (tally_retried != tally_retries) begin
+            error($sformatf("%0d sectors were requested again with their own tag, the lane model expects %0d retries %s",
+                            tally_retried, tally_retries, when));
+        end
+        reg_read(REG_SECTOR_REREADS, data);
+        if (data > tally_requests) begin
+            error($sformatf("SECTOR_REREADS %0d is over SECTOR_REQUESTS %0d %s", data, tally_requests, when));
+        end
+    endtask
+
+    task automatic do_final_checks();
+        logic [31:0] status;
+        feed_on = 1'b0;
+        do_wait_idle(20000);
+        do_check_counters("at the end");
+        do_check_irq("at the end");
+        reg_read(REG_STATUS, status);
+        if (status[STATUS_DRAIN] !== 1'b0 || status[STATUS_CORE_RESET] !== 1'b0 || status[STATUS_SB_RESET] !== 1'b0
+            || status[15:8] !== 8'h0 || status[STATUS_BRIDGE_BUSY] !== 1'b0) begin
+            error($sformatf("STATUS %h when idle", status));
+        end
+        for (int i = 0; i < 512; i++) begin
+            if (slot_state[i].valid && !slot_state[i].answered) begin
+                error($sformatf("bench: tag %h never answered", slot_state[i].tag));
+                break;
+            end
+        end
+        note($sformatf("%0d vectors checked (%0d with their lane known), %0d requests, %0d returns, %0d dropped, %0d retries",
+                       vectors_checked, lane_vectors, tally_requests, tally_real - tally_retries, tally_dropped,
+                       tally_retries));
+    endtask
+
+    // ========================================================================
+    // Probes of the issue and return stages
+    // ========================================================================
+
+    // A probe is a 4-byte descriptor of 32 pairs. Pair 0 opens sector X at
+    // bank 0, pairs 1 to 28 are one new sector each, and pairs 29 to 31 join
+    // X at banks 1 to 3 in three consecutive cycles. X comes back after a
+    // swept latency; when its slot retires as a late pair is compared, that
+    // pair opens a new read, and the gap from X at the receive pins to the new
+    // request at the transmit pins is the engine's own share of a slot
+    // lifetime.
+    task automatic do_probes(input int number, input int first_latency, input int step, input bit strict,
+                              output int overhead, output int outcomes_one, output int outcomes_two);
+        Descriptor   d;
+        logic [39:0] base;
+        logic [34:0] x_sector;
+        int          best;
+        outcomes_one = 0;
+        outcomes_two = 0;
+        probe_of_x.delete();
+        probe_x_requests.delete();
+        probe_first_tx.delete();
+        probe_first_rx.delete();
+        probe_second_tx.delete();
+        count_sectors = 1'b1;
+        requests_of_sector.delete();
+
+        for (int p = 0; p < number; p++) begin
+            base     = {4'h5, 8'(p), 28'h0} + 40'(($urandom_range(255)) << 12);
+            x_sector = base[39:5];
+            probe_of_x[x_sector]       = p;
+            probe_x_requests[p]        = 0;
+            probe_first_tx[p]          = -1;
+            probe_first_rx[p]          = -1;
+            probe_second_tx[p]         = -1;
+            special_latency[x_sector]  = first_latency + step * p;
+            d = new_descriptor(base, 3'd0, 16'd64);
+            d.indices[0] = 0;
+            d.indices[1] = 1;
+            for (int j = 1; j <= 28; j++) begin
+                d.indices[2 * j]     = 32 * j;
+                d.indices[2 * j + 1] = 32 * j + 1;
+            end
+            for (int j = 29; j <= 31; j++) begin
+                d.indices[2 * j]     = 2 * (j - 28);
+                d.indices[2 * j + 1] = 2 * (j - 28) + 1;
+            end
+            push_descriptor(d);
+        end
+        do_wait_idle(20000);
+
+        best = -1;
+        for (int p = 0; p < number; p++) begin
+            x_sector = 0;
+            foreach (probe_of_x[s]) begin
+                if (probe_of_x[s] == p) begin
+                    x_sector = s;
+                end
+            end
+            for (int j = 1; j <= 28; j++) begin
+                logic [34:0] filler;
+                filler = x_sector + 35'(4 * j);
+                if (!requests_of_sector.exists(filler) || requests_of_sector[filler] != 1) begin
+                    error($sformatf("probe %0d: filler sector %h requested %0d times, expected once", p, filler,
+                                    requests_of_sector.exists(filler) ? requests_of_sector[filler] : 0));
+                end
+            end
+            if (probe_x_requests[p] == 1) begin
+                outcomes_one++;
+            end else if (probe_x_requests[p] == 2) begin
+                outcomes_two++;
+                if (probe_first_rx[p] >= 0 && (best < 0 || probe_second_tx[p] - probe_first_rx[p] < best)) begin
+                    best = probe_second_tx[p] - probe_first_rx[p];
+                end
+            end else begin
+                error($sformatf("probe %0d: sector X requested %0d times; one slot retiring as later pairs join allows one or two",
+                                p, probe_x_requests[p]));
+            end
+            if (strict) begin
+                note($sformatf("probe %0d: X latency %0d, X back at %0d, %0d requests of X%s", p,
+                               first_latency + step * p, probe_first_rx[p] - probe_first_tx[p], probe_x_requests[p],
+                               probe_x_requests[p] == 2
+                                   ? $sformatf(", second %0d cycles after X came back", probe_second_tx[p] - probe_first_rx[p])
+                                   : ""));
+            end
+        end
+        overhead = best;
+        probe_of_x.delete();
+        count_sectors = 1'b0;
+    endtask
+
+    // ========================================================================
+    // Shared sequences, served by one process so each is built once
+    // ========================================================================
+
+    localparam int SERVICE_STARTUP   = 1;
+    localparam int SERVICE_IRQ       = 2;
+    localparam int SERVICE_IDLE      = 3;
+    localparam int SERVICE_COUNTERS  = 4;
+    localparam int SERVICE_FINAL     = 5;
+    localparam int SERVICE_DRAIN     = 6;
+    localparam int SERVICE_PROBES    = 7;
+
+    int          service_kind     = 0;
+    int          service_numbers[4];
+    bit          service_flag     = 1'b0;
+    string       service_text     = "";
+    int          service_results[3];
+    int unsigned service_posted   = 0;
+    int unsigned service_served   = 0;
+
+    task automatic call_service(input int kind);
+        service_kind = kind;
+        service_posted++;
+        while (service_served < service_posted) begin
+            @(negedge core_clk);
+        end
+    endtask
+
+    always begin
+        int overhead;
+        int outcomes_one;
+        int outcomes_two;
+        @(negedge core_clk);
+        if (service_served < service_posted) begin
+            case (service_kind)
+                SERVICE_STARTUP:  do_startup(service_numbers[0]);
+                SERVICE_IRQ:      do_check_irq(service_text);
+                SERVICE_IDLE:     do_wait_idle(service_numbers[0]);
+                SERVICE_COUNTERS: do_check_counters(service_text);
+                SERVICE_FINAL:    do_final_checks();
+                SERVICE_DRAIN:    do_watch_drain();
+                SERVICE_PROBES: begin
+                    do_probes(service_numbers[0], service_numbers[1], service_numbers[2], service_flag,
+                              overhead, outcomes_one, outcomes_two);
+                    service_results[0] = overhead;
+                    service_results[1] = outcomes_one;
+                    service_results[2] = outcomes_two;
+                end
+                default: error("bench: unknown service");
+            endcase
+            service_served++;
+        end
+    end
+
+    task automatic startup(input int unsigned drain);
+        service_numbers[0] = drain;
+        call_service(SERVICE_STARTUP);
+    endtask
+
+    task automatic check_irq(input string what);
+        service_text = what;
+        call_service(SERVICE_IRQ);
+    endtask
+
+    task automatic wait_idle(input int unsigned limit);
+        service_numbers[0] = limit;
+        call_service(SERVICE_IDLE);
+    endtask
+
+    task automatic check_counters(input string when);
+        service_text = when;
+        call_service(SERVICE_COUNTERS);
+    endtask
+
+    task automatic final_checks();
+        call_service(SERVICE_FINAL);
+    endtask
+
+    task automatic watch_drain();
+        call_service(SERVICE_DRAIN);
+    endtask
+
+    task automatic run_probes(input int number, input int first_latency, input int step, input bit strict,
+                              output int overhead, output int outcomes_one, output int outcomes_two);
+        service_numbers[0] = number;
+        service_numbers[1] = first_latency;
+        service_numbers[2] = step;
+        service_flag       = strict;
+        call_service(SERVICE_PROBES);
+        overhead     = service_results[0];
+        outcomes_one = service_results[1];
+        outcomes_two = service_results[2];
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    task automatic measure_window(input int unsigned length);
+        window_beats     = 0;
+        window_bytes     = 0;
+        window_sectors   = 0;
+        window_latency   = 0;
+        window_latency_n = 0;
+        window_first_end = 0;
+        window_last_end  = 0;
+        window_ended     = 0;
+        wait_cycles(1);
+        window_start = cycle + 4 - (cycle % 4);
+        window_end   = window_start + length;
+        while (cycle < window_end + 16) begin
+            wait_cycles(1);
+        end
+        follow_receive();
+        window_start = FOREVER;
+        window_end   = FOREVER;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sustained random gather, slot lifetime of 290 x SLOTS / 64 cycles
+    // ------------------------------------------------------------------------
+
+    task automatic run_workload();
+        int          overhead;
+        int          outcomes_one;
+        int          outcomes_two;
+        int unsigned lifetime;
+        int unsigned latency;
+        longint unsigned short_rate;
+        longint unsigned long_rate;
+        longint unsigned short_latency;
+        longint unsigned long_latency;
+        startup(32);
+        latency_min = 12;
+        latency_max = 12;
+        run_probes(16, 4, 2, 1'b0, overhead, outcomes_one, outcomes_two);
+        if (overhead < 0) begin
+            error("no probe met a retiring slot, so the engine's own share of the slot lifetime is unknown");
+            overhead = 10;
+        end
+        lifetime = (290 * slots + 32) / 64;
+
+        // A sector waits for the next flit and then for its beat, three cycles
+        // on average, so that much of the lifetime is framing at the pins
+        latency     = lifetime - overhead - 3;
+        latency_min = latency;
+        latency_max = latency;
+        note($sformatf("slot lifetime %0d cycles: issue and return stages %0d, chiplet latency %0d at the pins",
+                       lifetime, overhead, latency));
+
+        feed_kind = FEED_SHORT16;
+        feed_on   = 1'b1;
+        wait_cycles(lifetime + 500);
+        measure_window(1200);
+        short_rate    = window_sectors * 1000 / 1200;
+        short_latency = window_latency_n ? window_latency / window_latency_n : 0;
+
+        // the lanes take about 1,600 cycles to trade their short vectors for 2 KB ones
+        feed_kind = FEED_LONG16;
+        wait_cycles(lifetime + 1600);
+        measure_window(3000);
+        long_rate    = window_sectors * 1000 / 3000;
+        long_latency = window_latency_n ? window_latency / window_latency_n : 0;
+
+        final_checks();
+        note($sformatf("8-index descriptors: %0d sectors per kcycle, mean pin-to-pin latency %0d, slot lifetime %0d",
+                       short_rate, short_latency, short_latency + overhead));
+        note($sformatf("2 KB descriptors: %0d sectors per kcycle, mean pin-to-pin latency %0d, slot lifetime %0d",
+                       long_rate, long_latency, long_latency + overhead));
+        $display("FIGURE sectors_per_kcycle_short %0d", short_rate);
+        $display("FIGURE sectors_per_kcycle_long %0d", long_rate);
+        $display("FIGURE sectors_per_kcycle %0d", (short_rate < long_rate) ? short_rate : long_rate);
+        $display("FIGURE slot_overhead_cycles %0d", overhead);
+        $display("FIGURE pin_latency_cycles %0d", latency);
+        $display("FIGURE slot_lifetime_cycles %0d", (short_latency > long_latency ? short_latency : long_latency) + overhead);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Dense runs
+    // ------------------------------------------------------------------------
+
+    task automatic run_dense32();
+        longint unsigned rate;
+        startup(32);
+        latency_min = 100;
+        latency_max = 100;
+        dense_cursor = 40'h31_0000_0000;
+        feed_kind = FEED_DENSE32;
+        feed_on   = 1'b1;
+        while (first_out_cycle == 0) begin
+            wait_cycles(10);
+        end
+        wait_cycles(400);
+        measure_window(1000);
+        rate = window_beats;
+        final_checks();
+        $display("FIGURE beats_per_kcycle %0d", rate);
+    endtask
+
+    task automatic run_dense4();
+        longint unsigned rate4;
+        longint unsigned rate8;
+        startup(32);
+        latency_min = 60;
+        latency_max = 60;
+        dense_cursor = 40'h42_0000_0000;
+        feed_kind = FEED_DENSE4;
+        feed_on   = 1'b1;
+        while (first_out_cycle == 0) begin
+            wait_cycles(10);
+        end
+        // bytes of whole vectors between the first and last completion in the window
+        wait_cycles(300);
+        measure_window(1500);
+        rate4 = (window_last_end > window_first_end) ? window_ended * 1000 / (window_last_end - window_first_end) : 0;
+        feed_kind = FEED_DENSE8;
+        wait_cycles(500);
+        measure_window(1500);
+        rate8 = (window_last_end > window_first_end) ? window_ended * 1000 / (window_last_end - window_first_end) : 0;
+        final_checks();
+        $display("FIGURE dense4_bytes_per_kcycle %0d", rate4);
+        $display("FIGURE dense8_bytes_per_kcycle %0d", rate8);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Directed coalescing cases from the reference model
+    // ------------------------------------------------------------------------
+
+    logic [63:0] case_words[0:8191];
+
+    typedef struct {
+        int unsigned number;
+        logic [39:0] base;
+        logic [2:0]  size_code;
+        int unsigned count;
+        int unsigned first_index;
+        int unsigned requests;
+        int unsigned rereads;
+    } case_t;
+
+    task automatic run_coalesce();
+        case_t       cases[$];
+        case_t       entry;
+        case_t       group[$];
+        int unsigned position;
+        int unsigned group_requests;
+        int          region_case[int unsigned];
+        Descriptor   d;
+        logic [31:0] before_requests;
+        logic [31:0] before_rereads;
+        logic [31:0] after_requests;
+        logic [31:0] after_rereads;
+        logic [31:0] before_retries;
+        logic [31:0] after_retries;
+        int unsigned expected_requests;
+        int unsigned expected_rereads;
+        int unsigned observed[int];
+        longint unsigned quiet_since;
+        int unsigned seen_requests;
+        logic [39:0] address;
+
+        for (int i = 0; i < 8192; i++) begin
+            case_words[i] = 64'hFFFF_0000_0000_0000;
+        end
+        $readmemh("tests/cases/coalesce.mem", case_words);
+        position = 0;
+        while (case_words[position][63:48] == 16'hCA5E) begin
+            entry.number      = case_words[position][15:0];
+            entry.base        = case_words[position + 1][39:0];
+            entry.size_code   = case_words[position + 2][18:16];
+            entry.count       = case_words[position + 2][15:0];
+            entry.first_index = position + 3;
+            entry.requests    = case_words[position + 3 + entry.count][31:0];
+            entry.rereads     = case_words[position + 4 + entry.count][31:0];
+            cases.push_back(entry);
+            position += 5 + entry.count;
+        end
+        if (case_words[position][63:48] != 16'hE0F0 || cases.size() == 0) begin
+            error($sformatf("tests/cases/coalesce.mem: %0d cases read, then word %0d is %h", cases.size(), position,
+                            case_words[position]));
+            finish_run();
+        end
+
+        startup(32);
+        latency_min   = 20;
+        latency_max   = 40;
+        count_sectors = 1'b1;
+
+        position = 0;
+        while (position < cases.size()) begin
+            group.delete();
+            group_requests = 0;
+            while (position < cases.size() && group_requests + cases[position].requests <= 56) begin
+                group.push_back(cases[position]);
+                group_requests += cases[position].requests;
+                position++;
+            end
+
+            reg_read(REG_SECTOR_REQUESTS, before_requests);
+            reg_read(REG_SECTOR_REREADS, before_rereads);
+            reg_read(REG_RETRIES, before_retries);
+            requests_of_sector.delete();
+            region_case.delete();
+            hold_all = 1'b1;
+            expected_requests = 0;
+            expected_rereads  = 0;
+            foreach (group[g]) begin
+                d = new_descriptor(group[g].base, group[g].size_code, 16'(group[g].count));
+                for (int k = 0; k < int'(group[g].count); k++) begin
+                    d.indices[k] = case_words[group[g].first_index + k][31:0];
+                    address = group[g].base + 40'(d.indices[k]) * 40'(4 << group[g].size_code);
+                    region_case[address[39:24]] = g;
+                end
+                expected_requests += group[g].requests;
+                expected_rereads  += group[g].rereads;
+                push_descriptor(d);
+            end
+
+            // every element is in its table once the stream is taken and
+            // the transmit pins have been quiet for a while
+            while (!stream_idle()) begin
+                wait_cycles(1);
+            end
+            seen_requests = tally_requests;
+            quiet_since   = cycle;
+            while (cycle < quiet_since + 150) begin
+                wait_cycles(1);
+                if (tally_requests != seen_requests) begin
+                    seen_requests = tally_requests;
+                    quiet_since   = cycle;
+                end
+            end
+            observed.delete();
+            foreach (group[g]) begin
+                observed[g] = 0;
+            end
+            foreach (requests_of_sector[sector]) begin
+                address = {sector, 5'd0};
+                if (region_case.exists(address[39:24])) begin
+                    observed[region_case[address[39:24]]] += requests_of_sector[sector];
+                end else begin
+                    error($sformatf("request for sector %h outside every case", address));
+                end
+            end
+            foreach (group[g]) begin
+                if (observed[g] != group[g].requests) begin
+                    error($sformatf("coalescing case %0d (size code %0d, count %0d): %0d sector requests, the model expects %0d",
+                                    group[g].number, group[g].size_code, group[g].count, observed[g], group[g].requests));
+                end
+            end
+            hold_all = 1'b0;
+            release_held();
+            wait_idle(20000);
+
+            reg_read(REG_SECTOR_REQUESTS, after_requests);
+            reg_read(REG_SECTOR_REREADS, after_rereads);
+            reg_read(REG_RETRIES, after_retries);
+            if (after_requests - before_requests - (after_retries - before_retries) != expected_requests) begin
+                error($sformatf("cases %0d to %0d: SECTOR_REQUESTS grew by %0d with %0d retries, expected %0d reads",
+                                group[0].number, group[group.size() - 1].number, after_requests - before_requests,
+                                after_retries - before_retries, expected_requests));
+            end
+            if (after_rereads - before_rereads != expected_rereads) begin
+                error($sformatf("cases %0d to %0d: SECTOR_REREADS grew by %0d, expected %0d", group[0].number,
+                                group[group.size() - 1].number, after_rereads - before_rereads, expected_rereads));
+            end
+        end
+        count_sectors = 1'b0;
+        note($sformatf("%0d coalescing cases checked", cases.size()));
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Back-to-back requests to one sector while its slot retires
+    // ------------------------------------------------------------------------
+
+    task automatic run_retire();
+        int overhead;
+        int outcomes_one;
+        int outcomes_two;
+        int total_one;
+        int total_two;
+        startup(32);
+        latency_min = 10;
+        latency_max = 10;
+        run_probes(24, 12, 1, 1'b1, overhead, outcomes_one, outcomes_two);
+        total_one = outcomes_one;
+        total_two = outcomes_two;
+
+        // again with X anywhere in its flit and other returns around it
+        probe_priority  = 1'b0;
+        partial_percent = 40;
+        shuffle         = 1'b1;
+        latency_min     = 4;
+        latency_max     = 30;
+        run_probes(24, 3, 2, 1'b1, overhead, outcomes_one, outcomes_two);
+        total_one += outcomes_one;
+        total_two += outcomes_two;
+        if (total_one == 0 || total_two < 2) begin
+            error($sformatf("the sweeps did not straddle the retire: %0d probes read X once, %0d twice", total_one, total_two));
+        end
+        final_checks();
+        $display("FIGURE slot_overhead_cycles %0d", overhead);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rejected descriptors and framing errors
+    // ------------------------------------------------------------------------
+
+    function automatic Descriptor simple_descriptor(logic [39:0] base, logic [2:0] size_code, logic [15:0] count);
+        Descriptor d;
+        d = new_descriptor(base, size_code, count);
+        foreach (d.indices[k]) begin
+            d.indices[k] = $urandom_range(4095);
+        end
+        return d;
+    endfunction
+
+    typedef struct {
+        logic [39:0] base;
+        logic [2:0]  size_code;
+        logic [15:0] count;
+        int unsigned beats;
+    } rule_t;
+
+    task automatic run_reject();
+        Descriptor d;
+        rule_t     rules[$];
+        startup(32);
+        latency_min = 10;
+        latency_max = 60;
+        shuffle     = 1'b1;
+
+        rules.push_back('{40'h1000, 3'd4, 16'd8, 1});
+        rules.push_back('{40'h1000, 3'd5, 16'd8, 2});
+        rules.push_back('{40'h1000, 3'd6, 16'd1, 3});
+        rules.push_back('{40'h1000, 3'd7, 16'd300, 2});
+        rules.push_back('{40'h1004, 3'd1, 16'd8, 2});
+        rules.push_back('{40'h1008, 3'd2, 16'd8, 2});
+        rules.push_back('{40'h1010, 3'd3, 16'd4, 1});
+        rules.push_back('{40'h1002, 3'd0, 16'd8, 2});
+        rules.push_back('{40'h1001, 3'd0, 16'd1, 1});
+        rules.push_back('{40'h1000, 3'd0, 16'd0, 1});
+        rules.push_back('{40'h1000, 3'd1, 16'd0, 2});
+        rules.push_back('{40'h1000, 3'd0, 16'd257, 4});
+        rules.push_back('{40'h1000, 3'd1, 16'd65535, 3});
+        rules.push_back('{40'h1000, 3'd2, 16'd129, 5});
+        rules.push_back('{40'h1000, 3'd3, 16'd65, 2});
+        rules.push_back('{40'h1000, 3'd3, 16'd256, 1});
+        rules.push_back('{40'h1000, 3'd1, 16'd257, 2});
+
+        // each rule alone, between accepted descriptors at the limits
+        foreach (rules[r]) begin
+            d = new_descriptor(rules[r].base, rules[r].size_code, rules[r].count);
+            if (!d.rejected) begin
+                error("bench: a rejection rule was accepted by the bench's own rule");
+            end
+            d.reject_beats = rules[r].beats;
+            push_descriptor(d);
+            case (r % 5)
+                0: push_descriptor(simple_descriptor(random_base(8), 3'd1, 16'd256));
+                1: push_descriptor(simple_descriptor(random_base(32), 3'd3, 16'd64));
+                2: push_descriptor(simple_descriptor(random_base(16), 3'd2, 16'd128));
+                3: push_descriptor(simple_descriptor(random_base(4), 3'd0, 16'd256));
+                default: push_descriptor(simple_descriptor(random_base(4), 3'd0, 16'd1));
+            endcase
+        end
+        wait_idle(20000);
+        check_counters("after the rejection rules");
+        check_irq("after the rejection rules");
+
+        // framing: tlast early or missing
+        push_descriptor(simple_descriptor(random_base(16), 3'd2, 16'd16));
+        d = simple_descriptor(random_base(16), 3'd2, 16'd16);
+        d.tlast_beat = 0;
+        d.framing    = 1'b1;
+        push_descriptor(d);
+        d = simple_descriptor(random_base(4), 3'd0, 16'd20);
+        d.tlast_beat = 1;
+        d.framing    = 1'b1;
+        push_descriptor(d);
+        d = simple_descriptor(random_base(8), 3'd1, 16'd9);
+        d.tlast_beat = -1;
+        d.framing    = 1'b1;
+        push_descriptor(d);
+        push_descriptor(simple_descriptor(random_base(8), 3'd1, 16'd3));
+        d = simple_descriptor(random_base(32), 3'd3, 16'd1);
+        d.tlast_beat = -1;
+        d.framing    = 1'b1;
+        push_descriptor(d);
+        d = new_descriptor(40'h2000, 3'd5, 16'd4);
+        d.reject_beats = 3;
+        push_descriptor(d);
+        d = simple_descriptor(random_base(32), 3'd3, 16'd17);
+        d.tlast_beat = 2;
+        d.framing    = 1'b1;
+        push_descriptor(d);
+        push_descriptor(simple_descriptor(random_base(4), 3'd0, 16'd7));
+        wait_idle(20000);
+        check_counters("after the framing errors");
+        check_irq("after the framing errors");
+
+        // clear the two status bits, then mix at random with gaps
+        reg_write(REG_IRQ_STATUS, 32'(IRQ_REJECT | IRQ_FRAMING));
+        expected_irq = expected_irq & ~(IRQ_REJECT | IRQ_FRAMING);
+        check_irq("after REJECT and FRAMING were cleared");
+        stream_gap_percent = 30;
+        m_ready_percent    = 70;
+        for (int n = 0; n < 60; n++) begin
+            push_descriptor(random_descriptor(1'b1));
+        end
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset alone in mid-traffic, and the drain
+    // ------------------------------------------------------------------------
+
+    task automatic run_core_reset();
+        startup(48);
+        latency_min = 20;
+        latency_max = 120;
+        shuffle     = 1'b1;
+        feed_kind   = FEED_RANDOM;
+        feed_on     = 1'b1;
+        wait_cycles(700);
+
+        // alone, while vectors, requests and returns are all in flight
+        core_reset_assert();
+        if (pending.size() == 0) begin
+            note("no request was outstanding at the core reset");
+        end
+        wait_cycles(3);
+        expect_reg(REG_STATUS, 32'h2, 32'h6, "STATUS in a core reset");
+        expect_count(REG_DESC_ACCEPTED, 0, "DESC_ACCEPTED in a core reset");
+        expect_count(REG_SECTOR_REQUESTS, 0, "SECTOR_REQUESTS in a core reset");
+        expect_reg(REG_DRAIN_CYCLES, 48, 32'hFFFF, "DRAIN_CYCLES in a core reset");
+        core_reset_release();
+        if (!s_axis_tvalid && stream_idle()) begin
+            error("bench: no descriptor waiting at the core release");
+        end
+        watch_drain();
+        wait_cycles(800);
+        feed_on = 1'b0;
+        wait_idle(20000);
+        check_counters("after the first core reset");
+        check_irq("after the first core reset");
+
+        // released while the register domain is still in reset: 1024 cycles
+        feed_on = 1'b1;
+        wait_cycles(500);
+        @(posedge core_clk);
+        #(0.25 * period_ns);
+        lite_rst_n = 1'b0;
+        core_reset_assert();
+        wait_cycles(6);
+        core_reset_release();
+        if (drain_length != 1024) begin
+            error("bench: the drain length should be the reset value");
+        end
+        wait_cycles(30);
+        #(0.15 * period_ns);
+        lite_rst_n = 1'b1;
+        drain_setting = 1024;
+        irq_enable    = 4'h0;
+        expect_reg(REG_DRAIN_CYCLES, 1024, 32'hFFFF, "DRAIN_CYCLES in the first access after a lite reset");
+        expect_reg(REG_IRQ_ENABLE, 0, 32'hF, "IRQ_ENABLE after a lite reset");
+        watch_drain();
+        wait_cycles(600);
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register domain reset alone, and the bridge across it
+    // ------------------------------------------------------------------------
+
+    task automatic lite_reset_pulse(input int lite_cycles);
+        #(0.3 * period_ns);
+        lite_rst_n = 1'b0;
+        repeat (lite_cycles) @(posedge lite_clk);
+        #(0.4 * period_ns);
+        lite_rst_n = 1'b1;
+        drain_setting = 1024;
+        irq_enable    = 4'h0;
+    endtask
+
+    task automatic check_phy_log(input logic [8:0] address, input logic [31:0] data, input bit write,
+                                 input int unsigned times, input string what);
+        int unsigned found;
+        found = 0;
+        foreach (cfg_log[i]) begin
+            if (cfg_log[i].write == write && cfg_log[i].address == address && (!write || cfg_log[i].data == data)) begin
+                found++;
+            end
+        end
+        if (found != times) begin
+            error($sformatf("%s: the PHY saw the %s of register %0d %0d times, expected %0d", what,
+                            write ? "write" : "read", address, found, times));
+        end
+    endtask
+
+    task automatic run_lite_reset();
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          abandoned;
+        longint unsigned acks_before;
+        Descriptor   d;
+        startup(40);
+        latency_min = 20;
+        latency_max = 100;
+        shuffle     = 1'b1;
+        feed_kind   = FEED_RANDOM;
+        feed_on     = 1'b1;
+
+        d = new_descriptor(40'h3000, 3'd6, 16'd1);
+        push_descriptor(d);
+        wait_cycles(300);
+
+        // a read abandoned by the reset, then an access in its first cycle
+        fork
+            lite_read(REG_DESC_ACCEPTED, data, response, abandoned);
+            begin
+                @(posedge lite_clk);
+                @(posedge lite_clk);
+                lite_reset_pulse(5);
+            end
+        join
+        if (!abandoned) begin
+            note("the read finished before the lite reset");
+        end
+        expect_reg(REG_ID, ID_VALUE, '1, "ID in the first access after a lite reset");
+        expect_reg(REG_IRQ_ENABLE, 0, '1, "IRQ_ENABLE after a lite reset");
+        expect_reg(REG_DRAIN_CYCLES, 1024, 32'hFFFF, "DRAIN_CYCLES after a lite reset");
+        expect_reg(REG_CONTROL, 0, '1, "CONTROL after a lite reset");
+        check_irq("after a lite reset");
+
+        // a write abandoned with its response pending
+        fork
+            lite_write(REG_IRQ_ENABLE, 32'h5, 4'hF, response, abandoned);
+            begin
+                @(posedge lite_clk);
+                @(posedge lite_clk);
+                lite_reset_pulse(3);
+            end
+        join
+        reg_write(REG_IRQ_ENABLE, 32'hF);
+        irq_enable = 4'hF;
+        check_irq("after the write in the first cycle");
+
+        // lite reset shorter than one sb_clk period while the PHY acknowledge is high
+        cfg_ack_delay = 4;
+        acks_before   = cfg_ack_count;
+        fork
+            lite_write(REG_PHY_WINDOW + 12'd68, 32'hA11C_E017, 4'hF, response, abandoned);
+            begin
+                do begin
+                    @(posedge lite_clk);
+                end while (!cfg_ack_high && cfg_ack_count == acks_before);
+                if (!cfg_ack_high) begin
+                    error("bench: the PHY acknowledge was missed");
+                end
+                lite_reset_pulse(2);
+            end
+        join
+        if (!abandoned) begin
+            note("the PHY write was answered before the short lite reset");
+        end
+        lite_write(REG_PHY_WINDOW + 12'd72, 32'hB0B0_0018, 4'hF, response, abandoned);
+        if (response !== OKAY) begin
+            error($sformatf("PHY write in the first cycle after a short lite reset: response %b", response));
+        end
+        // answered on its own acknowledge, not on the one the reset cut off
+        check_phy_log(9'd18, 32'hB0B0_0018, 1'b1, 1, "write after the short lite reset");
+        check_phy_log(9'd17, 32'hA11C_E017, 1'b1, 1, "write cut by the short lite reset");
+        expect_reg(REG_PHY_WINDOW + 12'd72, 32'hB0B0_0018, '1, "PHY register 18");
+        expect_reg(REG_PHY_WINDOW + 12'd68, 32'hA11C_E017, '1, "PHY register 17");
+
+        // lite reset after the access went to the sideband, before its acknowledge
+        cfg_ack_delay = 12;
+        fork
+            lite_write(REG_PHY_WINDOW + 12'd80, 32'hC0C0_0020, 4'hF, response, abandoned);
+            begin
+                #60.0;
+                lite_reset_pulse(3);
+            end
+        join
+        lite_write(REG_PHY_WINDOW + 12'd84, 32'hD0D0_0021, 4'hF, response, abandoned);
+        if (response !== OKAY) begin
+            error($sformatf("PHY write after a lite reset during a sideband access: response %b", response));
+        end
+        check_phy_log(9'd21, 32'hD0D0_0021, 1'b1, 1, "write after the lite reset during a sideband access");
+        check_phy_log(9'd20, 32'hC0C0_0020, 1'b1, 1, "write cut by the lite reset on its way");
+        cfg_ack_delay = 3;
+        expect_reg(REG_PHY_WINDOW + 12'd84, 32'hD0D0_0021, '1, "PHY register 21");
+        reg_write(REG_IRQ_ENABLE, 32'hF);
+        irq_enable = 4'hF;
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sideband reset alone
+    // ------------------------------------------------------------------------
+
+    task automatic run_sb_reset();
+        logic [31:0]     data;
+        logic [1:0]      response;
+        bit              abandoned;
+        longint unsigned asserted;
+        int unsigned     log_size;
+        startup(40);
+        latency_min = 20;
+        latency_max = 100;
+        shuffle     = 1'b1;
+        feed_kind   = FEED_RANDOM;
+        feed_on     = 1'b1;
+        reg_write(REG_PHY_WINDOW + 12'd20, 32'h1234_5678);
+        expect_reg(REG_PHY_WINDOW + 12'd20, 32'h1234_5678, '1, "PHY register 5 before the sideband reset");
+        wait_cycles(200);
+
+        // an access waiting for the PHY when the reset comes
+        cfg_ack_delay = 30;
+        fork
+            lite_read(REG_PHY_WINDOW + 12'd24, data, response, abandoned);
+            begin
+                #80.0;
+                sb_rst_n = 1'b0;
+                asserted = cycle;
+            end
+        join
+        if (response !== SLVERR) begin
+            error($sformatf("PHY read waiting when the sideband reset came: response %b, expected SLVERR", response));
+        end
+        if (read_done_cycle > asserted + 60) begin
+            error($sformatf("PHY read waiting at the sideband reset answered %0d cycles after it", read_done_cycle - asserted));
+        end
+        cfg_ack_delay = 3;
+        wait_cycles(20);
+
+        // held in reset: SLVERR at once, and no request
+        log_size = cfg_log.size();
+        expect_reg(REG_STATUS, 32'h4, 32'h4, "STATUS.SB_RESET");
+        lite_write(REG_PHY_WINDOW + 12'd36, 32'hDEAD_0009, 4'hF, response, abandoned);
+        if (response !== SLVERR) begin
+            error($sformatf("PHY write while the sideband is in reset: response %b, expected SLVERR", response));
+        end
+        if (write_done_cycle > write_accept_cycle + 16) begin
+            error($sformatf("PHY write in a sideband reset answered %0d cycles after it was taken",
+                            write_done_cycle - write_accept_cycle));
+        end
+        lite_read(REG_PHY_WINDOW + 12'd36, data, response, abandoned);
+        if (response !== SLVERR || data !== 32'h0) begin
+            error($sformatf("PHY read while the sideband is in reset: response %b data %h, expected SLVERR and zero",
+                            response, data));
+        end
+        if (read_done_cycle > read_accept_cycle + 16) begin
+            error("PHY read in a sideband reset was not answered at once");
+        end
+        expect_reg(REG_ID, ID_VALUE, '1, "ID while the sideband is in reset");
+        wait_cycles(300);
+        if (cfg_log.size() != log_size) begin
+            error("the PHY saw a configuration access while the sideband was in reset");
+        end
+
+        // an access in the first cycle after the release
+        @(posedge lite_clk);
+        #(0.2 * period_ns);
+        sb_rst_n = 1'b1;
+        lite_write(REG_PHY_WINDOW + 12'd40, 32'hFACE_000A, 4'hF, response, abandoned);
+        if (response === OKAY) begin
+            check_phy_log(9'd10, 32'hFACE_000A, 1'b1, 1, "write in the first cycle after the sideband reset");
+        end else if (response === SLVERR) begin
+            check_phy_log(9'd10, 32'hFACE_000A, 1'b1, 0, "write refused in the first cycle after the sideband reset");
+        end else begin
+            error($sformatf("write in the first cycle after the sideband reset: response %b", response));
+        end
+        repeat (10) @(posedge sb_clk);
+        expect_reg(REG_STATUS, 32'h0, 32'h4, "STATUS.SB_RESET after the release");
+        expect_reg(REG_PHY_WINDOW + 12'd20, cfg_reset_value(5), '1, "PHY register 5 after the sideband reset");
+        reg_write(REG_PHY_WINDOW + 12'd44, 32'h0B0B_000B);
+        expect_reg(REG_PHY_WINDOW + 12'd44, 32'h0B0B_000B, '1, "PHY register 11 after the sideband reset");
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Protocol cases at the receive pins
+    // ------------------------------------------------------------------------
+
+    task automatic run_protocol();
+        Descriptor d;
+        int        entries[$];
+        int        lane;
+        int        before_retries;
+        startup(32);
+        latency_min       = 10;
+        latency_max       = 80;
+        shuffle           = 1'b1;
+        partial_percent   = 50;
+        junk_invalid_tags = 1'b1;
+        rx_idle_junk      = 1'b1;
+
+        // two sectors of one lane in a beat, and repeated tags after reuse
+        pair_same_lane = 1'b1;
+        stale_percent  = 25;
+        feed_kind      = FEED_RANDOM;
+        feed_on        = 1'b1;
+        wait_cycles(1500);
+        feed_on = 1'b0;
+        wait_idle(20000);
+        check_counters("after same-lane pairs and repeated tags");
+        if (tally_dropped == 0) begin
+            error("bench: no repeated tag was sent");
+        end
+        pair_same_lane = 1'b0;
+        stale_percent  = 0;
+
+        // one lane flooded: 21 sectors for one lane in three flits
+        hold_all = 1'b1;
+        d = new_descriptor(40'h77_0000_0000, 3'd3, 16'd21);
+        foreach (d.indices[k]) begin
+            d.indices[k] = 3 * k;
+        end
+        push_descriptor(d);
+        while (pending.size() < 21) begin
+            wait_cycles(1);
+        end
+        wait_cycles(20);
+        lane = pending[0].tag[9:7];
+        foreach (pending[i]) begin
+            if (pending[i].tag[9:7] != lane) begin
+                error("one descriptor's requests name two lanes");
+            end
+        end
+        chiplet_paused = 1'b1;
+        while (rx_queue.size() > 0) begin
+            wait_cycles(1);
+        end
+        @(negedge core_clk);
+        before_retries = tally_retries;
+        for (int f = 0; f < 3; f++) begin
+            entries.delete();
+            for (int i = 0; i < 7; i++) begin
+                entries.push_back(i);
+            end
+            compose_directed(entries);
+        end
+        hold_all = 1'b0;
+        chiplet_paused = 1'b0;
+        wait_idle(20000);
+        if (tally_retries - before_retries != 8) begin
+            error($sformatf("flooded lane: the lane model counts %0d retries, expected 8", tally_retries - before_retries));
+        end
+        check_counters("after a flooded lane");
+
+        // returns for idle slots
+        for (int n = 0; n < 12; n++) begin
+            injections.push_back('{address: {$urandom, 8'h0} & 40'hFF_FFFF_FFE0, tag: 10'($urandom), while_tag: 10'h0,
+                                   conditional: 1'b0});
+        end
+        wait_idle(20000);
+        check_counters("after returns for idle slots");
+
+        // everything together with gaps
+        stale_percent  = 10;
+        pair_same_lane = 1'b1;
+        m_ready_percent = 80;
+        for (int n = 0; n < 80; n++) begin
+            push_descriptor(random_descriptor(1'b0));
+        end
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Back-pressure everywhere
+    // ------------------------------------------------------------------------
+
+    task automatic run_backpressure();
+        logic [31:0] data;
+        logic [31:0] last_requests;
+        startup(32);
+        tx_ready_percent   = 35;
+        m_ready_percent    = 55;
+        stream_gap_percent = 25;
+        latency_min        = 5;
+        latency_max        = 200;
+        shuffle            = 1'b1;
+        partial_percent    = 20;
+        lite_random        = 1'b1;
+        feed_kind          = FEED_RANDOM;
+        feed_rejects       = 1'b1;
+        feed_on            = 1'b1;
+        last_requests      = 0;
+        for (int n = 0; n < 8; n++) begin
+            wait_cycles(400);
+            reg_read(REG_SECTOR_REQUESTS, data);
+            if (data < last_requests) begin
+                error("SECTOR_REQUESTS went down");
+            end
+            last_requests = data;
+            tx_ready_percent = (n % 2) ? 35 : 80;
+            m_ready_percent  = (n % 3) ? 55 : 15;
+        end
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Registers and the PHY configuration window
+    // ------------------------------------------------------------------------
+
+    task automatic run_registers();
+        logic [31:0]     data;
+        logic [31:0]     read_data;
+        logic [1:0]      response;
+        logic [1:0]      read_response;
+        bit              abandoned;
+        bit              read_abandoned;
+        int unsigned     log_size;
+        logic [8:0]      number;
+        Descriptor       d;
+        logic [11:0]     bad_addresses[7];
+        logic [3:0]      partial_strobes[4];
+        int              same_cycle;
+        same_cycle      = 0;
+        bad_addresses   = '{12'h01C, 12'h044, 12'h100, 12'h7FC, 12'h002, 12'h005, 12'h803};
+        partial_strobes = '{4'h0, 4'h1, 4'h7, 4'hE};
+        startup(32);
+        latency_min = 10;
+        latency_max = 30;
+
+        // reset values and read-only registers
+        expect_reg(REG_ID, ID_VALUE, '1, "ID");
+        expect_reg(REG_SLOTS, 48, '1, "SLOTS");
+        expect_reg(REG_CONTROL, 0, '1, "CONTROL");
+        expect_reg(REG_DRAIN_CYCLES, 32, 32'hFFFF, "DRAIN_CYCLES");
+        expect_reg(REG_STATUS, 0, 32'h1_FF07, "STATUS when idle");
+        reg_write(REG_ID, 32'h0);
+        reg_write(REG_SLOTS, 32'h3);
+        reg_write(REG_VECTORS_OUT, 32'h55);
+        expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
+        expect_reg(REG_SLOTS, 48, '1, "SLOTS after a write");
+        expect_count(REG_VECTORS_OUT, 0, "VECTORS_OUT after a write");
+        reg_write(REG_DRAIN_CYCLES, 32'hABCD_1234);
+        expect_reg(REG_DRAIN_CYCLES, 32'h1234, 32'hFFFF, "DRAIN_CYCLES");
+        reg_write(REG_DRAIN_CYCLES, 32);
+
+        // addresses with no register, and unaligned ones
+        foreach (bad_addresses[i]) begin
+            logic [11:0] address;
+            address = bad_addresses[i];
+            lite_read(address, data, response, abandoned);
+            if (response !== SLVERR || data !== 32'h0) begin
+                error($sformatf("read of %h: response %b data %h, expected SLVERR and zero", address, response, data));
+            end
+            lite_write(address, 32'hFFFF_FFFF, 4'hF, response, abandoned);
+            if (response !== SLVERR) begin
+                error($sformatf("write to %h: response %b, expected SLVERR", address, response));
+            end
+        end
+
+        // interrupt: REJECT raised, masked, cleared
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+        irq_enable = 4'h0;
+        d = new_descriptor(40'h3000, 3'd7, 16'd1);
+        push_descriptor(d);
+        wait_idle(2000);
+        check_irq("REJECT with the interrupt masked");
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+        irq_enable = 4'h1;
+        check_irq("REJECT enabled");
+        reg_write(REG_IRQ_STATUS, 32'h0);
+        check_irq("after writing zero to IRQ_STATUS");
+        reg_write(REG_IRQ_STATUS, 32'h1);
+        expected_irq = expected_irq & ~IRQ_REJECT;
+        check_irq("after clearing REJECT");
+        reg_write(REG_IRQ_ENABLE, 32'hF);
+        irq_enable = 4'hF;
+
+        // traffic, then STATS_CLEAR
+        for (int n = 0; n < 30; n++) begin
+            push_descriptor(random_descriptor(1'b1));
+        end
+        wait_idle(20000);
+        check_counters("before STATS_CLEAR");
+        reg_write(REG_CONTROL, 32'h1);
+        clear_tallies();
+        expect_reg(REG_CONTROL, 0, 32'h1, "CONTROL.STATS_CLEAR reads zero");
+        check_counters("after STATS_CLEAR");
+        for (int n = 0; n < 10; n++) begin
+            push_descriptor(random_descriptor(1'b0));
+        end
+        wait_idle(20000);
+        check_counters("after STATS_CLEAR and more traffic");
+
+        // a write and a read in the same cycle: the write comes first
+        for (int n = 0; n < 4; n++) begin
+            fork
+                lite_write(REG_DRAIN_CYCLES, 32'(100 + n), 4'hF, response, abandoned);
+                lite_read(REG_DRAIN_CYCLES, read_data, read_response, read_abandoned);
+            join
+            if (write_accept_cycle == read_accept_cycle) begin
+                same_cycle++;
+                if (read_data[15:0] !== 16'(100 + n)) begin
+                    error($sformatf("read taken with a write in one cycle returned %0d, expected the new value %0d",
+                                    read_data[15:0], 100 + n));
+                end
+            end
+        end
+        note($sformatf("%0d of 4 register writes and reads were taken in one cycle", same_cycle));
+        reg_write(REG_DRAIN_CYCLES, 32);
+
+        // PHY window: reads, writes, both ends, and strobes
+        log_size = cfg_log.size();
+        for (int n = 0; n < 12; n++) begin
+            number = (n == 0) ? 9'd0 : (n == 1) ? 9'd511 : 9'($urandom);
+            reg_write(REG_PHY_WINDOW + 12'(4 * number), 32'hC0DE_0000 | 32'(number) | 32'(n << 12));
+            if (cfg_registers[number] !== (32'hC0DE_0000 | 32'(number) | 32'(n << 12))) begin
+                error($sformatf("PHY register %0d holds %h after a write", number, cfg_registers[number]));
+            end
+            expect_reg(REG_PHY_WINDOW + 12'(4 * number), 32'hC0DE_0000 | 32'(number) | 32'(n << 12), '1, "PHY register");
+        end
+        expect_reg(REG_PHY_WINDOW + 12'd400, cfg_registers[100], '1, "PHY register 100");
+        log_size = cfg_log.size();
+        foreach (partial_strobes[i]) begin
+            lite_write(REG_PHY_WINDOW + 12'd8, 32'h5555_AAAA, partial_strobes[i], response, abandoned);
+            if (response !== SLVERR) begin
+                error($sformatf("PHY write with wstrb %h: response %b, expected SLVERR", partial_strobes[i], response));
+            end
+        end
+        if (cfg_log.size() != log_size) begin
+            error("a PHY write with a partial strobe reached the PHY");
+        end
+
+        // PHY read and write taken together: the write is carried first
+        cfg_ack_delay = 5;
+        fork
+            lite_write(REG_PHY_WINDOW + 12'd12, 32'h600D_0003, 4'hF, response, abandoned);
+            lite_read(REG_PHY_WINDOW + 12'd12, read_data, read_response, read_abandoned);
+        join
+        if (response !== OKAY || read_response !== OKAY) begin
+            error($sformatf("PHY write and read together: responses %b and %b", response, read_response));
+        end
+        if (write_accept_cycle == read_accept_cycle) begin
+            note("the PHY write and read were taken in one cycle");
+            if (read_data !== 32'h600D_0003) begin
+                error($sformatf("PHY read taken with a write in one cycle returned %h, expected the new value", read_data));
+            end
+        end
+
+        // BRIDGE_BUSY while a PHY access waits
+        cfg_ack_delay = 40;
+        fork
+            lite_write(REG_PHY_WINDOW + 12'd16, 32'h0000_0004, 4'hF, response, abandoned);
+            begin
+                #100.0;
+                lite_read(REG_STATUS, read_data, read_response, read_abandoned);
+                if (read_done_cycle < write_done_cycle || write_waiting) begin
+                    note("STATUS read while a PHY write waits");
+                    if (read_data[STATUS_BRIDGE_BUSY] !== 1'b1) begin
+                        error("STATUS.BRIDGE_BUSY is 0 while a PHY access waits");
+                    end
+                end
+            end
+        join
+        cfg_ack_delay = 3;
+        lite_random = 1'b1;
+        for (int n = 0; n < 6; n++) begin
+            reg_write(REG_PHY_WINDOW + 12'(4 * (300 + n)), 32'(n * 7919));
+            expect_reg(REG_PHY_WINDOW + 12'(4 * (300 + n)), 32'(n * 7919), '1, "PHY register with random timing");
+        end
+        lite_random = 1'b0;
+        final_checks();
+
+        // scan shift: the PHY must see no beat and no configuration request
+        monitors_off      = 1'b1;
+        pins_checked      = 1'b0;
+        scan_shift_active = 1'b1;
+        test_mode         = 1'b1;
+        scan_en           = 1'b1;
+        for (int n = 0; n < 300; n++) begin
+            @(posedge core_clk);
+            scan_lane_in = $urandom;
+            scan_top_in  = 3'($urandom);
+        end
+        scan_shift_active = 1'b0;
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    initial begin
+        core_rst_n   = 1'b0;
+        lite_rst_n   = 1'b0;
+        sb_rst_n     = 1'b0;
+        test_mode    = 1'b0;
+        scan_en      = 1'b0;
+        scan_lane_in = '0;
+        scan_top_in  = '0;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("max_cycles=%d", max_cycles));
+        $display("NOTE  run %s, core clock %0.3f ns", test_name, period_ns);
+        case (test_name)
+            "workload":     run_workload();
+            "dense32":      run_dense32();
+            "dense4":       run_dense4();
+            "coalesce":     run_coalesce();
+            "retire":       run_retire();
+            "reject":       run_reject();
+            "core_reset":   run_core_reset();
+            "lite_reset":   run_lite_reset();
+            "sb_reset":     run_sb_reset();
+            "protocol":     run_protocol();
+            "backpressure": run_backpressure();
+            "registers":    run_registers();
+            default:        error($sformatf("no run named %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
