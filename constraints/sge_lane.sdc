@@ -79,3 +79,10 @@ set_output_delay {*}$outside -min 0              $lane_outputs
 # the flow leaves it free.
 set_input_delay  {*}$outside -max $input_budget  $scan_inputs
 set_input_delay  {*}$outside -min 0              $scan_inputs
+
+# The flow times the free enable from the clock edge, not after the budget.
+# It changes only between shift and capture, at the 10 ns shift clock, so the
+# budget here would only grow its tree with late-path buffers.
+if {[info exists ::env(SGE_SCAN_FREE)]} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

@@ -28,11 +28,12 @@ set_timing_derate -late  1.05
 # ----------------------------------------------------------------------------
 
 # Functional mode holds the scan enable and test mode low. Where SGE_SCAN_FREE
-# is set in the environment, as the flow does, both stay free so that one
-# session also repairs hold along the scan chains.
+# is set in the environment, as the flow does, the scan enable stays free so
+# that one session also repairs hold along the scan chains. Test mode stays
+# low there too, because it only selects static bypasses.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SGE_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # The tester holds the chain inputs low and reads no chain output in this
@@ -86,6 +87,15 @@ set_output_delay {*}$lite_outside -min 0   $lite_outputs
 set_input_delay  {*}$core_outside -max 471.5 $test_inputs
 set_input_delay  {*}$core_outside -min 0     $test_inputs
 
+# The flow times the free enable from the clock edge, not after the budget.
+# It changes only between shift and capture, at the 10 ns shift clock, so the
+# budget would only grow its tree with late-path buffers. Its paths into the
+# sideband domain get that clock's period, since no core edge launches them.
+if {[info exists ::env(SGE_SCAN_FREE)]} {
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks sb_clk]
+}
+
 # Chain outputs, half the period of each chain's clock, cut by the false path
 # of the mode section
 set sb_outside [at_mean_arrival sb_clk]
@@ -103,6 +113,10 @@ set_output_delay {*}$sb_outside   -min 0     [get_ports {scan_top_out[2]}]
 # Each reset is asserted asynchronously and released through its domain's
 # synchronizer, which also passes the raw reset through an AND gate. Every path
 # from a reset port is held to one period of its own clock, with no hold check.
+# The zero input delay on its own clock gives each reset port a startpoint.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock lite_clk [get_ports lite_rst_n]
+set_input_delay 0 -clock sb_clk   [get_ports sb_rst_n]
 set_max_delay -ignore_clock_latency 943   -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 1886  -from [get_ports lite_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports sb_rst_n]
