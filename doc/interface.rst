@@ -2,9 +2,9 @@
 .. interface.rst  Ports, formats and registers of Sapajou-SGE
 .. ============================================================================
 
-==================================
+===================================
 Sapajou-SGE interface specification
-==================================
+===================================
 
 1. Overview
 ===========
@@ -66,8 +66,8 @@ learns of the others' resets through synchronizers.
                     completes with SLVERR.
    ===============  ==========================================================================
 
-``DRAIN_CYCLES`` is sampled by the core domain when its reset is released. If the
-``lite_clk`` domain is in reset at that moment, the reset value (1024) is used.
+``DRAIN_CYCLES`` is sampled by the core domain when its reset is released. At
+power-on all three resets are asserted together, with the clocks running.
 
 3. Ports
 ========
@@ -165,7 +165,9 @@ A configuration access holds ``cfg_req``, ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata`` steady until the PHY raises ``cfg_ack`` for one ``cfg_clk`` cycle,
 and drops ``cfg_req`` in the next cycle. In ``test_mode``, ``tx_valid`` and
 ``cfg_req`` are forced low at the PHY pins, and the PHY's outputs are blocked
-at the engine's interface registers.
+at the engine's interface registers: ``rx_valid`` and ``rx_sof`` are captured as
+0, the receive data registers hold their value, and ``cfg_ack`` and
+``cfg_rdata`` are taken as 0.
 
 4. Descriptor stream
 ====================
@@ -259,14 +261,14 @@ request fields are given below.
 
 .. table:: Transmit beat (``tx_data``)
 
-   ==============  ==================  ===============================================
-   Bits            Field               Meaning
-   ==============  ==================  ===============================================
-   50r+39 : 50r    address ``r``       sector address in bytes, bits 4:0 zero
-   50r+49 : 50r+40 tag ``r``           {lane[2:0], generation, slot[5:0]}
-   500+r           valid ``r``         request ``r`` present
-   511:510         reserved            zero
-   ==============  ==================  ===============================================
+   ================  ==================  ===============================================
+   Bits              Field               Meaning
+   ================  ==================  ===============================================
+   50r+39 : 50r      address ``r``       sector address in bytes, bits 4:0 zero
+   50r+49 : 50r+40   tag ``r``           {lane[2:0], generation, slot[5:0]}
+   500+r             valid ``r``         request ``r`` present
+   511:510           reserved            zero
+   ================  ==================  ===============================================
 
 Here ``r`` is 0 to 9. A beat is sent when ``tx_valid`` and ``tx_ready`` are both
 high, and ``tx_valid`` is only high with at least one valid request. A beat is
@@ -307,7 +309,7 @@ one beat.
 6.3 Tags, generations and protocol errors
 -----------------------------------------
 
-Each lane has ``SLOTS`` outstanding-sector slots (64). The tag names the lane,
+Each lane has ``SLOTS`` outstanding-sector slots (48). The tag names the lane,
 the slot and the slot's generation bit, which flips at every allocation of the
 slot. A returned sector is accepted when its slot is waiting with that
 generation. Otherwise (the slot is idle, the generation differs, the slot number
@@ -325,6 +327,18 @@ that finds no room is not lost: the lane requests it again with the same tag,
 and the event is counted in ``RETRIES``. A second return for the same tag then
 answers the new request.
 
+A return or a retry is taken only when its slot is waiting with the tag's
+generation, and everything else is dropped and counted, retries included. A data
+return for a slot whose re-request is pending retires the slot and cancels the
+re-request. A retry for a slot that already waits to request again changes
+nothing. A re-request carries the slot's stored sector address and its tag, and
+leaves ahead of new requests.
+
+The chiplet must return every copy of a tag before its slot has been allocated
+twice more, which one generation bit needs, and ``DRAIN_CYCLES`` must exceed the
+chiplet's longest latency, repeats included, because a core reset clears the
+generation bits.
+
 Every sector that is written reaches staging at most eight cycles after it was
 at the PHY's receive pins.
 
@@ -334,8 +348,10 @@ at the PHY's receive pins.
 Each lane keeps at most one open slot per sector. An element joins the open slot
 of its sector when the staging banks it needs are still free in that slot, and
 otherwise opens a new slot and a new read of the same sector, counted in
-``SECTOR_REREADS``. The two elements handled in one cycle may share one staging
-bank word, and then join one slot together. A vector of 4-byte elements whose
+``SECTOR_REREADS``. The two elements handled in one cycle join one slot together
+when they name one sector and either use different banks or share one staging
+bank word. A slot that one of them allocates counts as free in every bank for
+the other in that cycle. A vector of 4-byte elements whose
 first element has address bit 2 set is placed 4 bytes later in staging, so that
 a contiguous run of indices reads each sector once.
 
@@ -350,8 +366,13 @@ The following cases read a sector more than once, and are counted:
 
 When a return retires a slot in the same cycle as a request for its sector is
 compared, the request opens a new slot and a new read. A request for that sector
-in the next cycle joins the new slot. The output data is the same in every case,
-and only ``SECTOR_REQUESTS`` and ``SECTOR_REREADS`` show the difference.
+in the next cycle joins the new slot. Such a read counts in ``SECTOR_REQUESTS``
+only, because no slot of the sector is open. The output data is the same in
+every case, and only ``SECTOR_REQUESTS`` and ``SECTOR_REREADS`` show the
+difference.
+
+While a lane has no free slot, or its request queue is full, its table takes no
+element, joins included, until a slot or a queue entry frees.
 
 8. Registers
 ============
@@ -364,8 +385,11 @@ block accepts one write (address and data together) and one read at a time, and
 takes a new access only after the previous response has been accepted. When a
 write and a read are accepted in the same cycle, the write takes effect first.
 An access to an address that is not a multiple of four, or to an address that
-no register occupies, completes with SLVERR (``2'b10``); a read then returns
-zero. Writes to read-only registers are ignored and complete with OKAY.
+no register occupies, completes with SLVERR (``2'b10``), and a read then returns
+zero. Writes to read-only registers are ignored and complete with OKAY. Write
+strobes are honoured byte by byte: ``IRQ_ENABLE`` takes byte 0, ``DRAIN_CYCLES``
+bytes 0 and 1, and ``STATS_CLEAR`` and the clearing of ``IRQ_STATUS`` need
+``wstrb[0]``.
 
 8.2 Map
 -------
@@ -388,7 +412,7 @@ While the core domain is in reset, counters read as zero.
                                                       bit 3 DRAIN_DONE
    0x010    ``IRQ_ENABLE``       RW      0            same bits as ``IRQ_STATUS``
    0x014    ``DRAIN_CYCLES``     RW      1024         bits 15:0, drain length after a core reset
-   0x018    ``SLOTS``            RO      64           slots per lane
+   0x018    ``SLOTS``            RO      48           slots per lane
    0x020    ``DESC_ACCEPTED``    RO      0            descriptors accepted
    0x024    ``DESC_REJECTED``    RO      0            descriptors rejected
    0x028    ``FRAMING_ERRORS``   RO      0            descriptors with a misplaced ``tlast``
@@ -406,7 +430,11 @@ status bit is set by its event and cleared by writing 1. When an event and the
 clearing write come in the same cycle, the bit stays set. When
 ``STATS_CLEAR`` and an event come in the same cycle, the counter is cleared and
 the event is not counted. ``IRQ_STATUS`` lives in the core domain and is cleared
-by the core reset. DRAIN_DONE is set when a drain ends.
+by the core reset. DRAIN_DONE is set in the cycle after a drain ends, and also
+after a core reset with ``DRAIN_CYCLES`` at 0. During a core reset STATUS.DRAIN
+reads 1 unless ``DRAIN_CYCLES`` is 0. A register write takes effect in the first
+core cycle of the ``lite_clk`` cycle after it is accepted, and that is the cycle
+that the same-cycle rules above refer to.
 
 8.3 PHY configuration window
 ----------------------------
@@ -416,7 +444,9 @@ An access to the window is carried to the PHY's configuration port in the
 response is given when the PHY acknowledges. A write must have ``wstrb`` all
 ones, or it completes with SLVERR and is not passed on. While the sideband
 domain is in reset, an access completes at once with SLVERR. One PHY access is
-in progress at a time. A read and a write to the window that are accepted in
+in progress at a time. An access abandoned by a register-domain reset keeps
+STATUS.BRIDGE_BUSY set until the PHY acknowledges it, and the next access waits
+for that. A read and a write to the window that are accepted in
 the same cycle are carried write first.
 
 9. Lane partition ports

@@ -55,7 +55,8 @@ streamer sends each vector once all of its rows are complete. The merger drains
 finished vectors from all lanes onto the output stream, one beat a cycle.
 
 The table below gives the register stages of the return path, counted from the
-PHY's receive pins.
+PHY's receive pins. A sector reaches its lane's ``ret_`` port three cycles after
+the pins, or four when it is held.
 
 .. table:: Return path stages
 
@@ -92,7 +93,7 @@ holds for every sector that is written.
 2.4 Sector table
 ----------------
 
-Each lane has ``SLOTS`` slots (64). A slot holds a sector address, a waiting bit,
+Each lane has ``SLOTS`` slots (48). A slot holds a sector address, a waiting bit,
 an open bit, a generation bit, a four-bit mask of the staging banks that it
 already writes, and a retry bit. Its destinations sit in one 64-bit word of the
 destination RAM, one 16-bit field per staging bank, each naming the staging row
@@ -100,7 +101,9 @@ and the sector word that each 4-byte half of the bank word takes.
 
 An element joins the open slot of its sector when its banks are free in that
 slot at the start of the cycle, or when the other element of its pair joins the
-same slot in the same cycle at the same bank word. Otherwise the open slot is
+same slot in the same cycle at the same bank word. A slot allocated in a cycle
+counts as free in every bank for the other element of the pair, so a pair of
+8-byte elements that opens a sector takes one cycle. Otherwise the open slot is
 closed to new elements, and the element allocates a new slot and a new read of
 the same sector. At most one slot per sector is open, and a sector writes each
 staging bank at most once, so a lane extracts one sector a cycle.
@@ -221,8 +224,9 @@ clock. Each lane has four chains with their own inputs and outputs at the top,
 so the top's lane selection and arbitration can be tested with different data in
 each lane. The top has one chain per clock domain. The PHY is outside the
 chains. Its interface registers are in the top's chains, and in ``test_mode``
-the PHY's outputs are blocked at those registers and ``tx_valid`` and
-``cfg_req`` are forced low at the PHY's pins, so shifting never sends the PHY a
+the PHY's outputs are blocked at those registers (the receive data registers
+hold, ``rx_valid`` and ``rx_sof`` capture 0) and ``tx_valid`` and ``cfg_req`` are
+forced low at the PHY's pins, so shifting never sends the PHY a
 beat or a write.
 
 6. Performance
@@ -233,11 +237,17 @@ beat or a write.
 
 A lane keeps a slot from allocation to release. With 64 slots in each of eight
 lanes and a return rate of 1.75 sectors a cycle, the slot lifetime that the
-engine covers is 8 x 64 / 1.75 = 292.6 cycles. This is the reading under which
-the requirements' 290-cycle round trip at 64 slots holds, so the round trip is
-counted as the slot lifetime. The engine's own request and return stages take
-about 10 cycles of it, so the chiplet may take about 282 cycles between the
-PHY's pins. Both figures scale with ``SLOTS``.
+engine covers would be 8 x 64 / 1.75 = 292.6 cycles. This is the reading under
+which the requirements' 290-cycle round trip at 64 slots holds, so the round
+trip is counted as the slot lifetime, and it scales with the slot count.
+
+``SLOTS`` is 48, the value within the accepted 48 to 80 that brings the lane
+nearest its cell estimate. The engine then covers a lifetime of
+8 x 48 / 1.75 = 219.4 cycles, against the requirements' 290 x 48 / 64 = 217.5.
+The engine's own request and return stages take 10 cycles of it (measured by the
+testbench), so the chiplet may take about 207 cycles between the PHY's pins. A
+released slot must be allocated again within two cycles while the table is
+full, or the rate falls below 1.75 sectors a cycle.
 
 6.2 Rates
 ---------
@@ -257,6 +267,24 @@ The rates that the engine is built for are listed below.
    Vectors in flight                16 a lane
    ===============================  ===============================================================
 
+The cell counts of the first synthesis stand against the estimates as follows.
+The lane is 10% over its estimate with ``SLOTS`` at its lowest accepted value,
+so the planned size is corrected rather than the function. The top's count is
+set by its registers: the 512-bit receive and spine registers, a hold register
+and an output register for each lane, the merger's FIFO and the packer's queues
+give about 11,900 flops, and each flop needs an inverter because the kit's scan
+flops have only an inverted output.
+
+.. table:: Cells against the estimates
+
+   ==========  ==========  ===========  ==========================
+   Level       Estimate    Synthesis    Planned size now
+   ==========  ==========  ===========  ==========================
+   Lane        25,000      27,507       27,500
+   Top         17,000      31,476       31,500
+   Engine      217,000     251,532      251,500
+   ==========  ==========  ===========  ==========================
+
 Short descriptors keep the slots full because up to 16 vectors a lane are in
 flight. With eight 16-byte elements a descriptor, a lane receives a descriptor
 every 32 cycles, so about nine vectors a lane are in flight over a 290-cycle
@@ -268,8 +296,8 @@ next such vector in the same lane waits for two rows to drain.
 
 The planned sizes are derived in the table below. The lane's cell area is
 counted from its named structures and grown 15% for repair, clock tree and hold
-buffers. The outline is set again from the first synthesis and frozen with the
-RTL.
+buffers. The outline is set again from the first synthesis, as the second table shows,
+and frozen with the RTL.
 
 .. table:: First floorplan
 
@@ -303,6 +331,23 @@ north of the PHY keep-out, and the return select stages beside each pair of
 lanes, the south pair's north of the keep-out. The distributor and merger sit at
 the north end under the stream pins. The register block and the bridge sit at
 the spine's west side by the middle channel.
+
+The first synthesis gave the sizes in the next table, from which the outline
+was set. The lane is placed near 47.5% so that the clock tree, hold buffers and
+repair bring the routed lane near 52%. With the spine, channels and margins
+fixed, a 2:1 top needs a lane width W = 4H - 96 um for a lane height H.
+
+.. table:: Floorplan from the first synthesis
+
+   ==========================  ===============  ==============================================
+   Item                        Value            Derivation
+   ==========================  ===============  ==============================================
+   Lane cells                  27,507           synthesis at 48 slots, 4,219 um2
+   Lane macro area             1,639 um2        as planned
+   Lane core                   193.4 x 72.4 um  (placed cells and taps + macros) / 0.475
+   Top outline                 630.9 x 315.4    2 x 193.4 + 228 + 16 wide, 4 x 72.4 + 26 high
+   PHY                         180 x 60 um      at x 225.4, y 0, 24 um from each spine edge
+   ==========================  ===============  ==============================================
 
 Utilization is the area of standard cells (taps included, fill and decap
 excluded) and macros over the core area, measured on the routed database. The
