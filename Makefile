@@ -17,21 +17,34 @@ LEVELS        := sge_lane sge_top
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Sources against the lock, the testbench on RTL, the lane through global
-# placement with its stage check, equivalence, early sign-off of both levels
-# and the floorplan check. Each step fails the run.
+# Sources against the lock, the testbench on RTL, the lane through detailed
+# placement with its stage checks, equivalence, early sign-off of both levels
+# and the floorplan check. Every step runs, and any failed step fails the run.
+CI_STEPS := ci-signoff ci-flow lane-equiv ci-early floorplan-check floorplan-check-fault
+
 .PHONY: ci ci-signoff ci-early ci-flow
-ci: ci-signoff ci-flow lane-equiv ci-early floorplan-check floorplan-check-fault
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "==== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-signoff:
-	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design
+	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench -j 4 --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design -j 4 --out build/signoff/ci_lane
 
 ci-flow: flow-ci
 
 ci-early: flow-ci top-synth
-	$(SIGNOFF) run signoff/sge_lane.toml --early build/lane/place.def
-	$(SIGNOFF) run signoff/sge_top.toml --early build/top/synth.v
+	$(SIGNOFF) run signoff/sge_lane.toml --early build/lane/place.def -j 4 --out build/signoff/early_lane
+	$(SIGNOFF) run signoff/sge_top.toml --early build/top/synth/synth.v -j 4 --out build/signoff/early_top
 
 # ----------------------------------------------------------------------------
 # Help

@@ -1,0 +1,32 @@
+.. ============================================================================
+.. README.rst  Run table of the Sapajou-SGE flow
+.. ============================================================================
+
+==========
+Run record
+==========
+
+1. Runs
+=======
+
+Each run below was made with the flow at the commit named, at 8 threads. Slacks
+are at the slow corner (SS) with ideal clocks, 5% derates and the locked
+uncertainty, as the flow's placement report gives them. Hold is the worst hold
+slack before the clock tree. DRC is not counted before routing. Utilization is
+cells, taps and macros over the core.
+
+.. table:: Runs
+
+   =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
+   Run    Level   Commit    Stage reached       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area
+   =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
+   L1     lane    487d5ca   detailed placement  -97.3      -317      -6.9       0.0985    n/a    168.0 x 66.0 um, 60.6%
+   L2     lane    e6a4c60   detailed placement  +14.5      0         -6.9       0.0982    n/a    181.6 x 69.4 um, 52.9%
+   L3     lane    e6a4c60   detailed placement  -6.0       -225      -6.9       0.0996    n/a    193.4 x 72.4 um, 47.6%
+   L4     lane    22b27b7   detailed placement  +58.9      0         -6.9       0.0998    n/a    193.4 x 72.4 um, 47.4%
+   T1     top     487d5ca   global placement    -1038      -375000   n/a        n/a       n/a    580.0 x 290.0 um, failed
+   =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
+
+The records that follow give the cause and the fix of each run that decided
+something: ``lane_outline.rst`` (L1 to L4) and ``top_constraints.rst`` (T1
+onwards).
