@@ -42,6 +42,19 @@ module sge_distributor (
     localparam logic [1:0] MODE_SKIP   = 2'd2;
 
     // ========================================================================
+    // Reset
+    // ========================================================================
+
+    // The synchronized reset is registered once more here, so the reset port
+    // reaches one flop of the unit. The unit enters and leaves reset one
+    // cycle after the port.
+    logic                        reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    // ========================================================================
     // Header decode at the port
     // ========================================================================
 
@@ -105,8 +118,13 @@ module sge_distributor (
     logic                        classify;
     logic [1:0]                  release_count;
     logic [2:0]                  count;
+    logic                        ready;
 
-    assign push = s_axis_tvalid & s_axis_tready;
+    // The ready flop resets a cycle after the port, so the pin is also gated
+    // by the synchronized reset, which falls with the port. A beat taken by
+    // the flop alone in that cycle is lost in the reset that follows.
+    assign s_axis_tready = ready & rst_n;
+    assign push          = s_axis_tvalid & ready;
 
     for (genvar i = 0; i < 4; i++) begin : g_beat
 
@@ -153,14 +171,14 @@ module sge_distributor (
     // Copies of the release slot select the index flags and the index word,
     // so the wide word mux stays off the path to the release and ready logic
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             write_pointer    <= 3'd0;
             classify_pointer <= 3'd0;
             release_pointer  <= 3'd0;
             release_slot     <= 2'd0;
             data_slot        <= 2'd0;
             count            <= 3'd0;
-            s_axis_tready    <= 1'b0;
+            ready            <= 1'b0;
         end
         else begin
             write_pointer    <= write_pointer + 3'(push);
@@ -169,7 +187,7 @@ module sge_distributor (
             release_slot     <= release_slot + release_count;
             data_slot        <= release_slot + release_count;
             count            <= count_kept + 3'(push);
-            s_axis_tready    <= push ? count_kept != 3'd3 : count_kept != 3'd4;
+            ready            <= push ? count_kept != 3'd3 : count_kept != 3'd4;
         end
     end
 
@@ -192,7 +210,7 @@ module sge_distributor (
     // A copy of the slot selects the narrow fields, so the wide field mux
     // stays off the path to the lane compare
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             flag_slot <= 2'd0;
         end
         else begin
@@ -232,7 +250,7 @@ module sge_distributor (
     assign reject    = classify & at_header & header_reject;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             mode          <= MODE_HEADER;
             beats_left    <= 6'd0;
             early_last    <= 1'b0;
@@ -296,7 +314,7 @@ module sge_distributor (
     logic                        start;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             header_valid <= 1'b0;
         end
         else if (accept) begin
@@ -346,7 +364,7 @@ module sge_distributor (
     // The valid and full flags are registered, for the merger's choice and
     // the classify condition
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             reject_write <= 3'd0;
             reject_read  <= 3'd0;
             reject_valid <= 1'b0;
@@ -384,7 +402,7 @@ module sge_distributor (
 
     // Returned credits are registered first, they come from the far lanes
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             word_returned <= '0;
             desc_returned <= '0;
         end
@@ -396,7 +414,7 @@ module sge_distributor (
 
     // A descriptor is charged in full the cycle after its lane is chosen
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             for (int k = 0; k < 8; k++) begin
                 word_credit[k] <= 8'd128;
                 desc_credit[k] <= 3'd4;
@@ -441,7 +459,7 @@ module sge_distributor (
     assign fit_words = header_valid ? next_words : header_words;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             lane_fits        <= '0;
             lane_open        <= '0;
             charge_lane_late <= '0;
@@ -480,7 +498,7 @@ module sge_distributor (
     assign start = |grant;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             grant_last     <= '0;
             charge_lane    <= '0;
             idx_desc_valid <= '0;
@@ -532,7 +550,7 @@ module sge_distributor (
     assign beat_end      = emit & ((word == 2'd3) | (words_left == 8'd1));
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             active      <= 1'b0;
             active_lane <= '0;
             words_left  <= 8'd0;

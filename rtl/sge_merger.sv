@@ -55,6 +55,19 @@ module sge_merger (
     localparam int WIDTH    = 279;
 
     // ========================================================================
+    // Reset
+    // ========================================================================
+
+    // The synchronized reset is registered once more here, so the reset port
+    // reaches one flop of the unit. The unit enters and leaves reset one
+    // cycle after the port.
+    logic                        reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    // ========================================================================
     // Lane announcements
     // ========================================================================
 
@@ -65,7 +78,7 @@ module sge_merger (
 
     // Registered at the merger, because the far lanes sit about 250 um away
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             avail <= '0;
         end
         else begin
@@ -182,7 +195,7 @@ module sge_merger (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             remaining   <= 7'd0;
             source      <= '0;
             credits     <= 4'(CREDITS);
@@ -228,7 +241,7 @@ module sge_merger (
     logic                        reject_fields;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             slot_lane   <= '0;
             slot_reject <= '0;
         end
@@ -318,6 +331,7 @@ module sge_merger (
     logic [2:0]                  fifo_count;
     logic [DEPTH-1:0][WIDTH-1:0] fifo_entry;
     logic [WIDTH-1:0]            head;
+    logic                        valid;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
 
@@ -350,11 +364,11 @@ module sge_merger (
         end
     end
 
-    assign fifo_pop  = (fifo_count != 3'd0) & (!m_axis_tvalid | m_axis_tready);
-    assign beat_sent = m_axis_tvalid & m_axis_tready;
+    assign fifo_pop  = (fifo_count != 3'd0) & (!valid | m_axis_tready);
+    assign beat_sent = valid & m_axis_tready;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             write_pointer <= 3'd0;
             read_pointer  <= 3'd0;
             fifo_count    <= 3'd0;
@@ -378,6 +392,11 @@ module sge_merger (
     logic                        output_enable;
     logic [31:0]                 head_keep;
 
+    // The valid flop resets a cycle after the port, so the pin is also gated
+    // by the synchronized reset, which falls with the port. A beat that only
+    // the flop counts as sent in that cycle is lost in the reset that follows.
+    assign m_axis_tvalid = valid & rst_n;
+
     always_comb begin
         for (int b = 0; b < 32; b++) begin
             head_keep[b] = 5'(b) <= head[BYTES +: 5];
@@ -385,25 +404,25 @@ module sge_merger (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            m_axis_tvalid <= 1'b0;
+        if (!reset_n) begin
+            valid         <= 1'b0;
             m_axis_tlast  <= 1'b1;
             vector_sent   <= 1'b0;
         end
         else begin
             if (fifo_pop) begin
-                m_axis_tvalid <= 1'b1;
+                valid         <= 1'b1;
                 m_axis_tlast  <= head[LAST];
             end
             else if (m_axis_tready) begin
-                m_axis_tvalid <= 1'b0;
+                valid         <= 1'b0;
             end
-            vector_sent <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
+            vector_sent <= valid & m_axis_tready & m_axis_tlast;
         end
     end
 
     // The gate stays open in reset so the sideband fields clear
-    assign output_enable = fifo_pop | !rst_n;
+    assign output_enable = fifo_pop | !reset_n;
 
     sge_clock_gate u_output_gate (
         .clk         (clk),
@@ -417,7 +436,7 @@ module sge_merger (
     end
 
     always_ff @(posedge output_clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             m_axis_tkeep <= '0;
             m_axis_tdest <= '0;
             m_axis_tid   <= '0;
@@ -437,21 +456,21 @@ module sge_merger (
 
     // Whole vectors: a beat that follows a beat without tlast belongs to the
     // same descriptor. The register still holds the previous beat at the pop.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_n)
         fifo_pop && !m_axis_tlast |-> head[DEST +: 8] == m_axis_tdest && head[ID +: 8] == m_axis_tid && !head[USER]);
 
     // The lane's beat arrives four cycles after its pull and agrees on tlast
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_n)
         out_valid == arrive_lane);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_n)
         (|arrive_lane) |-> (|(out_last & arrive_lane)) == slot_last[LATENCY]);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_n)
         fifo_write |-> fifo_count != 3'(DEPTH) || fifo_pop);
 
     // A lane marks the low bytes of a beat
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_n)
         (|arrive_lane) |-> ((arrive_keep + 32'd1) & arrive_keep) == 32'd0 && arrive_keep[0]);
 
 endmodule

@@ -30,6 +30,19 @@ module sge_packer (
     localparam int DEPTH = 4;
 
     // ========================================================================
+    // Reset
+    // ========================================================================
+
+    // The synchronized reset is registered once more here, so the reset port
+    // reaches one flop of the unit. The unit enters and leaves reset one
+    // cycle after the port.
+    logic                        reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    // ========================================================================
     // Request queues
     // ========================================================================
 
@@ -70,7 +83,7 @@ module sge_packer (
 
         // Pointers
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
+            if (!reset_n) begin
                 write_pointer <= 2'd0;
                 read_pointer  <= 2'd0;
                 count         <= 3'd0;
@@ -92,7 +105,7 @@ module sge_packer (
         assign tx_load_sector[k] = entry[read_pointer][34:0];
 
         // A lane sends only against a credit, so a full queue never sees a push
-        assert property (@(posedge clk) disable iff (!rst_n) !(req_valid[k] && queue_full[k]));
+        assert property (@(posedge clk) disable iff (!reset_n) !(req_valid[k] && queue_full[k]));
 
     end
 
@@ -120,7 +133,7 @@ module sge_packer (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             req_credit      <= '0;
             sector_requests <= 4'd0;
         end

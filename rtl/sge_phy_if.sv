@@ -40,6 +40,19 @@ module sge_phy_if (
 );
 
     // ========================================================================
+    // Reset
+    // ========================================================================
+
+    // The synchronized reset is registered once more here, so the reset port
+    // reaches one flop of the unit. The unit enters and leaves reset one
+    // cycle after the port.
+    logic                        reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    // ========================================================================
     // Test-mode blocking
     // ========================================================================
 
@@ -67,7 +80,7 @@ module sge_phy_if (
     assign tx_sent = tx_valid & tx_ready;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             tx_valid <= 1'b0;
         end
         else if (tx_load) begin
@@ -79,7 +92,7 @@ module sge_phy_if (
     end
 
     // The gate stays open in reset so the field valid bits clear
-    assign tx_enable = tx_load | !rst_n;
+    assign tx_enable = tx_load | !reset_n;
 
     sge_clock_gate u_tx_gate (
         .clk         (clk),
@@ -89,7 +102,7 @@ module sge_phy_if (
     );
 
     always_ff @(posedge tx_clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             field_valid <= '0;
         end
         else begin
@@ -119,7 +132,9 @@ module sge_phy_if (
         end
     end
 
-    assign phy_tx_valid = tx_valid & functional;
+    // The valid flop resets a cycle after the port, so the pin is also gated
+    // by the synchronized reset, which falls with the port
+    assign phy_tx_valid = tx_valid & functional & rst_n;
 
     // ========================================================================
     // Receive capture
@@ -134,7 +149,7 @@ module sge_phy_if (
     assign rx_enable = phy_rx_valid & functional;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             rx_valid <= 1'b0;
             rx_sof   <= 1'b0;
         end

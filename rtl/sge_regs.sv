@@ -91,6 +91,9 @@ module sge_regs #(
     // Write channel
     // ========================================================================
 
+    logic        aw_ready;
+    logic        w_ready;
+    logic        b_valid;
     logic        aw_held;
     logic [11:0] aw_address;
     logic        w_held;
@@ -107,9 +110,15 @@ module sge_regs #(
     logic        write_error;
     logic        write_local;
 
-    assign aw_taken = s_axil_awvalid && s_axil_awready;
-    assign w_taken  = s_axil_wvalid && s_axil_wready;
-    assign b_taken  = s_axil_bvalid && s_axil_bready;
+    // The handshake flops reset at the first lite edge of a reset, so the pins
+    // are also gated by the synchronized reset, which falls with the port
+    assign s_axil_awready = aw_ready && lite_rst_n;
+    assign s_axil_wready  = w_ready && lite_rst_n;
+    assign s_axil_bvalid  = b_valid && lite_rst_n;
+
+    assign aw_taken = s_axil_awvalid && aw_ready;
+    assign w_taken  = s_axil_wvalid && w_ready;
+    assign b_taken  = b_valid && s_axil_bready;
 
     assign aw_held_next = aw_taken || (aw_held && !b_taken);
     assign w_held_next  = w_taken || (w_held && !b_taken);
@@ -132,17 +141,17 @@ module sge_regs #(
 
     always_ff @(posedge lite_clk) begin
         if (!lite_rst_n) begin
-            s_axil_awready <= 1'b0;
-            s_axil_wready  <= 1'b0;
+            aw_ready       <= 1'b0;
+            w_ready        <= 1'b0;
             aw_held        <= 1'b0;
             w_held         <= 1'b0;
             write_issued   <= 1'b0;
-            s_axil_bvalid  <= 1'b0;
+            b_valid        <= 1'b0;
             s_axil_bresp   <= RESP_OKAY;
         end
         else begin
-            s_axil_awready <= !aw_held_next;
-            s_axil_wready  <= !w_held_next;
+            aw_ready       <= !aw_held_next;
+            w_ready        <= !w_held_next;
             aw_held        <= aw_held_next;
             w_held         <= w_held_next;
 
@@ -154,15 +163,15 @@ module sge_regs #(
             end
 
             if (write_local) begin
-                s_axil_bvalid <= 1'b1;
-                s_axil_bresp  <= write_error ? RESP_SLVERR : RESP_OKAY;
+                b_valid      <= 1'b1;
+                s_axil_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
             end
             else if (window_done && window_write) begin
-                s_axil_bvalid <= 1'b1;
-                s_axil_bresp  <= window_error ? RESP_SLVERR : RESP_OKAY;
+                b_valid      <= 1'b1;
+                s_axil_bresp <= window_error ? RESP_SLVERR : RESP_OKAY;
             end
             else if (b_taken) begin
-                s_axil_bvalid <= 1'b0;
+                b_valid <= 1'b0;
             end
         end
     end
@@ -204,9 +213,12 @@ module sge_regs #(
     // Read channel
     // ========================================================================
 
-    // A local read samples the registers two edges after it is taken and the counters one
-    // edge later, through the core domain's read flop. Every write taken in the same cycle
-    // or earlier has then acted, and none taken later.
+    // A local read samples the registers two edges after it is taken. The counters are
+    // sampled one core cycle after the first edge, which sets the select, and reach the
+    // response at the third edge through two core flops. Every write taken in the same
+    // cycle or earlier has acted by both samples, and none taken later.
+    logic        ar_ready;
+    logic        r_valid;
     logic        ar_held;
     logic [11:0] ar_address;
     logic        read_issued;
@@ -223,8 +235,11 @@ module sge_regs #(
     logic [31:0] status_value;
     logic        counter_read;
 
-    assign ar_taken     = s_axil_arvalid && s_axil_arready;
-    assign r_taken      = s_axil_rvalid && s_axil_rready;
+    assign s_axil_arready = ar_ready && lite_rst_n;
+    assign s_axil_rvalid  = r_valid && lite_rst_n;
+
+    assign ar_taken     = s_axil_arvalid && ar_ready;
+    assign r_taken      = r_valid && s_axil_rready;
     assign ar_held_next = ar_taken || (ar_held && !r_taken);
 
     assign read_run       = ar_held && !read_issued;
@@ -258,19 +273,19 @@ module sge_regs #(
 
     always_ff @(posedge lite_clk) begin
         if (!lite_rst_n) begin
-            s_axil_arready <= 1'b0;
+            ar_ready       <= 1'b0;
             ar_held        <= 1'b0;
             read_issued    <= 1'b0;
             read_step      <= 2'd0;
             counter_read   <= 1'b0;
             stats_select   <= 4'hF;
             local_rdata    <= 32'd0;
-            s_axil_rvalid  <= 1'b0;
+            r_valid        <= 1'b0;
             s_axil_rdata   <= 32'd0;
             s_axil_rresp   <= RESP_OKAY;
         end
         else begin
-            s_axil_arready <= !ar_held_next;
+            ar_ready       <= !ar_held_next;
             ar_held        <= ar_held_next;
 
             if (r_taken) begin
@@ -296,8 +311,8 @@ module sge_regs #(
 
             // Response
             if (read_step == 2'd2) begin
-                s_axil_rvalid <= 1'b1;
-                s_axil_rresp  <= read_error ? RESP_SLVERR : RESP_OKAY;
+                r_valid      <= 1'b1;
+                s_axil_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
                 if (counter_read) begin
                     s_axil_rdata <= lite_sees_core_reset ? 32'd0 : stats_rdata;
                 end
@@ -306,12 +321,12 @@ module sge_regs #(
                 end
             end
             else if (window_done && !window_write) begin
-                s_axil_rvalid <= 1'b1;
-                s_axil_rresp  <= window_error ? RESP_SLVERR : RESP_OKAY;
-                s_axil_rdata  <= window_error ? 32'd0 : window_rdata;
+                r_valid      <= 1'b1;
+                s_axil_rresp <= window_error ? RESP_SLVERR : RESP_OKAY;
+                s_axil_rdata <= window_error ? 32'd0 : window_rdata;
             end
             else if (r_taken) begin
-                s_axil_rvalid <= 1'b0;
+                r_valid <= 1'b0;
             end
         end
     end
@@ -341,12 +356,16 @@ module sge_regs #(
     // Interrupt
     // ========================================================================
 
+    logic irq_level;
+
+    assign irq = irq_level && lite_rst_n;
+
     always_ff @(posedge lite_clk) begin
         if (!lite_rst_n) begin
-            irq <= 1'b0;
+            irq_level <= 1'b0;
         end
         else begin
-            irq <= |(irq_status & irq_enable);
+            irq_level <= |(irq_status & irq_enable);
         end
     end
 
@@ -357,20 +376,20 @@ module sge_regs #(
     // A new access only after the previous response was taken
     property one_write;
         @(posedge lite_clk) disable iff (!lite_rst_n)
-        s_axil_awready |-> !s_axil_bvalid && !aw_held;
+        aw_ready |-> !b_valid && !aw_held;
     endproperty
     assert property (one_write);
 
     property one_read;
         @(posedge lite_clk) disable iff (!lite_rst_n)
-        s_axil_arready |-> !s_axil_rvalid && !ar_held;
+        ar_ready |-> !r_valid && !ar_held;
     endproperty
     assert property (one_read);
 
     // A window response only for the channel that owns the access
     property window_response_owner;
         @(posedge lite_clk) disable iff (!lite_rst_n)
-        window_done |-> (window_write ? (aw_held && write_issued && !s_axil_bvalid) : (ar_held && read_issued && !s_axil_rvalid));
+        window_done |-> (window_write ? (aw_held && write_issued && !b_valid) : (ar_held && read_issued && !r_valid));
     endproperty
     assert property (window_response_owner);
 

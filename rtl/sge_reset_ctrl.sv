@@ -88,14 +88,21 @@ module sge_reset_ctrl (
 
     logic [15:0] drain_count;
     logic        drain_pending;
+    logic        drain_reset_n;
 
-    // The length is loaded in every reset cycle, so the value at release is the one used.
-    // A lite reset returns the register to 1024 at its first lite edge, which is what a
-    // release during that reset must use. drain_active is high for exactly the loaded number
-    // of cycles after release, and drain_done follows in the cycle after it falls, also for
-    // a length of zero.
+    // The timer takes a registered copy of the reset, as every core unit does,
+    // so the drain covers DRAIN_CYCLES of the units' own cycles after release
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        drain_reset_n <= core_rst_n_sync;
+    end
+
+    // The length is loaded in every cycle of the timer's reset, so the value at its release is
+    // the one used. A lite reset returns the register to 1024 at its first lite edge, which is
+    // what a release during that reset must use. drain_active is high for exactly the loaded
+    // number of cycles after release, and drain_done follows in the cycle after it falls, also
+    // for a length of zero.
+    always_ff @(posedge core_clk) begin
+        if (!drain_reset_n) begin
             drain_count   <= drain_cycles;
             drain_active  <= drain_cycles != 16'd0;
             drain_pending <= 1'b1;

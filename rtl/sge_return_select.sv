@@ -23,6 +23,19 @@ module sge_return_select #(
     output logic [1:0][6:0]      ret_retry_tag
 );
 
+    // ========================================================================
+    // Reset
+    // ========================================================================
+
+    // The synchronized reset is registered once more here, so the reset port
+    // reaches one flop of the unit. The unit enters and leaves reset one
+    // cycle after the port.
+    logic                        reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     logic [255:0]                low_data;
     logic [255:0]                high_data;
     logic [1:0]                  low_match;
@@ -64,7 +77,7 @@ module sge_return_select #(
         logic [255:0]            held;
 
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
+            if (!reset_n) begin
                 hold_full[j] <= 1'b0;
             end
             else begin
@@ -99,7 +112,7 @@ module sge_return_select #(
         logic [255:0]            port_data;
 
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
+            if (!reset_n) begin
                 ret_valid[j]       <= 1'b0;
                 ret_retry_valid[j] <= 1'b0;
             end
@@ -136,7 +149,7 @@ module sge_return_select #(
         // ====================================================================
 
         // A held sector never waits a second cycle
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (!reset_n)
             hold_full[j] |=> ret_valid[j] && ret_tag[j] == $past(hold_tag[j]) && ret_data[j] == $past(hold_data[j]));
 
     end

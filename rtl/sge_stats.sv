@@ -40,6 +40,19 @@ module sge_stats (
     localparam int COUNTERS        = 9;
 
     // ========================================================================
+    // Reset
+    // ========================================================================
+
+    // The synchronized reset is registered once more here, so the reset port
+    // reaches one flop of the unit. The unit enters and leaves reset one
+    // cycle after the port.
+    logic       reset_n;
+
+    always_ff @(posedge core_clk) begin
+        reset_n <= core_rst_n;
+    end
+
+    // ========================================================================
     // Lite pulses
     // ========================================================================
 
@@ -51,7 +64,7 @@ module sge_stats (
     logic [3:0] status_clear;
 
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (!reset_n) begin
             stats_clear_last <= 1'b0;
             irq_clear_last   <= 4'd0;
         end
@@ -94,7 +107,7 @@ module sge_stats (
     // cycle, which is the event that the clear must not count.
     always_ff @(posedge core_clk) begin
         for (int i = 0; i < COUNTERS; i++) begin
-            if (!core_rst_n || clear) begin
+            if (!reset_n || clear) begin
                 increment[i] <= 4'd0;
             end
             else begin
@@ -107,17 +120,30 @@ module sge_stats (
     // Counters
     // ========================================================================
 
-    logic [31:0] counter [COUNTERS];
+    // Each counter is four 8-bit pieces. The carry out of a piece is
+    // registered and added to the next piece in the following cycle, so the
+    // count is the pieces plus the carries in flight. At most one carry is in
+    // flight, because the low piece cannot wrap twice within three cycles.
+    logic [3:0][7:0] counter_piece [COUNTERS];
+    logic [2:0]      counter_carry [COUNTERS];
 
     always_ff @(posedge core_clk) begin
         for (int i = 0; i < COUNTERS; i++) begin
-            if (!core_rst_n || clear) begin
-                counter[i] <= 32'd0;
+            if (!reset_n || clear) begin
+                counter_piece[i] <= '0;
+                counter_carry[i] <= '0;
             end
             else begin
-                counter[i] <= counter[i] + {28'd0, increment[i]};
+                {counter_carry[i][0], counter_piece[i][0]} <= {1'b0, counter_piece[i][0]} + {5'd0, increment[i]};
+                {counter_carry[i][1], counter_piece[i][1]} <= {1'b0, counter_piece[i][1]} + {8'd0, counter_carry[i][0]};
+                {counter_carry[i][2], counter_piece[i][2]} <= {1'b0, counter_piece[i][2]} + {8'd0, counter_carry[i][1]};
+                counter_piece[i][3]                        <= counter_piece[i][3] + {7'd0, counter_carry[i][2]};
             end
         end
+    end
+
+    for (genvar i = 0; i < COUNTERS; i++) begin : g_check
+        assert property (@(posedge core_clk) disable iff (!reset_n) $onehot0(counter_carry[i]));
     end
 
     // ========================================================================
@@ -131,7 +157,7 @@ module sge_stats (
 
     // An event wins over a clear of the same cycle
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (!reset_n) begin
             irq_status <= 4'd0;
         end
         else begin
@@ -143,23 +169,48 @@ module sge_stats (
     // Read data
     // ========================================================================
 
-    logic [31:0] read_value;
+    // The chosen pieces and carries are registered, with the flags of the
+    // full middle pieces, and the carry in flight is added in a second cycle.
+    // The value read is the count as it stands one core cycle after the
+    // select changes.
+    logic [3:0][7:0] chosen_piece;
+    logic [2:0]      chosen_carry;
+    logic [3:0][7:0] read_piece;
+    logic [2:0]      read_carry;
+    logic [2:1]      read_full;
+    logic [3:1]      carry_in;
 
     always_comb begin
-        read_value = 32'd0;
+        chosen_piece = '0;
+        chosen_carry = '0;
         for (int i = 0; i < COUNTERS; i++) begin
             if (stats_select == 4'(i)) begin
-                read_value = counter[i];
+                chosen_piece = counter_piece[i];
+                chosen_carry = counter_carry[i];
             end
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        read_piece   <= chosen_piece;
+        read_carry   <= chosen_carry;
+        read_full[1] <= &chosen_piece[1];
+        read_full[2] <= &chosen_piece[2];
+    end
+
+    assign carry_in[1] = read_carry[0];
+    assign carry_in[2] = read_carry[1] | (read_carry[0] & read_full[1]);
+    assign carry_in[3] = read_carry[2] | (carry_in[2] & read_full[2]);
+
+    always_ff @(posedge core_clk) begin
+        if (!reset_n) begin
             stats_rdata <= 32'd0;
         end
         else begin
-            stats_rdata <= read_value;
+            stats_rdata <= {read_piece[3] + {7'd0, carry_in[3]},
+                            read_piece[2] + {7'd0, carry_in[2]},
+                            read_piece[1] + {7'd0, carry_in[1]},
+                            read_piece[0]};
         end
     end
 

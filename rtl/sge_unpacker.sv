@@ -24,6 +24,19 @@ module sge_unpacker (
 );
 
     // ========================================================================
+    // Reset
+    // ========================================================================
+
+    // The synchronized reset is registered once more here, so the reset port
+    // reaches one flop of the unit. The unit enters and leaves reset one
+    // cycle after the port.
+    logic                        reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    // ========================================================================
     // Flit position
     // ========================================================================
 
@@ -39,7 +52,7 @@ module sge_unpacker (
 
     // A beat outside a flit has no header and is ignored
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             in_flit <= 1'b0;
             beat    <= 2'd0;
         end
@@ -55,7 +68,7 @@ module sge_unpacker (
 
     // Header of sectors 1 to 6, held for beats 1 to 3
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             held_valid <= '0;
         end
         else if (first_beat) begin
@@ -125,7 +138,7 @@ module sge_unpacker (
     logic                        spine_clk;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             spine_valid      <= 2'b00;
             unpacker_dropped <= 2'd0;
         end
