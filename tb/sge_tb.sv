@@ -786,10 +786,12 @@ module sge_tb;
         sector = request.address[39:5];
         index  = {request.tag[9:7], request.tag[5:0]};
 
-        if (in_core_reset) begin
+        // a beat taken at the edge before the reset fell carries the stamp of
+        // the cycle before reset_stamp, and is no fault
+        if (in_core_reset && request.cycle >= reset_stamp) begin
             error($sformatf("request for %h (tag %h) at stamp %0d, while core_rst_n is low",
                             request.address, request.tag, request.cycle));
-        end else if (request.cycle < tx_allowed_from) begin
+        end else if (request.cycle >= reset_stamp && request.cycle < tx_allowed_from) begin
             error($sformatf("request for %h (tag %h) at stamp %0d, before the drain ends at %0d",
                             request.address, request.tag, request.cycle, tx_allowed_from));
         end
