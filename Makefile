@@ -17,9 +17,10 @@ LEVELS        := sge_lane sge_top
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Sources against the lock, the testbench on RTL, the lane through detailed
-# placement with its stage checks, equivalence, early sign-off of both levels
-# and the floorplan check. Every step runs, and any failed step fails the run.
+# Sources against the lock, the testbench on RTL with its mutants, the lane
+# through detailed placement with its stage checks, equivalence, early
+# sign-off of both levels and the floorplan check. Every step runs, and any
+# failed step fails the run.
 CI_STEPS := ci-signoff ci-flow lane-equiv ci-early floorplan-check floorplan-check-fault
 
 .PHONY: ci ci-signoff ci-early ci-flow
@@ -37,7 +38,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench -j 4 --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
 	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design -j 4 --out build/signoff/ci_lane
 
 ci-flow: flow-ci
