@@ -389,6 +389,7 @@ module lane_sector_table #(
     logic                    free_pick_valid;
     logic                    free_seen;
     logic                    free_generation;
+    logic [SLOTS-1:0]        return_slot;
 
     assign free_candidates = ~waiting & ~free_load;
 
@@ -405,6 +406,16 @@ module lane_sector_table #(
 
     // Every taken head moves the choice on, so only the valid bit waits for
     // the compare. A slot that was only joined stays free if it is the last.
+    // With no other slot free, the slot of an arriving return is chosen from
+    // the tag flops and the retire decode sets only the valid bit, so a full
+    // table reuses a retired slot in the next cycle. A dropped return there
+    // leaves no slot chosen for one cycle.
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            return_slot[s] = ret_tag[5:0] == 6'(s);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             free_slot  <= '0;
@@ -416,6 +427,11 @@ module lane_sector_table #(
                 free_slot  <= free_pick;
                 free_index <= free_pick_index;
                 free_valid <= 1'b1;
+            end
+            else if (ret_valid) begin
+                free_slot  <= return_slot;
+                free_index <= ret_tag[5:0];
+                free_valid <= accept;
             end
             else begin
                 free_valid <= free_valid & ~alloc;
@@ -697,6 +713,10 @@ module lane_sector_table #(
     // Free slot is never in use
     a_free_slot_idle: assert property (@(posedge clk) disable iff (!rst_n)
         free_valid |-> (free_slot & waiting) == '0 && $onehot(free_slot));
+
+    // Full table chooses the slot retiring now
+    a_free_reuse: assert property (@(posedge clk) disable iff (!rst_n)
+        accept && !free_pick_valid && (take || !free_valid) |=> free_valid && free_slot == $past(retire));
 
     // Retired slot is never joined or written in its retire cycle
     a_retire_no_join: assert property (@(posedge clk) disable iff (!rst_n)
