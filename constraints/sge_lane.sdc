@@ -80,9 +80,9 @@ set_output_delay {*}$outside -min 0              $lane_outputs
 set_input_delay  {*}$outside -max $input_budget  $scan_inputs
 set_input_delay  {*}$outside -min 0              $scan_inputs
 
-# The flow times the free enable from the clock edge, not after the budget.
-# It changes only between shift and capture, at the 10 ns shift clock, so the
-# budget here would only grow its tree with late-path buffers.
+# The free enable of the flow changes only between shift and capture, at the
+# 10 ns shift clock, so its paths get that period. Timed at the core clock it
+# would only grow its tree with late-path buffers.
 if {[info exists ::env(SGE_SCAN_FREE)]} {
-    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+    set_max_delay 10000 -from [get_ports scan_en]
 }

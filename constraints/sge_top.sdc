@@ -38,8 +38,16 @@ if {![info exists ::env(SGE_SCAN_FREE)]} {
 
 # The tester holds the chain inputs low and reads no chain output in this
 # mode. The lanes' timing views keep their scan arcs whatever scan_en is, so
-# without these lines the chain ports would be timed at the core clock.
-set_case_analysis 0 [get_ports {scan_lane_in scan_top_in}]
+# without these lines the chain ports would be timed at the core clock. The
+# flow, with the enable free, times the chain inputs from their clocks' edges
+# instead, because a constant there would tie pins inside the lanes' views.
+if {[info exists ::env(SGE_SCAN_FREE)]} {
+    set_input_delay 0 -clock core_clk [get_ports {scan_lane_in scan_top_in[0]}]
+    set_input_delay 0 -clock lite_clk [get_ports {scan_top_in[1]}]
+    set_input_delay 0 -clock sb_clk   [get_ports {scan_top_in[2]}]
+} else {
+    set_case_analysis 0 [get_ports {scan_lane_in scan_top_in}]
+}
 set_false_path -to [get_ports {scan_lane_out scan_top_out}]
 
 # ----------------------------------------------------------------------------
@@ -87,13 +95,12 @@ set_output_delay {*}$lite_outside -min 0   $lite_outputs
 set_input_delay  {*}$core_outside -max 471.5 $test_inputs
 set_input_delay  {*}$core_outside -min 0     $test_inputs
 
-# The flow times the free enable from the clock edge, not after the budget.
-# It changes only between shift and capture, at the 10 ns shift clock, so the
-# budget would only grow its tree with late-path buffers. Its paths into the
-# sideband domain get that clock's period, since no core edge launches them.
+# The free enable of the flow changes only between shift and capture, at the
+# 10 ns shift clock, so its paths get that period. Timed at the core clock it
+# would only grow its tree with late-path buffers, and the lanes' views put
+# their own enable trees behind its pins.
 if {[info exists ::env(SGE_SCAN_FREE)]} {
-    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks sb_clk]
+    set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # Chain outputs, half the period of each chain's clock, cut by the false path
