@@ -24,15 +24,16 @@ cells, taps and macros over the core.
    L2     lane    e6a4c60   detailed placement  +14.5      0         -6.9       0.0982    n/a    181.6 x 69.4 um, 52.9%
    L3     lane    e6a4c60   detailed placement  -6.0       -225      -6.9       0.0996    n/a    193.4 x 72.4 um, 47.6%
    L4     lane    22b27b7   detailed placement  +58.9      0         -6.9       0.0998    n/a    193.4 x 72.4 um, 47.4%
-   L5     lane    e66239f   detailed placement  +29.3      0         -6.9       0.0993    n/a    193.4 x 72.4 um, 47.5%
+   L5     lane    0ec6e24*  detailed placement  +29.3      0         -6.9       0.0993    n/a    193.4 x 72.4 um, 47.5%
    T1     top     487d5ca   global placement    -1038      -375000   n/a        n/a       n/a    580.0 x 290.0 um, failed
    T2     top     22b27b7   global placement    n/a        n/a       n/a        n/a       n/a    630.9 x 315.4 um, failed
    T3     top     22b27b7   scan stitching      n/a        n/a       n/a        0.0997    n/a    630.9 x 315.4 um, failed
    T4     top     22b27b7   detailed placement  -233.2     -1230     -5.5       0.0992    n/a    630.9 x 315.4 um, 66.2%
-   T5     top     e66239f   detailed placement  +18.2      0         -5.6       0.0989    n/a    630.9 x 315.4 um, 66.2%
+   T5     top     0ec6e24*  detailed placement  +18.2      0         -5.6       0.0989    n/a    630.9 x 315.4 um, 66.2%
    =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
 
-T4 ran with the chain-input change that e66239f commits. The top's
+T4 ran with the chain-input change that e66239f commits, and L5 and T5 (marked
+*) with all of that commit's constraints on the RTL of 0ec6e24. The top's
 utilization counts the lanes and the PHY as placed area over the die.
 
 The records that follow give the cause and the fix of each run that decided
