@@ -52,7 +52,12 @@ sends each beat with its two sectors up the spine. Beside each pair of lanes a
 select stage hands each lane its own sector. The lane retires the slot, reads
 the slot's destinations, extracts the elements into its staging buffer, and the
 streamer sends each vector once all of its rows are complete. The merger drains
-finished vectors from all lanes onto the output stream, one beat a cycle.
+finished vectors from all lanes onto the output stream, one beat a cycle. It
+serves them oldest first, in the order in which the lanes announced them, and a
+rejection beat from the distributor takes its place in the same order. Vectors
+announced in the same cycle go in lane order, with the rejection beat last. A
+lane's next vector is seen three cycles after the first pull of the one before,
+and joins the order then.
 
 The table below gives the register stages of the return path, counted from the
 PHY's receive pins. A sector reaches its lane's ``ret_`` port three cycles after

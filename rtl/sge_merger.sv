@@ -101,13 +101,12 @@ module sge_merger (
     logic [7:0]                  source;
     logic [3:0]                  credits;
     logic                        reject_busy;
-    logic [8:0]                  grant_mask;
-    logic [8:0]                  grant_last;
     logic                        credit_ok;
     logic                        continuing;
     logic                        decide;
     logic [8:0]                  request;
-    logic [8:0]                  masked;
+    logic                        any_request;
+    logic [8:0][8:0]             ahead;
     logic [8:0]                  choice;
     logic [8:0]                  grant;
     logic [6:0]                  choice_beats_less;
@@ -135,26 +134,41 @@ module sge_merger (
         request[8] = reject_valid & !reject_busy;
     end
 
-    // Round robin over the lanes and the rejection queue. Both priority
-    // searches run side by side, the choice comes from registers alone, and
-    // the decision only gates it at the end.
-    logic [8:0]                  first_masked;
-    logic [8:0]                  first_request;
+    assign any_request = |request;
 
+    // Sources are served oldest first. One bit per pair of sources tells
+    // which asked first. A source that does not ask is moved behind every
+    // other source each cycle, so it is the youngest when it asks, and
+    // sources that ask in the same cycle stand in index order.
+    for (genvar i = 0; i < 9; i++) begin : g_order
+
+        assign ahead[i][i] = 1'b1;
+
+        for (genvar j = i + 1; j < 9; j++) begin : g_pair
+
+            logic                first;
+
+            always_ff @(posedge clk) begin
+                if (!reset_n) begin
+                    first <= 1'b1;
+                end
+                else begin
+                    first <= !request[j] | (request[i] & first);
+                end
+            end
+
+            assign ahead[i][j] = first;
+            assign ahead[j][i] = !first;
+
+        end
+
+    end
+
+    // The oldest source is ahead of every other source that asks. The
+    // choice comes from registers alone, and the decision only gates it.
     always_comb begin
-        for (int k = 0; k < 9; k++) begin
-            grant_mask[k] = |(grant_last & 9'((1 << k) - 1));
-        end
-        masked = request & grant_mask;
-        for (int k = 0; k < 9; k++) begin
-            first_masked[k]  = masked[k] & !(|(masked & 9'((1 << k) - 1)));
-            first_request[k] = request[k] & !(|(request & 9'((1 << k) - 1)));
-        end
-        if (|masked) begin
-            choice = first_masked;
-        end
-        else begin
-            choice = first_request;
+        for (int i = 0; i < 9; i++) begin
+            choice[i] = request[i] & (&(ahead[i] | ~request));
         end
     end
 
@@ -167,8 +181,9 @@ module sge_merger (
         end
     end
 
+    // Any request gives a choice, so the issue skips the age compare
     assign choice_last = (|(single & choice[7:0])) | choice[8];
-    assign issue       = issue_continue | (|grant);
+    assign issue       = credit_ok & (continuing | any_request);
     assign pull_next   = issue_continue ? source : grant[7:0];
 
     // The late issue and tready only pick among sums made from the register
@@ -200,7 +215,6 @@ module sge_merger (
             source      <= '0;
             credits     <= 4'(CREDITS);
             reject_busy <= 1'b0;
-            grant_last  <= '0;
             blind       <= '0;
         end
         else begin
@@ -214,9 +228,6 @@ module sge_merger (
             end
             else if (reject_pop) begin
                 reject_busy <= 1'b0;
-            end
-            if (|grant) begin
-                grant_last <= choice;
             end
             for (int k = 0; k < 8; k++) begin
                 if (grant[k]) begin
@@ -458,6 +469,10 @@ module sge_merger (
     // same descriptor. The register still holds the previous beat at the pop.
     assert property (@(posedge clk) disable iff (!reset_n)
         fifo_pop && !m_axis_tlast |-> head[DEST +: 8] == m_axis_tdest && head[ID +: 8] == m_axis_tid && !head[USER]);
+
+    // A decision with a request grants exactly one source
+    assert property (@(posedge clk) disable iff (!reset_n)
+        decide && any_request |-> $onehot(grant));
 
     // The lane's beat arrives four cycles after its pull and agrees on tlast
     assert property (@(posedge clk) disable iff (!reset_n)
