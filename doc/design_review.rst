@@ -29,10 +29,10 @@ case, its severity, the fix, and the test or run that covers it.
    R4    medium    Odd-start 4-byte runs and repeated 32-byte elements read every   4-byte vectors with address bit 2 set are placed 4 bytes late;   bench run ``coalesce`` (read counts)
                    sector twice.                                                    the remaining cases are stated and counted.
    R5    high      Misaligned base accepted, one of two sectors read, wrong data.   Misaligned base rejected.                                        bench run ``reject``
-   R6    high      Sideband held in reset left a write unanswered; a short lite     Reset states cross through synchronizers, SLVERR during a        bench run ``resets``
+   R6    high      Sideband held in reset left a write unanswered; a short lite     Reset states cross through synchronizers, SLVERR during a        bench ``core_reset``, ``lite_reset``, ``sb_reset``
                    reset let the next access complete on a stale acknowledge.       sideband reset, handshake returns to idle on either reset.
-   R7    medium    A dropped return left its slot waiting for ever.                 Superseded by S1: the sector is requested again.                 bench run ``violations``
-   R8    medium    A repeated tag after slot reuse wrote old data into new          Generation bit per slot; wrong-generation returns dropped and    bench run ``violations``; tag protocol
+   R7    medium    A dropped return left its slot waiting for ever.                 Superseded by S1: the sector is requested again.                 bench run ``protocol``
+   R8    medium    A repeated tag after slot reuse wrote old data into new          Generation bit per slot; wrong-generation returns dropped and    bench run ``protocol``; tag protocol
                    elements.                                                        counted.                                                         model
    R9    medium    ``tx_valid`` and the configuration request toggled in scan       Both forced low at the PHY pins in ``test_mode``.                scan shift simulation
                    shift.
@@ -44,9 +44,9 @@ case, its severity, the fix, and the test or run that covers it.
    R13   medium    South lanes' pins faced the PHY with 16 um of tracks for 700     Spine 228 um wide, 24 um each side of the PHY, south select      top global route congestion
                    nets.                                                            stage north of the keep-out.
    R14   medium    The macro row could not face its pins toward the logic.          Unrotated macros mirrored in pairs around shared 12 um gaps.     floorplan check in CI
-   S1    high      Seven sectors of one lane in one flit: the select stage dropped  A hold register per lane; a sector that finds no room is         bench run ``violations``; tag protocol
+   S1    high      Seven sectors of one lane in one flit: the select stage dropped  A hold register per lane; a sector that finds no room is         bench run ``protocol``; tag protocol
                    three good reads and the vector left with ``tuser`` set.         requested again with the same tag.                               model
-   S2    high      The return header had no valid bits, so filler tags matched      Seven sector-valid bits in the return header; the chiplet sends  bench runs ``workload``, ``violations``
+   S2    high      The return header had no valid bits, so filler tags matched      Seven sector-valid bits in the return header; the chiplet sends  bench runs ``workload``, ``protocol``
                    live slots or the last reads of a burst never returned.          partly filled flits.
    S3    high      Two descriptors a lane with short vectors kept 128 reads in      Staging as a ring by vector length, 16 vectors a lane in flight  bench ``workload`` (8-index descriptors)
                    flight, 0.44 sectors a cycle.                                    with their own completion, ``tdest`` and ``tid``.
