@@ -14,6 +14,7 @@ TOOLS_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SYNTH_TOOL     := gatesyn
 ROUTER_TOOL    := laypnr
 VIEWER_TOOL    := openroad
+STREAM_TOOL    := klayout
 PYTHON         ?= python3
 THREADS        ?= 8
 
@@ -44,6 +45,11 @@ endef
 # A picture of a DEF: $(1) script, $(2) log. The router draws none.
 define run_viewer
 QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+endef
+
+# A layout script of KLayout: $(1) script, $(2) its -rd settings, $(3) log.
+define run_stream
+$(STREAM_TOOL) -zz -r $(1) $(2) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 endef
 
 endif
