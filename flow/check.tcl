@@ -32,10 +32,13 @@ lappend report [format "%-28s %d" "unmatched constraints" $unmatched]
 # ----------------------------------------------------------------------------
 
 # SI pins that are not stitched yet have no driver, so they are left out
-# until the chains exist.
+# until the chains exist. Once a path exception and a reference pin are
+# read, the timer also lists input ports that drive nothing, which are no
+# endpoints and are counted apart.
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock }
 set unconstrained 0
 set open_scan 0
+set unread 0
 foreach line [split $setup_text \n] {
     set pin [string trim $line]
     if {$pin eq "" || [string match "Warning:*" $pin]} {
@@ -46,11 +49,18 @@ foreach line [split $setup_text \n] {
         incr open_scan
         continue
     }
+    set bterm [$block findBTerm $pin]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+        ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        incr unread
+        continue
+    }
     fault "timing: $pin"
     incr unconstrained
 }
 lappend report [format "%-28s %d" "unconstrained endpoints" $unconstrained]
 lappend report [format "%-28s %d" "scan inputs not yet stitched" $open_scan]
+lappend report [format "%-28s %d" "input ports that drive none" $unread]
 
 # ----------------------------------------------------------------------------
 # Macro placement

@@ -50,6 +50,23 @@ def box(x0, y0, x1, y1):
 # Gather lane
 # ----------------------------------------------------------------------------
 
+def clear_of_tracks(x, width, orient, row, site_w):
+    """First site from x on at which no M5 track crosses the macro's pins.
+
+    The router takes a via straight down onto a pin that an M5 track
+    crosses, and that via breaks the M4 spacing to the macro's own supply
+    bars. Pins lie on the LEF's west edge, so on the east edge under MY."""
+    offset, pitch = row["pin_track_um"]
+    depth = row["pin_depth_um"]
+    margin = 0.004
+    while True:
+        low = x if orient == "R0" else x + width - depth
+        track = offset + math.ceil((low - margin - offset) / pitch - 1e-9) * pitch
+        if track > low + depth + margin:
+            return x
+        x += site_w
+
+
 def lane_geometry(config, sizes, synth_area):
     kit = config["kit"]
     lane = config["lane"]
@@ -68,7 +85,8 @@ def lane_geometry(config, sizes, synth_area):
              f"set core_sites    {sites}"]
 
     # Mirrored pairs: the west macro of each pair is flipped (MY) so that its
-    # pins, on the LEF's west side, face the gap.
+    # pins, on the LEF's west side, face the gap. Pairs stand a site apart,
+    # because the macros' M1 to M3 obstructions reach their edges.
     roles = lane["macro_roles"]
     slots = []
     blockages = []
@@ -76,7 +94,9 @@ def lane_geometry(config, sizes, synth_area):
     for west, east in row["pairs"]:
         west_size = sizes[roles[west][0]]
         east_size = sizes[roles[east][0]]
-        east_x = snap_near(x + west_size[0] + row["pair_gap_um"], site_w)
+        x = clear_of_tracks(x, west_size[0], "MY", row, site_w)
+        east_x = clear_of_tracks(snap_near(x + west_size[0] + row["pair_gap_um"], site_w), east_size[0],
+                                 "R0", row, site_w)
         slots.append((west, x, 0.0, "MY"))
         slots.append((east, east_x, 0.0, "R0"))
         # The blockage stops short of the end taps of the gap's rows, which
@@ -84,7 +104,7 @@ def lane_geometry(config, sizes, synth_area):
         gap_top = max(west_size[1], east_size[1])
         inset = row["halo_um"] + 0.5
         blockages.append((x + west_size[0] + inset, 0.0, east_x - inset, gap_top, row["gap_density"]))
-        x = snap_near(east_x + east_size[0], site_w)
+        x = snap_up(east_x + east_size[0] + site_w, site_w)
     if x > die_w:
         sys.exit(f"floorplan.py: macro row ends at {x:.2f} um, past the lane's {die_w:.2f} um")
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  Outline, rows, tracks, macros, pins and taps
+# floorplan.tcl  Outline, rows, tracks, macros and taps
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -71,18 +71,6 @@ foreach entry $routing_obstructions {
     lassign [lmap v $region {expr {round($v * $dbu)}}] x0 y0 x1 y1
     odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
 }
-
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-
-source $::env(FLOW_PINS)
-set exclude_args {}
-foreach region $pin_excludes {
-    lappend exclude_args -exclude $region
-}
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
-    -min_distance $pin_spacing -min_distance_in_tracks {*}$exclude_args
 
 # ----------------------------------------------------------------------------
 # Taps

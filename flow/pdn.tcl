@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl  Supply connections and power grid of either level
+# pdn.tcl  Supply connections, power grid and pins
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -17,6 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid, common to both levels
 # ----------------------------------------------------------------------------
 
+# The lane's rows stop short of its memories, and the rail stubs there draw
+# on the nearest M5 strap of their net alone. At the top's pitch of 5.4 um a
+# stub at a gap's mouth dropped 1.1 %, so the lane's straps stand twice as
+# close.
+set m5_pitch [dict get {lane 2.7 top 5.4} $level]
+
 if {$supply_pins ne ""} {
     define_pdn_grid -name core -voltage_domains CORE -pins $supply_pins
 } else {
@@ -24,20 +30,26 @@ if {$supply_pins ne ""} {
 }
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
-# Lane: memories join the M5 straps over their M4 pins
+# Lane: memories on M5 straps of their own over their M4 pins
 # ----------------------------------------------------------------------------
 
+# Sign-off draws each memory's current at its centre. The core's M5 straps,
+# 5.4 um apart, reached that point only over a micron or more of thin M4
+# bar, which left 1.8 % of drop against the lane's 1 %, so the memories get
+# M5 straps of their own every 1.08 um.
 if {$level eq "lane"} {
     define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_.*} \
         -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_stripe  -grid memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
     add_pdn_connect -grid memories -layers {M4 M5}
+    add_pdn_connect -grid memories -layers {M5 M6}
 }
 
 # ----------------------------------------------------------------------------
@@ -101,5 +113,19 @@ if {$level eq "top"} {
     }
     puts "M9 straps carried onto the PHY: $joined"
 }
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pins are placed once the grid stands, because the placer keeps them clear
+# of the straps on their own layer only when it sees them.
+source $::env(FLOW_PINS)
+set exclude_args {}
+foreach region $pin_excludes {
+    lappend exclude_args -exclude $region
+}
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
+    -min_distance $pin_spacing -min_distance_in_tracks {*}$exclude_args
 
 save_stage pdn

@@ -11,8 +11,12 @@ set block [ord::get_db_block]
 # Repair
 # ----------------------------------------------------------------------------
 
-# The scan enable reaches every flop. -case_ports buffers it too where the
-# constraints hold it by case analysis, so that shift gets a real tree.
+# Every input gets a buffer of its own, so that a port never meets logic
+# directly. The router would pick the fastest flavour, which only adds hold
+# buffers behind it, so the port buffer is named. The scan enable reaches
+# every flop. -case_ports buffers it too where the constraints hold it by
+# case analysis, so that shift gets a real tree.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design -case_ports
 global_connect

@@ -21,21 +21,31 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, one corner
+# Timing views
 # ----------------------------------------------------------------------------
 
-foreach vt $::env(VT_FLAVOURS) {
-    foreach group [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                        SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                        AO_${vt}_${corner}_nldm_211120.lib.gz \
-                        OA_${vt}_${corner}_nldm_211120.lib.gz \
-                        SEQ_${vt}_${corner}_nldm_220123.lib] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
-    }
+# A stage loads one corner unless FLOW_CORNERS names several, as the stages
+# from the clock tree on do for repair at the slow and the fast corner.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
+set corner  [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-set macro_libs [expr {$corner eq "FF" ? $::env(MACRO_LIBS_FAST) : $::env(MACRO_LIBS)}]
-foreach lib $macro_libs {
-    read_liberty $lib
+foreach view_corner $corners {
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach vt $::env(VT_FLAVOURS) {
+        foreach group [list INVBUF_${vt}_${view_corner}_nldm_220122.lib.gz \
+                            SIMPLE_${vt}_${view_corner}_nldm_211120.lib.gz \
+                            AO_${vt}_${view_corner}_nldm_211120.lib.gz \
+                            OA_${vt}_${view_corner}_nldm_211120.lib.gz \
+                            SEQ_${vt}_${view_corner}_nldm_220123.lib] {
+            read_liberty {*}$corner_args $platform/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    set macro_libs [expr {$view_corner eq "FF" ? $::env(MACRO_LIBS_FAST) : $::env(MACRO_LIBS)}]
+    foreach lib $macro_libs {
+        read_liberty {*}$corner_args $lib
+    }
 }
 
 set_dont_use $::env(DONT_USE)

@@ -65,6 +65,9 @@ TOP_PLACE_DENSITY  ?= 0.55
 # Stage hashes
 # ----------------------------------------------------------------------------
 
+# A stage whose script fails after it saved its database must run again.
+.DELETE_ON_ERROR:
+
 # A stage reruns when the hash of its inputs and settings changes, never on
 # file dates alone: the hash file is rewritten only when its content moves.
 define update_hash
@@ -73,7 +76,8 @@ define update_hash
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON    := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/check.tcl $(FLOORPLAN) $(TOOLS_DIR)/tools.mk
+FLOW_COMMON    := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/check.tcl $(FLOW_DIR)/reports.tcl $(FLOORPLAN) \
+                  $(TOOLS_DIR)/tools.mk
 KIT_SETTINGS   := $(TOOL_VERSIONS) | $(PLATFORM_DIR) | $(VT_FLAVOURS) | $(DONT_USE)
 
 lane_settings   = $(KIT_SETTINGS) | $(LANE_PLACE_DENSITY)
@@ -162,16 +166,17 @@ $(eval $(call floorplan_stage,top,$(TOP_TOP),$(TOP_MACRO_LEFS),--sources $(BUILD
 # Router stages after the floorplan
 # ----------------------------------------------------------------------------
 
-# $(1) level, $(2) stage, $(3) script, $(4) input stage
+# $(1) level, $(2) stage, $(3) script, $(4) input stage, $(5) more environment
 define router_stage
 $(BUILD)/$(1)/.hash/$(2): $(BUILD)/$(1)/$(4).odb FORCE
-	$$(call update_hash,$$@,$(BUILD)/$(1)/$(4).odb $(BUILD)/$(1)/floorplan/geometry.tcl $(FLOW_DIR)/$(3) \
-	    $(FLOW_COMMON) $$($(1)_sdc) $$(MACRO_VIEWS_$(1)),$$($(1)_settings))
+	$$(call update_hash,$$@,$(BUILD)/$(1)/$(4).odb $(BUILD)/$(1)/floorplan/geometry.tcl \
+	    $(BUILD)/$(1)/floorplan/pins.tcl $(FLOW_DIR)/$(3) \
+	    $(FLOW_COMMON) $$($(1)_sdc) $$(MACRO_VIEWS_$(1)),$$($(1)_settings)$(if $(5), | $(5)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.hash/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
-	@cd $(FLOW_ROOT) && $$($(1)_env) FLOW_INPUT=$(BUILD)/$(1)/$(4).odb \
+	@cd $(FLOW_ROOT) && $$($(1)_env) $(5) FLOW_INPUT=$(BUILD)/$(1)/$(4).odb \
 	    $$(call run_router,$(FLOW_DIR)/$(3),$(BUILD)/$(1)/logs/$(2).log)
 
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
@@ -184,6 +189,13 @@ STAGES := swap:scan_swap.tcl:floorplan pdn:pdn.tcl:swap gplace:place_global.tcl:
           stitch:scan_stitch.tcl:gplace place:place_detail.tcl:stitch
 
 $(foreach level,lane top,$(foreach s,$(STAGES),$(eval $(call router_stage,$(level),$(word 1,$(subst :, ,$(s))),$(word 2,$(subst :, ,$(s))),$(word 3,$(subst :, ,$(s)))))))
+
+# From the clock tree on, the slow and the fast corner are timed together.
+TIMING_CORNERS := SS FF
+ROUTE_STAGES   := cts:cts.tcl:place groute:route_global.tcl:cts route:route_detail.tcl:groute \
+                  final:final.tcl:route
+
+$(foreach s,$(ROUTE_STAGES),$(eval $(call router_stage,lane,$(word 1,$(subst :, ,$(s))),$(word 2,$(subst :, ,$(s))),$(word 3,$(subst :, ,$(s))),FLOW_CORNERS="$(TIMING_CORNERS)")))
 
 # ----------------------------------------------------------------------------
 # Lane views for the top
@@ -208,28 +220,79 @@ $(foreach view,slow typical fast,$(LANE_VIEWS)/$(LANE_TOP)_$(view).lib): $(LANE_
 lane-abstract: $(LANE_VIEWS)/$(LANE_TOP).lef
 
 # ----------------------------------------------------------------------------
+# Lane hand-off from the routed database
+# ----------------------------------------------------------------------------
+
+# The kit's cell layouts are merged into the routed DEF. The register files
+# ship no layout and stay empty cells, which sign-off takes as black boxes.
+GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+CELL_GDS        := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+LAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeregfile_.*
+LANE_HANDOFF    := $(BUILD)/lane
+
+$(BUILD)/lane/.hash/gds: $(BUILD)/lane/final.odb FORCE
+	$(call update_hash,$@,$(BUILD)/lane/final.def $(FLOW_DIR)/gds.py $(CELL_GDS) $(LAYOUT_TECH) \
+	    $(LANE_MACRO_LEFS),$(GDS_ALLOW_EMPTY))
+
+$(BUILD)/lane/final.gds: $(BUILD)/lane/.hash/gds
+	@echo "lane: GDS"
+	@cd $(FLOW_ROOT) && $(call run_stream,$(FLOW_DIR)/gds.py,-rd def_file=$(BUILD)/lane/final.def \
+	    -rd gds_out=$@ -rd top=$(LANE_TOP) -rd technology=$(LAYOUT_TECH) \
+	    -rd lef_files="$(GDS_LEFS) $(LANE_MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	    -rd allow_empty="$(GDS_ALLOW_EMPTY)",$(BUILD)/lane/logs/gds.log)
+
+lane-gds: $(BUILD)/lane/final.gds
+
+# One session per corner, so that each view keeps its own delays.
+$(BUILD)/lane/.hash/views: $(BUILD)/lane/final.odb FORCE
+	$(call update_hash,$@,$(BUILD)/lane/final.odb $(BUILD)/lane/final.spef $(FLOW_DIR)/views.tcl \
+	    $(FLOW_COMMON) $(LANE_SDC),$(lane_settings))
+
+routed_views_env = $(lane_env) FLOW_INPUT=$(BUILD)/lane/final.odb FLOW_SPEF=$(BUILD)/lane/final.spef \
+                   FLOW_VIEWS=$(LANE_HANDOFF) SGE_VIEWS=1
+
+$(LANE_HANDOFF)/$(LANE_TOP).lef: $(BUILD)/lane/.hash/views
+	@echo "lane: routed views"
+	@cd $(FLOW_ROOT) && $(routed_views_env) FLOW_CORNER=SS \
+	    $(call run_router,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_SS.log)
+	@cd $(FLOW_ROOT) && $(routed_views_env) FLOW_CORNER=TT \
+	    $(call run_router,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_TT.log)
+	@cd $(FLOW_ROOT) && $(routed_views_env) FLOW_CORNER=FF \
+	    $(call run_router,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_FF.log)
+
+$(foreach corner,SS TT FF,$(LANE_HANDOFF)/$(LANE_TOP)_$(corner).lib): $(LANE_HANDOFF)/$(LANE_TOP).lef
+
+lane-views: $(LANE_HANDOFF)/$(LANE_TOP).lef
+
+# Routed lane with its GDS, views and picture
+lane-handoff: lane-gds lane-views lane-final-image
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
 IMAGE_RESOLUTION_lane := 0.1
 IMAGE_RESOLUTION_top  := 0.15
 
-# $(1) level
+# $(1) level, $(2) stage, $(3) target
 define image_stage
-$(BUILD)/$(1)/.hash/image: $(BUILD)/$(1)/place.odb FORCE
-	$$(call update_hash,$$@,$(BUILD)/$(1)/place.def $(FLOW_DIR)/image.tcl,$$(IMAGE_RESOLUTION_$(1)))
+$(BUILD)/$(1)/.hash/image_$(2): $(BUILD)/$(1)/$(2).odb FORCE
+	$$(call update_hash,$$@,$(BUILD)/$(1)/$(2).def $(FLOW_DIR)/image.tcl,$$(IMAGE_RESOLUTION_$(1)))
 
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/.hash/image
-	@echo "$(1): picture"
-	@cd $(FLOW_ROOT) && $$($(1)_env) IMAGE_DEF=$(BUILD)/$(1)/place.def IMAGE_PNG=$$@ \
+$(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/.hash/image_$(2)
+	@echo "$(1): picture of $(2)"
+	@cd $(FLOW_ROOT) && $$($(1)_env) IMAGE_DEF=$(BUILD)/$(1)/$(2).def IMAGE_PNG=$$@ \
 	    IMAGE_RESOLUTION=$$(IMAGE_RESOLUTION_$(1)) \
-	    $$(call run_viewer,$(FLOW_DIR)/image.tcl,$(BUILD)/$(1)/logs/image.log)
+	    $$(call run_viewer,$(FLOW_DIR)/image.tcl,$(BUILD)/$(1)/logs/image_$(2).log)
 
-$(1)-image: $(BUILD)/$(1)/place.png
+$(3): $(BUILD)/$(1)/$(2).png
 endef
 
-$(eval $(call image_stage,lane))
-$(eval $(call image_stage,top))
+$(eval $(call image_stage,lane,place,lane-image))
+$(eval $(call image_stage,top,place,top-image))
+$(eval $(call image_stage,lane,final,lane-final-image))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -240,6 +303,7 @@ $(eval $(call image_stage,top))
 # cells and stitched chains, which the floorplan check and equivalence read.
 flow-ci: lane-place
 
-.PHONY: FORCE flow-ci lane-abstract \
-        $(foreach level,lane top,$(foreach s,synth floorplan swap pdn gplace stitch place image,$(level)-$(s)))
+.PHONY: FORCE flow-ci lane-abstract lane-gds lane-views lane-handoff lane-final-image \
+        $(foreach level,lane top,$(foreach s,synth floorplan swap pdn gplace stitch place image,$(level)-$(s))) \
+        $(foreach s,cts groute route final,lane-$(s))
 FORCE:

@@ -1,0 +1,70 @@
+# ============================================================================
+# gds.py  Routed DEF merged with the kit's cell layouts
+# ============================================================================
+
+# Run by KLayout (-zz -r), which defines the settings below from its -rd
+# options. lef_files and cell_gds are lists separated by spaces, and
+# allow_empty is a regular expression of the cells that have no layout.
+
+import re
+import sys
+
+import pya
+
+SETTINGS = ("def_file", "gds_out", "top", "technology", "lef_files", "cell_gds", "allow_empty")
+
+
+def merge(settings):
+    technology = pya.Technology()
+    technology.load(settings["technology"])
+    options = technology.load_layout_options
+
+    # The technology names its LEF files relative to a folder of its own,
+    # which a DEF read from elsewhere would lose with its vias, so every LEF
+    # is named by its full path.
+    options.lefdef_config.lef_files = settings["lef_files"].split()
+    options.lefdef_config.read_lef_with_def = False
+
+    layout = pya.Layout()
+    layout.read(settings["def_file"], options)
+    top_name = settings["top"]
+    top = layout.cell(top_name)
+    if top is None:
+        sys.exit(f"gds.py: no cell {top_name} in {settings['def_file']}")
+
+    # Cell bodies drawn from the LEF are emptied, so that the kit's layouts
+    # fill them. The vias that the DEF reader made stay.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for path in settings["cell_gds"].split():
+        layout.read(path)
+
+    # Only the top's own tree is written.
+    merged = pya.Layout()
+    merged.dbu = layout.dbu
+    merged.create_cell(top_name).copy_tree(layout.cell(top_name))
+
+    allowed = re.compile(settings["allow_empty"])
+    faults = 0
+    for cell in merged.each_cell():
+        if cell.is_empty():
+            if allowed.fullmatch(cell.name):
+                print(f"gds.py: {cell.name} has no layout and stays empty, as allowed")
+            else:
+                print(f"gds.py: {cell.name} has no layout")
+                faults += 1
+        elif cell.name != top_name and cell.parent_cells() == 0:
+            print(f"gds.py: {cell.name} is not placed in {top_name}")
+            faults += 1
+    if faults:
+        sys.exit(f"gds.py: {faults} faults, no GDS written")
+
+    merged.write(settings["gds_out"])
+    print(f"gds.py: wrote {settings['gds_out']} with {merged.cells()} cells")
+
+
+missing = [name for name in SETTINGS if name not in globals()]
+if missing:
+    sys.exit(f"gds.py: no value for {', '.join(missing)}")
+merge({name: globals()[name] for name in SETTINGS})
