@@ -25,6 +25,7 @@ cells, taps and macros over the core.
    L3     lane    e6a4c60   detailed placement  -6.0       -225      -6.9       0.0996    n/a    193.4 x 72.4 um, 47.6%
    L4     lane    22b27b7   detailed placement  +58.9      0         -6.9       0.0998    n/a    193.4 x 72.4 um, 47.4%
    L5     lane    0ec6e24*  detailed placement  +29.3      0         -6.9       0.0993    n/a    193.4 x 72.4 um, 47.5%
+   L6     lane    56b3494   GDS, routed views   +68.3      0         +8.8 (FF)  0         0      193.4 x 72.4 um, 49.8%
    T1     top     487d5ca   global placement    -1038      -375000   n/a        n/a       n/a    580.0 x 290.0 um, failed
    T2     top     22b27b7   global placement    n/a        n/a       n/a        n/a       n/a    630.9 x 315.4 um, failed
    T3     top     22b27b7   scan stitching      n/a        n/a       n/a        0.0997    n/a    630.9 x 315.4 um, failed
@@ -32,10 +33,13 @@ cells, taps and macros over the core.
    T5     top     0ec6e24*  detailed placement  +18.2      0         -5.6       0.0989    n/a    630.9 x 315.4 um, 66.2%
    =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
 
-T4 ran with the chain-input change that e66239f commits, and L5 and T5 (marked
-*) with all of that commit's constraints on the RTL of 0ec6e24. The top's
-utilization counts the lanes and the PHY as placed area over the die.
+L6 gives setup at SS and hold at FF after route on extracted parasitics. Its
+global route had 341 edges over the 75% capacity it plans with (0.6% of the
+die) and none over full capacity. T4 ran with the chain-input change that
+e66239f commits, and L5 and T5 (commit marked with an asterisk) with all of
+that commit's constraints on the RTL of 0ec6e24. The top's utilization counts
+the lanes and the PHY as placed area over the die.
 
 The records that follow give the cause and the fix of each run that decided
-something: ``lane_outline.rst`` (L1 to L4) and ``top_constraints.rst`` (T1
-onwards).
+something: ``lane_outline.rst`` (L1 to L4), ``lane_route.rst`` (L6) and
+``top_constraints.rst`` (T1 onwards).
