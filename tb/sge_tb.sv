@@ -493,6 +493,7 @@ module sge_tb;
         tally_retries  = 0;
         tally_retried  = 0;
         tally_vectors  = 0;
+        counters_cleared();
     endfunction
 
     function automatic void header_taken(Descriptor d);
@@ -689,6 +690,7 @@ module sge_tb;
         bit              held;
         bit              stale;
         bit              probe;
+        bit              drop;
     } pending_t;
 
     typedef struct {
@@ -696,6 +698,7 @@ module sge_tb;
         logic [9:0]  tag;
         logic [9:0]  while_tag;
         bit          conditional;
+        bit          real_data;
     } injection_t;
 
     typedef struct {
@@ -715,6 +718,7 @@ module sge_tb;
     localparam int KIND_NONE     = 0;
     localparam int KIND_REAL     = 1;
     localparam int KIND_POISONED = 2;
+    localparam int KIND_COPY     = 3;
 
     pending_t    pending[$];
     injection_t  injections[$];
@@ -733,6 +737,11 @@ module sge_tb;
     int unsigned stale_percent       = 0;
     bit          chiplet_paused      = 1'b0;
     int          special_latency[logic [34:0]];
+    int unsigned slow_percent        = 0;
+    int unsigned slow_min            = 300;
+    int unsigned slow_max            = 500;
+    bit          storm               = 1'b0;
+    int          storm_lane          = 0;
 
     // reset and drain bookkeeping, in stamps (edge number minus one)
     bit              in_core_reset   = 1'b1;
@@ -759,7 +768,23 @@ module sge_tb;
     longint      probe_first_tx[int];
     longint      probe_first_rx[int];
     longint      probe_second_tx[int];
+    logic [9:0]  probe_first_tag[int];
+    int          probe_boundary      = -1;
     bit          probe_priority      = 1'b1;
+
+    // per lane and slot: allocations, retries, and requests that met the
+    // retire of their sector's slot
+    typedef struct {
+        longint unsigned stamp;
+        int              slot;
+    } return_mark_t;
+
+    int unsigned  slot_allocs[512];
+    int unsigned  slot_retries[512];
+    int unsigned  slot_meets[512];
+    bit           meet_tracking       = 1'b0;
+    int           meet_gap            = 10;
+    return_mark_t returned_at[logic [37:0]];
 
     function automatic bit in_drain(longint unsigned stamp);
         return stamp >= release_stamp && stamp < drain_end + 2;
@@ -772,6 +797,9 @@ module sge_tb;
     endfunction
 
     function automatic int unsigned pick_latency();
+        if (slow_percent > 0 && $urandom_range(99) < slow_percent) begin
+            return slow_min + $urandom_range(slow_max - slow_min);
+        end
         return latency_min + $urandom_range(latency_max - latency_min);
     endfunction
 
@@ -799,7 +827,7 @@ module sge_tb;
         // a request taken in reset goes back, dropped, during the drain
         if (in_core_reset) begin
             entry = '{address: request.address, tag: request.tag, stamp: request.cycle, due: 0,
-                      held: 1'b0, stale: 1'b1, probe: 1'b0};
+                      held: 1'b0, stale: 1'b1, probe: 1'b0, drop: 1'b0};
             pending.push_back(entry);
             return;
         end
@@ -828,9 +856,22 @@ module sge_tb;
                 retry = 1'b1;
             end
         end else if (state.valid && stale_percent > 0 && $urandom_range(99) < stale_percent) begin
-            injections.push_back('{address: state.address, tag: state.tag, while_tag: request.tag, conditional: 1'b1});
+            injections.push_back('{address: state.address, tag: state.tag, while_tag: request.tag, conditional: 1'b1,
+                                     real_data: 1'b0});
         end
         slot_state[index] = '{tag: request.tag, address: request.address, valid: 1'b1, answered: 1'b0};
+
+        if (retry) begin
+            slot_retries[index]++;
+        end else begin
+            slot_allocs[index]++;
+            if (meet_tracking && returned_at.exists({request.tag[9:7], sector})) begin
+                if (request.cycle <= returned_at[{request.tag[9:7], sector}].stamp + longint'(meet_gap)) begin
+                    slot_meets[{request.tag[9:7], 6'(returned_at[{request.tag[9:7], sector}].slot)}]++;
+                end
+                returned_at.delete({request.tag[9:7], sector});
+            end
+        end
 
         if (count_sectors && !retry) begin
             if (requests_of_sector.exists(sector)) begin
@@ -846,12 +887,14 @@ module sge_tb;
         entry.held    = hold_all;
         entry.stale   = 1'b0;
         entry.probe   = 1'b0;
+        entry.drop    = 1'b0;
         entry.due     = request.cycle + pick_latency();
         if (probe_of_x.exists(sector) && !retry) begin
             probe = probe_of_x[sector];
             probe_x_requests[probe]++;
             if (probe_x_requests[probe] == 1) begin
                 probe_first_tx[probe] = request.cycle;
+                probe_first_tag[probe] = request.tag;
                 entry.probe = 1'b1;
                 if (special_latency.exists(sector)) begin
                     entry.due = request.cycle + special_latency[sector];
@@ -908,6 +951,68 @@ module sge_tb;
         return same < 4;
     endfunction
 
+    // Retry storm: six sectors of one lane fill beats 1 to 3, two a beat,
+    // and beat 0 takes a sector of another lane. The lane is the next one
+    // from a rotating start with six sectors due, else the one with most.
+    function automatic void storm_fill(int eligible[$], bit injected, ref int chosen[$], ref int position[7]);
+        int by_lane[8][$];
+        int lane;
+        int pick;
+        int from;
+        for (int p = 0; p < 7; p++) begin
+            position[p] = -1;
+        end
+        foreach (eligible[e]) begin
+            if (eligible[e] >= 0) begin
+                by_lane[pending[eligible[e]].tag[9:7]].push_back(eligible[e]);
+            end
+        end
+        lane = -1;
+        for (int n = 0; n < 8 && lane < 0; n++) begin
+            if (by_lane[(storm_lane + n) % 8].size() >= 6) begin
+                lane = (storm_lane + n) % 8;
+            end
+        end
+        for (int n = 0; n < 8 && lane < 0; n++) begin
+            if (by_lane[n].size() > 0 && (lane < 0 || by_lane[n].size() > by_lane[lane].size())) begin
+                lane = n;
+            end
+        end
+        if (lane < 0) begin
+            return;
+        end
+        storm_lane = (lane + 1) % 8;
+
+        for (int p = 1; p <= 6 && by_lane[lane].size() > 0; p++) begin
+            pick = $urandom_range(by_lane[lane].size() - 1);
+            position[p] = by_lane[lane][pick];
+            by_lane[lane].delete(pick);
+        end
+        for (int p = injected ? 1 : 0; p < 7; p++) begin
+            if (position[p] < 0) begin
+                from = -1;
+                for (int n = 1; n < 8 && from < 0; n++) begin
+                    if (by_lane[(lane + n) % 8].size() > 0) begin
+                        from = (lane + n) % 8;
+                    end
+                end
+                if (from < 0 && by_lane[lane].size() > 0) begin
+                    from = lane;
+                end
+                if (from >= 0) begin
+                    pick = $urandom_range(by_lane[from].size() - 1);
+                    position[p] = by_lane[from][pick];
+                    by_lane[from].delete(pick);
+                end
+            end
+        end
+        for (int p = 0; p < 7; p++) begin
+            if (position[p] >= 0) begin
+                chosen.push_back(position[p]);
+            end
+        end
+    endfunction
+
     // Build one flit from the pending list and injections, and queue its
     // four beats behind the PHY's receive queue
     function automatic void compose_flit();
@@ -924,6 +1029,7 @@ module sge_tb;
         int              blocked_lane;
         int              free_positions[$];
         rx_beat_t        beat;
+        int              storm_position[7];
 
         sample0 = cycle + rx_queue.size() + 1;
         if (near_drain_end(sample0) || near_drain_end(sample0 + 3)) begin
@@ -970,7 +1076,8 @@ module sge_tb;
                 if (!pending[i].held && !pending[i].stale && pending[i].due <= sample0
                     && int'(pending[i].tag[9:7]) != blocked_lane) begin
                     eligible.push_back(i);
-                end else if (!shuffle && latency_min == latency_max && !pending[i].held && !pending[i].stale
+                end else if (!shuffle && latency_min == latency_max && slow_percent == 0
+                             && !pending[i].held && !pending[i].stale
                              && pending[i].due > sample0 && i > 64) begin
                     break;
                 end
@@ -988,12 +1095,16 @@ module sge_tb;
                     eligible[e] = -1;
                 end
             end
-            while (chosen.size() < limit && eligible.size() > 0) begin
-                pick = shuffle ? $urandom_range(eligible.size() - 1) : 0;
-                if (eligible[pick] >= 0 && (!spread_lanes || spread_fits(chosen, pending[eligible[pick]].tag[9:7]))) begin
-                    chosen.push_back(eligible[pick]);
+            if (storm) begin
+                storm_fill(eligible, injected, chosen, storm_position);
+            end else begin
+                while (chosen.size() < limit && eligible.size() > 0) begin
+                    pick = shuffle ? $urandom_range(eligible.size() - 1) : 0;
+                    if (eligible[pick] >= 0 && (!spread_lanes || spread_fits(chosen, pending[eligible[pick]].tag[9:7]))) begin
+                        chosen.push_back(eligible[pick]);
+                    end
+                    eligible.delete(pick);
                 end
-                eligible.delete(pick);
             end
         end
 
@@ -1014,7 +1125,11 @@ module sge_tb;
                 free_positions.push_back(p);
             end
         end
-        if (pair_same_lane) begin
+        if (storm) begin
+            for (int p = 0; p < 7; p++) begin
+                position_of[p] = storm_position[p];
+            end
+        end else if (pair_same_lane) begin
             // pairs of one lane go to the two halves of beats 1 to 3
             for (int i = 0; i < chosen.size(); i++) begin
                 order.push_back(chosen[i]);
@@ -1079,8 +1194,8 @@ module sge_tb;
             info.tag[p]     = '0;
         end
         if (injected) begin
-            place_sector(0, sector_data(injection.address, 1'b1), injection.tag, 1'b1);
-            info.kind[0]    = KIND_POISONED;
+            place_sector(0, sector_data(injection.address, !injection.real_data), injection.tag, 1'b1);
+            info.kind[0]    = injection.real_data ? KIND_REAL : KIND_POISONED;
             info.address[0] = injection.address;
             info.tag[0]     = injection.tag;
         end
@@ -1088,8 +1203,8 @@ module sge_tb;
             if (position_of[p] >= 0) begin
                 pending_t entry;
                 entry = pending[position_of[p]];
-                place_sector(p, sector_data(entry.address, entry.stale), entry.tag, 1'b1);
-                info.kind[p]    = entry.stale ? KIND_POISONED : KIND_REAL;
+                place_sector(p, sector_data(entry.address, entry.stale || entry.drop), entry.tag, 1'b1);
+                info.kind[p]    = (entry.stale || entry.drop) ? KIND_POISONED : KIND_REAL;
                 info.stamp[p]   = entry.stamp;
                 info.address[p] = entry.address;
                 info.tag[p]     = entry.tag;
@@ -1127,28 +1242,97 @@ module sge_tb;
 
     // Directed flit: entries of the pending list at positions 0 to 6
     function automatic void compose_directed(int entries[$]);
+        int positions[$];
+        foreach (entries[i]) begin
+            positions.push_back(i);
+        end
+        compose_placed(entries, positions);
+    endfunction
+
+    function automatic void compose_placed(int entries[$], int positions[$]);
         flit_info_t   info;
         rx_beat_t     beat;
+        int           p;
         for (int b = 0; b < 4; b++) begin
             beats[b] = '0;
         end
-        for (int p = 0; p < 7; p++) begin
-            info.kind[p] = KIND_NONE;
-            info.stamp[p] = 0;
-            info.address[p] = '0;
-            info.tag[p] = '0;
-            if (p < entries.size()) begin
-                place_sector(p, sector_data(pending[entries[p]].address, 1'b0), pending[entries[p]].tag, 1'b1);
-                info.kind[p]    = KIND_REAL;
-                info.stamp[p]   = pending[entries[p]].stamp;
-                info.address[p] = pending[entries[p]].address;
-                info.tag[p]     = pending[entries[p]].tag;
-                slot_state[{pending[entries[p]].tag[9:7], pending[entries[p]].tag[5:0]}].answered = 1'b1;
-            end
+        for (int q = 0; q < 7; q++) begin
+            info.kind[q]    = KIND_NONE;
+            info.stamp[q]   = 0;
+            info.address[q] = '0;
+            info.tag[q]     = '0;
+        end
+        foreach (entries[i]) begin
+            p = positions[i];
+            place_sector(p, sector_data(pending[entries[i]].address, 1'b0), pending[entries[i]].tag, 1'b1);
+            info.kind[p]    = KIND_REAL;
+            info.stamp[p]   = pending[entries[i]].stamp;
+            info.address[p] = pending[entries[i]].address;
+            info.tag[p]     = pending[entries[i]].tag;
+            slot_state[{pending[entries[i]].tag[9:7], pending[entries[i]].tag[5:0]}].answered = 1'b1;
         end
         entries.sort();
         for (int i = entries.size() - 1; i >= 0; i--) begin
             pending.delete(entries[i]);
+        end
+        for (int b = 0; b < 4; b++) begin
+            beat.data = beats[b];
+            beat.sof  = (b == 0);
+            rx_queue.push_back(beat);
+        end
+        flit_infos.push_back(info);
+    endfunction
+
+    // Directed flit of repeated tags with their real data. Which of them the
+    // engine takes depends on its slot states, so the caller counts them.
+    function automatic void compose_copies(request_t copies[$], int positions[$]);
+        flit_info_t info;
+        rx_beat_t   beat;
+        int         p;
+        for (int b = 0; b < 4; b++) begin
+            beats[b] = '0;
+        end
+        for (int q = 0; q < 7; q++) begin
+            info.kind[q]    = KIND_NONE;
+            info.stamp[q]   = 0;
+            info.address[q] = '0;
+            info.tag[q]     = '0;
+        end
+        foreach (copies[i]) begin
+            p = positions[i];
+            place_sector(p, sector_data(copies[i].address, 1'b0), copies[i].tag, 1'b1);
+            info.kind[p]    = KIND_COPY;
+            info.address[p] = copies[i].address;
+            info.tag[p]     = copies[i].tag;
+        end
+        for (int b = 0; b < 4; b++) begin
+            beat.data = beats[b];
+            beat.sof  = (b == 0);
+            rx_queue.push_back(beat);
+        end
+        flit_infos.push_back(info);
+    endfunction
+
+    // Directed flit of returns that the engine must drop
+    function automatic void compose_poisoned(request_t drops[$], int positions[$]);
+        flit_info_t info;
+        rx_beat_t   beat;
+        int         p;
+        for (int b = 0; b < 4; b++) begin
+            beats[b] = '0;
+        end
+        for (int q = 0; q < 7; q++) begin
+            info.kind[q]    = KIND_NONE;
+            info.stamp[q]   = 0;
+            info.address[q] = '0;
+            info.tag[q]     = '0;
+        end
+        foreach (drops[i]) begin
+            p = positions[i];
+            place_sector(p, sector_data(drops[i].address, 1'b1), drops[i].tag, 1'b1);
+            info.kind[p]    = KIND_POISONED;
+            info.address[p] = drops[i].address;
+            info.tag[p]     = drops[i].tag;
         end
         for (int b = 0; b < 4; b++) begin
             beat.data = beats[b];
@@ -1214,11 +1398,16 @@ module sge_tb;
                     continue;
                 end
                 arrivals[rx_flit.tag[p][9:7]]++;
-                if (rx_flit.kind[p] == KIND_POISONED) begin
+                if (rx_flit.kind[p] == KIND_COPY) begin
+                    continue;
+                end else if (rx_flit.kind[p] == KIND_POISONED) begin
                     tally_dropped++;
                     expected_irq |= IRQ_DROPPED;
                 end else begin
                     tally_real++;
+                    if (meet_tracking) begin
+                        returned_at[{rx_flit.tag[p][9:7], rx_flit.address[p][39:5]}] = '{stamp: stamp, slot: int'(rx_flit.tag[p][5:0])};
+                    end
                     if (stamp >= window_start && stamp < window_end) begin
                         window_latency += stamp - rx_flit.stamp[p];
                         window_latency_n++;
@@ -1288,6 +1477,7 @@ module sge_tb;
                 compose_flit();
             end
             follow_receive();
+            record_history();
 
             if (cycle > max_cycles) begin
                 error($sformatf("watchdog: the run passed %0d cycles", max_cycles));
@@ -1337,6 +1527,10 @@ module sge_tb;
     localparam int FEED_DENSE4   = 4;
     localparam int FEED_DENSE8   = 5;
     localparam int FEED_RANDOM   = 6;
+    localparam int FEED_HOT      = 7;
+
+    logic [39:0] hot_base        = 40'h5A_0000_0000;
+    int unsigned hot_sectors     = 12;
 
     initial begin
         s_axis_tvalid = 1'b0;
@@ -1380,6 +1574,18 @@ module sge_tb;
         m_axis_tready <= ($urandom_range(99) < m_ready_percent);
     end
 
+    // EXPERIMENT: data valid only from 0.6 of the period
+    logic [255:0] late_real;
+    always @(posedge core_clk) begin
+        if ($test$plusargs("late_data")) begin
+            #(0.05 * period_ns);
+            late_real = s_axis_tdata;
+            s_axis_tdata = random_word();
+            #(0.55 * period_ns);
+            s_axis_tdata = late_real;
+        end
+    end
+
     function automatic logic [39:0] random_base(int unsigned size);
         logic [39:0] base;
         base = {$urandom, $urandom};
@@ -1415,6 +1621,12 @@ module sge_tb;
                     d.indices[k] = k;
                 end
                 dense_cursor = dense_cursor + 40'd2048;
+            end
+            FEED_HOT: begin
+                d = new_descriptor(hot_base, 3'($urandom_range(1)), 16'(8 + $urandom_range(56)));
+                foreach (d.indices[k]) begin
+                    d.indices[k] = $urandom_range(hot_sectors * 32 / (4 << d.size_code) - 1);
+                end
             end
             default: begin
                 d = random_descriptor(feed_rejects);
@@ -1775,6 +1987,192 @@ module sge_tb;
     end
 
     // ========================================================================
+    // Counters read in traffic
+    // ========================================================================
+
+    localparam int C_ACCEPTED = 0;
+    localparam int C_REJECTED = 1;
+    localparam int C_FRAMING  = 2;
+    localparam int C_REQUESTS = 3;
+    localparam int C_RETURNS  = 4;
+    localparam int C_DROPPED  = 5;
+    localparam int C_REREADS  = 6;
+    localparam int C_RETRIES  = 7;
+    localparam int C_VECTORS  = 8;
+    localparam int COUNTERS   = 9;
+    localparam int HISTORY    = 4096;
+
+    localparam logic [11:0] COUNTER_ADDRESS[COUNTERS] = '{
+        REG_DESC_ACCEPTED, REG_DESC_REJECTED, REG_FRAMING_ERRORS, REG_SECTOR_REQUESTS, REG_SECTOR_RETURNS,
+        REG_RETURNS_DROPPED, REG_SECTOR_REREADS, REG_RETRIES, REG_VECTORS_OUT};
+
+    string counter_name[COUNTERS] = '{
+        "DESC_ACCEPTED", "DESC_REJECTED", "FRAMING_ERRORS", "SECTOR_REQUESTS", "SECTOR_RETURNS",
+        "RETURNS_DROPPED", "SECTOR_REREADS", "RETRIES", "VECTORS_OUT"};
+
+    // Cycles by which a counter may trail (before) or lead (after) the
+    // testbench's own count at the ports. Returns, drops and retries count
+    // in the lane, up to eight cycles after the receive pins.
+    int lag_before[COUNTERS] = '{2, 2, 2, 2, 10, 10, 2, 10, 2};
+    int lag_after[COUNTERS]  = '{2, 2, 2, 2, 2, 2, 2, 2, 2};
+
+    typedef struct {
+        int              counter;
+        logic [31:0]     value;
+        longint unsigned accept;
+        longint unsigned done;
+        int unsigned     epoch;
+    } watch_read_t;
+
+    int unsigned     history[COUNTERS][HISTORY];
+    longint unsigned history_from    = 0;
+    int unsigned     counter_epoch   = 0;
+    bit              watch_on        = 1'b0;
+    int              watch_list[$];
+    watch_read_t     watch_queue[$];
+    logic [31:0]     watch_last[COUNTERS];
+    bit              watch_seen[COUNTERS];
+    int              lag_need_before[COUNTERS];
+    int              lag_need_after[COUNTERS];
+    int unsigned     watch_checked[COUNTERS];
+    int unsigned     carry_hits      = 0;
+
+    function automatic int unsigned tally_of(int counter);
+        case (counter)
+            C_ACCEPTED: return tally_accepted;
+            C_REJECTED: return tally_rejected;
+            C_FRAMING:  return tally_framing;
+            C_REQUESTS: return tally_requests;
+            C_RETURNS:  return tally_real - tally_retries;
+            C_DROPPED:  return tally_dropped;
+            C_RETRIES:  return tally_retries;
+            C_VECTORS:  return tally_vectors;
+            default:    return 0;
+        endcase
+    endfunction
+
+    function automatic void record_history();
+        for (int k = 0; k < COUNTERS; k++) begin
+            history[k][cycle % HISTORY] = tally_of(k);
+        end
+    endfunction
+
+    function automatic void counters_cleared();
+        counter_epoch++;
+        history_from = cycle;
+        for (int k = 0; k < COUNTERS; k++) begin
+            watch_seen[k] = 1'b0;
+        end
+    endfunction
+
+    // A read lies between the port counts a lag before its address was
+    // taken and a lag after its data came back, and never goes down
+    function automatic void check_watch(watch_read_t entry);
+        int              k;
+        int unsigned     low;
+        int unsigned     high;
+        int              need;
+        longint unsigned from;
+        longint unsigned to;
+        k = entry.counter;
+        if (entry.epoch != counter_epoch || entry.accept < history_from + 64 || in_core_reset) begin
+            return;
+        end
+        from = entry.accept - longint'(lag_before[k]);
+        to   = entry.done + longint'(lag_after[k]);
+        if (k == C_REREADS) begin
+            low  = watch_seen[k] ? watch_last[k] : 0;
+            high = history[C_REQUESTS][to % HISTORY];
+        end else begin
+            low  = history[k][from % HISTORY];
+            high = history[k][to % HISTORY];
+        end
+        if (entry.value < low || entry.value > high) begin
+            error($sformatf("%s read %0d in traffic, the ports give %0d to %0d (address taken at cycle %0d, data at %0d)",
+                            counter_name[k], entry.value, low, high, entry.accept, entry.done));
+        end
+        if (watch_seen[k] && entry.value < watch_last[k]) begin
+            error($sformatf("%s read %0d after %0d", counter_name[k], entry.value, watch_last[k]));
+        end
+        watch_last[k] = entry.value;
+        watch_seen[k] = 1'b1;
+        watch_checked[k]++;
+        if (k != C_REREADS) begin
+            need = 0;
+            while (need < 64 && history[k][(entry.accept - longint'(need)) % HISTORY] > entry.value) begin
+                need++;
+            end
+            if (need > lag_need_before[k]) begin
+                lag_need_before[k] = need;
+            end
+            need = 0;
+            while (need < 40 && history[k][(entry.done + longint'(need)) % HISTORY] < entry.value) begin
+                need++;
+            end
+            if (need > lag_need_after[k]) begin
+                lag_need_after[k] = need;
+            end
+        end
+    endfunction
+
+    always @(negedge core_clk) begin
+        while (watch_queue.size() > 0 && watch_queue[0].done + 48 < cycle) begin
+            check_watch(watch_queue.pop_front());
+        end
+    end
+
+    always begin
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          abandoned;
+        int unsigned position;
+        watch_read_t entry;
+        @(negedge core_clk);
+        while (watch_on && watch_list.size() > 0 && !finishing) begin
+            entry.counter = watch_list[position % watch_list.size()];
+            entry.epoch   = counter_epoch;
+            position++;
+            lite_read(COUNTER_ADDRESS[entry.counter], data, response, abandoned);
+            if (!abandoned && response === OKAY && !$isunknown(data)) begin
+                entry.value  = data;
+                entry.accept = read_accept_cycle;
+                entry.done   = read_done_cycle;
+                watch_queue.push_back(entry);
+            end
+        end
+    end
+
+    task automatic watch_counters(input int counters[$]);
+        watch_list = counters;
+        watch_on   = 1'b1;
+    endtask
+
+    task automatic watch_stop();
+        watch_on = 1'b0;
+        while (read_posted != read_served) begin
+            @(negedge core_clk);
+        end
+        wait_cycles(50);
+    endtask
+
+    function automatic void watch_note();
+        string text;
+        int    total;
+        text  = "";
+        total = 0;
+        for (int k = 0; k < COUNTERS; k++) begin
+            if (watch_checked[k] > 0) begin
+                text = {text, $sformatf(" %s %0d (lag %0d/%0d)", counter_name[k], watch_checked[k],
+                                        lag_need_before[k], lag_need_after[k])};
+                total += watch_checked[k];
+            end
+        end
+        if (total > 0) begin
+            note($sformatf("%0d counter reads in traffic:%s", total, text));
+        end
+    endfunction
+
+    // ========================================================================
     // Resets
     // ========================================================================
 
@@ -2000,7 +2398,38 @@ module sge_tb;
         note($sformatf("%0d vectors checked (%0d with their lane known), %0d requests, %0d returns, %0d dropped, %0d retries",
                        vectors_checked, lane_vectors, tally_requests, tally_real - tally_retries, tally_dropped,
                        tally_retries));
+        watch_note();
     endtask
+
+    // Lane slots with at least one event, lane by lane
+    function automatic int unsigned slot_coverage(string what, ref int unsigned counts[512]);
+        int unsigned total;
+        int unsigned lane_total;
+        string       text;
+        total = 0;
+        text  = "";
+        for (int l = 0; l < 8; l++) begin
+            lane_total = 0;
+            for (int s = 0; s < int'(slots); s++) begin
+                if (counts[{3'(l), 6'(s)}] > 0) begin
+                    lane_total++;
+                end
+            end
+            total += lane_total;
+            text = {text, $sformatf(" %0d", lane_total)};
+        end
+        note($sformatf("%s on %0d of %0d lane slots (lanes 0 to 7:%s)", what, total, 8 * slots, text));
+        return total;
+    endfunction
+
+    function automatic void clear_slot_counts();
+        for (int i = 0; i < 512; i++) begin
+            slot_allocs[i]  = 0;
+            slot_retries[i] = 0;
+            slot_meets[i]   = 0;
+        end
+        returned_at.delete();
+    endfunction
 
     // ========================================================================
     // Probes of the issue and return stages
@@ -2073,6 +2502,9 @@ module sge_tb;
                 outcomes_one++;
             end else if (probe_x_requests[p] == 2) begin
                 outcomes_two++;
+                if (first_latency + step * p > probe_boundary) begin
+                    probe_boundary = first_latency + step * p;
+                end
                 if (probe_first_rx[p] >= 0 && (best < 0 || probe_second_tx[p] - probe_first_rx[p] < best)) begin
                     best = probe_second_tx[p] - probe_first_rx[p];
                 end
@@ -2089,6 +2521,133 @@ module sge_tb;
             end
         end
         overhead = best;
+        probe_of_x.delete();
+        count_sectors = 1'b0;
+    endtask
+
+    // Probes in the top slots. Every lane first holds a cold vector whose
+    // pairs keep slots 0 to pinned - 1 open, each with one bank taken. A
+    // probe's fillers join those slots instead of opening new ones, so X
+    // takes slot pinned and its late pairs meet X's retire there. One probe
+    // of each batch goes to each lane, and each batch's fillers use banks of
+    // the cold slots that no earlier batch used.
+    task automatic pinned_probes(input int pinned, input int batches, input int center, output int met_lanes);
+        Descriptor   d;
+        logic [39:0] cold_base;
+        logic [39:0] base;
+        logic [39:0] address;
+        logic [34:0] x_sector;
+        int          number;
+        int          cold_of_bank[4][$];
+        int          k;
+        int          gap;
+        int          best;
+        bit          met[2][8];
+        int          boundary;
+        cold_base = 40'h5D_0000_0000;
+        probe_of_x.delete();
+        probe_x_requests.delete();
+        probe_first_tx.delete();
+        probe_first_rx.delete();
+        probe_second_tx.delete();
+        probe_first_tag.delete();
+        count_sectors = 1'b1;
+        requests_of_sector.delete();
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int c = 0; c < pinned; c++) begin
+                if (c % 4 != bank) begin
+                    cold_of_bank[bank].push_back(c);
+                end
+            end
+        end
+
+        hold_all = 1'b1;
+        for (int n = 0; n < 8; n++) begin
+            d = new_descriptor(cold_base, 3'd0, 16'(2 * pinned));
+            for (int c = 0; c < pinned; c++) begin
+                d.indices[2 * c]     = 8 * c + 2 * (c % 4);
+                d.indices[2 * c + 1] = 8 * c + 2 * (c % 4) + 1;
+            end
+            push_descriptor(d);
+        end
+        while (pending.size() < 8 * pinned) begin
+            wait_cycles(1);
+        end
+        hold_all = 1'b0;
+
+        number   = 0;
+        boundary = -1;
+        for (int b = 0; b <= batches; b++) begin
+            // the first batch finds the latency of X whose retire meets the
+            // last late pair, two cycles apart
+            if (b == 1) begin
+                for (int p = 0; p < 8; p++) begin
+                    if (probe_x_requests[p] == 2 && center - 24 + 2 * p > boundary) begin
+                        boundary = center - 24 + 2 * p;
+                    end
+                end
+                if (boundary < 0) begin
+                    error($sformatf("top-slot probes: no latency of X from %0d to %0d met a late pair", center - 24, center - 10));
+                    boundary = center;
+                end
+            end
+            for (int n = 0; n < 8; n++) begin
+                base     = 40'h5C_0000_0000 + 40'(number << 12);
+                x_sector = base[39:5];
+                probe_of_x[x_sector]      = number;
+                probe_x_requests[number]  = 0;
+                probe_first_tx[number]    = -1;
+                probe_first_rx[number]    = -1;
+                probe_second_tx[number]   = -1;
+                special_latency[x_sector] = (b == 0) ? center - 24 + 2 * n : (b == 3) ? boundary + 4 : boundary - ((b + n) % 3);
+                d = new_descriptor(base, 3'd0, 16'd48);
+                d.indices[0] = 0;
+                d.indices[1] = 1;
+                for (int j = 1; j <= 20; j++) begin
+                    k       = cold_of_bank[j % 4][(5 * b + (j - 1) / 4) % cold_of_bank[j % 4].size()];
+                    address = cold_base + 40'(32 * k + 8 * (j % 4));
+                    d.indices[2 * j]     = 32'((address - base) >> 2);
+                    d.indices[2 * j + 1] = 32'((address - base) >> 2) + 1;
+                end
+                for (int j = 21; j <= 23; j++) begin
+                    d.indices[2 * j]     = 2 * (j - 20);
+                    d.indices[2 * j + 1] = 2 * (j - 20) + 1;
+                end
+                push_descriptor(d);
+                number++;
+            end
+            while (!stream_idle()) begin
+                wait_cycles(1);
+            end
+            wait_cycles(center + 120);
+        end
+        release_held();
+        wait_idle(20000);
+
+        // X read twice at the smallest gap: a late pair met X's retire
+        best = -1;
+        for (int p = 0; p < number; p++) begin
+            if (probe_x_requests[p] == 2 && probe_first_rx[p] >= 0) begin
+                gap = probe_second_tx[p] - probe_first_rx[p];
+                if (best < 0 || gap < best) begin
+                    best = gap;
+                end
+            end
+        end
+        for (int p = 0; p < number; p++) begin
+            if (probe_x_requests[p] < 1 || probe_x_requests[p] > 2) begin
+                error($sformatf("top-slot probe %0d: sector X requested %0d times", p, probe_x_requests[p]));
+            end else if (probe_x_requests[p] == 2 && probe_second_tx[p] - probe_first_rx[p] == best
+                         && probe_first_tag[p][5:0] >= 6'(pinned)) begin
+                met[probe_first_tag[p][5:0] - 6'(pinned)][probe_first_tag[p][9:7]] = 1'b1;
+            end
+        end
+        met_lanes = 0;
+        foreach (met[0][l]) begin
+            met_lanes += (met[0][l] && met[1][l]);
+        end
+        note($sformatf("top-slot probes: a late pair met X's retire in slot %0d in %0d lanes and in slot %0d in %0d lanes",
+                       pinned, met[0].sum() with (int'(item)), pinned + 1, met[1].sum() with (int'(item))));
         probe_of_x.delete();
         count_sectors = 1'b0;
     endtask
@@ -2471,16 +3030,22 @@ module sge_tb;
 
     task automatic run_retire();
         int overhead;
+        int first_overhead;
+        int first_boundary;
+        int top_lanes;
         int outcomes_one;
         int outcomes_two;
         int total_one;
         int total_two;
+        int meets;
         startup(32);
         latency_min = 10;
         latency_max = 10;
         run_probes(24, 12, 1, 1'b1, overhead, outcomes_one, outcomes_two);
-        total_one = outcomes_one;
-        total_two = outcomes_two;
+        total_one      = outcomes_one;
+        total_two      = outcomes_two;
+        first_overhead = overhead;
+        first_boundary = probe_boundary;
 
         // again with X anywhere in its flit and other returns around it
         probe_priority  = 1'b0;
@@ -2494,8 +3059,44 @@ module sge_tb;
         if (total_one == 0 || total_two < 2) begin
             error($sformatf("the sweeps did not straddle the retire: %0d probes read X once, %0d twice", total_one, total_two));
         end
+
+        // Hot sectors with full tables. Half the returns hold their slots
+        // for 300 to 600 cycles, so the tables stay nearly full, and the rest
+        // come back at once, so that requests meet retiring slots.
+        wait_idle(20000);
+        clear_slot_counts();
+        meet_gap        = (overhead < first_overhead) ? overhead : first_overhead;
+        meet_tracking   = 1'b1;
+        probe_priority  = 1'b1;
+        partial_percent = 0;
+        latency_min     = 2;
+        latency_max     = 12;
+        slow_percent    = 50;
+        slow_min        = 300;
+        slow_max        = 600;
+        feed_kind       = FEED_HOT;
+        feed_on         = 1'b1;
+        watch_counters('{C_REREADS, C_REQUESTS, C_RETURNS, C_ACCEPTED, C_VECTORS});
+        wait_cycles(4000);
+        feed_on = 1'b0;
+        wait_idle(20000);
+        watch_stop();
+        slow_percent  = 0;
+        meet_tracking = 1'b0;
+        meets = slot_coverage($sformatf("requests within %0d cycles of their sector's return", meet_gap), slot_meets);
+        void'(slot_coverage("requests", slot_allocs));
+
+        // the top two slots of every lane, where the hot stress seldom reaches
+        latency_min = 10;
+        latency_max = 10;
+        shuffle     = 1'b0;
+        pinned_probes(46, 5, first_boundary, top_lanes);
+        if (top_lanes < 8) begin
+            error($sformatf("a late pair met X's retire in both slots 46 and 47 in %0d lanes only", top_lanes));
+        end
         final_checks();
         $display("FIGURE slot_overhead_cycles %0d", overhead);
+        $display("FIGURE retire_meet_lane_slots %0d", meets);
     endtask
 
     // ------------------------------------------------------------------------
@@ -2510,6 +3111,178 @@ module sge_tb;
         end
         return d;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Counter reads in the cycle of a carry between 8-bit pieces
+    // ------------------------------------------------------------------------
+
+    localparam int STIMULUS_REJECT  = 0;
+    localparam int STIMULUS_FRAMING = 1;
+    localparam int STIMULUS_SECTOR  = 2;
+    localparam int STIMULUS_DROP    = 3;
+    localparam int STIMULUS_RETURN  = 4;
+
+    // one event of a kind, started at once
+    function automatic void stimulus(int kind);
+        Descriptor d;
+        request_t  drop[$];
+        int        positions[$];
+        case (kind)
+            STIMULUS_REJECT: begin
+                d = new_descriptor(random_base(4), 3'(4 + $urandom_range(3)), 16'd1);
+                d.reject_beats = 1;
+                push_descriptor(d);
+            end
+            STIMULUS_FRAMING: begin
+                d = simple_descriptor(random_base(8), 3'd1, 16'd1);
+                d.tlast_beat = 0;
+                d.framing    = 1'b1;
+                push_descriptor(d);
+            end
+            STIMULUS_SECTOR: begin
+                push_descriptor(simple_descriptor(random_base(8), 3'd1, 16'd1));
+            end
+            STIMULUS_DROP: begin
+                // slot 63 is past SLOTS, so the return is dropped whatever the slot states
+                drop.push_back('{cycle: 0, address: {$urandom, 8'h0} & 40'hFF_FFFF_FFE0, tag: {3'($urandom), 1'b0, 6'd63}});
+                positions.push_back(0);
+                compose_poisoned(drop, positions);
+            end
+            default: begin
+                if (pending.size() != 1 || !pending[0].held) begin
+                    error("bench: no held request for the return stimulus");
+                end else begin
+                    compose_directed('{0});
+                end
+            end
+        endcase
+    endfunction
+
+    // Bring counter k to 255 modulo 256 with events that count one each
+    task automatic advance_counter(int k, int kind);
+        Descriptor d;
+        request_t  drops[$];
+        int        positions[$];
+        int        missing;
+        int        batch;
+        while (tally_of(k) % 256 != 255) begin
+            missing = 255 - int'(tally_of(k) % 256);
+            if (k == C_REQUESTS || k == C_RETURNS) begin
+                // one sector a 32-byte element, one request each
+                while (missing > 0) begin
+                    batch = (missing > 64) ? 64 : missing;
+                    d = new_descriptor(random_base(32) & 40'hFF_FFF0_0000, 3'd3, 16'(batch));
+                    foreach (d.indices[i]) begin
+                        d.indices[i] = 3 * i;
+                    end
+                    push_descriptor(d);
+                    missing -= batch;
+                end
+            end else if (kind == STIMULUS_DROP) begin
+                while (missing > 0) begin
+                    drops.delete();
+                    positions.delete();
+                    for (int p = 0; p < 7 && missing > 0; p++) begin
+                        drops.push_back('{cycle: 0, address: {$urandom, 8'h0} & 40'hFF_FFFF_FFE0, tag: {3'(p), 1'b0, 6'd63}});
+                        positions.push_back(p);
+                        missing--;
+                    end
+                    compose_poisoned(drops, positions);
+                    wait_cycles(4);
+                end
+            end else begin
+                for (int n = 0; n < missing; n++) begin
+                    stimulus(kind);
+                end
+            end
+            wait_idle(20000);
+        end
+    endtask
+
+    // A read posted 24 cycles into the attempt and the event started after
+    // delay cycles: shown or not
+    task automatic carry_attempt(int k, int kind, int delay, output bit shown, output logic [31:0] value);
+        int unsigned count_before;
+        logic [1:0]  response;
+        bit          abandoned;
+        Descriptor   d;
+        if (kind == STIMULUS_RETURN) begin
+            hold_all = 1'b1;
+            push_descriptor(simple_descriptor(random_base(8), 3'd1, 16'd1));
+            while (pending.size() == 0) begin
+                wait_cycles(1);
+            end
+        end
+        while (rx_queue.size() > 0 || !stream_idle() || out_current != null) begin
+            wait_cycles(1);
+        end
+        wait_cycles(30);
+        @(posedge lite_clk);
+        count_before = tally_of(k);
+        fork
+            begin
+                wait_cycles(delay);
+                #(0.3 * period_ns);
+                stimulus(kind);
+            end
+            begin
+                wait_cycles(24);
+                #(0.3 * period_ns);
+                lite_read(COUNTER_ADDRESS[k], value, response, abandoned);
+            end
+        join
+        hold_all = 1'b0;
+        release_held();
+        wait_idle(20000);
+        shown = (value == count_before + 1);
+        if (value != count_before && value != count_before + 1) begin
+            error($sformatf("%s read %0d around one event, expected %0d or %0d (event %0d cycles after the attempt began)",
+                            counter_name[k], value, count_before, count_before + 1, delay));
+        end
+    endtask
+
+    // Find the latest start of the event that the read still shows: a read
+    // with the event started then samples the counter in the first cycle of
+    // the new value, which at a wrap of the low piece is the cycle in which
+    // the carry is in flight. Then repeat it across the wrap.
+    task automatic carry_probe(int k, int kind);
+        int          low;
+        int          high;
+        int          middle;
+        bit          shown;
+        logic [31:0] value;
+        low  = 0;
+        high = 56;
+        carry_attempt(k, kind, low, shown, value);
+        if (!shown) begin
+            error($sformatf("%s: a read 24 cycles after an event does not show it", counter_name[k]));
+            return;
+        end
+        carry_attempt(k, kind, high, shown, value);
+        if (shown) begin
+            error($sformatf("%s: a read shows an event started 32 cycles after it", counter_name[k]));
+            return;
+        end
+        while (high - low > 1) begin
+            middle = (low + high) / 2;
+            carry_attempt(k, kind, middle, shown, value);
+            if (shown) begin
+                low = middle;
+            end else begin
+                high = middle;
+            end
+        end
+
+        advance_counter(k, kind);
+        carry_attempt(k, kind, low, shown, value);
+        if (shown) begin
+            carry_hits++;
+            note($sformatf("%s read %0d in the cycle of its carry (event started at %0d)", counter_name[k], value, low));
+        end else begin
+            error($sformatf("%s read %0d without the event started at %0d cycles, which the calibration showed, so its carry went untested",
+                            counter_name[k], value, low));
+        end
+    endtask
 
     typedef struct {
         logic [39:0] base;
@@ -2604,6 +3377,35 @@ module sge_tb;
         for (int n = 0; n < 60; n++) begin
             push_descriptor(random_descriptor(1'b1));
         end
+        wait_idle(20000);
+
+        // a flood of short descriptors, the counters read all along
+        stream_gap_percent = 0;
+        m_ready_percent    = 100;
+        watch_counters('{C_ACCEPTED, C_REJECTED, C_FRAMING, C_VECTORS, C_REQUESTS, C_RETURNS});
+        for (int n = 0; n < 640; n++) begin
+            case (n % 4)
+                0:       stimulus(STIMULUS_REJECT);
+                1:       stimulus(STIMULUS_FRAMING);
+                default: stimulus(STIMULUS_SECTOR);
+            endcase
+        end
+        wait_idle(20000);
+        watch_stop();
+        check_counters("after the flood of short descriptors");
+
+        // each counter read in the cycle of its carry
+        latency_min  = 12;
+        latency_max  = 12;
+        shuffle      = 1'b0;
+        spread_lanes = 1'b1;
+        carry_probe(C_REJECTED, STIMULUS_REJECT);
+        carry_probe(C_VECTORS, STIMULUS_REJECT);
+        carry_probe(C_ACCEPTED, STIMULUS_SECTOR);
+        carry_probe(C_FRAMING, STIMULUS_FRAMING);
+        carry_probe(C_REQUESTS, STIMULUS_SECTOR);
+        carry_probe(C_RETURNS, STIMULUS_RETURN);
+        carry_probe(C_DROPPED, STIMULUS_DROP);
         final_checks();
     endtask
 
@@ -2612,6 +3414,12 @@ module sge_tb;
     // ------------------------------------------------------------------------
 
     task automatic run_core_reset();
+        int              pulses;
+        int              length;
+        longint unsigned beats;
+        logic [31:0]     value;
+        pulses = 8;
+        void'($value$plusargs("pulses=%d", pulses));
         startup(48);
         latency_min = 20;
         latency_max = 120;
@@ -2662,6 +3470,39 @@ module sge_tb;
         expect_reg(REG_IRQ_ENABLE, 0, 32'hF, "IRQ_ENABLE after a lite reset");
         watch_drain();
         wait_cycles(600);
+
+        // one- and two-cycle pulses in traffic, a few cycles after a transmit
+        // beat, so that request credits are on their way back to the lanes
+        reg_write(REG_DRAIN_CYCLES, 64);
+        drain_setting = 64;
+        latency_min   = 10;
+        latency_max   = 50;
+        for (int n = 0; n < pulses; n++) begin
+            wait_cycles(250 + $urandom_range(50));
+            beats = tx_beats;
+            while (tx_beats == beats) begin
+                wait_cycles(1);
+            end
+            wait_cycles(n % 3);
+            length = (n % 4 == 3) ? 4 : 3;
+            void'($value$plusargs("pulse_cycles=%d", length));
+            core_reset_assert();
+            if (length > 1) begin
+                wait_cycles(length - 1);
+            end
+            core_reset_release();
+            note($sformatf("core reset pulse %0d of %0d cycles, %0d cycles after a transmit beat", n, length, n % 3));
+            if (!s_axis_tvalid && stream_idle()) begin
+                error("bench: no descriptor waiting at the end of a short core reset");
+            end
+            reg_read(REG_DESC_ACCEPTED, value);
+            if (value > tally_accepted) begin
+                error($sformatf("DESC_ACCEPTED reads %0d in the first access after a short core reset, %0d were taken",
+                                value, tally_accepted));
+            end
+            watch_drain();
+        end
+        wait_cycles(400);
         final_checks();
     endtask
 
@@ -2880,11 +3721,278 @@ module sge_tb;
     // Protocol cases at the receive pins
     // ------------------------------------------------------------------------
 
+    // In every lane, two sectors in each of beats 1 and 2 of a flit: the
+    // fourth finds the hold register taken and is retried. Then either a
+    // copy of each first return comes while the re-request still waits in
+    // the table, behind a full request queue, so the copy retires the slot
+    // and cancels the re-request; or a copy of the retried tag comes after
+    // its re-request has left, and the answer to the re-request is dropped.
+    task automatic retry_meets_copy(input bit re_request_left, ref bit lane_done[8]);
+        Descriptor       d;
+        int              entries[$];
+        int              positions[$];
+        request_t        copies[8][$];
+        request_t        one[$];
+        int              lanes[$];
+        int              per_lane[8];
+        bit              ready;
+        int unsigned     retried;
+        longint unsigned waited;
+        logic [31:0]     start[COUNTERS];
+        logic [31:0]     value;
+        int              expected[COUNTERS];
+
+        wait_idle(20000);
+        foreach (start[k]) begin
+            reg_read(COUNTER_ADDRESS[k], start[k]);
+        end
+        hold_all = 1'b1;
+        tx_ready_percent = re_request_left ? 100 : 10;
+        for (int n = 0; n < 8; n++) begin
+            d = new_descriptor(40'h78_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd40);
+            foreach (d.indices[k]) begin
+                d.indices[k] = 3 * k;
+            end
+            push_descriptor(d);
+        end
+        while (!stream_idle()) begin
+            wait_cycles(1);
+        end
+
+        // every lane has four requests out and, unless the re-request is to
+        // leave, the rest held behind a stopped transmit port
+        waited = cycle;
+        do begin
+            wait_cycles(1);
+            for (int l = 0; l < 8; l++) begin
+                per_lane[l] = 0;
+            end
+            foreach (pending[i]) begin
+                per_lane[pending[i].tag[9:7]]++;
+            end
+            ready = 1'b1;
+            for (int l = 0; l < 8; l++) begin
+                if (per_lane[l] > 0 && per_lane[l] < (re_request_left ? 40 : 4)) begin
+                    ready = 1'b0;
+                end
+            end
+        end while ((!ready || cycle < waited + 40) && cycle < waited + 2000);
+        tx_ready_percent = re_request_left ? 100 : 0;
+        wait_cycles(40);
+        chiplet_paused = 1'b1;
+        while (rx_queue.size() > 0) begin
+            wait_cycles(1);
+        end
+        @(negedge core_clk);
+
+        retried = tally_retried;
+        for (int l = 0; l < 8; l++) begin
+            entries.delete();
+            positions.delete();
+            foreach (pending[i]) begin
+                if (pending[i].tag[9:7] == l && entries.size() < 4) begin
+                    entries.push_back(i);
+                    positions.push_back(entries.size());
+                    copies[l].push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
+                end
+            end
+            if (entries.size() == 4) begin
+                lanes.push_back(l);
+                compose_placed(entries, positions);
+            end else begin
+                copies[l].delete();
+            end
+        end
+        wait_cycles(24);
+
+        if (re_request_left) begin
+            waited = cycle;
+            while (tally_retried < retried + lanes.size() && cycle < waited + 500) begin
+                wait_cycles(1);
+            end
+            foreach (lanes[n]) begin
+                foreach (pending[i]) begin
+                    foreach (copies[lanes[n]][c]) begin
+                        if (pending[i].tag == copies[lanes[n]][c].tag) begin
+                            pending[i].drop = 1'b1;
+                            one.delete();
+                            one.push_back(copies[lanes[n]][c]);
+                            compose_copies(one, '{0});
+                            tally_real++;
+                        end
+                    end
+                end
+            end
+        end else begin
+            // one copy a beat, so that no copy is retried
+            foreach (lanes[n]) begin
+                compose_copies(copies[lanes[n]], '{0, 1, 3, 5});
+                tally_real    += 1;
+                tally_dropped += 3;
+                tally_retried += 1;
+                expected_irq  |= IRQ_DROPPED;
+            end
+        end
+        wait_cycles(40);
+        tx_ready_percent = 100;
+        hold_all         = 1'b0;
+        chiplet_paused   = 1'b0;
+        release_held();
+        wait_idle(20000);
+
+        foreach (expected[k]) begin
+            expected[k] = -1;
+        end
+        expected[C_REQUESTS] = 320 + (re_request_left ? lanes.size() : 0);
+        expected[C_RETURNS]  = 320;
+        expected[C_RETRIES]  = lanes.size();
+        expected[C_DROPPED]  = (re_request_left ? 1 : 3) * lanes.size();
+        foreach (expected[k]) begin
+            if (expected[k] >= 0) begin
+                reg_read(COUNTER_ADDRESS[k], value);
+                if (value - start[k] != expected[k]) begin
+                    error($sformatf("retried tags met by copies %s their re-requests left, in %0d lanes: %s grew by %0d, expected %0d",
+                                    re_request_left ? "after" : "before", lanes.size(), counter_name[k],
+                                    value - start[k], expected[k]));
+                end
+            end
+        end
+        foreach (lanes[n]) begin
+            lane_done[lanes[n]] = 1'b1;
+        end
+        note($sformatf("retried tags met by copies %s their re-requests left, in lanes %p",
+                       re_request_left ? "after" : "before", lanes));
+    endtask
+
+    // The same race in every lane: two sectors in each of beats 1 and 2,
+    // then copies of the beat 2 sectors some cycles later. The copy of the
+    // retried tag either comes while the re-request is pending and cancels
+    // it, or after it has left, when the answer to the re-request is dropped.
+    // Lanes are copies of one partition, so at each distance every lane must
+    // choose alike, and the distances must give both outcomes.
+    task automatic retry_copy_sweep(input int span);
+        Descriptor       d;
+        int              entries[$];
+        int              positions[$];
+        request_t        copies[$];
+        logic [9:0]      lane_tags[8][$];
+        int              lane_gap[8];
+        int              sent[8][int];
+        bit              seen;
+        int              senders;
+        for (int round = 0; round < span; round++) begin
+            wait_idle(20000);
+            hold_all = 1'b1;
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h79_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd4);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (pending.size() < 32) begin
+                wait_cycles(1);
+            end
+            wait_cycles(20);
+            chiplet_paused = 1'b1;
+            while (rx_queue.size() > 0) begin
+                wait_cycles(1);
+            end
+            @(negedge core_clk);
+            for (int l = 0; l < 8; l++) begin
+                entries.delete();
+                positions.delete();
+                copies.delete();
+                lane_tags[l].delete();
+                foreach (pending[i]) begin
+                    if (pending[i].tag[9:7] == l && entries.size() < 4) begin
+                        entries.push_back(i);
+                        positions.push_back(entries.size());
+                        if (entries.size() >= 3) begin
+                            copies.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
+                            lane_tags[l].push_back(pending[i].tag);
+                        end
+                    end
+                end
+                if (entries.size() < 4) begin
+                    lane_gap[l] = -1;
+                    continue;
+                end
+                lane_gap[l] = (l + round) % span;
+                compose_placed(entries, positions);
+                wait_cycles(4 + lane_gap[l]);
+                @(negedge core_clk);
+                compose_copies(copies, '{1, 2});
+                tally_real    += 1;
+                tally_dropped += 1;
+                expected_irq  |= IRQ_DROPPED;
+                wait_cycles(4);
+                @(negedge core_clk);
+            end
+            wait_cycles(60);
+            for (int l = 0; l < 8; l++) begin
+                if (lane_gap[l] < 0) begin
+                    continue;
+                end
+                seen = 1'b0;
+                foreach (pending[i]) begin
+                    foreach (lane_tags[l][t]) begin
+                        if (pending[i].tag == lane_tags[l][t]) begin
+                            pending[i].drop = 1'b1;
+                            seen = 1'b1;
+                        end
+                    end
+                end
+                if (!seen) begin
+                    tally_retried++;
+                end
+                sent[l][lane_gap[l]] = seen;
+            end
+            hold_all       = 1'b0;
+            chiplet_paused = 1'b0;
+            release_held();
+        end
+        wait_idle(20000);
+
+        for (int gap = 0; gap < span; gap++) begin
+            senders = 0;
+            for (int l = 0; l < 8; l++) begin
+                if (!sent[l].exists(gap)) begin
+                    error($sformatf("bench: lane %0d had no retried tag met by a copy %0d cycles later", l, gap + 4));
+                end else begin
+                    senders += sent[l][gap];
+                end
+            end
+            if (senders != 0 && senders != 8) begin
+                error($sformatf("a copy %0d cycles after a retry: %0d lanes sent the re-request and %0d cancelled it",
+                                gap + 4, senders, 8 - senders));
+                for (int l = 0; l < 8; l++) begin
+                    note($sformatf("lane %0d %s the re-request", l, sent[l][gap] ? "sent" : "cancelled"));
+                end
+            end
+        end
+        senders = 0;
+        for (int l = 0; l < 8; l++) begin
+            for (int gap = 0; gap < span; gap++) begin
+                if (sent[l].exists(gap)) begin
+                    senders += sent[l][gap];
+                end
+            end
+        end
+        if (senders == 0 || senders == 8 * span) begin
+            error($sformatf("bench: copies %0d to %0d cycles after a retry gave one outcome only", 4, span + 3));
+        end
+        note($sformatf("retried tags met by copies 4 to %0d cycles later: %0d of %0d re-requests left first",
+                       span + 3, senders, 8 * span));
+    endtask
+
     task automatic run_protocol();
         Descriptor d;
         int        entries[$];
         int        lane;
         int        before_retries;
+        bit        lanes_met[8];
+        bit        lanes_left[8];
         startup(32);
         latency_min       = 10;
         latency_max       = 80;
@@ -2949,10 +4057,49 @@ module sge_tb;
         // returns for idle slots
         for (int n = 0; n < 12; n++) begin
             injections.push_back('{address: {$urandom, 8'h0} & 40'hFF_FFFF_FFE0, tag: 10'($urandom), while_tag: 10'h0,
-                                   conditional: 1'b0});
+                                   conditional: 1'b0, real_data: 1'b0});
         end
         wait_idle(20000);
         check_counters("after returns for idle slots");
+
+        // a retried tag met by a copy of its first return
+        shuffle         = 1'b0;
+        partial_percent = 0;
+        latency_min     = 30;
+        latency_max     = 30;
+        spread_lanes    = 1'b1;
+        for (int round = 0; round < 3 && lanes_met.sum() with (int'(item)) < 8; round++) begin
+            retry_meets_copy(1'b0, lanes_met);
+        end
+        retry_meets_copy(1'b1, lanes_left);
+        retry_copy_sweep(6);
+        spread_lanes    = 1'b0;
+        if (lanes_met.sum() with (int'(item)) < 8) begin
+            error($sformatf("a copy met a waiting re-request in lanes %p only", lanes_met));
+        end
+        check_counters("after copies of retried tags");
+
+        // retry storm with every table full
+        clear_slot_counts();
+        storm           = 1'b1;
+        shuffle         = 1'b1;
+        latency_min     = 60;
+        latency_max     = 160;
+        feed_kind       = FEED_SHORT16;
+        feed_on         = 1'b1;
+        watch_counters('{C_RETRIES, C_REQUESTS, C_RETURNS, C_DROPPED, C_REREADS, C_VECTORS});
+        wait_cycles(3000);
+        feed_on = 1'b0;
+        wait_idle(20000);
+        watch_stop();
+        storm = 1'b0;
+        check_counters("after the retry storm");
+        void'(slot_coverage("retries", slot_retries));
+        void'(slot_coverage("requests", slot_allocs));
+        shuffle         = 1'b1;
+        partial_percent = 50;
+        latency_min     = 10;
+        latency_max     = 80;
 
         // everything together with gaps
         stale_percent  = 10;
@@ -2984,6 +4131,7 @@ module sge_tb;
         feed_rejects       = 1'b1;
         feed_on            = 1'b1;
         last_requests      = 0;
+        watch_counters('{C_ACCEPTED, C_REQUESTS, C_RETURNS, C_VECTORS, C_REJECTED, C_REQUESTS, C_RETURNS, C_REREADS});
         for (int n = 0; n < 8; n++) begin
             wait_cycles(400);
             reg_read(REG_SECTOR_REQUESTS, data);
@@ -2994,6 +4142,7 @@ module sge_tb;
             tx_ready_percent = (n % 2) ? 35 : 80;
             m_ready_percent  = (n % 3) ? 55 : 15;
         end
+        watch_stop();
         final_checks();
     endtask
 
