@@ -57,7 +57,8 @@ served by one process that takes jobs from the runs.
 ================
 
 The chiplet answers every request seen at the transmit pins once, after a
-latency that the run sets (fixed, or uniform between two bounds). It builds
+latency that the run sets (fixed, or uniform between two bounds, with a share of
+the returns held for a second, longer range). It builds
 return flits of four beats as the specification lays them out, queues them
 behind the PHY's receive queue so that flits follow each other without a gap,
 and follows the following rules.
@@ -73,7 +74,13 @@ and follows the following rules.
   it were taken, the vector would show it.
 - Options: pairs of one lane in the two halves of a beat, beats of two different
   lanes only, a repeated tag while the slot waits under the other generation,
-  tags of idle slots, and directed flits.
+  tags of idle slots and of slot numbers past ``SLOTS``, and directed flits with
+  chosen sectors at chosen positions.
+- In a retry storm each flit carries six sectors of one lane in beats 1 to 3 and
+  a sector of another lane in beat 0. The lane is the next one, from a rotating
+  start, that has six sectors due.
+- A copy of a return already answered carries the real data. Whether the engine
+  takes it depends on its slot's state, so the run that sends it counts it.
 - When the core is reset, every request not yet answered is returned during the
   drain, and what the PHY still held at the reset comes out first. No return is
   placed within 12 cycles of the end of the drain, where either count would be
@@ -119,6 +126,9 @@ The checks that every run applies are listed below.
    Counters at the end         ``DESC_ACCEPTED``, ``DESC_REJECTED``, ``FRAMING_ERRORS``, ``SECTOR_REQUESTS``,
                                ``SECTOR_RETURNS``, ``RETURNS_DROPPED``, ``RETRIES`` and ``VECTORS_OUT`` equal the
                                testbench's own counts; ``SECTOR_REREADS`` at most ``SECTOR_REQUESTS``
+   Counters in traffic         where a run reads them in traffic, each read lies between the testbench's count
+                               a lag before its address was taken and its count 2 cycles after the data came
+                               back, and never goes down (section 7)
    Interrupt at the end        ``IRQ_STATUS`` equals the events seen since it was last cleared, and ``irq`` equals
                                any bit set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``
    Idle                        ``STATUS`` shows no drain, no reset, no busy lane and no busy bridge
@@ -135,45 +145,55 @@ Every failure is printed with its simulation time and core cycle.
 
 The twelve runs are listed below with the review finding or design decision
 that each covers. The times are those of one Verilator run on the full design;
-all twelve take about 8 s of processor time together.
+all twelve take about 13 s of processor time together.
 
 .. table:: Runs
 
    ============  ==========================================================  ===========  ============================  ======  =====
    Run           Covers                                                      Review       Figure                        Cycles  Time
    ============  ==========================================================  ===========  ============================  ======  =====
-   workload      random 16-byte gathers, 8-index descriptors then 2 KB       R2, R3, R10  ``sectors_per_kcycle``,       9,400   1.9 s
+   workload      random 16-byte gathers, 8-index descriptors then 2 KB       R2, R3, R10  ``sectors_per_kcycle``,       9,400   1.2 s
                  ones, slot lifetime 290 x ``SLOTS`` / 64 without a backlog               ``slot_lifetime_cycles``,
                                                                                           ``pin_latency_cycles``
-   dense32       contiguous 32-byte elements in 2 KB descriptors             output rate  ``beats_per_kcycle``          4,200   0.8 s
+   dense32       contiguous 32-byte elements in 2 KB descriptors             output rate  ``beats_per_kcycle``          4,200   0.6 s
    dense4        contiguous 4-byte then 8-byte elements, odd and even        R2           ``dense4_bytes_per_kcycle``,  4,700   0.6 s
                  word starts                                                              ``dense8_bytes_per_kcycle``
-   coalesce      28 directed cases from the reference model: odd starts,     R1, R4, D6   none                          4,900   1.0 s
+   coalesce      28 directed cases from the reference model: odd starts,     R1, R4, D6   none                          4,900   0.6 s
                  parity changes, repeated 4-, 8-, 16- and 32-byte elements,
                  the top of the address space; requests per case at the
                  pins, ``SECTOR_REQUESTS`` and ``SECTOR_REREADS``
-   retire        a sector's slot retiring as later pairs join it, swept      R1, R8       ``slot_overhead_cycles``      2,100   0.4 s
-                 cycle by cycle, twice
-   reject        every rejection rule, the 2 KB and 256-index limits,        R3, R5       none                          4,200   0.6 s
+   retire        a sector's slot retiring as later pairs join it, swept      R1, R8       ``slot_overhead_cycles``,     10,000  1.4 s
+                 cycle by cycle, twice; 4,000 cycles of hot sectors with                  ``retire_meet_lane_slots``
+                 full tables; probes in slots 46 and 47 of every lane
+                 (section 6); counters read in traffic
+   reject        every rejection rule, the 2 KB and 256-index limits,        R3, R5       none                          16,800  3.0 s
                  framing errors, junk in ignored fields, a random mix
-                 with gaps
-   core_reset    core reset alone in traffic, a descriptor offered in the    R6, drain    none                          6,000   1.2 s
-                 first cycle after it, returns during the drain, then a
-                 reset released while the register domain is in reset
-                 (1024-cycle drain)
-   lite_reset    register reset alone in traffic and during accesses, an     R6 case B    none                          2,200   0.4 s
+                 with gaps; 640 short descriptors with the counters read
+                 in traffic; seven counters read in the cycle of a carry
+                 (section 7)
+   core_reset    core reset alone in traffic, a descriptor offered in the    R6, drain    none                          8,400   1.1 s
+                 first cycle after it, returns during the drain, a reset
+                 released while the register domain is in reset (1024-cycle
+                 drain), then eight pulses of one to four cycles in
+                 traffic, each a few cycles after a transmit beat, with a
+                 register read in the first cycle after it and a 64-cycle
+                 drain
+   lite_reset    register reset alone in traffic and during accesses, an     R6 case B    none                          2,200   0.3 s
                  access in the first cycle after it, a reset shorter than
                  one ``sb_clk`` period while ``cfg_ack`` is high, and one
                  while the access waits in the sideband domain
-   sb_reset      sideband reset while a PHY access waits, SLVERR at once     R6 case A    none                          2,100   0.3 s
+   sb_reset      sideband reset while a PHY access waits, SLVERR at once     R6 case A    none                          2,100   0.2 s
                  while held, an access in the first cycle after it
-   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          5,400   1.0 s
+   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          13,600  2.0 s
                  retries), repeated tags after reuse, idle-slot tags,        D1, D2
-                 partly filled flits, junk in invalid fields
-   backpressure  ``tx_ready`` at 35 to 80%, ``m_axis_tready`` at 15 to 55%,  D7           none                          5,400   0.9 s
+                 retried tags met by copies of their returns in every lane
+                 (section 8), 3,000 cycles of retry storm with every
+                 table full, partly filled flits, junk in invalid fields
+   backpressure  ``tx_ready`` at 35 to 80%, ``m_axis_tready`` at 15 to 55%,  D7           none                          6,700   0.9 s
                  gaps on ``s_axis``, random latency 5 to 200 and order,
-                 random register timing, rejections in the mix
-   registers     reset values, read-only writes, SLVERR addresses, RW1C,     R9 (part)    none                          7,700   1.2 s
+                 random register timing, rejections in the mix, counters
+                 read in traffic
+   registers     reset values, read-only writes, SLVERR addresses, RW1C,     R9 (part)    none                          7,700   0.9 s
                  masking, ``STATS_CLEAR``, a write and a read in one cycle,
                  the PHY window at both ends, partial strobes,
                  ``BRIDGE_BUSY``, then 300 cycles of scan shift
@@ -205,7 +225,105 @@ at the transmit pins is the engine's issue and return share of a slot lifetime
 retire run checks every probe's data and counts, and fails unless the sweep
 gives both outcomes.
 
-6. Reference model and directed cases
+6. Hot sectors and the top slots
+================================
+
+A lane allocates its slots in turn, so random traffic reaches the top slot
+numbers only while the table is nearly full. The retire run therefore feeds
+4-byte and 8-byte descriptors of 8 to 64 indices drawn from 12 sectors, for
+4,000 cycles. Half the returns come back 2 to 12 cycles after their request and
+half after 300 to 600 cycles, so the long ones keep the tables nearly full and
+the short ones retire slots while later elements of the same sector are
+compared. A request at the transmit pins no more than the probe's smallest gap
+(9 cycles) after its sector's return at the receive pins, from the same lane,
+marks a compare in the retire cycle. Such requests reach 255 of the 384 lane
+slots, the figure ``retire_meet_lane_slots``, and requests of any kind reach
+371.
+
+Slots 46 and 47 are reached by pinned probes. Every lane first takes a cold
+vector of 46 pairs of 4-byte elements, one sector a pair, whose requests the
+chiplet holds, so slots 0 to 45 stay open with one bank taken each. A probe is
+the 48-element version of the probe of section 5. Pair 0 opens X, pairs 1 to 20
+join the cold slots at banks that no earlier probe used, and pairs 21 to 23 join
+X at banks 1 to 3. X therefore takes slot 46 or 47, whichever the lane allocates
+next, and its late pairs meet its retire there. A first batch of eight probes
+sweeps X's latency 2 cycles apart and finds the longest latency that still reads
+X twice. Five more batches use that latency and the two below it, with one batch
+of longer latency in the middle, which moves each lane's next X to the other top
+slot. The run fails unless a late pair met X's retire in both slots of every
+lane, and X is read once or twice in every probe.
+
+7. Counter reads
+================
+
+A process reads the counters that a run names, one after another, while
+traffic flows. The testbench records its own count of each counter at every
+cycle, and a read must lie between the count a lag before its address was taken
+and the count 2 cycles after its data came back. The lag is 2 cycles for the
+counts taken at the stream and transmit pins and 10 cycles for
+``SECTOR_RETURNS``, ``RETURNS_DROPPED`` and ``RETRIES``, which the lanes count up
+to eight cycles after the receive pins. A read never goes down, and
+``SECTOR_REREADS`` never exceeds ``SECTOR_REQUESTS``. The lags measured so far
+are at most 5 cycles before and none after.
+
+A counter that adds in 8-bit pieces with a registered carry has the carry still
+on its way in the first cycle after its low byte wraps, and a read must add it
+there. The reject run reads seven counters in exactly that cycle. For each one
+it first finds, in an
+idle engine, the latest start of a single event, relative to a read posted at a
+fixed point, that the read still shows. A read that just shows an event samples
+the counter in the first cycle of its new value. The counter is then brought to
+255 modulo 256 and the same event and read are repeated. The read must show
+exactly one more than before the event, and a read that does not show it at all
+fails the run, because the carry would then go untested. The events are listed
+below.
+
+.. table:: Events of the carry probes
+
+   ===================  ==============================================================
+   Counter              Event
+   ===================  ==============================================================
+   ``DESC_REJECTED``    one descriptor of one beat with a size code of 4 to 7
+   ``VECTORS_OUT``      the same, whose rejection beat is one vector
+   ``DESC_ACCEPTED``    one descriptor of one 8-byte element
+   ``FRAMING_ERRORS``   the same with ``s_axis_tlast`` on its header beat
+   ``SECTOR_REQUESTS``  one descriptor of one 8-byte element
+   ``SECTOR_RETURNS``   the return of a request that the chiplet held
+   ``RETURNS_DROPPED``  one return whose slot number is 63, past ``SLOTS``
+   ===================  ==============================================================
+
+8. Retried tags and copies of their returns
+===========================================
+
+The protocol run places two sectors of one lane in each of beats 1 and 2 of a
+flit, in every lane, so that one of the four finds the hold register taken and
+is retried. It then sends copies of the first returns, with their real data, in
+three ways.
+
+- With the transmit port stopped and each lane's request queue full, so that
+  the re-request waits in the table, a copy of each of the four returns comes
+  one a beat. The retried slot takes its copy, which cancels the re-request, and
+  the other three copies are dropped. ``SECTOR_REQUESTS`` must grow by the 320
+  sectors of the eight vectors and no more, ``RETRIES`` by 8 and
+  ``RETURNS_DROPPED`` by 24.
+- With the transmit port running, the copy of the retried tag comes after its
+  re-request has left. The slot retires on the copy, and the answer to the
+  re-request must be dropped, so ``SECTOR_REQUESTS`` grows by 328, ``RETRIES`` by
+  8 and ``RETURNS_DROPPED`` by 8.
+- The two beat 2 sectors come again 4 to 9 cycles after the retry, every
+  distance in every lane. At each distance either the copy cancels the pending
+  re-request or the re-request leaves first and its answer is dropped, and the
+  interface specification gives no cycle for the change. The lanes are copies of
+  one partition, so the run fails unless all eight make the same choice at each
+  distance, and unless the distances give both outcomes (the present design
+  cancels at 4 cycles and sends at 5 and more).
+
+The retry storm then runs for 3,000 cycles with 8-index descriptors of random
+16-byte elements and a latency of 60 to 160 cycles, which keeps every table
+full. It gives about 1,850 retries, on 382 of the 384 lane slots, and requests
+on all of them.
+
+9. Reference model and directed cases
 =====================================
 
 The reference model reads a descriptor as the specification defines it. It
@@ -225,8 +343,8 @@ quiet for 150 cycles.
 the requests of each case at the pins, and the growth of ``SECTOR_REQUESTS``
 less ``RETRIES`` and of ``SECTOR_REREADS`` for each group of cases.
 
-7. Running
-==========
+10. Running
+===========
 
 ``make bench`` builds the testbench with Verilator under build/bench/verilator
 (about a minute on four threads) and runs every run named in the design's
@@ -234,8 +352,51 @@ description, each with ``+period_ns`` last. ``make bench-four-state`` runs the s
 runs in the four-state simulator under build/bench/four_state. Both print a table of
 results and figures and fail unless every run ends with ``BENCH PASS``.
 
-8. Not checked
-==============
+11. Mutant check
+================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic, in the RTL as Yosys reads it, and runs the twelve runs on each.
+``signoff run signoff/sge_top.toml --only mutants -j 4`` on the present RTL with
+this testbench catches 28 of the 30 (93%, one more was proved equivalent) and
+all 20 control mutants, against bars of 26 and 14. The mutants that the earlier testbench left and the run that
+now catches each are listed below.
+
+.. table:: Mutants caught by the added tests
+
+   ======  =======  =====================================================================  ========
+   Number  Draw     Change                                                                 Run
+   ======  =======  =====================================================================  ========
+   7       all      the counter read takes another counter's carry in flight               reject
+   23      all      lane 5 takes a retry for slot 6 when it should drop it, and the        protocol
+                    reverse
+   27      all      lane 7 sees a re-request pending in slot 46 at all times               protocol
+   90      control  lane 4 no longer cancels a re-request whose slot retires               protocol
+   105     control  lane 1 lets an element join slot 46 in the cycle that it retires       retire
+   ======  =======  =====================================================================  ========
+
+Two mutants survive.
+
+- Number 10 inverts the clock of the clock gate of the distributor's header
+  registers. In zero-delay simulation those registers then load at the falling
+  edge of ``core_clk``. Their data and enable come from registers of the rising
+  edge, so they store the same values half a cycle early, and no reader samples
+  them at the edge where they load. A stream whose ``tdata`` is random until 0.6
+  of the period, past the falling edge and past the 0.425 ns input delay that
+  the stream ports allow, still passes, because the port is registered before
+  them. No test at the ports can tell this mutant apart in zero-delay
+  simulation. It shows only where delays count, since the registers' input
+  paths then have half a period, which timing analysis or a simulation with
+  delays sees.
+- Number 15 leaves lane 1's register of ``req_credit`` out of reset. The
+  register takes ``req_credit`` in every cycle, reset or not, so it keeps a stale
+  credit only if one is returned in the last cycle of the lane's reset. No
+  reset of one to six cycles, placed 0 to 2 cycles after a transmit beat, showed
+  it. The testbench found no sequence at the ports that returns a credit in that
+  cycle.
+
+12. Not checked
+===============
 
 The following are not checked by this testbench.
 
@@ -251,3 +412,13 @@ The following are not checked by this testbench.
 - The PHY's own timing, and anything the engine does at the PHY pins in test
   mode beyond ``tx_valid`` and ``cfg_req``.
 - Bits of registers outside their stated fields.
+- Core reset pulses of one and two cycles are a listed miss. In traffic they
+  trip the engine's own assertions (in the top level's budget check after a
+  one-cycle pulse, and in the lane streamer's pull latency check after a
+  two-cycle one), so the core_reset run fails and stands in the sign-off pending
+  list. Pulses of three to six cycles pass. ``+pulse_cycles=N`` with
+  ``+test=core_reset`` makes every pulse N cycles long.
+- The distance at which a copy of a retried tag stops cancelling the
+  re-request, which is checked only to be the same in every lane.
+- ``RETRIES`` and ``SECTOR_REREADS`` in the cycle of a carry. They are read
+  only in traffic.

@@ -1574,18 +1574,6 @@ module sge_tb;
         m_axis_tready <= ($urandom_range(99) < m_ready_percent);
     end
 
-    // EXPERIMENT: data valid only from 0.6 of the period
-    logic [255:0] late_real;
-    always @(posedge core_clk) begin
-        if ($test$plusargs("late_data")) begin
-            #(0.05 * period_ns);
-            late_real = s_axis_tdata;
-            s_axis_tdata = random_word();
-            #(0.55 * period_ns);
-            s_axis_tdata = late_real;
-        end
-    end
-
     function automatic logic [39:0] random_base(int unsigned size);
         logic [39:0] base;
         base = {$urandom, $urandom};
@@ -3419,7 +3407,6 @@ module sge_tb;
         longint unsigned beats;
         logic [31:0]     value;
         pulses = 8;
-        void'($value$plusargs("pulses=%d", pulses));
         startup(48);
         latency_min = 20;
         latency_max = 120;
@@ -3471,8 +3458,9 @@ module sge_tb;
         watch_drain();
         wait_cycles(600);
 
-        // one- and two-cycle pulses in traffic, a few cycles after a transmit
-        // beat, so that request credits are on their way back to the lanes
+        // Short pulses of one to four cycles in traffic, a few cycles after a
+        // transmit beat, so that request credits are on their way back to the
+        // lanes. +pulse_cycles=N makes every pulse N long.
         reg_write(REG_DRAIN_CYCLES, 64);
         drain_setting = 64;
         latency_min   = 10;
@@ -3484,7 +3472,7 @@ module sge_tb;
                 wait_cycles(1);
             end
             wait_cycles(n % 3);
-            length = (n % 4 == 3) ? 4 : 3;
+            length = (n % 4) + 1;
             void'($value$plusargs("pulse_cycles=%d", length));
             core_reset_assert();
             if (length > 1) begin
@@ -3741,7 +3729,11 @@ module sge_tb;
         logic [31:0]     start[COUNTERS];
         logic [31:0]     value;
         int              expected[COUNTERS];
+        string           when;
+        string           lane_text;
 
+        when      = re_request_left ? "after" : "before";
+        lane_text = "";
         wait_idle(20000);
         foreach (start[k]) begin
             reg_read(COUNTER_ADDRESS[k], start[k]);
@@ -3852,7 +3844,7 @@ module sge_tb;
                 reg_read(COUNTER_ADDRESS[k], value);
                 if (value - start[k] != expected[k]) begin
                     error($sformatf("retried tags met by copies %s their re-requests left, in %0d lanes: %s grew by %0d, expected %0d",
-                                    re_request_left ? "after" : "before", lanes.size(), counter_name[k],
+                                    when, lanes.size(), counter_name[k],
                                     value - start[k], expected[k]));
                 end
             end
@@ -3860,8 +3852,10 @@ module sge_tb;
         foreach (lanes[n]) begin
             lane_done[lanes[n]] = 1'b1;
         end
-        note($sformatf("retried tags met by copies %s their re-requests left, in lanes %p",
-                       re_request_left ? "after" : "before", lanes));
+        foreach (lanes[n]) begin
+            lane_text = {lane_text, $sformatf(" %0d", lanes[n])};
+        end
+        note($sformatf("retried tags met by copies %s their re-requests left, in lanes%s", when, lane_text));
     endtask
 
     // The same race in every lane: two sectors in each of beats 1 and 2,
@@ -4075,7 +4069,7 @@ module sge_tb;
         retry_copy_sweep(6);
         spread_lanes    = 1'b0;
         if (lanes_met.sum() with (int'(item)) < 8) begin
-            error($sformatf("a copy met a waiting re-request in lanes %p only", lanes_met));
+            error($sformatf("a copy met a waiting re-request in %0d lanes only", lanes_met.sum() with (int'(item))));
         end
         check_counters("after copies of retried tags");
 
