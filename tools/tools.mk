@@ -42,6 +42,13 @@ define run_four_state
 poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 1 --cache $(4) $(3)
 endef
 
+# A block's timing views from its routed DEF: $(1) script, $(2) log. The
+# router's own write_timing_model gave a lane output two arcs, of 254 and
+# 654 ps, where its timer found the path at 388 ps, so OpenROAD writes them.
+define run_views
+$(VIEWER_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
 # A picture of a DEF: $(1) script, $(2) log. The router draws none.
 define run_viewer
 QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
