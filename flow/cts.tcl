@@ -12,7 +12,9 @@ set stage_name cts
 
 # Clock wires are priced as M5, on which the tree is routed. The memory clock
 # pins (25 fF each) are sinks of the register tree, each behind a leaf of
-# its own, and are balanced with the registers.
+# its own, and are balanced with the registers. At the top the lanes' and the
+# PHY's clock pins are sinks too, and the builder balances them with their
+# own insertion from their views.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -29,14 +31,85 @@ estimate_parasitics -placement
 
 # A memory clock pin further than the skew limit from the registers' mean
 # would mean a tree of its own.
-set sinks [clock_sinks $clock_name SS]
-lassign [arrival_figures [dict get $sinks register]] count least mean most
-foreach entry [dict get $sinks memory] {
-    lassign $entry pin arrival
-    if {abs($arrival - $mean) > $tree_skew} {
-        error [format "memory clock pin %s arrives at %.1f ps, the registers at %.1f ps on average" \
-            $pin $arrival $mean]
+if {$level eq "lane"} {
+    set sinks [clock_sinks $clock_name SS]
+    lassign [arrival_figures [dict get $sinks register]] count least mean most
+    foreach entry [dict get $sinks macro] {
+        lassign $entry pin arrival
+        if {abs($arrival - $mean) > $tree_skew} {
+            error [format "memory clock pin %s arrives at %.1f ps, the registers at %.1f ps on average" \
+                $pin $arrival $mean]
+        }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay at the top
+# ----------------------------------------------------------------------------
+
+# The compute tiles clock their stream registers between 550 and 600 ps at
+# SS, so the top delays the root of each tree by a chain of buffers next to
+# its port until its registers' mean arrival comes nearest 565 ps, which
+# leaves room for the routed wires' extra delay. lite_clk passes data
+# to and from core_clk registers, so it is delayed to the same figure. The
+# chain is common to every sink of its clock, so it adds no skew, and it is
+# kept from repair, which would otherwise take it out again.
+if {$level eq "top"} {
+    set insertion_target 565.0
+    set chain_cell       BUFx4_ASAP7_75t_R
+    set chain_step_um    1.08
+    set block            [ord::get_db_block]
+    set dbu              [$block getDbUnitsPerMicron]
+    set chain_report     {}
+    foreach chain_clock {core_clk lite_clk} {
+        lassign [arrival_figures [dict get [clock_sinks $chain_clock SS] register]] count least mean most
+        set needed [expr {$insertion_target - $mean}]
+        set port   [$block findBTerm $chain_clock]
+        set net    [$port getNet]
+        set loads  [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        if {[llength $loads] != 1} {
+            error "$chain_clock drives [llength $loads] pins from its port, the tree's root alone was expected"
+        }
+        set root_pin [get_pins [lindex $loads 0]]
+        set start    [clock_arrival $chain_clock $root_pin SS]
+
+        # Chain from the port into the die, a cell every few rows
+        set box [$port getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lassign [list [expr {[[$block getCoreArea] xMin] / double($dbu)}] \
+                      [expr {[[$block getCoreArea] yMax] / double($dbu)}]] core_left core_top
+        set stages 0
+        set added  0.0
+        while {$needed - $added > 17.0} {
+            incr stages
+            if {$py > $core_top - 1.0} {
+                set location [list $px [expr {$core_top - 2.0 - $stages * $chain_step_um}]]
+            } else {
+                set location [list [expr {$core_left + 2.0 + $stages * $chain_step_um}] $py]
+            }
+            set cell [insert_buffer -buffer_cell $chain_cell -net $chain_clock -location $location \
+                          -buffer_name ${chain_clock}_delay -net_name ${chain_clock}_delay]
+            estimate_parasitics -placement
+            set added [expr {[clock_arrival $chain_clock $root_pin SS] - $start}]
+            if {$stages > 40} {
+                error "$chain_clock needs more than 40 chain cells for [format %.0f $needed] ps"
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[string match ${chain_clock}_delay* [$inst getName]]} {
+                $inst setDoNotTouch 1
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                        [$iterm getNet] setDoNotTouch 1
+                    }
+                }
+            }
+        }
+        lappend chain_report [format "%-10s %3d cells %7.1f ps added, registers at %.1f ps before" \
+            $chain_clock $stages $added $mean]
+    }
+    puts [join $chain_report \n]
 }
 
 # ----------------------------------------------------------------------------
@@ -77,7 +150,14 @@ check_placement -verbose
 estimate_parasitics -placement
 set report_file $::env(FLOW_OUT)/cts_report.txt
 set out [open $report_file w]
-puts $out [clock_insertion_report $clock_name SS]
+if {$level eq "top"} {
+    puts $out [join $chain_report \n]
+    foreach report_clock {core_clk lite_clk sb_clk} {
+        puts $out [clock_insertion_report $report_clock SS]
+    }
+} else {
+    puts $out [clock_insertion_report $clock_name SS]
+}
 puts $out [clock_insertion_report $clock_name FF]
 puts $out [slack_report $corners]
 close $out

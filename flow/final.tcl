@@ -83,19 +83,19 @@ puts $out [format "%-28s %.1f %%" "utilization" [expr {100.0 * $area / $core_are
 puts $out [clock_insertion_report core_clk SS]
 puts $out [clock_insertion_report core_clk FF]
 puts $out [slack_report $corners]
-set memory_pins {}
+set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
             if {![get_property $pin is_clock]} {
-                lappend memory_pins $pin
+                lappend macro_pins $pin
             }
         }
     }
 }
 foreach scene $corners {
-    lassign [slack_figures min $scene -to $memory_pins] worst total failing
-    puts $out [format "%-8s %-6s %10.1f %12.1f %8d  memory inputs" $scene hold $worst $total $failing]
+    lassign [slack_figures min $scene -to $macro_pins] worst total failing
+    puts $out [format "%-8s %-6s %10.1f %12.1f %8d  macro inputs" $scene hold $worst $total $failing]
 }
 close $out
 report_clock_skew -digits 1                                         >> $report_file

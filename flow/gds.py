@@ -3,15 +3,26 @@
 # ============================================================================
 
 # Run by KLayout (-zz -r), which defines the settings below from its -rd
-# options. lef_files and cell_gds are lists separated by spaces, and
-# allow_empty is a regular expression of the cells that have no layout.
+# options. lef_files, cell_gds and block_gds are lists separated by spaces,
+# and allow_empty is a regular expression of the cells that have no layout.
 
 import re
 import sys
 
 import pya
 
-SETTINGS = ("def_file", "gds_out", "top", "technology", "lef_files", "cell_gds", "allow_empty")
+SETTINGS = ("def_file", "gds_out", "top", "technology", "lef_files", "cell_gds", "block_gds", "allow_empty")
+
+
+def shape_set(layout, cell):
+    shapes = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in cell.shapes(index).each():
+            shapes.add((info.layer, info.datatype, str(shape)))
+    for instance in cell.each_inst():
+        shapes.add((instance.cell.name, str(instance.trans)))
+    return shapes
 
 
 def merge(settings):
@@ -39,6 +50,22 @@ def merge(settings):
             cell.clear()
     for path in settings["cell_gds"].split():
         layout.read(path)
+
+    # A hardened block's layout replaces its cell whole. It carries the kit's
+    # cells and vias of its own under the same names, which must then be
+    # the same shapes as the top's, or the top's would change with it.
+    for path in settings["block_gds"].split():
+        block = pya.Layout()
+        block.read(path)
+        for cell in block.each_cell():
+            mine = layout.cell(cell.name)
+            if mine is None or mine.is_empty() or cell.name == top_name:
+                continue
+            if shape_set(layout, mine) != shape_set(block, cell):
+                sys.exit(f"gds.py: cell {cell.name} of {path} differs from the top's own")
+        replace = pya.LoadLayoutOptions()
+        replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+        layout.read(path, replace)
 
     # Only the top's own tree is written.
     merged = pya.Layout()

@@ -18,12 +18,13 @@ proc clock_arrival {clock pin scene} {
     return [expr {($early + $late) / 2.0}]
 }
 
-# Sinks by kind (register, memory, gate), each a list of {pin arrival}. A
-# register or memory that the clock does not reach is an error, because the
-# insertion figures would then leave it out.
+# Sinks by kind (register, macro, gate), each a list of {pin arrival}. A
+# register of the clock's own that it does not reach is an error, because the
+# insertion figures would then leave it out. A macro's clock pin counts where
+# this clock arrives, since a block may take several clocks.
 proc clock_sinks {clock scene} {
     set sinks {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
         set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
         if {[$master isBlock]} {
             continue
@@ -42,10 +43,9 @@ proc clock_sinks {clock scene} {
                     continue
                 }
                 set arrival [clock_arrival $clock $pin $scene]
-                if {$arrival eq ""} {
-                    error "no arrival of $clock at [get_full_name $pin]"
+                if {$arrival ne ""} {
+                    dict lappend sinks macro [list [get_full_name $pin] $arrival]
                 }
-                dict lappend sinks memory [list [get_full_name $pin] $arrival]
             }
         } elseif {[string match ICG* [$master getName]]} {
             set pin [get_pins [$inst getName]/CLK]
@@ -65,13 +65,14 @@ proc arrival_figures {entries} {
 }
 
 # Insertion table of one scene: count, least, mean and most arrival of each
-# kind, and the spread over registers and memories together, which is the
-# skew that the top must add its own to.
+# kind, and the spread over registers and macro pins together, which is the
+# skew that the top must add its own to. At the top the macro pins are the
+# lanes' and the PHY's, whose own insertion comes on top.
 proc clock_insertion_report {clock scene} {
     set sinks [clock_sinks $clock $scene]
     set lines [list [format "%-24s %7s %8s %8s %8s" "$clock at $scene" count least mean most]]
     set balanced {}
-    foreach kind {register memory gate} {
+    foreach kind {register macro gate} {
         if {![dict exists $sinks $kind]} {
             continue
         }
@@ -82,7 +83,7 @@ proc clock_insertion_report {clock scene} {
         }
     }
     lassign [arrival_figures $balanced] count least mean most
-    lappend lines [format "%-24s %7d %8.1f %8.1f %8.1f" "registers and memories" $count $least $mean $most]
+    lappend lines [format "%-24s %7d %8.1f %8.1f %8.1f" "registers and macros" $count $least $mean $most]
     lappend lines [format "%-24s %7s %8.1f" "spread" "" [expr {$most - $least}]]
     return [join $lines \n]
 }

@@ -56,6 +56,8 @@ set_dont_use $::env(DONT_USE)
 
 if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
     read_db $::env(FLOW_INPUT)
+} elseif {[file extension $::env(FLOW_INPUT)] eq ".def"} {
+    read_def $::env(FLOW_INPUT)
 } else {
     read_verilog $::env(FLOW_INPUT)
     link_design $::env(FLOW_TOP)

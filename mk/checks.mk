@@ -25,7 +25,7 @@ CELL_LIBS_SLOW      = $(foreach vt,$(VT_FLAVOURS),$(foreach group,INVBUF_$(vt)_S
 LANE_BLACKBOXES    ?= fakeregfile_128x64 fakeregfile_64x64
 LANE_MACRO_LEFS    ?= $(foreach m,$(LANE_BLACKBOXES),$(PLATFORM_DIR)/lef/$(m).lef)
 LANE_MACRO_LIBS    ?= $(foreach m,$(LANE_BLACKBOXES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-TOP_MACRO_LEFS     ?= $(BUILD)/lane/abstract/sge_lane.lef $(CHECKS_ROOT)/views/d2d_phy.lef
+TOP_MACRO_LEFS     ?= $(BUILD)/lane/sge_lane.lef $(CHECKS_ROOT)/views/d2d_phy.lef
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

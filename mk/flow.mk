@@ -52,13 +52,13 @@ TOP_FILES          := $(call json_files,$(FLOW_ROOT)/$(TOP_JSON),files)
 TOP_INCLUDES       := $(call json_list,$(FLOW_ROOT)/$(TOP_JSON),inc)
 TOP_UNITS           = $(filter-out $(TOP_TOP) $(TOP_BLACKBOXES),$(basename $(notdir $(filter-out rtl/lane/% rtl/lib/%,$(filter rtl/%,$(TOP_FILES))))))
 TOP_BLACKBOXES     := $(LANE_TOP) d2d_phy
-LANE_VIEWS         := $(BUILD)/lane/abstract
+LANE_HANDOFF       := $(BUILD)/lane
 PHY_LEF            ?= views/d2d_phy.lef
 PHY_LIB_SLOW       ?= views/d2d_phy_ss.lib
 PHY_LIB_FAST       ?= views/d2d_phy_ff.lib
-TOP_MACRO_LEFS      = $(LANE_VIEWS)/$(LANE_TOP).lef $(FLOW_ROOT)/$(PHY_LEF)
-TOP_MACRO_LIBS      = $(LANE_VIEWS)/$(LANE_TOP)_slow.lib $(FLOW_ROOT)/$(PHY_LIB_SLOW)
-TOP_MACRO_LIBS_FAST = $(LANE_VIEWS)/$(LANE_TOP)_fast.lib $(FLOW_ROOT)/$(PHY_LIB_FAST)
+TOP_MACRO_LEFS      = $(LANE_HANDOFF)/$(LANE_TOP).lef $(FLOW_ROOT)/$(PHY_LEF)
+TOP_MACRO_LIBS      = $(LANE_HANDOFF)/$(LANE_TOP)_SS.lib $(FLOW_ROOT)/$(PHY_LIB_SLOW)
+TOP_MACRO_LIBS_FAST = $(LANE_HANDOFF)/$(LANE_TOP)_FF.lib $(FLOW_ROOT)/$(PHY_LIB_FAST)
 TOP_PLACE_DENSITY  ?= 0.55
 
 # ----------------------------------------------------------------------------
@@ -70,9 +70,10 @@ TOP_PLACE_DENSITY  ?= 0.55
 
 # A stage reruns when the hash of its inputs and settings changes, never on
 # file dates alone: the hash file is rewritten only when its content moves.
+# Paths are hashed from the checkout's root, so another checkout reuses them.
 define update_hash
 @mkdir -p $(dir $(1))
-@cd $(FLOW_ROOT) && { sha256sum $(2) && echo '$(3)'; } > $(1).new || { rm -f $(1).new; exit 1; }
+@cd $(FLOW_ROOT) && { sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(2)) && echo '$(3)'; } > $(1).new || { rm -f $(1).new; exit 1; }
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -195,29 +196,7 @@ TIMING_CORNERS := SS FF
 ROUTE_STAGES   := cts:cts.tcl:place groute:route_global.tcl:cts route:route_detail.tcl:groute \
                   final:final.tcl:route
 
-$(foreach s,$(ROUTE_STAGES),$(eval $(call router_stage,lane,$(word 1,$(subst :, ,$(s))),$(word 2,$(subst :, ,$(s))),$(word 3,$(subst :, ,$(s))),FLOW_CORNERS="$(TIMING_CORNERS)")))
-
-# ----------------------------------------------------------------------------
-# Lane views for the top
-# ----------------------------------------------------------------------------
-
-# One session per corner, so that each view keeps its own delays.
-$(BUILD)/lane/.hash/abstract: $(BUILD)/lane/place.odb FORCE
-	$(call update_hash,$@,$(BUILD)/lane/place.odb $(FLOW_DIR)/abstract.tcl $(FLOW_COMMON) $(LANE_SDC),$(lane_settings))
-
-$(LANE_VIEWS)/$(LANE_TOP).lef: $(BUILD)/lane/.hash/abstract
-	@mkdir -p $(BUILD)/lane/logs
-	@echo "lane: views"
-	@cd $(FLOW_ROOT) && $(lane_env) FLOW_INPUT=$(BUILD)/lane/place.odb FLOW_CORNER=SS SGE_VIEWS=1 \
-	    $(call run_router,$(FLOW_DIR)/abstract.tcl,$(BUILD)/lane/logs/abstract_slow.log)
-	@cd $(FLOW_ROOT) && $(lane_env) FLOW_INPUT=$(BUILD)/lane/place.odb FLOW_CORNER=TT SGE_VIEWS=1 \
-	    $(call run_router,$(FLOW_DIR)/abstract.tcl,$(BUILD)/lane/logs/abstract_typical.log)
-	@cd $(FLOW_ROOT) && $(lane_env) FLOW_INPUT=$(BUILD)/lane/place.odb FLOW_CORNER=FF SGE_VIEWS=1 \
-	    $(call run_router,$(FLOW_DIR)/abstract.tcl,$(BUILD)/lane/logs/abstract_fast.log)
-
-$(foreach view,slow typical fast,$(LANE_VIEWS)/$(LANE_TOP)_$(view).lib): $(LANE_VIEWS)/$(LANE_TOP).lef
-
-lane-abstract: $(LANE_VIEWS)/$(LANE_TOP).lef
+$(foreach level,lane top,$(foreach s,$(ROUTE_STAGES),$(eval $(call router_stage,$(level),$(word 1,$(subst :, ,$(s))),$(word 2,$(subst :, ,$(s))),$(word 3,$(subst :, ,$(s))),FLOW_CORNERS="$(TIMING_CORNERS)"))))
 
 # ----------------------------------------------------------------------------
 # Lane hand-off from the routed database
@@ -230,37 +209,44 @@ GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS        := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
 LAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY := fakeregfile_.*
-LANE_HANDOFF    := $(BUILD)/lane
 
-$(BUILD)/lane/.hash/gds: $(BUILD)/lane/final.odb FORCE
-	$(call update_hash,$@,$(BUILD)/lane/final.def $(FLOW_DIR)/gds.py $(CELL_GDS) $(LAYOUT_TECH) \
-	    $(LANE_MACRO_LEFS),$(GDS_ALLOW_EMPTY))
+# The PHY is a black box whose layout comes with the die.
+# $(1) level, $(2) top module, $(3) macro LEFs, $(4) layouts of hardened
+# blocks, $(5) cells that may stay empty
+define gds_stage
+$(BUILD)/$(1)/.hash/gds: $(BUILD)/$(1)/final.odb $(4) FORCE
+	$$(call update_hash,$$@,$(BUILD)/$(1)/final.def $(FLOW_DIR)/gds.py $(CELL_GDS) $(LAYOUT_TECH) \
+	    $(3) $(4),$(5))
 
-$(BUILD)/lane/final.gds: $(BUILD)/lane/.hash/gds
-	@echo "lane: GDS"
-	@cd $(FLOW_ROOT) && $(call run_stream,$(FLOW_DIR)/gds.py,-rd def_file=$(BUILD)/lane/final.def \
-	    -rd gds_out=$@ -rd top=$(LANE_TOP) -rd technology=$(LAYOUT_TECH) \
-	    -rd lef_files="$(GDS_LEFS) $(LANE_MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
-	    -rd allow_empty="$(GDS_ALLOW_EMPTY)",$(BUILD)/lane/logs/gds.log)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/.hash/gds
+	@echo "$(1): GDS"
+	@cd $(FLOW_ROOT) && $$(call run_stream,$(FLOW_DIR)/gds.py,-rd def_file=$(BUILD)/$(1)/final.def \
+	    -rd gds_out=$$@ -rd top=$(2) -rd technology=$(LAYOUT_TECH) \
+	    -rd lef_files="$(GDS_LEFS) $(3)" -rd cell_gds="$(CELL_GDS)" -rd block_gds="$(4)" \
+	    -rd allow_empty="$(5)",$(BUILD)/$(1)/logs/gds.log)
 
-lane-gds: $(BUILD)/lane/final.gds
+$(1)-gds: $(BUILD)/$(1)/final.gds
+endef
+
+$(eval $(call gds_stage,lane,$(LANE_TOP),$(LANE_MACRO_LEFS),,$(GDS_ALLOW_EMPTY)))
+$(eval $(call gds_stage,top,$(TOP_TOP),$(TOP_MACRO_LEFS),$(BUILD)/lane/final.gds,$(GDS_ALLOW_EMPTY)|d2d_phy))
 
 # One session per corner, so that each view keeps its own delays.
 $(BUILD)/lane/.hash/views: $(BUILD)/lane/final.odb FORCE
-	$(call update_hash,$@,$(BUILD)/lane/final.odb $(BUILD)/lane/final.spef $(FLOW_DIR)/views.tcl \
+	$(call update_hash,$@,$(BUILD)/lane/final.def $(BUILD)/lane/final.spef $(FLOW_DIR)/views.tcl \
 	    $(FLOW_COMMON) $(LANE_SDC),$(lane_settings))
 
-routed_views_env = $(lane_env) FLOW_INPUT=$(BUILD)/lane/final.odb FLOW_SPEF=$(BUILD)/lane/final.spef \
+routed_views_env = $(lane_env) FLOW_INPUT=$(BUILD)/lane/final.def FLOW_SPEF=$(BUILD)/lane/final.spef \
                    FLOW_VIEWS=$(LANE_HANDOFF) SGE_VIEWS=1
 
 $(LANE_HANDOFF)/$(LANE_TOP).lef: $(BUILD)/lane/.hash/views
 	@echo "lane: routed views"
 	@cd $(FLOW_ROOT) && $(routed_views_env) FLOW_CORNER=SS \
-	    $(call run_router,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_SS.log)
+	    $(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_SS.log)
 	@cd $(FLOW_ROOT) && $(routed_views_env) FLOW_CORNER=TT \
-	    $(call run_router,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_TT.log)
+	    $(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_TT.log)
 	@cd $(FLOW_ROOT) && $(routed_views_env) FLOW_CORNER=FF \
-	    $(call run_router,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_FF.log)
+	    $(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_FF.log)
 
 $(foreach corner,SS TT FF,$(LANE_HANDOFF)/$(LANE_TOP)_$(corner).lib): $(LANE_HANDOFF)/$(LANE_TOP).lef
 
@@ -293,6 +279,7 @@ endef
 $(eval $(call image_stage,lane,place,lane-image))
 $(eval $(call image_stage,top,place,top-image))
 $(eval $(call image_stage,lane,final,lane-final-image))
+$(eval $(call image_stage,top,final,top-final-image))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -303,7 +290,22 @@ $(eval $(call image_stage,lane,final,lane-final-image))
 # cells and stitched chains, which the floorplan check and equivalence read.
 flow-ci: lane-place
 
-.PHONY: FORCE flow-ci lane-abstract lane-gds lane-views lane-handoff lane-final-image \
+.PHONY: FORCE flow-ci lane-gds lane-views lane-handoff lane-final-image \
         $(foreach level,lane top,$(foreach s,synth floorplan swap pdn gplace stitch place image,$(level)-$(s))) \
-        $(foreach s,cts groute route final,lane-$(s))
+        $(foreach level,lane top,$(foreach s,cts groute route final gds,$(level)-$(s))) top-final-image
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+# A script of one's own on a saved stage, for example
+#   make top-query STAGE=groute QUERY=paths.tcl QUERY_LOG=build/top/paths.log
+STAGE     ?= place
+QUERY_LOG ?= $(BUILD)/query.log
+
+lane-query top-query: %-query:
+	@test -f "$(QUERY)" || { echo "QUERY names no script"; exit 1; }
+	@cd $(FLOW_ROOT) && $($*_env) FLOW_CORNERS="$(TIMING_CORNERS)" FLOW_INPUT=$(BUILD)/$*/$(STAGE).odb \
+	    $(call run_router,$(abspath $(QUERY)),$(abspath $(QUERY_LOG)))
+	@echo "$*: $(QUERY) on $(STAGE), log in $(QUERY_LOG)"

@@ -62,3 +62,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The distributor rejects a base that is not a multiple of the element size,
+# and the smallest element is 4 bytes, so the two low bits reach the lane as 0.
+[[allow]]
+what   = "unread_input"
+names  = ["idx_desc_base[0]", "idx_desc_base[1]"]
+reason = "an accepted descriptor's base is a multiple of 4 bytes, so its two low bits are always 0 at the lane"

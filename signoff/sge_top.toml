@@ -49,9 +49,9 @@ model = ["tb/sge_phy_link_pkg.sv", "views/d2d_phy_model.sv"]
 
 [[macro]]
 name   = "sge_lane"
-lef    = "build/lane/abstract/sge_lane.lef"
+lef    = "build/lane/sge_lane.lef"
 gds    = "build/lane/final.gds"
-lib    = { slow = "build/lane/abstract/sge_lane_slow.lib", typical = "build/lane/abstract/sge_lane_typical.lib", fast = "build/lane/abstract/sge_lane_fast.lib" }
+lib    = { SS = "build/lane/sge_lane_SS.lib", TT = "build/lane/sge_lane_TT.lib", FF = "build/lane/sge_lane_FF.lib" }
 report = "build/signoff/sge_lane/report.json"
 
 # ----------------------------------------------------------------------------
