@@ -9,6 +9,7 @@ include mk/flow.mk
 include mk/bench.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/scan.mk
 
 SIGNOFF       ?= signoff
 LEVELS        := sge_lane sge_top
