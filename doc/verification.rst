@@ -402,8 +402,10 @@ The following are not checked by this testbench.
 
 - Counter wrap at 2^32, ``STATS_CLEAR`` in the same cycle as an event, and a
   status event in the same cycle as its clearing write.
-- Scan chain contents. The registers run only checks that the PHY sees no
-  transmit beat and no configuration request during 300 cycles of shift.
+- Scan chain contents, in this bench. The registers run only checks that the
+  PHY sees no transmit beat and no configuration request during 300 cycles of
+  shift. The chains themselves are shifted on the netlists by ``make
+  scan-lane`` and ``make scan-top``.
 - ``tdata`` bytes outside ``tkeep`` on the last beat of a vector.
 - ``SECTOR_REREADS`` when a slot retired before a later element of its sector
   reached the table (the retire run bounds only ``SECTOR_REQUESTS``).
@@ -412,12 +414,13 @@ The following are not checked by this testbench.
 - The PHY's own timing, and anything the engine does at the PHY pins in test
   mode beyond ``tx_valid`` and ``cfg_req``.
 - Bits of registers outside their stated fields.
-- Core reset pulses of one and two cycles are a listed miss. In traffic they
-  trip the engine's own assertions (in the top level's budget check after a
-  one-cycle pulse, and in the lane streamer's pull latency check after a
-  two-cycle one), so the core_reset run fails and stands in the sign-off pending
-  list. Pulses of three to six cycles pass. ``+pulse_cycles=N`` with
-  ``+test=core_reset`` makes every pulse N cycles long.
+- Items dropped by a reset inside an assertion's window. The three assertions
+  that look back over several cycles (the return-path budget at the top, the
+  lane's return latency and the streamer's pull latency) check an item only
+  when the reset was high in every cycle they look back on, because a reset
+  there drops the item at both ends of its path. ``+pulse_cycles=N`` with
+  ``+test=core_reset`` makes every pulse N cycles long, and pulses of one to
+  six cycles pass.
 - The distance at which a copy of a retried tag stops cancelling the
   re-request, which is checked only to be the same in every lane.
 - ``RETRIES`` and ``SECTOR_REREADS`` in the cycle of a carry. They are read

@@ -44,14 +44,17 @@ bench_args = $(subst @, ,$(firstword $(foreach args,$(BENCH_ARGS),$(if $(filter 
              +period_ns=$(BENCH_PERIOD)
 
 # Verdict of one log: the last line before the simulator's closing report
-# must be BENCH PASS, with no failure or error anywhere
+# must be BENCH PASS, with no failure or error anywhere, and the run must
+# exit with 0, since the four-state simulator reports a failed assertion as
+# an ERROR line and its exit status alone
 define bench_verdict
 	@printf '%-24s %-6s %8s  %s\n' run result seconds figures; \
 	status=0; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(1)/run.$$run.log; \
 	    last=$$(grep -v -E '^- |^FIGURE |^SIGNOFF |^\s*$$' $$log 2>/dev/null | tail -n 1); \
-	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+	    code=$$(cat $(1)/run.$$run.status 2>/dev/null); \
+	    if [ "$$last" = "BENCH PASS" ] && [ "$$code" = 0 ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|^ERROR' $$log; then \
 	        result=PASS; \
 	    else \
 	        result=FAIL; status=1; \
@@ -84,12 +87,12 @@ $(BENCH_DIR)/verilator/bench: $(BENCH_FILES) mk/bench.mk
 $(BENCH_DIR)/verilator/run.%.log: $(BENCH_DIR)/verilator/bench $(BENCH_DATA)
 	-@/usr/bin/time -f '%e' -o $(BENCH_DIR)/verilator/run.$*.time \
 	    timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/verilator/bench +verilator+seed+1 \
-	    $(call bench_args,$*) > $@ 2>&1
+	    $(call bench_args,$*) > $@ 2>&1; echo $$? > $(BENCH_DIR)/verilator/run.$*.status
 
 bench-build: $(BENCH_DIR)/verilator/bench
 
 bench: bench-build
-	@rm -f $(BENCH_DIR)/verilator/run.*.log $(BENCH_DIR)/verilator/run.*.time
+	@rm -f $(BENCH_DIR)/verilator/run.*.log $(BENCH_DIR)/verilator/run.*.time $(BENCH_DIR)/verilator/run.*.status
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BENCH_RUNS:%=$(BENCH_DIR)/verilator/run.%.log)
 	$(call bench_verdict,$(BENCH_DIR)/verilator)
 
@@ -107,9 +110,9 @@ $(BENCH_DIR)/four_state/run.%.log: $(BENCH_DIR)/four_state/files.f $(BENCH_DATA)
 	$(if $(value run_four_state),,$(error the tool include defines no run_four_state recipe))
 	-@/usr/bin/time -f '%e' -o $(BENCH_DIR)/four_state/run.$*.time timeout $(BENCH_TIMEOUT) \
 	    $(call run_four_state,$(BENCH_DIR)/four_state/files.f,sge_tb,$(call bench_args,$*),$(BENCH_DIR)/four_state/work) \
-	    > $@ 2>&1
+	    > $@ 2>&1; echo $$? > $(BENCH_DIR)/four_state/run.$*.status
 
 bench-four-state: $(BENCH_DIR)/four_state/files.f
-	@rm -f $(BENCH_DIR)/four_state/run.*.log $(BENCH_DIR)/four_state/run.*.time
+	@rm -f $(BENCH_DIR)/four_state/run.*.log $(BENCH_DIR)/four_state/run.*.time $(BENCH_DIR)/four_state/run.*.status
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BENCH_RUNS:%=$(BENCH_DIR)/four_state/run.%.log)
 	$(call bench_verdict,$(BENCH_DIR)/four_state)

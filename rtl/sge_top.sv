@@ -515,6 +515,9 @@ module sge_top (
     // A sector on the spine in cycle t reaches its lane's ret_ port in cycle
     // t+1, or t+2 through the hold register, or leaves as a retry in t+1.
     // This is edge 3 or 4 from the PHY pins, so staging is written by edge 8.
+    // The select takes its reset a cycle after core_rst_n_sync and drops any
+    // sector on the spine or in the hold register, so the second check needs
+    // core_rst_n_sync high one cycle before each cycle that it looks back on.
     for (genvar k = 0; k < 8; k++) begin : g_budget
         for (genvar h = 0; h < 2; h++) begin : g_half
 
@@ -524,7 +527,8 @@ module sge_top (
                     || ret_data[k] == $past(spine_data[256*h +: 256]));
 
             assert property (@(posedge core_clk) disable iff (!core_rst_n_sync)
-                $past(spine_valid[h] && spine_lane[h] == 3'(k), 2)
+                $past(core_rst_n_sync, 3) && $past(core_rst_n_sync, 2)
+                && $past(spine_valid[h] && spine_lane[h] == 3'(k), 2)
                 && !($past(ret_valid[k]) && $past(ret_tag[k]) == $past(spine_tag[h], 2))
                 && !($past(ret_retry_valid[k]) && $past(ret_retry_tag[k]) == $past(spine_tag[h], 2))
                 |-> ret_valid[k] && ret_tag[k] == $past(spine_tag[h], 2)

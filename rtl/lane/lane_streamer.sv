@@ -442,6 +442,9 @@ module lane_streamer (
     // Assertions
     // ========================================================================
 
-    pull_latency: assert property (@(posedge clk) disable iff (!rst_n) $past(out_pull, 4) |-> out_valid);
+    // A reset in the four cycles after a pull cancels it at both ends of the
+    // port, so only a pull with the reset high throughout is checked
+    pull_latency: assert property (@(posedge clk) disable iff (!rst_n)
+        $past(out_pull, 4) && $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1) |-> out_valid);
 
 endmodule
