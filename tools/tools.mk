@@ -31,9 +31,10 @@ define run_synthesis
 $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 endef
 
-# One stage of the router: $(1) script, $(2) log.
+# One stage of the router: $(1) script, $(2) log. Its own settings come from
+# router_setup.tcl, which the flow's setup sources.
 define run_router
-$(ROUTER_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+FLOW_TOOL_SETUP=$(TOOLS_DIR)/router_setup.tcl $(ROUTER_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
 # A four-state simulation run: $(1) file list, $(2) top, $(3) plusargs,
