@@ -48,8 +48,6 @@ foreach view_corner $corners {
     }
 }
 
-set_dont_use $::env(DONT_USE)
-
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -62,6 +60,8 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
     read_verilog $::env(FLOW_INPUT)
     link_design $::env(FLOW_TOP)
 }
+
+set_dont_use $::env(DONT_USE)
 
 # The messages of the constraints are kept for the stage check, which fails
 # on any object that they name and the design lacks.
@@ -82,7 +82,11 @@ source $platform/setRC.tcl
 # on the top's mesh. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Settings of the tool that runs the stage, if it has any
+if {[info exists ::env(FLOW_TOOL_SETUP)]} {
+    source $::env(FLOW_TOOL_SETUP)
+}
 
 proc set_level_layers {} {
     set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer

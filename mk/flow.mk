@@ -78,7 +78,7 @@ define update_hash
 endef
 
 FLOW_COMMON    := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/check.tcl $(FLOW_DIR)/reports.tcl $(FLOORPLAN) \
-                  $(TOOLS_DIR)/tools.mk
+                  $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/router_setup.tcl
 KIT_SETTINGS   := $(TOOL_VERSIONS) | $(PLATFORM_DIR) | $(VT_FLAVOURS) | $(DONT_USE)
 
 lane_settings   = $(KIT_SETTINGS) | $(LANE_PLACE_DENSITY)
