@@ -10,6 +10,7 @@ include mk/bench.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/scan.mk
+include mk/figures.mk
 
 SIGNOFF       ?= signoff
 LEVELS        := sge_lane sge_top
@@ -49,6 +50,68 @@ ci-early: flow-ci top-synth
 	$(SIGNOFF) run signoff/sge_top.toml --early build/top/synth/synth.v -j 4 --out build/signoff/early_top
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each level's views go to build/handoff/LEVEL with a list of their hashes:
+# layout, netlist, parasitics and constraints, and for the lane its abstract
+# and one timing view per corner.
+HANDOFF_DIR   := build/handoff
+LANE_HANDOFF_FILES = build/lane/final.gds build/lane/sge_lane.lef build/lane/sge_lane_SS.lib \
+                     build/lane/sge_lane_TT.lib build/lane/sge_lane_FF.lib build/lane/final.v \
+                     build/lane/final.spef constraints/sge_lane.sdc constraints/sge_lane_shift.sdc
+TOP_HANDOFF_FILES  = build/top/final.gds build/top/final.v build/top/final.spef \
+                     constraints/sge_top.sdc constraints/sge_top_shift.sdc
+
+define collect_handoff
+@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+@for file in $(2); do cp $$file $(HANDOFF_DIR)/$(1)/ || exit 1; done
+@cd $(HANDOFF_DIR)/$(1) && sha256sum $(notdir $(2)) > MANIFEST.sha256
+@echo "$(1): views in $(HANDOFF_DIR)/$(1)" && cat $(HANDOFF_DIR)/$(1)/MANIFEST.sha256
+endef
+
+.PHONY: handoff handoff-lane handoff-top
+handoff: handoff-lane handoff-top
+
+handoff-lane: lane-handoff
+	$(call collect_handoff,sge_lane,$(LANE_HANDOFF_FILES))
+
+handoff-top: top-gds top-final-image
+	$(call collect_handoff,sge_top,$(TOP_HANDOFF_FILES))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level is built from the sources, lane first, and signed off whole,
+# one level at a time because a run takes up to 36 GB. The project's own
+# scripts follow. Every step runs, and any failed step fails the target.
+SIGNOFF_JOBS  ?= 8
+OWN_CHECKS    := scan-lane scan-top four-state-netlist scan-fault four-state-fault \
+                 figures-lane figures-top figures-fault
+SIGNOFF_STEPS := handoff-lane signoff-lane handoff-top signoff-top $(OWN_CHECKS)
+
+.PHONY: signoff signoff-lane signoff-top
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "==== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-lane:
+	$(SIGNOFF) run signoff/sge_lane.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-top:
+	$(SIGNOFF) run signoff/sge_top.toml -j $(SIGNOFF_JOBS) --record
+
+# ----------------------------------------------------------------------------
 # Help
 # ----------------------------------------------------------------------------
 
@@ -58,4 +121,8 @@ help:
 	@echo "make model          protocol models (outside CI)"
 	@echo "make lane-place     lane from synthesis to detailed placement"
 	@echo "make top-place      top from synthesis to detailed placement"
+	@echo "make lane-handoff   lane routed, with GDS, views and picture"
+	@echo "make top-gds        top routed and streamed with the lanes' layouts"
+	@echo "make handoff        hand-off views of both levels in build/handoff"
+	@echo "make signoff        every level built and signed off, then the own checks"
 	@echo "make ci             what CI runs on every landing"

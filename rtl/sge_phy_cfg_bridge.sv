@@ -204,9 +204,10 @@ module sge_phy_cfg_bridge (
     endproperty
     assert property (one_completion);
 
-    // An acknowledge answers a live request
+    // An acknowledge answers a live request. The check waits for the lite
+    // reset too, because the synchronizer's flops hold any value before it.
     property acknowledge_on_request;
-        @(posedge lite_clk) disable iff (lite_sees_sb_reset)
+        @(posedge lite_clk) disable iff (!lite_rst_n || lite_sees_sb_reset)
         $rose(acknowledge_seen) |-> request;
     endproperty
     assert property (acknowledge_on_request);

@@ -73,3 +73,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "unread_input"
 names  = ["idx_desc_base[0]", "idx_desc_base[1]"]
 reason = "an accepted descriptor's base is a multiple of 4 bytes, so its two low bits are always 0 at the lane"
+
+# ----------------------------------------------------------------------------
+# Registers moved by synthesis
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_expand.address*"]
+reason    = "synthesis moves part of the element address sum across the address registers; the lane's equivalence run proves its netlist equal to the RTL"
