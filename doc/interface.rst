@@ -436,6 +436,14 @@ reads 1 unless ``DRAIN_CYCLES`` is 0. A register write takes effect in the first
 core cycle of the ``lite_clk`` cycle after it is accepted, and that is the cycle
 that the same-cycle rules above refer to.
 
+A lane can drop a return and a retry in the same cycle but passes one drop a
+cycle to ``RETURNS_DROPPED``, and holds the rest in a backlog of up to 127.
+The count is exact while the backlog does not fill, which holds for any
+chiplet that returns only the sectors it was asked for, since a lane has at
+most 48 requests open. A chiplet that sends one lane more than about 250
+unrequested sectors back to back makes the counter read low by the drops
+beyond the backlog.
+
 8.3 PHY configuration window
 ----------------------------
 

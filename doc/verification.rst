@@ -421,6 +421,10 @@ The following are not checked by this testbench.
   there drops the item at both ends of its path. ``+pulse_cycles=N`` with
   ``+test=core_reset`` makes every pulse N cycles long, and pulses of one to
   six cycles pass.
+- ``RETURNS_DROPPED`` under a flood of unrequested returns. The drop backlog
+  of each lane saturates at 127 (interface specification, section 8.2), and
+  its saturation is the one reachable branch that the runs leave uncovered: a
+  trial flood of 50 flits a lane read 2624 drops for 2800 sent.
 - The distance at which a copy of a retried tag stops cancelling the
   re-request, which is checked only to be the same in every lane.
 - ``RETRIES`` and ``SECTOR_REREADS`` in the cycle of a carry. They are read

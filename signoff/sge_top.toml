@@ -117,3 +117,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_lane_in", "scan_lane_out", "scan_top_in", "scan_top_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# The re-request state has three codes in use. Reset and every transition
+# lead to one of them, so the fourth code and its default item never occur.
+[[coverage.exclude]]
+module = "lane_sector_table"
+text   = ["default: begin"]
+reason = "the re-request state never holds its unused fourth code"

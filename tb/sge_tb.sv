@@ -4072,6 +4072,8 @@ module sge_tb;
             error($sformatf("a copy met a waiting re-request in %0d lanes only", lanes_met.sum() with (int'(item))));
         end
         check_counters("after copies of retried tags");
+        copy_meets_picked_retry();
+        drop_flood(12);
 
         // retry storm with every table full
         clear_slot_counts();
@@ -4305,6 +4307,7 @@ module sge_tb;
             expect_reg(REG_PHY_WINDOW + 12'(4 * (300 + n)), 32'(n * 7919), '1, "PHY register with random timing");
         end
         lite_random = 1'b0;
+        irq_status_in_core_reset();
         final_checks();
 
         // scan shift: the PHY must see no beat and no configuration request
@@ -4319,6 +4322,188 @@ module sge_tb;
             scan_top_in  = 3'($urandom);
         end
         scan_shift_active = 1'b0;
+    endtask
+
+    // ========================================================================
+    // Rare return and register cases
+    // ========================================================================
+
+    logic [31:0] counter_start[COUNTERS];
+
+    task automatic read_counter_start();
+        foreach (counter_start[k]) begin
+            reg_read(COUNTER_ADDRESS[k], counter_start[k]);
+        end
+    endtask
+
+    // A counter must have grown by its expected amount since
+    // read_counter_start, unless that amount is -1
+    task automatic expect_growth(input int expected[COUNTERS], input string what);
+        logic [31:0] value;
+        foreach (expected[k]) begin
+            if (expected[k] >= 0) begin
+                reg_read(COUNTER_ADDRESS[k], value);
+                if (value - counter_start[k] != expected[k]) begin
+                    error($sformatf("%s: %s grew by %0d, expected %0d", what, counter_name[k],
+                                    value - counter_start[k], expected[k]));
+                end
+            end
+        end
+    endtask
+
+    // In every lane, two sectors in each of beats 1 and 2 of a flit, so the
+    // low sector of beat 2 is retried, and in beat 0 of the next flit a copy
+    // of that sector. The copy retires the slot two cycles after the retry,
+    // while the lane picks the re-request, so no re-request may leave.
+    task automatic copy_meets_picked_retry();
+        Descriptor  d;
+        int         entries[$];
+        int         positions[$];
+        request_t   copy[$];
+        logic [9:0] retried_tags[$];
+        int         expected[COUNTERS];
+        wait_idle(20000);
+        read_counter_start();
+        hold_all = 1'b1;
+        for (int n = 0; n < 8; n++) begin
+            d = new_descriptor(40'h7A_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd4);
+            foreach (d.indices[k]) begin
+                d.indices[k] = 3 * k;
+            end
+            push_descriptor(d);
+        end
+        while (pending.size() < 32) begin
+            wait_cycles(1);
+        end
+        wait_cycles(20);
+        chiplet_paused = 1'b1;
+        while (rx_queue.size() > 0) begin
+            wait_cycles(1);
+        end
+        @(negedge core_clk);
+
+        for (int l = 0; l < 8; l++) begin
+            entries.delete();
+            positions.delete();
+            copy.delete();
+            foreach (pending[i]) begin
+                if (pending[i].tag[9:7] == l && entries.size() < 4) begin
+                    entries.push_back(i);
+                    positions.push_back(entries.size());
+                    if (entries.size() == 3) begin
+                        copy.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
+                    end
+                end
+            end
+            if (entries.size() < 4) begin
+                continue;
+            end
+            retried_tags.push_back(copy[0].tag);
+            compose_placed(entries, positions);
+            compose_copies(copy, '{0});
+
+            // the copy is the return of the retried sector, and the lane
+            // model's retry for it is closed by the copy, not a re-request
+            tally_real++;
+            tally_retried++;
+            wait_cycles(12);
+            @(negedge core_clk);
+        end
+        wait_cycles(60);
+        foreach (pending[i]) begin
+            foreach (retried_tags[t]) begin
+                if (pending[i].tag == retried_tags[t]) begin
+                    error($sformatf("tag %h was requested again after a copy retired its slot two cycles behind the retry",
+                                    retried_tags[t]));
+                    pending[i].drop = 1'b1;
+                end
+            end
+        end
+        if (retried_tags.size() < 4) begin
+            error($sformatf("bench: only %0d lanes had four sectors for the picked-retry case", retried_tags.size()));
+        end
+        hold_all       = 1'b0;
+        chiplet_paused = 1'b0;
+        release_held();
+        wait_idle(20000);
+
+        foreach (expected[k]) begin
+            expected[k] = -1;
+        end
+        expected[C_REQUESTS] = 32;
+        expected[C_RETURNS]  = 32;
+        expected[C_RETRIES]  = retried_tags.size();
+        expected[C_DROPPED]  = 0;
+        expect_growth(expected, "copies two cycles behind their retries");
+        check_counters("after copies two cycles behind their retries");
+        note($sformatf("copies met picked re-requests in %0d lanes", retried_tags.size()));
+    endtask
+
+    // Whole flits of returns for each idle lane in turn, back to back. From
+    // beat 2 of the first flit on, a delivered sector and a retried one are
+    // dropped in one cycle, so the lane's drop backlog grows by three a flit
+    // and drains at one a cycle afterwards. Every sector must still count
+    // once. Tags run through the lane's 128 in turn, because the return
+    // path's checks take equal tags in adjacent beats for one sector.
+    task automatic drop_flood(input int flits);
+        request_t    drops[$];
+        int          positions[$];
+        int unsigned retries_before;
+        int          expected[COUNTERS];
+        wait_idle(20000);
+        read_counter_start();
+        retries_before = tally_retries;
+        chiplet_paused = 1'b1;
+        while (rx_queue.size() > 0) begin
+            wait_cycles(1);
+        end
+        @(negedge core_clk);
+        for (int l = 0; l < 8; l++) begin
+            for (int f = 0; f < flits; f++) begin
+                drops.delete();
+                positions.delete();
+                for (int p = 0; p < 7; p++) begin
+                    drops.push_back('{cycle: 0, address: {$urandom, 8'h0} & 40'hFF_FFFF_FFE0,
+                                      tag: {3'(l), 7'(7 * f + p)}});
+                    positions.push_back(p);
+                end
+                compose_poisoned(drops, positions);
+            end
+        end
+        chiplet_paused = 1'b0;
+        wait_idle(20000);
+        wait_cycles(4 * flits);
+
+        // no slot waits, so a retried sector reaches none and counts as a
+        // drop, not as the retry that the lane model counted
+        tally_retries = retries_before;
+
+        foreach (expected[k]) begin
+            expected[k] = 0;
+        end
+        expected[C_DROPPED] = 8 * 7 * flits;
+        expected[C_REREADS] = -1;
+        expect_growth(expected, $sformatf("flood of %0d flits a lane", flits));
+        check_counters("after a flood of dropped returns");
+    endtask
+
+    // IRQ_STATUS reads zero while the core domain is in reset, with bits set
+    // before it
+    task automatic irq_status_in_core_reset();
+        last_progress = cycle;
+        push_descriptor(new_descriptor(40'h3000, 3'd7, 16'd1));
+        wait_idle(2000);
+        check_irq("before a core reset of an idle engine");
+        if ((expected_irq & IRQ_REJECT) == 0) begin
+            error("bench: REJECT not set before the core reset");
+        end
+        core_reset_assert();
+        wait_cycles(12);
+        expect_reg(REG_STATUS, 32'h2, 32'h2, "STATUS.CORE_RESET in a core reset of an idle engine");
+        expect_reg(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS in a core reset");
+        core_reset_release();
+        watch_drain();
+        check_irq("after a core reset of an idle engine");
     endtask
 
     // ========================================================================
