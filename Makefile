@@ -11,6 +11,8 @@ include mk/model.mk
 include mk/checks.mk
 include mk/scan.mk
 include mk/figures.mk
+include mk/flat.mk
+include mk/return.mk
 
 SIGNOFF       ?= signoff
 LEVELS        := sge_lane sge_top
@@ -88,7 +90,8 @@ handoff-top: top-gds top-final-image
 # scripts follow. Every step runs, and any failed step fails the target.
 SIGNOFF_JOBS  ?= 8
 OWN_CHECKS    := scan-lane scan-top four-state-netlist scan-fault four-state-fault \
-                 figures-lane figures-top figures-fault
+                 flat-timing clock-tree flat-timing-fault clock-tree-fault \
+                 return-path return-path-fault figures-lane figures-top figures-fault
 SIGNOFF_STEPS := handoff-lane signoff-lane handoff-top signoff-top $(OWN_CHECKS)
 
 .PHONY: signoff signoff-lane signoff-top
