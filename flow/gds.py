@@ -6,6 +6,7 @@
 # options. lef_files, cell_gds and block_gds are lists separated by spaces,
 # and allow_empty is a regular expression of the cells that have no layout.
 
+import os
 import re
 import sys
 
@@ -14,14 +15,22 @@ import pya
 SETTINGS = ("def_file", "gds_out", "top", "technology", "lef_files", "cell_gds", "block_gds", "allow_empty")
 
 
+def fail(text):
+    # KLayout takes SystemExit as a normal end, so the exit status is set here.
+    print(f"gds.py: {text}", flush=True)
+    os._exit(1)
+
+
 def shape_set(layout, cell):
+    # In microns, since a block's layout may come in another database unit
     shapes = set()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         for shape in cell.shapes(index).each():
-            shapes.add((info.layer, info.datatype, str(shape)))
+            drawn = shape.dtext if shape.is_text() else shape.dpolygon
+            shapes.add((info.layer, info.datatype, str(drawn)))
     for instance in cell.each_inst():
-        shapes.add((instance.cell.name, str(instance.trans)))
+        shapes.add((instance.cell.name, str(instance.dcplx_trans)))
     return shapes
 
 
@@ -41,7 +50,7 @@ def merge(settings):
     top_name = settings["top"]
     top = layout.cell(top_name)
     if top is None:
-        sys.exit(f"gds.py: no cell {top_name} in {settings['def_file']}")
+        fail(f"no cell {top_name} in {settings['def_file']}")
 
     # Cell bodies drawn from the LEF are emptied, so that the kit's layouts
     # fill them. The vias that the DEF reader made stay.
@@ -62,7 +71,7 @@ def merge(settings):
             if mine is None or mine.is_empty() or cell.name == top_name:
                 continue
             if shape_set(layout, mine) != shape_set(block, cell):
-                sys.exit(f"gds.py: cell {cell.name} of {path} differs from the top's own")
+                fail(f"cell {cell.name} of {path} differs from the top's own")
         replace = pya.LoadLayoutOptions()
         replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
         layout.read(path, replace)
@@ -85,7 +94,7 @@ def merge(settings):
             print(f"gds.py: {cell.name} is not placed in {top_name}")
             faults += 1
     if faults:
-        sys.exit(f"gds.py: {faults} faults, no GDS written")
+        fail(f"{faults} faults, no GDS written")
 
     merged.write(settings["gds_out"])
     print(f"gds.py: wrote {settings['gds_out']} with {merged.cells()} cells")
@@ -93,5 +102,5 @@ def merge(settings):
 
 missing = [name for name in SETTINGS if name not in globals()]
 if missing:
-    sys.exit(f"gds.py: no value for {', '.join(missing)}")
+    fail(f"no value for {', '.join(missing)}")
 merge({name: globals()[name] for name in SETTINGS})

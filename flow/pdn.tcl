@@ -90,13 +90,16 @@ pdngen
 if {$level eq "top"} {
     set block   [ord::get_db_block]
     set m9      [[ord::get_db_tech] findLayer M9]
-    set phy_box {}
+    set phy_box  {}
+    set carried  {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $phy_master} {
-            set phy_box [$inst getBBox]
+            set phy_inst $inst
+            set phy_box  [$inst getBBox]
         }
     }
-    set reach  [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+    set reach        [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+    set phy_pin_band 2.0
     set joined 0
     foreach net_name {VDD VSS} {
         foreach swire [[$block findNet $net_name] getSWires] {
@@ -106,12 +109,69 @@ if {$level eq "top"} {
                     [$sbox yMin] <= [$phy_box yMax] || [$sbox yMin] > [$phy_box yMax] + $reach} {
                     continue
                 }
-                odb::dbSBox_create $swire $m9 [$sbox xMin] [$phy_box yMin] [$sbox xMax] [$sbox yMin] STRIPE
-                incr joined
+                lappend carried [list $swire $net_name [$sbox xMin] [$sbox xMax] [$sbox yMax]]
             }
         }
     }
+
+    # A VSS strap stands 4 nm off the PHY's pin under it, and the jog where
+    # the two meet breaks the minimum step, so the carried strap spans both
+    # widths over its whole length.
+    set phy_origin [$phy_inst getOrigin]
+    foreach entry $carried {
+        lassign $entry swire net_name x_min x_max y_max
+        foreach mpin [[[$phy_inst getMaster] findMTerm $net_name] getMPins] {
+            foreach pin_box [$mpin getGeometry] {
+                set pin_low  [expr {[lindex $phy_origin 0] + [$pin_box xMin]}]
+                set pin_high [expr {[lindex $phy_origin 0] + [$pin_box xMax]}]
+                if {[[$pin_box getTechLayer] getName] eq "M9" && $pin_low < $x_max && $pin_high > $x_min} {
+                    set x_min [expr {min($x_min, $pin_low)}]
+                    set x_max [expr {max($x_max, $pin_high)}]
+                }
+            }
+        }
+        odb::dbSBox_create $swire $m9 $x_min [$phy_box yMin] $x_max $y_max STRIPE
+        incr joined
+    }
     puts "M9 straps carried onto the PHY: $joined"
+
+    # The M5 straps end a band above the PHY, with their vias up to M6, so
+    # that the router can fan out along M5 to the PHY's pins, one every third
+    # track.
+    set m5        [[ord::get_db_tech] findLayer M5]
+    set band_top  [expr {[$phy_box yMax] + round($phy_pin_band * [$block getDbUnitsPerMicron])}]
+    set trimmed   0
+    set shortened {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            set doomed {}
+            foreach sbox [$swire getWires] {
+                if {[$sbox xMax] < [$phy_box xMin] || [$sbox xMin] > [$phy_box xMax] ||
+                    [$sbox yMin] >= $band_top || [$sbox yMax] <= [$phy_box yMax]} {
+                    continue
+                }
+                if {[$sbox isVia]} {
+                    set via [$sbox getBlockVia]
+                    set via_top [expr {$via ne "NULL" ? [$via getTopLayer] : [[$sbox getTechVia] getTopLayer]}]
+                    if {[$sbox yMax] <= $band_top && [$via_top getRoutingLevel] <= 6} {
+                        lappend doomed $sbox
+                    }
+                } elseif {[$sbox getTechLayer] eq $m5 && [$sbox yMax] > $band_top} {
+                    lappend doomed $sbox
+                    lappend shortened [list $swire [$sbox xMin] [$sbox xMax] [$sbox yMax]]
+                }
+            }
+            foreach sbox $doomed {
+                odb::dbSBox_destroy $sbox
+            }
+        }
+    }
+    foreach entry $shortened {
+        lassign $entry swire x_min x_max y_max
+        odb::dbSBox_create $swire $m5 $x_min $band_top $x_max $y_max STRIPE
+        incr trimmed
+    }
+    puts "M5 straps ended above the PHY's pins: $trimmed"
 }
 
 # ----------------------------------------------------------------------------

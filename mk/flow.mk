@@ -224,6 +224,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/.hash/gds
 	    -rd gds_out=$$@ -rd top=$(2) -rd technology=$(LAYOUT_TECH) \
 	    -rd lef_files="$(GDS_LEFS) $(3)" -rd cell_gds="$(CELL_GDS)" -rd block_gds="$(4)" \
 	    -rd allow_empty="$(5)",$(BUILD)/$(1)/logs/gds.log)
+	@test -s $$@ || { echo "$(1): no GDS written, see $(BUILD)/$(1)/logs/gds.log"; exit 1; }
 
 $(1)-gds: $(BUILD)/$(1)/final.gds
 endef

@@ -59,6 +59,7 @@ PIN_PITCH          = 0.144      # three M5 tracks
 PIN_FIRST_X        = 10.284     # 214 x 0.048 + 0.012, on an M5 track
 M5_PITCH           = 0.048
 OBSTRUCTED         = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+PIN_ACCESS_LAYERS  = ["M5", "M6", "M7"]
 
 
 def bus(name, width):
@@ -222,10 +223,11 @@ def write_lef(path, origin, power):
             lines += [f"        {shape}" for shape_layer, shape in shapes if shape_layer == layer]
         lines += ["    END", f"  END {net}"]
 
-    # The pin strip stays open on the pin layer so that each pin is reached from the north
+    # The pin strip stays open on the pin layer and the two above it, so that
+    # each pin is reached from the north and a via can land on it
     lines.append("  OBS")
     for layer in OBSTRUCTED:
-        top = HEIGHT - PIN_DEPTH - 0.048 if layer == PIN_LAYER else HEIGHT
+        top = HEIGHT - PIN_DEPTH - 0.048 if layer in PIN_ACCESS_LAYERS else HEIGHT
         lines += [f"    LAYER {layer} ;", f"      {rect(0, 0, WIDTH, top)}"]
     lines += ["  END", "END d2d_phy", "", "END LIBRARY", ""]
     path.write_text("\n".join(lines))
