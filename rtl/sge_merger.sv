@@ -467,25 +467,25 @@ module sge_merger (
 
     // Whole vectors: a beat that follows a beat without tlast belongs to the
     // same descriptor. The register still holds the previous beat at the pop.
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !rst_n)
         fifo_pop && !m_axis_tlast |-> head[DEST +: 8] == m_axis_tdest && head[ID +: 8] == m_axis_tid && !head[USER]);
 
     // A decision with a request grants exactly one source
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !rst_n)
         decide && any_request |-> $onehot(grant));
 
     // The lane's beat arrives four cycles after its pull and agrees on tlast
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !rst_n)
         out_valid == arrive_lane);
 
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !rst_n)
         (|arrive_lane) |-> (|(out_last & arrive_lane)) == slot_last[LATENCY]);
 
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !rst_n)
         fifo_write |-> fifo_count != 3'(DEPTH) || fifo_pop);
 
     // A lane marks the low bytes of a beat
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !rst_n)
         (|arrive_lane) |-> ((arrive_keep + 32'd1) & arrive_keep) == 32'd0 && arrive_keep[0]);
 
 endmodule

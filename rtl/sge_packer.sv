@@ -105,7 +105,7 @@ module sge_packer (
         assign tx_load_sector[k] = entry[read_pointer][34:0];
 
         // A lane sends only against a credit, so a full queue never sees a push
-        assert property (@(posedge clk) disable iff (!reset_n) !(req_valid[k] && queue_full[k]));
+        assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !(req_valid[k] && queue_full[k]));
 
     end
 

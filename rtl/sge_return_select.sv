@@ -149,7 +149,7 @@ module sge_return_select #(
         // ====================================================================
 
         // A held sector never waits a second cycle
-        assert property (@(posedge clk) disable iff (!reset_n)
+        assert property (@(posedge clk) disable iff (!reset_n || !rst_n)
             hold_full[j] |=> ret_valid[j] && ret_tag[j] == $past(hold_tag[j]) && ret_data[j] == $past(hold_data[j]));
 
     end

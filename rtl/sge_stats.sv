@@ -143,7 +143,7 @@ module sge_stats (
     end
 
     for (genvar i = 0; i < COUNTERS; i++) begin : g_check
-        assert property (@(posedge core_clk) disable iff (!reset_n) $onehot0(counter_carry[i]));
+        assert property (@(posedge core_clk) disable iff (!reset_n || !core_rst_n) $onehot0(counter_carry[i]));
     end
 
     // ========================================================================

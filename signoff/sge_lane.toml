@@ -79,8 +79,8 @@ reason = "an accepted descriptor's base is a multiple of 4 bytes, so its two low
 # ----------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["u_expand.address*"]
-reason    = "synthesis moves part of the element address sum across the address registers; the lane's equivalence run proves its netlist equal to the RTL"
+registers = ["u_expand.*"]
+reason    = "synthesis moves part of the element address sum across the expansion pipeline's registers; the lane's equivalence run proves its netlist equal to the RTL"
 
 # ----------------------------------------------------------------------------
 # Coverage

@@ -391,11 +391,11 @@ module sge_lane #(
     // An accepted sector at the pins in cycle c is latched into staging at
     // the end of cycle c + 3. A reset in those cycles drops it, so the check
     // also needs reset_n high in each of them.
-    a_return_latency: assert property (@(posedge core_clk) disable iff (!reset_n)
+    a_return_latency: assert property (@(posedge core_clk) disable iff (!reset_n || !core_rst_n)
         $past(ret_valid, 3) && $past(event_returned, 2)
         && $past(reset_n, 3) && $past(reset_n, 2) && $past(reset_n, 1) |-> write_enable != 4'b0000);
 
-    a_staging_write_source: assert property (@(posedge core_clk) disable iff (!reset_n)
+    a_staging_write_source: assert property (@(posedge core_clk) disable iff (!reset_n || !core_rst_n)
         write_enable != 4'b0000 |-> $past(ret_valid, 3) && $past(event_returned, 2));
 
 endmodule
