@@ -10,10 +10,14 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 
 # The tester drives all three clock ports in phase at 100 MHz while shifting.
-# Every chain stays in one clock domain, so no path between them is live.
+# Every chain stays in one clock domain, and the scan enable bypasses each
+# flop's data input, so no path between the clocks is live. Without the
+# groups, the sideband-to-lite synchronizers' data inputs missed hold by
+# 102 ps in flat timing, against a lite tree delayed to meet the core's.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name lite_clk -period 10000 [get_ports lite_clk]
 create_clock -name sb_clk   -period 10000 [get_ports sb_clk]
+set_clock_groups -asynchronous -group core_clk -group lite_clk -group sb_clk
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
