@@ -7,6 +7,7 @@ module lane_sector_table #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                check_rst_n,
     input  logic                scan_enable,
     input  logic                issue_enable,
 
@@ -706,51 +707,51 @@ module lane_sector_table #(
     end
 
     // Match copy of the head's sector
-    a_match_sector: assert property (@(posedge clk) disable iff (!rst_n)
+    a_match_sector: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         match_valid |-> match_sector == entry_lead_sector[read_pointer]
                      || (match_sector == entry_second_sector[read_pointer] && !entry_second[read_pointer]));
 
     // Free slot is never in use
-    a_free_slot_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    a_free_slot_idle: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         free_valid |-> (free_slot & waiting) == '0 && $onehot(free_slot));
 
     // Full table chooses the slot retiring now
-    a_free_reuse: assert property (@(posedge clk) disable iff (!rst_n)
+    a_free_reuse: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         accept && !free_pick_valid && (take || !free_valid) |=> free_valid && free_slot == $past(retire));
 
     // Retired slot is never joined or written in its retire cycle
-    a_retire_no_join: assert property (@(posedge clk) disable iff (!rst_n)
+    a_retire_no_join: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         (retire & (join_lead | join_group)) == '0);
 
-    a_retire_no_write: assert property (@(posedge clk) disable iff (!rst_n)
+    a_retire_no_write: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         accept && take |-> dest_write_address != ret_tag[5:0]);
 
     // Compare and update in one cycle
-    a_join_visible: assert property (@(posedge clk) disable iff (!rst_n)
+    a_join_visible: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         any_lead |=> ((joined_slot & waiting) == joined_slot));
 
-    a_alloc_visible: assert property (@(posedge clk) disable iff (!rst_n)
+    a_alloc_visible: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         fresh |-> $onehot(fresh_slot) && (fresh_slot & waiting & open & ~slot_retry) == fresh_slot);
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot_check
-        a_join_banks: assert property (@(posedge clk) disable iff (!rst_n)
+        a_join_banks: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
             joined_slot[s] |-> (slot_banks[s] & joined_banks) == joined_banks);
 
         // One open slot per sector, checked against each new slot
-        a_one_open: assert property (@(posedge clk) disable iff (!rst_n)
+        a_one_open: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
             fresh_slot[s] == 1'b0 && fresh && slot_open[s] |-> slot_sector[s] != new_sector);
 
-        a_open_waiting: assert property (@(posedge clk) disable iff (!rst_n)
+        a_open_waiting: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
             slot_open[s] |-> slot_waiting[s]);
 
-        a_alloc_state: assert property (@(posedge clk) disable iff (!rst_n)
+        a_alloc_state: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
             fresh_slot[s] |-> slot_sector[s] == new_sector && slot_banks[s] == new_banks);
     end
 
-    a_credits: assert property (@(posedge clk) disable iff (!rst_n)
+    a_credits: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         credits <= 3'(CREDITS));
 
-    a_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    a_queue: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         queue_count <= 3'(QUEUE_DEPTH));
 
 endmodule

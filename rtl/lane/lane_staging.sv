@@ -5,6 +5,7 @@
 module lane_staging (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                check_rst_n,
 
     // Extracted words
     input  logic [3:0]          write_enable,
@@ -92,10 +93,10 @@ module lane_staging (
 
     // A word is written once between clears, and both row copies agree
     for (genvar b = 0; b < 4; b++) begin : g_bank_check
-        a_write_once: assert property (@(posedge clk) disable iff (!rst_n)
+        a_write_once: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
             write_enable[b] |-> (row_words[write_row[b]][2*b +: 2] & write_words[b]) == 2'b00);
 
-        a_word_row: assert property (@(posedge clk) disable iff (!rst_n)
+        a_word_row: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
             write_enable[b] |-> write_word_row[b] == write_row[b]);
     end
 

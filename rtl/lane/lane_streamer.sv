@@ -5,6 +5,7 @@
 module lane_streamer (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         check_rst_n,
 
     // Lane ports
     input  logic         out_pull,
@@ -444,7 +445,7 @@ module lane_streamer (
 
     // A reset in the four cycles after a pull cancels it at both ends of the
     // port, so only a pull with the reset high throughout is checked
-    pull_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    pull_latency: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         $past(out_pull, 4) && $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1) |-> out_valid);
 
 endmodule

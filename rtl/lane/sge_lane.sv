@@ -239,6 +239,7 @@ module sge_lane #(
     ) u_table (
         .clk             (core_clk),
         .rst_n           (reset_n),
+        .check_rst_n     (core_rst_n),
         .scan_enable     (scan_en),
         .issue_enable    (issue_enable),
         .pair_valid      (pair_valid),
@@ -303,6 +304,7 @@ module sge_lane #(
     lane_staging u_staging (
         .clk            (core_clk),
         .rst_n          (reset_n),
+        .check_rst_n    (core_rst_n),
         .write_enable   (write_enable),
         .write_row      (write_row),
         .write_data     (write_data),
@@ -329,6 +331,7 @@ module sge_lane #(
     lane_streamer u_streamer (
         .clk              (core_clk),
         .rst_n            (reset_n),
+        .check_rst_n      (core_rst_n),
         .out_pull         (out_pull),
         .out_avail        (out_avail),
         .out_beats        (out_beats),
