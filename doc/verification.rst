@@ -240,7 +240,9 @@ marks a compare in the retire cycle. Such requests reach 255 of the 384 lane
 slots, the figure ``retire_meet_lane_slots``, and requests of any kind reach
 371.
 
-Slots 46 and 47 are reached by pinned probes. Every lane first takes a cold
+Slots 46 and 47 are reached by pinned probes. A lane keeps the free slot that
+it chose during earlier traffic, which may be a high one, so every lane first
+takes one single-pair descriptor and goes idle. Every lane then takes a cold
 vector of 46 pairs of 4-byte elements, one sector a pair, whose requests the
 chiplet holds, so slots 0 to 45 stay open with one bank taken each. A probe is
 the 48-element version of the probe of section 5. Pair 0 opens X, pairs 1 to 20
@@ -260,11 +262,15 @@ A process reads the counters that a run names, one after another, while
 traffic flows. The testbench records its own count of each counter at every
 cycle, and a read must lie between the count a lag before its address was taken
 and the count 2 cycles after its data came back. The lag is 2 cycles for the
-counts taken at the stream and transmit pins and 10 cycles for
-``SECTOR_RETURNS``, ``RETURNS_DROPPED`` and ``RETRIES``, which the lanes count up
-to eight cycles after the receive pins. A read never goes down, and
-``SECTOR_REREADS`` never exceeds ``SECTOR_REQUESTS``. The lags measured so far
-are at most 5 cycles before and none after.
+counts taken at the transmit pins and 10 cycles for ``SECTOR_RETURNS``,
+``RETURNS_DROPPED`` and ``RETRIES``, which the lanes count up to eight cycles
+after the receive pins. ``DESC_ACCEPTED`` and ``DESC_REJECTED`` count a header
+when the distributor parses it, which may be hundreds of cycles after the port
+took it while the lanes hold off, so their lower bound is the count of headers
+followed by four more beats at the port, since the fourth needs the header's
+entry of the distributor's four-beat buffer. A read never goes down, and
+``SECTOR_REREADS`` never exceeds ``SECTOR_REQUESTS``. From a random start
+(seed 2) ``DESC_ACCEPTED`` lagged the port by 64 cycles.
 
 A counter that adds in 8-bit pieces with a registered carry has the carry still
 on its way in the first cycle after its low byte wraps, and a read must add it

@@ -483,6 +483,40 @@ module sge_tb;
     logic [3:0]  irq_enable       = 4'h0;
     int unsigned drain_setting    = 1024;
 
+    // Headers certainly parsed. The distributor counts a descriptor when it
+    // parses the header, which can wait in its four-beat buffer for as long
+    // as the lanes hold off. The beat four after a header needs the header's
+    // buffer entry, so the header has been parsed once that beat is taken.
+    localparam int STREAM_BUFFER_BEATS = 4;
+
+    typedef struct {
+        longint unsigned beat;
+        bit              rejected;
+    } header_wait_t;
+
+    header_wait_t    header_waits[$];
+    longint unsigned stream_beats     = 0;
+    int unsigned     parsed_accepted  = 0;
+    int unsigned     parsed_rejected  = 0;
+
+    function automatic void beat_taken(bit first, bit rejected);
+        header_wait_t entry;
+        stream_beats++;
+        if (first) begin
+            entry.beat     = stream_beats;
+            entry.rejected = rejected;
+            header_waits.push_back(entry);
+        end
+        while (header_waits.size() > 0 && stream_beats >= header_waits[0].beat + STREAM_BUFFER_BEATS) begin
+            entry = header_waits.pop_front();
+            if (entry.rejected) begin
+                parsed_rejected++;
+            end else begin
+                parsed_accepted++;
+            end
+        end
+    endfunction
+
     function automatic void clear_tallies();
         tally_accepted = 0;
         tally_rejected = 0;
@@ -493,6 +527,9 @@ module sge_tb;
         tally_retries  = 0;
         tally_retried  = 0;
         tally_vectors  = 0;
+        parsed_accepted = 0;
+        parsed_rejected = 0;
+        header_waits.delete();
         counters_cleared();
     endfunction
 
@@ -1547,7 +1584,10 @@ module sge_tb;
             beat = stream_queue.pop_front();
             last_progress = cycle;
             if (beat.first) begin
+                beat_taken(1'b1, descriptors[beat.number].rejected);
                 header_taken(descriptors[beat.number]);
+            end else begin
+                beat_taken(1'b0, 1'b0);
             end
             stream_partial        = !beat.final_beat;
             stream_partial_number = beat.number;
@@ -2013,6 +2053,7 @@ module sge_tb;
     } watch_read_t;
 
     int unsigned     history[COUNTERS][HISTORY];
+    int unsigned     history_parsed[2][HISTORY];
     longint unsigned history_from    = 0;
     int unsigned     counter_epoch   = 0;
     bit              watch_on        = 1'b0;
@@ -2043,6 +2084,8 @@ module sge_tb;
         for (int k = 0; k < COUNTERS; k++) begin
             history[k][cycle % HISTORY] = tally_of(k);
         end
+        history_parsed[C_ACCEPTED][cycle % HISTORY] = parsed_accepted;
+        history_parsed[C_REJECTED][cycle % HISTORY] = parsed_rejected;
     endfunction
 
     function automatic void counters_cleared();
@@ -2071,6 +2114,9 @@ module sge_tb;
         if (k == C_REREADS) begin
             low  = watch_seen[k] ? watch_last[k] : 0;
             high = history[C_REQUESTS][to % HISTORY];
+        end else if (k == C_ACCEPTED || k == C_REJECTED) begin
+            low  = history_parsed[k][from % HISTORY];
+            high = history[k][to % HISTORY];
         end else begin
             low  = history[k][from % HISTORY];
             high = history[k][to % HISTORY];
@@ -2548,6 +2594,17 @@ module sge_tb;
                 end
             end
         end
+
+        // A lane keeps the free slot it chose in earlier traffic until its
+        // next allocation, and only then moves on to the lowest free slot.
+        // One pair a lane uses up that choice, so the cold slots start at 0.
+        for (int n = 0; n < 8; n++) begin
+            d = new_descriptor(40'h5E_0000_0000 + 40'(n << 12), 3'd0, 16'd2);
+            d.indices[0] = 0;
+            d.indices[1] = 1;
+            push_descriptor(d);
+        end
+        wait_idle(20000);
 
         hold_all = 1'b1;
         for (int n = 0; n < 8; n++) begin
