@@ -21,9 +21,12 @@ estimate_parasitics -placement
 # The tree is built of SLVT buffers alone, about 1 % of the cells, which
 # puts the lane's insertion near the 200 ps that the clock plan gives it
 # (RVT gave 270 ps). Left to itself the builder picks the flavour run by
-# run, and the top is balanced to this figure.
+# run, and the top is balanced to this figure. Flat timing with derates
+# counts the lane's own spread on top of the top's 400 ps, so the lane's
+# tree is held to 10 ps: at 20 ps it routed to 22 ps, and the skew across
+# both levels came to 103 ps (run T10).
 set clock_name     core_clk
-set tree_skew      20
+set tree_skew      [dict get {lane 10 top 20} $level]
 set tree_buffers   [lmap size {4f 6f 8 12f 16f 24} {string cat BUFx${size}_ASAP7_75t_SL}]
 clock_tree_synthesis -max_skew $tree_skew -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
@@ -49,14 +52,16 @@ if {$level eq "lane"} {
 
 # The compute tiles clock their stream registers between 550 and 600 ps at
 # SS, so the top delays the root of each tree by a chain of buffers next to
-# its port until its registers' mean arrival comes nearest 565 ps, which
-# leaves room for the routed wires' extra delay. lite_clk passes data
+# its port until its registers' mean arrival comes near 585 ps. The routed
+# tree came in 14 ps under this estimate at the registers (run T7), which
+# puts them near the window's middle. lite_clk passes data
 # to and from core_clk registers, so it is delayed to the same figure. The
 # chain is common to every sink of its clock, so it adds no skew, and it is
 # kept from repair, which would otherwise take it out again.
 if {$level eq "top"} {
-    set insertion_target 565.0
-    set chain_cell       BUFx4_ASAP7_75t_R
+    set insertion_target 585.0
+    set coarse_cell      BUFx4_ASAP7_75t_R
+    set fine_cell        BUFx2_ASAP7_75t_SL
     set chain_step_um    1.08
     set block            [ord::get_db_block]
     set dbu              [$block getDbUnitsPerMicron]
@@ -73,41 +78,45 @@ if {$level eq "top"} {
         set root_pin [get_pins [lindex $loads 0]]
         set start    [clock_arrival $chain_clock $root_pin SS]
 
-        # Chain from the port into the die, a cell every few rows
+        # Chain from the port into the die, a cell every few rows: whole
+        # buffers first, then small ones to come within a few picoseconds
         set box [$port getBBox]
         set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        lassign [list [expr {[[$block getCoreArea] xMin] / double($dbu)}] \
-                      [expr {[[$block getCoreArea] yMax] / double($dbu)}]] core_left core_top
+        set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+        set core_top  [expr {[[$block getCoreArea] yMax] / double($dbu)}]
         set stages 0
         set added  0.0
-        while {$needed - $added > 17.0} {
+        while {$needed - $added > 6.0} {
             incr stages
             if {$py > $core_top - 1.0} {
                 set location [list $px [expr {$core_top - 2.0 - $stages * $chain_step_um}]]
             } else {
                 set location [list [expr {$core_left + 2.0 + $stages * $chain_step_um}] $py]
             }
-            set cell [insert_buffer -buffer_cell $chain_cell -net $chain_clock -location $location \
-                          -buffer_name ${chain_clock}_delay -net_name ${chain_clock}_delay]
+            set cell [expr {$needed - $added > 25.0 ? $coarse_cell : $fine_cell}]
+            insert_buffer -buffer_cell $cell -net $chain_clock -location $location \
+                -buffer_name ${chain_clock}_delay -net_name ${chain_clock}_delay
             estimate_parasitics -placement
             set added [expr {[clock_arrival $chain_clock $root_pin SS] - $start}]
             if {$stages > 40} {
                 error "$chain_clock needs more than 40 chain cells for [format %.0f $needed] ps"
             }
         }
-        foreach inst [$block getInsts] {
-            if {[string match ${chain_clock}_delay* [$inst getName]]} {
-                $inst setDoNotTouch 1
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-                        [$iterm getNet] setDoNotTouch 1
-                    }
-                }
-            }
-        }
         lappend chain_report [format "%-10s %3d cells %7.1f ps added, registers at %.1f ps before" \
             $chain_clock $stages $added $mean]
+    }
+
+    foreach inst [$block getInsts] {
+        if {![regexp {^(core_clk|lite_clk)_delay} [$inst getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
     }
     puts [join $chain_report \n]
 }
@@ -128,11 +137,14 @@ append sdc_messages $tree_sdc_messages
 # ----------------------------------------------------------------------------
 
 # Hold is repaired at both corners with 10 ps in hand, which the memories'
-# typical-only hold figure and flat timing across the levels both need.
-set hold_margin 10
+# typical-only hold figure and flat timing across the levels both need. The
+# top's long buses lose up to 70 ps from this estimate to global routing,
+# so its setup repair aims 40 ps beyond.
+set hold_margin  10
+set setup_margin [dict get {lane 0 top 40} $level]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -34,6 +34,13 @@ set name [[ord::get_db_block] getName]
 set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_SPEF)
 read_sdc $::env(FLOW_SDC)
+
+# The top's leaf buffers reach the lane's clock pin with a 26 ps edge at SS
+# (run T9). With an ideal edge the view's insertion came out 20 ps short of
+# the lane's in flat timing, and the top's tree, balanced to the view, left
+# the lanes late (run T11). The transition adds no delay of a driver.
+set clock_edge [dict get {SS 26 TT 18 FF 13} $corner]
+set_input_transition $clock_edge [get_ports core_clk]
 write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,160 @@
+# ============================================================================
+# eco.tcl  Top's lane clock pins aligned and setup margin, routed
+# ============================================================================
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reports.tcl
+set stage_name eco
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+
+proc extract_both {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    set spef $::env(FLOW_OUT)/eco_work.spef
+    write_spef $spef
+    foreach scene $::corners {
+        read_spef -corner $scene $spef
+    }
+    with_output_to_variable text { read_sdc $::env(FLOW_SDC) }
+}
+extract_both
+
+set lane_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+        lappend lane_pins [get_pins [$inst getName]/core_clk]
+    }
+}
+set before [lmap pin $lane_pins {clock_arrival core_clk $pin SS}]
+lassign [slack_figures max SS] setup_before
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# The routed tree left the lanes' clock pins 10 to 12 ps apart, which the
+# skew across both levels counts in full, and flat timing put the lanes'
+# sinks 14 to 17 ps after the pin plus the view's insertion (run T11). Each
+# pair of lanes has a leaf buffer of its own, so that buffer takes the size
+# that brings its pins nearest the top's registers' mean less the lane's
+# insertion so counted. A new size keeps the wires, so the extracted values
+# still hold.
+set lane_view {}
+foreach lib $::env(MACRO_LIBS) {
+    if {[string match *${lane_master}_SS.lib $lib]} {
+        set lane_view $lib
+    }
+}
+if {$lane_view eq ""} {
+    error "no slow view of $lane_master among the macro views"
+}
+set source [open $lane_view]
+set text   [read $source]
+close $source
+if {![regexp {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.]+)"} $text -> view_insertion]} {
+    error "no max_clock_tree_path in $lane_view"
+}
+set flat_offset 15.0
+lassign [arrival_figures [dict get [clock_sinks core_clk SS] register]] count least top_mean most
+set lane_aim [expr {$top_mean - $view_insertion - $flat_offset}]
+set leaf_sizes [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx${size}_ASAP7_75t_SL}]
+set resized    0
+set leaves     {}
+foreach pin $lane_pins {
+    set net    [[$block findITerm [get_full_name $pin]] getNet]
+    set driver {}
+    set loads  {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        } elseif {[[$other getInst] getMaster] eq [[$block findInst [[[$block findITerm [get_full_name $pin]] getInst] getName]] getMaster]} {
+            lappend loads [get_pins [[$other getInst] getName]/core_clk]
+        } else {
+            set driver {}
+            break
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $leaf_sizes || [$driver getName] in $leaves} {
+        continue
+    }
+    lappend leaves [$driver getName]
+    set name [$driver getName]
+    $driver setDoNotTouch 0
+    set best [[$driver getMaster] getName]
+    set gap  [tcl::mathfunc::max {*}[lmap load $loads {expr {abs($lane_aim - [clock_arrival core_clk $load SS])}}]]
+    foreach size $leaf_sizes {
+        replace_cell $name $size
+        set trial [tcl::mathfunc::max {*}[lmap load $loads {expr {abs($lane_aim - [clock_arrival core_clk $load SS])}}]]
+        if {$trial < $gap - 0.5} {
+            set best $size
+            set gap  $trial
+        }
+    }
+    replace_cell $name $best
+    if {$best ne [[$driver getMaster] getName]} {
+        error "the leaf buffer $name did not keep its chosen size $best"
+    }
+    $driver setDoNotTouch 1
+    incr resized
+}
+
+# Flat timing across both levels read the lane-to-top paths up to 32 ps
+# worse than the lanes' views do (run T10), since the views take no clock
+# slew at the lane's pin, so setup is repaired to 45 ps in hand.
+repair_timing -setup -setup_margin 45 -hold -hold_margin 10
+
+detailed_placement
+check_placement -verbose
+
+# Every net whose pins changed loses its wires and is routed again.
+global_route -end_incremental
+set drc_file $::env(FLOW_OUT)/eco_drc.rpt
+detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+set violations [llength [lsearch -all [split [exec cat $drc_file] \n] "violation type:*"]]
+if {$violations > 0} {
+    error "$violations router violations left after the changes, listed in $drc_file"
+}
+
+set fillers {}
+foreach vt $::env(VT_FLAVOURS) {
+    set tag [dict get {RVT R LVT L SLVT SL} $vt]
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_both
+set after [lmap pin $lane_pins {clock_arrival core_clk $pin SS}]
+set report_file $::env(FLOW_OUT)/eco_report.txt
+set out [open $report_file w]
+puts $out [format "%-28s %d" "lane leaf buffers sized" $resized]
+puts $out [format "%-28s %.1f ps (registers %.1f, view %.1f, offset %.1f)" "lane pin aim" \
+    $lane_aim $top_mean $view_insertion $flat_offset]
+puts $out [format "%-28s %.1f to %.1f ps" "lane pins before" \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
+puts $out [format "%-28s %.1f to %.1f ps" "lane pins after" \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+puts $out [format "%-28s %.1f ps" "setup at SS before" $setup_before]
+puts $out [format "%-28s %d" "router violations" $violations]
+puts $out [clock_insertion_report core_clk SS]
+puts $out [slack_report $corners]
+close $out
+puts [exec cat $report_file]
+
+save_stage eco
+source $::env(FLOW_DIR)/check.tcl
