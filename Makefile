@@ -21,11 +21,12 @@ LEVELS        := sge_lane sge_top
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Sources against the lock, the testbench on RTL with its mutants, the lane
-# through detailed placement with its stage checks, equivalence, early
-# sign-off of both levels and the floorplan check. Every step runs, and any
-# failed step fails the run.
-CI_STEPS := ci-signoff ci-flow lane-equiv ci-early floorplan-check floorplan-check-fault
+# Sources against the lock, the testbench on RTL with its coverage and
+# mutants, the lane through detailed placement with its stage checks,
+# equivalence, early sign-off of both levels (the top's synthesis takes the
+# lane's routed views, so the lane is routed too), the floorplan check and
+# the lane's scan shift. Every step runs, and any failed step fails the run.
+CI_STEPS := ci-signoff ci-flow lane-equiv ci-early floorplan-check floorplan-check-fault scan-lane
 
 .PHONY: ci ci-signoff ci-early ci-flow
 ci:
@@ -42,8 +43,8 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
-	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design -j 4 --out build/signoff/ci_lane
+	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design,coverage -j 4 --out build/signoff/ci_lane
 
 ci-flow: flow-ci
 
