@@ -272,7 +272,8 @@ The rates that the engine is built for are listed below.
    Vectors in flight                16 a lane
    ===============================  ===============================================================
 
-The cell counts of the first synthesis stand against the estimates as follows.
+The cell counts of the first synthesis and of the synthesis at RTL freeze
+stand against the estimates as follows.
 The lane is 10% over its estimate with ``SLOTS`` at its lowest accepted value,
 so the planned size is corrected rather than the function. The top's count is
 set by its registers: the 512-bit receive and spine registers, a hold register
@@ -282,13 +283,13 @@ flops have only an inverted output.
 
 .. table:: Cells against the estimates
 
-   ==========  ==========  ===========  ==========================
-   Level       Estimate    Synthesis    Planned size now
-   ==========  ==========  ===========  ==========================
-   Lane        25,000      27,507       27,500
-   Top         17,000      31,476       31,500
-   Engine      217,000     251,532      251,500
-   ==========  ==========  ===========  ==========================
+   ==========  ==========  ===========  ===========  ==========================
+   Level       Estimate    First        At freeze    Planned size now
+   ==========  ==========  ===========  ===========  ==========================
+   Lane        25,000      27,507       27,646       27,650
+   Top         17,000      31,476       31,699       31,700
+   Engine      217,000     251,532      252,867      252,900
+   ==========  ==========  ===========  ===========  ==========================
 
 Short descriptors keep the slots full because up to 16 vectors a lane are in
 flight. With eight 16-byte elements a descriptor, a lane receives a descriptor
@@ -370,6 +371,17 @@ skew limit across both levels, measured flat with derates. The lane's own tree
 is expected near 200 ps, and the top makes up the rest ahead of each lane pin.
 ``lite_clk`` is balanced to the core tree at the registers that pass data
 between the two.
+
+The trees are built as follows. The lane's tree is held to 10 ps of skew and
+reaches about 212 ps. At the top, the tree builder balances the lanes' and the
+PHY's clock pins by the insertion that their views state, and the roots of
+``core_clk`` and ``lite_clk`` are then delayed by a chain of buffers next to
+each port until their registers' mean arrival is near 585 ps on the clock tree
+stage's estimate, which the routed tree comes in about 20 ps under. The lane's
+views are written with the 26 ps clock edge that the top's leaf buffers
+deliver. On the routed top a scripted change stage sizes the leaf buffer of
+each pair of lanes to bring the lanes' clock pins toward the registers' mean
+less the lane's insertion.
 
 9. Power
 ========

@@ -31,9 +31,26 @@ cells, taps and macros over the core.
    T3     top     22b27b7   scan stitching      n/a        n/a       n/a        0.0997    n/a    630.9 x 315.4 um, failed
    T4     top     22b27b7   detailed placement  -233.2     -1230     -5.5       0.0992    n/a    630.9 x 315.4 um, 66.2%
    T5     top     0ec6e24*  detailed placement  +18.2      0         -5.6       0.0989    n/a    630.9 x 315.4 um, 66.2%
+   L7     lane    50eaa1e   GDS, routed views   +68.3      0         +8.8 (FF)  0         0      193.4 x 72.4 um, 49.8%
+   T6     top     8e9f0fb   global route        -163.2     n/a       n/a        18 edges  n/a    630.8 x 315.4 um, failed
+   T7     top     8e9f0fb*  detailed route      -77.0 GR   -157      +10.9      29 edges  182    630.8 x 315.4 um, failed
+   T8     top     e883248   GDS                 +9.0       0         +9.8 (FF)  n/a       0      630.8 x 315.4 um, 67.0%
+   T9     top     5ebe642*  GDS                 +4.2       0         +10.4 (FF) n/a       0      630.8 x 315.4 um, 67.0%
+   T10    top     5ebe642*  change stage, GDS   +21.0      0         +15.0 (FF) n/a       0      630.8 x 315.4 um, 67.0%
+   L8     lane    d3b353b   GDS, routed views   +57.7      0         +9.3 (FF)  322 edges 0      193.4 x 72.4 um, 50.2%
+   T11    top     d3b353b*  change stage, GDS   +36.7      0         +13.6 (FF) n/a       0      630.8 x 315.4 um, 67.0%
+   L9     lane    d3b353b   routed views        as L8      0         as L8      as L8     0      193.4 x 72.4 um, 50.2%
+   T12    top     d3b353b   change stage, GDS   +43.8      0         +14.9 (FF) 37 edges  0      630.8 x 315.4 um, 67.2%
    =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
 
-L6 gives setup at SS and hold at FF after route on extracted parasitics. Its
+L6 to L9 and T8 to T12 give setup at SS and hold at FF after route on
+extracted parasitics, the top's with the lanes' timing views; GR marks a slack
+at global route, and an overflow given in edges counts those over the 75%
+capacity that global routing plans with, none being over full capacity. A
+commit marked with an asterisk had the flow change that the next commit
+carries. L7 is L6's layout with the timing views written by OpenROAD, and L9
+is L8's layout with views that take the top's 26 ps clock edge. The flat
+figures of T8 to T12, which link both levels, are in ``top_route.rst``. L6's
 global route had 341 edges over the 75% capacity it plans with (0.6% of the
 die) and none over full capacity. T4 ran with the chain-input change that
 e66239f commits, and L5 and T5 (commit marked with an asterisk) with all of
@@ -41,5 +58,6 @@ that commit's constraints on the RTL of 0ec6e24. The top's utilization counts
 the lanes and the PHY as placed area over the die.
 
 The records that follow give the cause and the fix of each run that decided
-something: ``lane_outline.rst`` (L1 to L4), ``lane_route.rst`` (L6) and
-``top_constraints.rst`` (T1 onwards).
+something: ``lane_outline.rst`` (L1 to L4), ``lane_route.rst`` (L6),
+``top_constraints.rst`` (T1 to T5), ``top_route.rst`` (T6 to T12, L8, L9) and
+``signoff_runs.rst`` (the whole sign-off runs of both levels).
