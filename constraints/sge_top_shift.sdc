@@ -10,14 +10,9 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 
 # The tester drives all three clock ports in phase at 100 MHz while shifting.
-# Every chain stays in one clock domain, and the scan enable bypasses each
-# flop's data input, so no path between the clocks is live. Without the
-# groups, the sideband-to-lite synchronizers' data inputs missed hold by
-# 102 ps in flat timing, against a lite tree delayed to meet the core's.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name lite_clk -period 10000 [get_ports lite_clk]
 create_clock -name sb_clk   -period 10000 [get_ports sb_clk]
-set_clock_groups -asynchronous -group core_clk -group lite_clk -group sb_clk
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -98,3 +93,21 @@ set_output_delay {*}$sb_outside -min 0    $sb_scan_output
 # with no hold check.
 set_max_delay -ignore_clock_latency 10000 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# ----------------------------------------------------------------------------
+# Paths between the domains
+# ----------------------------------------------------------------------------
+
+# Every chain stays in one clock domain and the scan enable bypasses each
+# flop's data input, so no path between the clocks is live while shifting.
+# core_clk and sb_clk share no path.
+# Each is held to one shift period with no hold check, because the
+# sideband-to-lite synchronizers missed hold by 102 ps in flat timing against
+# a lite tree delayed to meet the core's.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks lite_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks lite_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks lite_clk] -to [get_clocks sb_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks sb_clk]   -to [get_clocks lite_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lite_clk]
+set_false_path -hold -from [get_clocks lite_clk] -to [get_clocks {core_clk sb_clk}]
+set_false_path -hold -from [get_clocks sb_clk]   -to [get_clocks lite_clk]

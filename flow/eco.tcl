@@ -108,6 +108,24 @@ foreach pin $lane_pins {
     incr resized
 }
 
+# Sign-off wants a buffer between every port and logic. Repair leaves some
+# outputs on an inverter or a gate (s_axis_tready in T9, seven m_axis_tkeep
+# bits in T12), so each of those gets a buffer of its own.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+                -buffer_name port_buffer -net_name port_buffer
+            incr port_buffers
+        }
+    }
+}
+
 # Flat timing across both levels read the lane-to-top paths up to 32 ps
 # worse than the lanes' views do (run T10), since the views take no clock
 # slew at the lane's pin, so setup is repaired to 45 ps in hand.
@@ -143,6 +161,7 @@ set after [lmap pin $lane_pins {clock_arrival core_clk $pin SS}]
 set report_file $::env(FLOW_OUT)/eco_report.txt
 set out [open $report_file w]
 puts $out [format "%-28s %d" "lane leaf buffers sized" $resized]
+puts $out [format "%-28s %d" "output port buffers" $port_buffers]
 puts $out [format "%-28s %.1f ps (registers %.1f, view %.1f, offset %.1f)" "lane pin aim" \
     $lane_aim $top_mean $view_insertion $flat_offset]
 puts $out [format "%-28s %.1f to %.1f ps" "lane pins before" \
