@@ -4367,7 +4367,11 @@ module sge_tb;
         irq_status_in_core_reset();
         final_checks();
 
-        // scan shift: the PHY must see no beat and no configuration request
+        // scan shift: the PHY must see no beat and no configuration request.
+        // A routed netlist shifts its chains through the ports' registers,
+        // which the RTL's protocol assertions on the other side would read as
+        // beats, so they are turned off for the shift, the last step of the run.
+        $assertoff;
         monitors_off      = 1'b1;
         pins_checked      = 1'b0;
         scan_shift_active = 1'b1;
