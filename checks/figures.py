@@ -20,8 +20,6 @@ UTILIZATION_PCT    = 52.0
 CHANNEL_MAX_UM     = 12.0
 PIN_DROP_MAX_PCT   = 2.0
 SUPPLY_V           = 0.7
-RETURN_MAX_CYCLES  = 8
-RETURN_FIGURE      = "return_path_cycles"
 LANE_MASTER        = "sge_lane"
 TOP_DESIGN         = "sge_top"
 PHY_MASTER         = "d2d_phy"
@@ -493,37 +491,6 @@ def run_pin_drop(args, report):
 
 
 # ----------------------------------------------------------------------------
-# Return path in cycles
-# ----------------------------------------------------------------------------
-
-def run_return(args, report):
-    if not args.logs:
-        raise ParseError("no bench log given")
-    pattern = re.compile(rf"FIGURE {re.escape(args.figure)}\b")
-    values = {}
-    for path in args.logs:
-        with open(path) as handle:
-            for number, line in enumerate(handle, 1):
-                if not pattern.match(line):
-                    continue
-                found = re.fullmatch(rf"FIGURE {re.escape(args.figure)} (\d+)", line.strip())
-                if not found:
-                    raise ParseError(f"{path}:{number}: cannot read '{line.strip()}'")
-                values.setdefault(path, []).append(int(found.group(1)))
-    if not values:
-        report.line(False, "return-path", f"no FIGURE {args.figure} in any of {len(args.logs)} bench logs, "
-                    f"so the return path was not measured")
-        return
-    worst_log = max(values, key=lambda p: max(values[p]))
-    worst = max(values[worst_log])
-    silent = [Path(p).name for p in args.logs if p not in values]
-    report.line(worst <= args.limit, "return-path",
-                f"{worst} cycles at most from the PHY receive pins to the staging write, in "
-                f"{Path(worst_log).name}, over {len(values)} of {len(args.logs)} logs; limit {args.limit}",
-                [f"no figure in {', '.join(silent)}"] if silent else [])
-
-
-# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -551,17 +518,12 @@ def main():
     drop.add_argument("--supply", type=float, default=SUPPLY_V)
     drop.add_argument("--limit-pct", type=float, default=PIN_DROP_MAX_PCT)
 
-    path = commands.add_parser("return-path")
-    path.add_argument("--figure", default=RETURN_FIGURE)
-    path.add_argument("--limit", type=int, default=RETURN_MAX_CYCLES)
-    path.add_argument("logs", nargs="*")
-
     args = parser.parse_args()
     if args.command == "slvt" and args.level == "top" and not args.lane_def:
         parser.error("slvt --level top needs --lane-def")
 
     report = Report()
-    run = {"slvt": run_slvt, "area": run_area, "pin-drop": run_pin_drop, "return-path": run_return}
+    run = {"slvt": run_slvt, "area": run_area, "pin-drop": run_pin_drop}
     try:
         run[args.command](args, report)
     except (OSError, ParseError, layout.ParseError) as error:

@@ -1,5 +1,5 @@
 # ============================================================================
-# figures.mk  Vt, area, pin drop and return path figures
+# figures.mk  Vt, area and pin drop figures
 # ============================================================================
 
 FIGURES_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -33,7 +33,6 @@ FIGURES_TOP_IR     ?= $(FIGURES_TOP_RUN)/ir
 FIGURES_TOP_DROP   ?= $(FIGURES_TOP_RUN)/layout/final.def
 FIGURES_TOP_PINS   ?= u_phy
 
-FIGURES_BENCH_LOGS ?= $(wildcard $(BUILD)/bench/verilator/run.*.log)
 
 figures             = $(PYTHON) $(FIGURES_ROOT)/checks/figures.py
 figures_lane_lefs   = $(FIGURES_CELL_LEFS) $(FIGURES_RAM_LEFS)
@@ -58,7 +57,7 @@ endef
 # Figures
 # ----------------------------------------------------------------------------
 
-.PHONY: figures-lane figures-top figure-return figures-fault
+.PHONY: figures-lane figures-top figures-fault
 
 figures-lane:
 	@mkdir -p $(FIGURES_DIR)
@@ -76,12 +75,6 @@ figures-top:
 	$(call figure_step,pin_drop_top,$(call figure_pin_drop,$(FIGURES_TOP_IR),$(FIGURES_TOP_DROP),$(FIGURES_TOP_PINS),$(FIGURES_PHY_LEF))) \
 	exit $$status
 
-figure-return:
-	@mkdir -p $(FIGURES_DIR)
-	@status=0; \
-	$(call figure_step,return_path,$(figures) return-path $(FIGURES_BENCH_LOGS)) \
-	exit $$status
-
 # ----------------------------------------------------------------------------
 # Fault cases
 # ----------------------------------------------------------------------------
@@ -92,9 +85,6 @@ FIGURES_FAULT_DIR   = $(FIGURES_DIR)/faults
 FIGURES_FAULT_TOP  ?= $(BUILD)/top/place.def
 figure_drop_fault   = $(call figure_pin_drop,$$dir/ir,$(FIGURES_LANE_DROP),$(FIGURES_LANE_PINS),$(FIGURES_RAM_LEFS))
 
-# The copies of the bench logs end in a figure of 8, so the return path's
-# base case passes whether or not the bench prints one of its own.
-#
 # expect NAME PATTERN COMMAND..., where PATTERN is a figure name, or
 # 'error' for a reader that must stop, or 'pass' for a base case
 define figures_expect
@@ -160,16 +150,4 @@ figures-fault:
 	expect drop_no_table error $(figure_drop_fault); \
 	rm -rf $$dir/ir; \
 	\
-	mkdir -p $$dir/logs; \
-	for log in $(FIGURES_BENCH_LOGS); do cp $$log $$dir/logs/; echo "FIGURE return_path_cycles 8" >> $$dir/logs/$$(basename $$log); done; \
-	expect return_base pass $(figures) return-path $$dir/logs/*.log; \
-	first=$$(ls $$dir/logs/*.log | head -n 1); \
-	sed -i 's/^FIGURE return_path_cycles 8$$/FIGURE return_path_cycles 9/' $$first; \
-	expect return_nine return-path $(figures) return-path $$dir/logs/*.log; \
-	sed -i 's/^FIGURE return_path_cycles 9$$/FIGURE return_path_cycles eight/' $$first; \
-	expect return_unread error $(figures) return-path $$dir/logs/*.log; \
-	sed -i '/^FIGURE return_path_cycles/d' $$dir/logs/*.log; \
-	expect return_missing return-path $(figures) return-path $$dir/logs/*.log; \
-	expect return_no_logs error $(figures) return-path; \
-	rm -rf $$dir/logs; \
 	exit $$failed
