@@ -60,4 +60,6 @@ the lanes and the PHY as placed area over the die.
 The records that follow give the cause and the fix of each run that decided
 something: ``lane_outline.rst`` (L1 to L4), ``lane_route.rst`` (L6),
 ``top_constraints.rst`` (T1 to T5), ``top_route.rst`` (T6 to T12, L8, L9) and
-``signoff_runs.rst`` (the whole sign-off runs of both levels).
+``signoff_runs.rst`` (the whole sign-off runs of both levels). The figures
+in ``signoff.csv`` are written by the sign-off command's ``--record`` (run S6
+for the lane).

@@ -1,0 +1,176 @@
+.. ============================================================================
+.. signoff_runs.rst  Whole sign-off runs of the lane and the top
+.. ============================================================================
+
+=========================
+Whole sign-off runs
+=========================
+
+1. Runs
+=======
+
+Each run below is ``signoff run signoff/LEVEL.toml`` with no ``--only``, at 6
+or 8 cores. The first runs at each level found faults in the project's own
+files, which the next commit mended. The lines quoted are from each run's
+report; the whole list of items is in its ``report.json`` under
+``build/signoff/``.
+
+.. table:: Whole runs
+
+   =====  =====  ===========  ========  ==================================================
+   Run    Level  Layout       Time      Verdict and failed items
+   =====  =====  ===========  ========  ==================================================
+   S1     lane   L7           46 min    FAIL: structure, bench, coverage, gatesim, rtl,
+                                        record
+   S2     lane   L7           41 min    FAIL: gatesim, rtl
+   S3     top    T9           151 min   ended in its routing check, its layout files
+                                        replaced under it; by then FAIL: gatesim,
+                                        electrical, ir, exceptions
+   S4     lane   L9           43 min    FAIL: gatesim (1 of 24 runs)
+   S5     top    T13          running   FAIL so far: gatesim (1 of 24 runs); ir and
+                                        the constraint checks still running
+   S6     lane   L9           47 min    SIGNOFF PASS, 27 checks passed
+   =====  =====  ===========  ========  ==================================================
+
+Partial runs (``--only``) checked fixes between the whole runs and are not
+listed as whole runs: ``rtl,gatesim`` on the lane after S2, and ``gatesim`` on
+each level after S4 and S5 (24 of 24 runs passed at each level).
+
+2. Causes and fixes
+===================
+
+S1 failed the structure check on two unread base bits of the lane's index
+descriptor, which an accepted descriptor always has at 0 (now listed under
+``[[allow]]`` with that reason); the bench run ``core_reset``, in which three
+assertions looked back into a reset (section 4 of the verification document);
+coverage, which stops on a failing run; and the record, since the first run
+had no row in ``runs/signoff.csv`` yet. Its gate simulation failed every run at
+the first clock edge::
+
+   fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error:
+   sge_phy_cfg_bridge.sv:212: Assertion failed in sge_tb.dut.u_bridge
+
+The bridge's acknowledge check was disabled only by the sideband reset state,
+a synchronizer's output, which starts at any value; it now waits for the lite
+reset too. The rtl check failed on 142 registers of the lane's expansion unit,
+where synthesis moves part of the address sum across the pipeline registers
+(the lane's equivalence run proves the netlist equal to the RTL); the unit is
+listed under ``[[retimed]]``.
+
+S2 failed the gate simulation again at the first edge, now in the statistics
+carry check, whose disable came from a registered copy of the reset. Every
+assertion of a unit that registers its reset now also waits for the unit's
+reset input. The partial runs after it found two bench runs that fail from
+random starts (``retire`` with seed 3, ``backpressure`` with seed 2); both
+checks assumed more than the specification states and were corrected in the
+bench, and all twelve runs pass from three random starts and from all ones.
+
+S3, on the top of T9, failed its gate simulation at the first edge on the
+lane's sector table assertions, which take the lane's registered reset; the
+three lane units with assertions now take the lane's reset pin for them. It
+also failed the port buffer check::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axis_tready
+
+The change stage now gives every output port driven by other than a buffer a
+buffer of its own. Its slack, clock, crossing, LVS and DRC items passed with
+the lanes' views.
+
+S4, on the lane of L9, failed one gate simulation run alone, ``registers``
+with the routed netlist, from every start. The run ends with a scan shift in
+test mode with the resets released: the routed lane shifts its chains through
+its port registers, and the merger's RTL assertions on the top side read the
+chain bits as beats (the synthesized netlist has no scan and passed). The bench
+now turns the design's assertions off for that last step, and the check that
+the PHY sees no beat during the shift stays. S5 failed the same run at the top
+for the same cause. A gate simulation run of each level after the fix passed
+24 of 24.
+
+S6 is the lane's whole run after every fix, on the same layout as S4. It
+passed every check::
+
+   PASS  lock         2 of 2 items passed
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  coverage     4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sge_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures (``runs/signoff.csv``, written by the command's ``--record``)
+include setup +64.5 ps and hold +8.9 ps, 216 ps clock latency and 12.8 ps skew
+in the lane, 0.39% IR drop, 69.2 mW and 27,640 cells at synthesis.
+
+S5, on the top of T13, had passed these checks when this record was written,
+about 2 h 10 min into the run; ir, exceptions, clocks, constrained, sdc,
+routing, levels and record were still running::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     4 of 4 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  gatesim      23 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  power        5 of 5 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+
+Its gate simulation miss is the scan shift of ``registers`` above, and a gate
+simulation run of the top after the fix passed 24 of 24. S5 runs on the same
+grid and bumps as S3, whose drop check failed at the PHY::
+
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 9.1386 % (at most 2), 64 mV at u_phy (316.168, 29.888)
+         fail drop/VSS: 8.9946 % (at most 2), 63 mV at u_phy (314.057, 29.88)
+
+3. Drop at the PHY
+==================
+
+The command draws the PHY's 120 mA at the centre of its supply pins. The
+planned bump grid leaves out the PHY's footprint, and its second row, 67.5 um
+from the south edge, lies 0.5 um inside the PHY's edge with a 16 um pad, so the
+nearest bumps stand at 108.5 um, 80 um north of the PHY's centre. Standard
+cells just above the PHY read 4.9% of drop on the same table. The fix planned:
+shift the bump grid so that its second row clears the PHY, widen the M8 and M9
+straps over the spine's south end, and join the PHY's M8 and M9 pins by vias.
+Both drops stand in ``signoff/pending``.
