@@ -50,6 +50,6 @@ case, its severity, the fix, and the test or run that covers it.
                    live slots or the last reads of a burst never returned.          partly filled flits.
    S3    high      Two descriptors a lane with short vectors kept 128 reads in      Staging as a ring by vector length, 16 vectors a lane in flight  bench ``workload`` (8-index descriptors)
                    flight, 0.44 sectors a cycle.                                    with their own completion, ``tdest`` and ``tid``.
-   S4    medium    Broadcast lane scan inputs made the top's lane selection and     Four scan inputs a lane, 32 in all.                              scan shift simulation
-                   arbitration untestable.
+   S4    medium    Broadcast lane scan inputs made the top's lane selection and     Four scan inputs a lane, 32 in all.                              ``make scan-top``: 32 lane chains and 3
+                   arbitration untestable.                                                                                                           top chains shift their own data
    ====  ========  ===============================================================  ===============================================================  ==========================================
