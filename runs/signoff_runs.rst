@@ -27,8 +27,8 @@ report; the whole list of items is in its ``report.json`` under
                                         replaced under it; by then FAIL: gatesim,
                                         electrical, ir, exceptions
    S4     lane   L9           43 min    FAIL: gatesim (1 of 24 runs)
-   S5     top    T13          running   FAIL so far: gatesim (1 of 24 runs); ir and
-                                        the constraint checks still running
+   S5     top    T13          >155 min  FAIL: gatesim (1 of 24 runs), ir; routing,
+                                        clocks and levels still running
    S6     lane   L9           47 min    SIGNOFF PASS, 27 checks passed
    =====  =====  ===========  ========  ==================================================
 
@@ -129,9 +129,9 @@ Its figures (``runs/signoff.csv``, written by the command's ``--record``)
 include setup +64.5 ps and hold +8.9 ps, 216 ps clock latency and 12.8 ps skew
 in the lane, 0.39% IR drop, 69.2 mW and 27,640 cells at synthesis.
 
-S5, on the top of T13, had passed these checks when this record was written,
-about 2 h 10 min into the run; ir, exceptions, clocks, constrained, sdc,
-routing, levels and record were still running::
+S5, on the top of T13, had reported these lines when this record was
+written, 2 h 35 min into the run; routing, clocks, levels and record were still
+running::
 
    PASS  lock         2 of 2 items passed
    PASS  size         2 of 2 items passed
@@ -154,14 +154,16 @@ routing, levels and record were still running::
    PASS  slack        42 of 42 items passed
    PASS  corners      11 of 11 items passed
    PASS  drc          3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 9.5 % (at most 2), 66.5 mV at u_phy (316.168, 29.888)
+         fail drop/VSS: 9.3429 % (at most 2), 65.4 mV at u_phy (314.057, 29.88)
 
 Its gate simulation miss is the scan shift of ``registers`` above, and a gate
-simulation run of the top after the fix passed 24 of 24. S5 runs on the same
-grid and bumps as S3, whose drop check failed at the PHY::
-
-   FAIL  ir           0 of 2 items passed
-         fail drop/VDD: 9.1386 % (at most 2), 64 mV at u_phy (316.168, 29.888)
-         fail drop/VSS: 8.9946 % (at most 2), 63 mV at u_phy (314.057, 29.88)
+simulation run of the top after the fix passed 24 of 24. S3, on T9 with the
+same grid and without the lanes' power, read 9.14% and 8.99%.
 
 3. Drop at the PHY
 ==================
@@ -170,7 +172,7 @@ The command draws the PHY's 120 mA at the centre of its supply pins. The
 planned bump grid leaves out the PHY's footprint, and its second row, 67.5 um
 from the south edge, lies 0.5 um inside the PHY's edge with a 16 um pad, so the
 nearest bumps stand at 108.5 um, 80 um north of the PHY's centre. Standard
-cells just above the PHY read 4.9% of drop on the same table. The fix planned:
+cells just above the PHY read 5.2% of drop on the same table (S5). The fix planned:
 shift the bump grid so that its second row clears the PHY, widen the M8 and M9
 straps over the spine's south end, and join the PHY's M8 and M9 pins by vias.
 Both drops stand in ``signoff/pending``.
