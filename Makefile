@@ -112,7 +112,22 @@ signoff:
 signoff-lane:
 	$(SIGNOFF) run signoff/sge_lane.toml -j $(SIGNOFF_JOBS) --record
 
-signoff-top:
+# The sign-off reads the bump sources from a committed copy of what the
+# floorplan generates; a run on a stale copy would weigh bumps that the
+# layout does not have.
+TOP_BUMPS := $(BUILD)/top/floorplan/power_sources.toml
+
+.PHONY: bumps bumps-check
+bumps: $(BUILD)/top/floorplan.odb
+	cp $(TOP_BUMPS) signoff/sge_top.bumps.toml
+
+bumps-check:
+	@test -f $(TOP_BUMPS) || { echo "no bump sources at $(TOP_BUMPS): build the top's floorplan first"; exit 1; }
+	@cmp -s $(TOP_BUMPS) signoff/sge_top.bumps.toml || \
+	    { echo "signoff/sge_top.bumps.toml differs from the floorplan's $(TOP_BUMPS): run make bumps"; exit 1; }
+	@echo "bump sources: signoff/sge_top.bumps.toml matches the floorplan"
+
+signoff-top: bumps-check
 	$(SIGNOFF) run signoff/sge_top.toml -j $(SIGNOFF_JOBS) --record
 
 # ----------------------------------------------------------------------------

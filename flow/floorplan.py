@@ -183,13 +183,15 @@ def bumps(config):
     phy_x1 = phy_x0 + phy["size_um"][0]
     phy_y1 = phy_y0 + phy["size_um"][1]
 
+    origin_x, origin_y = power["bump_origin_um"]
+
     placed = []
-    columns = int((die_w - pitch / 2) // pitch) + 1
-    rows = int((die_h - pitch / 2) // pitch) + 1
+    columns = int((die_w - origin_x) // pitch) + 1
+    rows = int((die_h - origin_y) // pitch) + 1
     for i in range(columns):
         for j in range(rows):
-            bx = pitch / 2 + i * pitch
-            by = pitch / 2 + j * pitch
+            bx = origin_x + i * pitch
+            by = origin_y + j * pitch
             if bx + half_pad > die_w or by + half_pad > die_h:
                 continue
             over_phy = (bx + half_pad > phy_x0 and bx - half_pad < phy_x1 and
@@ -205,7 +207,7 @@ def strap_offsets(config):
     # bump column or row has one strap of each net 1/4 pitch either side.
     power = config["top"]["power"]
     pitch = power["strap_pitch_um"]
-    first_bump = power["bump_pitch_um"] / 2
+    first_bump = power["bump_origin_um"][0]
     vdd = (first_bump - pitch / 4) % pitch
     return vdd, pitch
 

@@ -56,8 +56,10 @@ if {$level eq "lane"} {
 # Top: M7 to M9 mesh, fed from the bumps on M9
 # ----------------------------------------------------------------------------
 
-# VDD and VSS straps on M8 and M9 sit a quarter pitch either side of each
-# bump row and column (strap_first and strap_pitch come from the floorplan).
+# VDD and VSS straps on M8 and M9 alternate at half the strap pitch, at the
+# phase that puts the M9 straps a quarter pitch either side of each bump
+# column and the M8 straps on the PHY's M8 pins (strap_first and strap_pitch
+# come from the floorplan).
 # pdngen wants the pitch a little over twice width and spacing, hence 4 nm.
 # M6 to M7 and M8 to M9 cuts need a wider pitch than pdngen's default, or
 # the via spacing rules of the kit fail.

@@ -193,12 +193,13 @@ $(foreach level,lane top,$(foreach s,$(STAGES),$(eval $(call router_stage,$(leve
 
 # From the clock tree on, the slow and the fast corner are timed together.
 TIMING_CORNERS := SS FF
-# The top's routed design gets one scripted change stage before its final
-# extraction: lane clock pins aligned and setup margin restored.
+# The top's routed design gets two scripted stages before its final
+# extraction: a change stage (lane clock pins aligned, setup margin restored)
+# and the PHY's supply pins joined to the mesh on M8 and M9.
 ROUTE_STAGES_lane := cts:cts.tcl:place groute:route_global.tcl:cts route:route_detail.tcl:groute \
                      final:final.tcl:route
 ROUTE_STAGES_top  := cts:cts.tcl:place groute:route_global.tcl:cts route:route_detail.tcl:groute \
-                     eco:eco.tcl:route final:final.tcl:eco
+                     eco:eco.tcl:route feed:feed.tcl:eco final:final.tcl:feed
 
 $(foreach level,lane top,$(foreach s,$(ROUTE_STAGES_$(level)),$(eval $(call router_stage,$(level),$(word 1,$(subst :, ,$(s))),$(word 2,$(subst :, ,$(s))),$(word 3,$(subst :, ,$(s))),FLOW_CORNERS="$(TIMING_CORNERS)"))))
 
@@ -297,7 +298,7 @@ flow-ci: lane-place
 
 .PHONY: FORCE flow-ci lane-gds lane-views lane-handoff lane-final-image \
         $(foreach level,lane top,$(foreach s,synth floorplan swap pdn gplace stitch place image,$(level)-$(s))) \
-        $(foreach level,lane top,$(foreach s,cts groute route final gds,$(level)-$(s))) top-eco top-final-image
+        $(foreach level,lane top,$(foreach s,cts groute route final gds,$(level)-$(s))) top-eco top-feed top-final-image
 FORCE:
 
 # ----------------------------------------------------------------------------

@@ -164,12 +164,13 @@ def placement():
 def straps(origin, power):
     """{net: [(layer, rect)]}: M9 upright and M8 across, where the top's mesh lies over the body.
 
-    VDD and VSS alternate at half the strap pitch, with a VDD strap a quarter
-    pitch before each bump column and row, as the top's grid places them.
+    VDD and VSS alternate at half the strap pitch, on both layers at the
+    phase that puts a VDD strap a quarter pitch before each bump column, as
+    the top's grid places them.
     """
     pitch = power["strap_pitch_um"]
     width = power["mesh_width_um"]
-    first_vdd = (power["bump_pitch_um"] / 2 - pitch / 4) % pitch
+    first_vdd = (power["bump_origin_um"][0] - pitch / 4) % pitch
     shapes = {"VDD": [], "VSS": []}
     for layer, start, length, span in (("M9", origin[0], WIDTH, HEIGHT), ("M8", origin[1], HEIGHT, WIDTH)):
         for net, phase in (("VDD", first_vdd), ("VSS", first_vdd + pitch / 2)):
