@@ -66,6 +66,172 @@ if {$level eq "top"} {
     set block            [ord::get_db_block]
     set dbu              [$block getDbUnitsPerMicron]
     set chain_report     {}
+
+    # Each pair of lanes hangs on a leaf buffer of its own. The builder put
+    # those pins 10 to 23 ps after the top's registers' mean less the lanes'
+    # insertion (runs T10 to T13), and the leaf's sizes took back 2 ps of
+    # that after routing (T13). So a leaf that late gets a branch of its
+    # own: a buffer beside the driver of a net one to five levels further
+    # up the tree, which drives the leaf alone; the net and the buffer's
+    # size are those that bring the pins nearest the aim. The upper net gains
+    # one pin and a short wire, so the registers under it keep their arrival
+    # (a trial that fed the leaf straight from such a net put its long wire
+    # on the net: the registers' mean rose 37 ps, and the other lanes' pins
+    # 50 ps). The change stage after routing sizes the leaf to the aim. The
+    # branches come ahead of the root chain: taking a leaf and its long wire
+    # off its own net speeds the registers under that net (their mean fell
+    # 7.8 ps in T15, and 55 of the top's registers came under 550 ps), so
+    # the chain then aims the registers at 585 ps with the branches in place.
+    set view_insertion [view_clock_insertion $lane_master]
+    set branch_sizes   [lmap size {4f 8 16f} {string cat BUFx${size}_ASAP7_75t_SL}]
+    set branch_cell    [lindex $branch_sizes end]
+    set branch_least   4.0
+    lassign [arrival_figures [dict get [clock_sinks core_clk SS] register]] count least top_mean most
+    set lane_aim [expr {$top_mean - $view_insertion}]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $lane_master} {
+            continue
+        }
+        set net [[$inst findITerm core_clk] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaves [[$iterm getInst] getName] [get_pins [$inst getName]/core_clk]
+            }
+        }
+    }
+    proc pins_mean {pins} {
+        set times [lmap pin $pins {clock_arrival core_clk $pin SS}]
+        expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+    }
+    proc input_iterm {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                return $iterm
+            }
+        }
+        return NULL
+    }
+    proc output_iterm {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return $iterm
+            }
+        }
+        return NULL
+    }
+    proc net_driver {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [$iterm getInst]
+            }
+        }
+        return NULL
+    }
+    # Routing left the lanes' pins as late against the registers as this
+    # estimate did, or a few ps later (T13), so a branch aims 3 ps early.
+    proc aim_gap {time aim} {
+        expr {abs($time - ($aim - 3.0))}
+    }
+    set branch_report {}
+    set branches 0
+    dict for {leaf pins} $leaves {
+        set leaf_inst [$block findInst $leaf]
+        set leaf_in   [input_iterm $leaf_inst]
+        set home      [$leaf_in getNet]
+        set before    [pins_mean $pins]
+        if {$before - $lane_aim < $branch_least} {
+            lappend branch_report [format "lane leaf %-28s %.1f ps (aim %.1f), left on the tree" \
+                $leaf $before $lane_aim]
+            continue
+        }
+
+        # Nets up the tree from the leaf's own, short of the root chain
+        set ancestors {}
+        set net $home
+        for {set up 1} {$up <= 5} {incr up} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [$driver isDoNotTouch] || [input_iterm $driver] eq "NULL"} {
+                break
+            }
+            set net [[input_iterm $driver] getNet]
+            if {[$net isDoNotTouch] || [llength [$net getBTerms]] > 0 || [net_driver $net] eq "NULL"} {
+                break
+            }
+            lappend ancestors $net
+        }
+        if {[llength $ancestors] == 0} {
+            lappend branch_report [format "lane leaf %-28s %.1f ps (aim %.1f), no net up the tree" \
+                $leaf $before $lane_aim]
+            continue
+        }
+
+        # The branch buffer is inserted on the first candidate, then moved
+        # from net to net, each time beside that net's driver.
+        set first [lindex $ancestors 0]
+        $leaf_in disconnect
+        $leaf_in connect $first
+        set place [[net_driver $first] getLocation]
+        insert_buffer -buffer_cell $branch_cell -load_pins [list $leaf/[[$leaf_in getMTerm] getName]] \
+            -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+            -buffer_name lane_branch -net_name lane_branch
+        set branch    [net_driver [$leaf_in getNet]]
+        set branch_in [input_iterm $branch]
+        set best_net  $home
+        set best_gap  [aim_gap $before $lane_aim]
+        set best_time $before
+        set trials    {}
+        set best_cell $branch_cell
+        foreach net $ancestors {
+            $branch_in disconnect
+            $branch_in connect $net
+            set place [[net_driver $net] getLocation]
+            $branch setLocation [lindex $place 0] [lindex $place 1]
+            foreach cell $branch_sizes {
+                replace_cell [$branch getName] $cell
+                estimate_parasitics -placement
+                set trial [pins_mean $pins]
+                lappend trials [format %.1f $trial]
+                set gap   [aim_gap $trial $lane_aim]
+                if {$gap < $best_gap - 2.0} {
+                    set best_net  $net
+                    set best_cell $cell
+                    set best_gap  $gap
+                    set best_time $trial
+                }
+            }
+        }
+        if {$best_net eq $home} {
+            # No candidate came nearer: the branch is taken out again.
+            set branch_net [$leaf_in getNet]
+            $branch_in disconnect
+            [output_iterm $branch] disconnect
+            $leaf_in disconnect
+            $leaf_in connect $home
+            odb::dbInst_destroy $branch
+            odb::dbNet_destroy $branch_net
+            estimate_parasitics -placement
+            lappend branch_report [format "lane leaf %-28s %.1f ps (aim %.1f), no branch came nearer (%s ps)" \
+                $leaf $before $lane_aim [join $trials ", "]]
+            continue
+        }
+        $branch_in disconnect
+        $branch_in connect $best_net
+        set place [[net_driver $best_net] getLocation]
+        $branch setLocation [lindex $place 0] [lindex $place 1]
+        replace_cell [$branch getName] $best_cell
+        $branch setDoNotTouch 1
+        estimate_parasitics -placement
+        incr branches
+        lappend branch_report [format "lane leaf %-28s %.1f -> %.1f ps (aim %.1f), branch %s from %s (tried %s ps)" \
+            $leaf $before [pins_mean $pins] $lane_aim [$branch getName] [$best_net getName] [join $trials ", "]]
+    }
+    lassign [arrival_figures [dict get [clock_sinks core_clk SS] register]] count least after_mean most
+    lappend branch_report [format "registers' mean %.1f ps before the branches, %.1f after (%d branches)" \
+        $top_mean $after_mean $branches]
+    puts [join $branch_report \n]
+    set chain_report $branch_report
+
     foreach chain_clock {core_clk lite_clk} {
         lassign [arrival_figures [dict get [clock_sinks $chain_clock SS] register]] count least mean most
         set needed [expr {$insertion_target - $mean}]
@@ -119,6 +285,7 @@ if {$level eq "top"} {
         }
     }
     puts [join $chain_report \n]
+
 }
 
 # ----------------------------------------------------------------------------
