@@ -43,15 +43,28 @@ remove_fillers
 global_route -start_incremental
 
 # The routed tree left the lanes' clock pins 10 to 12 ps apart, which the
-# skew across both levels counts in full. Each pair of lanes has a leaf
-# buffer of its own, so that buffer takes the size that brings its pins
-# nearest the top's registers' mean less the lane's insertion. Flat timing
-# of run T13 put the lanes' sinks 3 ps before their pin plus the view's
-# insertion on average (the mean of early and late arrival, as here), so no
-# offset is added (T11 had read 14 to 17 ps after, from the latest arrival).
-# A new size keeps the wires, so the extracted values still hold.
-set view_insertion [view_clock_insertion $lane_master]
-set flat_offset 0.0
+# skew across both levels counts in full, and flat timing put the lanes'
+# sinks 14 to 17 ps after the pin plus the view's insertion (run T11). Each
+# pair of lanes has a leaf buffer of its own, so that buffer takes the size
+# that brings its pins nearest the top's registers' mean less the lane's
+# insertion so counted. A new size keeps the wires, so the extracted values
+# still hold.
+set lane_view {}
+foreach lib $::env(MACRO_LIBS) {
+    if {[string match *${lane_master}_SS.lib $lib]} {
+        set lane_view $lib
+    }
+}
+if {$lane_view eq ""} {
+    error "no slow view of $lane_master among the macro views"
+}
+set source [open $lane_view]
+set text   [read $source]
+close $source
+if {![regexp {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.]+)"} $text -> view_insertion]} {
+    error "no max_clock_tree_path in $lane_view"
+}
+set flat_offset 15.0
 lassign [arrival_figures [dict get [clock_sinks core_clk SS] register]] count least top_mean most
 set lane_aim [expr {$top_mean - $view_insertion - $flat_offset}]
 set leaf_sizes [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx${size}_ASAP7_75t_SL}]

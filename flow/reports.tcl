@@ -134,25 +134,3 @@ proc slack_report {scenes} {
     }
     return [join $lines \n]
 }
-
-# Clock insertion that a hardened block's slow view gives (its
-# max_clock_tree_path), in ps. The top balances the block's clock pin
-# against its own registers with this figure.
-proc view_clock_insertion {cell} {
-    set view {}
-    foreach lib $::env(MACRO_LIBS) {
-        if {[string match *${cell}_SS.lib $lib]} {
-            set view $lib
-        }
-    }
-    if {$view eq ""} {
-        error "no slow view of $cell among the macro views"
-    }
-    set source [open $view]
-    set text   [read $source]
-    close $source
-    if {![regexp {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.]+)"} $text -> insertion]} {
-        error "no max_clock_tree_path in $view"
-    }
-    return $insertion
-}
