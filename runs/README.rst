@@ -41,16 +41,23 @@ cells, taps and macros over the core.
    T11    top     d3b353b*  change stage, GDS   +36.7      0         +13.6 (FF) n/a       0      630.8 x 315.4 um, 67.0%
    L9     lane    d3b353b   routed views        as L8      0         as L8      as L8     0      193.4 x 72.4 um, 50.2%
    T12    top     d3b353b   change stage, GDS   +43.8      0         +14.9 (FF) 37 edges  0      630.8 x 315.4 um, 67.2%
+   T13    top     8dbaaa4   change stage, GDS   +43.8      0         +14.9 (FF) 37 edges  0      630.8 x 315.4 um, 67.2%
+   T16    top     b3f5d30   change stage, GDS   +15.5      0         +14.7 (FF) 35 edges  0      630.8 x 315.4 um, 67.2%
+   T17    top     9073b11   feed stage, GDS     +43.8      0         +14.9 (FF) 37 edges  0      630.8 x 315.4 um, 67.2%
    =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
 
-L6 to L9 and T8 to T12 give setup at SS and hold at FF after route on
+L6 to L9 and T8 to T17 give setup at SS and hold at FF after route on
 extracted parasitics, the top's with the lanes' timing views; GR marks a slack
 at global route, and an overflow given in edges counts those over the 75%
 capacity that global routing plans with, none being over full capacity. A
 commit marked with an asterisk had the flow change that the next commit
 carries. L7 is L6's layout with the timing views written by OpenROAD, and L9
-is L8's layout with views that take the top's 26 ps clock edge. The flat
-figures of T8 to T12, which link both levels, are in ``top_route.rst``. L6's
+is L8's layout with views that take the top's 26 ps clock edge. T13 buffers
+every output port, T16 tried a branch of the top's tree for the lane pins
+(undone by 561e8a0), and T17 is T13's layout, component for component and
+wire for wire, with the PHY's supply pins fed by the feed stage; its flow
+is that of 561e8a0 too. The flat figures of T8 to T17, which link both
+levels, are in ``top_route.rst``. L6's
 global route had 341 edges over the 75% capacity it plans with (0.6% of the
 die) and none over full capacity. T4 ran with the chain-input change that
 e66239f commits, and L5 and T5 (commit marked with an asterisk) with all of
@@ -59,7 +66,8 @@ the lanes and the PHY as placed area over the die.
 
 The records that follow give the cause and the fix of each run that decided
 something: ``lane_outline.rst`` (L1 to L4), ``lane_route.rst`` (L6),
-``top_constraints.rst`` (T1 to T5), ``top_route.rst`` (T6 to T12, L8, L9) and
-``signoff_runs.rst`` (the whole sign-off runs of both levels). The figures
+``top_constraints.rst`` (T1 to T5), ``top_route.rst`` (T6 to T17, L8, L9),
+Supply of the PHY at the top (T17) and ``signoff_runs.rst`` (the whole
+sign-off runs of both levels). The figures
 in ``signoff.csv`` are written by the sign-off command's ``--record`` (run S6
 for the lane).

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. top_route.rst  Top clock tree, routing and GDS, runs T6 to T12
+.. top_route.rst  Top clock tree, routing and GDS, runs T6 to T17
 .. ============================================================================
 
 ==========================================
-Top clock tree, routing and GDS (T6-T12)
+Top clock tree, routing and GDS (T6-T17)
 ==========================================
 
 1. Result
@@ -32,6 +32,12 @@ instance path. The figures of each run are in the table below, from
    T12    views take the 26 ps clock edge     +43.8        +14.9       +22.1        +9.3        111.3       0
           (L9), no alignment at CTS, change
           stage aims lanes at the registers
+   T13    every output port buffered          +43.8        +14.9       +22.1        +9.3        111.3       0
+          (change stage)
+   T16    late lane leaves branched off the   +15.5        +14.7       +0.8         +9.3        109.3       0
+          tree ahead of the root chain
+   T17    T13's layout, PHY pins fed (feed    +43.8        +14.9       +22.1        +9.3        111.3       0
+          stage after the change stage)
    =====  ==================================  ===========  ==========  ===========  ==========  ==========  ============
 
 GR marks a slack at global route; those runs did not reach detailed routing.
@@ -121,3 +127,40 @@ in the sign-off pending list with T12's figure.
 
 ``lite_clk`` registers that exchange data with ``core_clk`` stand 11.3 to 15.7
 ps before the core registers' mean (T12).
+
+4. T13 to T17
+=============
+
+T13 buffers every output port in the change stage and is the layout of the
+top's whole run S5. T16 (commit b3f5d30) tried the planned fix for the
+skew, a branch of the top's own for the lane pins. At the tree stage each
+leaf buffer that drives a pair of lanes' pins more than 4 ps after the aim
+(the registers' mean less the lane view's insertion) gets a buffer of its
+own beside the driver of a net one to five levels up the tree; the net and
+the buffer's size (BUFx4f, x8 or x16f) are those that bring the pins nearest
+the aim, judged on the placement estimate. Two trials, T14 and T15, on
+uncommitted states of that script decided its form. Feeding a leaf straight from an upper net
+put the leaf's long wire on that net: the top's registers' mean rose 37 ps,
+and the other lane pins up to 50 ps. With the branch buffer, taking a leaf's
+wire off its own net sped the registers under that net, whose mean fell
+7.8 ps, and 55 of the top's registers came under 550 ps after routing, since
+the root chain had been aimed before the branches; in T16 the branches come
+ahead of the chain.
+
+In T16 two of the four leaves took a branch (the other two found no net
+whose arrival came nearer), and the lanes' group means came 0 to 15 ps after
+the top's registers' mean, against 6 to 21 ps in T13. The skew with derates fell to 109.3 ps only:
+the top's own registers spread over 28 ps (563.5 to 591.6 ps) against 20 in
+T13, and the latest lane sink reached 599.0 ps. Setup fell to +15.5 ps at
+SS in the flow and to +0.8 ps flat, against +43.8 and +22.1 ps in T13. This
+fourth attempt stays in the history and the next commit returns to T13's
+tree stage.
+
+T17 is T13's layout with the PHY's supply pins fed by the new feed stage
+(Supply of the PHY at the top): its components and nets are T13's, byte for byte in the
+DEF, and only the special nets differ. Its flat figures are in the table
+above. The skew across both levels stays in ``signoff/pending`` with T17's
+figure; its causes stand as section 3 gives them: the top's own registers
+spread 20 ps at the routed tree, early and late arrival differ by 18 to
+19 ps before any derate along both levels' trees, and the lanes' sinks sit
+6 to 20 ps after the top's registers.
