@@ -70,4 +70,4 @@ something: ``lane_outline.rst`` (L1 to L4), ``lane_route.rst`` (L6),
 Supply of the PHY at the top (T17) and ``signoff_runs.rst`` (the whole
 sign-off runs of both levels). The figures
 in ``signoff.csv`` are written by the sign-off command's ``--record`` (run S6
-for the lane).
+for the lane, S7 for the top).

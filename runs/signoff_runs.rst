@@ -27,8 +27,11 @@ report; the whole list of items is in its ``report.json`` under
                                         replaced under it; by then FAIL: gatesim,
                                         electrical, ir, exceptions
    S4     lane   L9           43 min    FAIL: gatesim (1 of 24 runs)
-   S5     top    T13          >155 min  FAIL: gatesim (1 of 24 runs), ir; routing,
-                                        clocks and levels still running
+   S5     top    T13          >154 min  FAIL: gatesim (1 of 24 runs), ir; routing,
+                                        levels and record not reported when the
+                                        session ended the run
+   S7     top    T17          204 min   SIGNOFF OPEN: 28 passed; open: ir (both
+                                        drops, listed in signoff/pending)
    S6     lane   L9           47 min    SIGNOFF PASS, 27 checks passed
    =====  =====  ===========  ========  ==================================================
 
@@ -129,9 +132,9 @@ Its figures (``runs/signoff.csv``, written by the command's ``--record``)
 include setup +64.5 ps and hold +8.9 ps, 216 ps clock latency and 12.8 ps skew
 in the lane, 0.39% IR drop, 69.2 mW and 27,640 cells at synthesis.
 
-S5, on the top of T13, had reported these lines when this record was
-written, 2 h 35 min into the run; routing, clocks, levels and record were still
-running::
+S5, on the top of T13, had reported these lines when the session's end
+stopped it, 2 h 34 min into the run; routing, levels and record had not
+reported::
 
    PASS  lock         2 of 2 items passed
    PASS  size         2 of 2 items passed
@@ -154,6 +157,7 @@ running::
    PASS  slack        42 of 42 items passed
    PASS  corners      11 of 11 items passed
    PASS  drc          3 of 3 items passed
+   PASS  clocks       19 of 19 items passed
    PASS  exceptions   3 of 3 items passed
    PASS  constrained  19 of 19 items passed
    PASS  sdc          22 of 22 items passed
@@ -165,14 +169,58 @@ Its gate simulation miss is the scan shift of ``registers`` above, and a gate
 simulation run of the top after the fix passed 24 of 24. S3, on T9 with the
 same grid and without the lanes' power, read 9.14% and 8.99%.
 
+S7, on the top of T17 (T13's layout with the feed stage), reported::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  coverage     4 of 4 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  power        5 of 5 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 4.0976 % (at most 2), 28.7 mV at u_phy (316.168, 29.888)
+         fail drop/VSS: 3.589 % (at most 2), 25.1 mV at u_phy (314.057, 29.88)
+   PASS  macros       11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN sge_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its recorded figures (``runs/signoff.csv``) include setup +32.9 ps and hold
++14.8 ps with the lanes' views, 669 mW and 31,690 cells at synthesis.
+
+The ``ir`` items are OPEN because ``signoff/pending`` lists them; each line
+of the report also quotes the pending reason. The gate simulation, which
+failed one run in S5, passes all 24. The mutant check passes with the two
+survivors that Sapajou-SGE top-level testbench, section 11, lists (a clock
+gate's clock inverted at the distributor's header register, and lane 1's
+credit input register out of reset).
+
 3. Drop at the PHY
 ==================
 
-The command draws the PHY's 120 mA at the centre of its supply pins. The
-planned bump grid leaves out the PHY's footprint, and its second row, 67.5 um
-from the south edge, lies 0.5 um inside the PHY's edge with a 16 um pad, so the
-nearest bumps stand at 108.5 um, 80 um north of the PHY's centre. Standard
-cells just above the PHY read 5.2% of drop on the same table (S5). The fix planned:
-shift the bump grid so that its second row clears the PHY, widen the M8 and M9
-straps over the spine's south end, and join the PHY's M8 and M9 pins by vias.
-Both drops stand in ``signoff/pending``.
+S3 and S5 drew the sources from a stale copy of the bump list, written for
+the first outline; the PHY's M8 pins were joined to nothing, and the bump row
+beside the PHY had been left out. Supply of the PHY at the top gives the causes, the
+feed stage that T17 adds on T13's routed layout, and what the PHY's own pins
+leave to the top. S7 is the whole run on T17.
