@@ -30,7 +30,7 @@ Four causes were found, each by reading the layout or the files named.
    committed copy had been written for the first outline, 580 x 290 um (34
    VDD and 34 VSS bumps), and was not written again when the outline became
    630.8 x 315.4 um, for which the floorplan places 45 and 45. S3 and S5 thus
-   weighed bumps that the layout did not have. ``make bumps-check`` now
+   fed the grid from bumps placed for another outline. ``make bumps-check`` now
    compares the committed copy with the one the floorplan writes and fails
    on any difference (it failed on the old copy); ``make signoff-top`` runs
    it first, and ``make bumps`` writes the copy.
@@ -40,7 +40,8 @@ Four causes were found, each by reading the layout or the files named.
 3. **Where the current is drawn.** The drop analysis that the ``ir`` check
    runs (OpenROAD's static solver) ties the PHY's supply terminal by 1 mOhm to
    the middle of each of its pin shapes. The solver's own netlist, written by
-   OpenROAD's ``write_pg_spice`` for the top's grid stage, shows 42 such
+   OpenROAD's ``write_pg_spice`` for a grid stage of the top in an
+   exploratory run whose script was not kept, shows 42 such
    links on VDD: the 32 upright M9 pins at half the PHY's height (y = 30 um)
    and the 10 M8 pins across it at half its width (x = 315.4 um). The PHY's
    current thus runs along its own 1.6 um pins to their middle, at 0.25 Ohm
