@@ -27,3 +27,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+max    = 13520                    # routed cells, taps and macros (7,026 um2) at 52% utilization

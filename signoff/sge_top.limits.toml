@@ -83,3 +83,9 @@ min    = 1750                     # seven returned sectors every four cycles
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min    = 1000                     # one 256-bit output beat per cycle
+
+# Outline at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+max    = 199000                   # 630.8 x 315.4 um, a 2:1 outline with eight lanes, spine and PHY
