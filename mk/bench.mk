@@ -30,6 +30,20 @@ BENCH_ARGS    := +test=workload +test=dense32 +test=dense4 +test=coalesce +test=
                  +test=registers
 endif
 
+# The sign-off's extra bench is this testbench with checks bound inside the
+# engine, which the design's bench may not hold. It has the same top, so its
+# files join the one build, and its runs are added unless the design's bench
+# has them already.
+BENCH_EXTRA = python3 -c 'import tomllib; d = tomllib.load(open("signoff/sge_top.toml", "rb")); $(1)' 2>/dev/null
+
+ifneq ($(wildcard signoff/sge_top.toml),)
+BENCH_EXTRA_SOURCES := $(shell $(call BENCH_EXTRA,print(" ".join(f for b in d.get("extra_bench", []) for f in b["files"]))))
+BENCH_EXTRA_ARGS    := $(shell $(call BENCH_EXTRA,print(" ".join(a.strip().replace(" ", "@") for b in d.get("extra_bench", []) for a in b["plusargs"]))))
+endif
+
+BENCH_SOURCES := $(BENCH_SOURCES) $(filter-out $(BENCH_SOURCES),$(BENCH_EXTRA_SOURCES))
+BENCH_ARGS    := $(BENCH_ARGS) $(filter-out $(BENCH_ARGS),$(BENCH_EXTRA_ARGS))
+
 bench_name = $(subst =,-,$(subst @+,_,$(patsubst +test=%,%,$(1))))
 BENCH_RUNS    := $(foreach args,$(BENCH_ARGS),$(call bench_name,$(args)))
 

@@ -128,3 +128,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 module = "lane_sector_table"
 text   = ["default: begin"]
 reason = "the re-request state never holds its unused fourth code"
+
+# ----------------------------------------------------------------------------
+# Bench with checks inside the engine
+# ----------------------------------------------------------------------------
+
+# The design's bench reads only the ports. This copy of it adds a check, bound
+# to the kit's clock gate cell, that every gated clock rises only at a rising
+# edge of core_clk. One traffic run opens all 466 gates.
+[[extra_bench]]
+top      = "sge_tb"
+files    = ["tb/sge_phy_link_pkg.sv", "tb/sge_tb.sv", "tb/sge_gate_check.sv"]
+plusargs = ["+test=dense32"]

@@ -149,9 +149,11 @@ module sge_tb;
     real     period_ns = 0.943;
     realtime core_high;
     realtime core_low;
+    realtime core_rise = 0.0;
 
     // lite_clk toggles on every core rising edge in the same process, so both
-    // domains see their edges in one time step with no race
+    // domains see their edges in one time step with no race. core_rise is
+    // set before the edge, for the clock gate check.
     initial begin
         core_clk = 1'b0;
         lite_clk = 1'b0;
@@ -160,8 +162,9 @@ module sge_tb;
         core_low  = period_ns - core_high;
         forever begin
             #(core_low);
-            core_clk = 1'b1;
-            lite_clk = ~lite_clk;
+            core_rise = $realtime;
+            core_clk  = 1'b1;
+            lite_clk  = ~lite_clk;
             #(core_high);
             core_clk = 1'b0;
         end
