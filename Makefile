@@ -13,6 +13,7 @@ include mk/scan.mk
 include mk/figures.mk
 include mk/flat.mk
 include mk/return.mk
+include mk/formal.mk
 
 SIGNOFF       ?= signoff
 LEVELS        := sge_lane sge_top
@@ -22,11 +23,13 @@ LEVELS        := sge_lane sge_top
 # ----------------------------------------------------------------------------
 
 # Sources against the lock, the testbench on RTL with its coverage and
-# mutants, the lane through detailed placement with its stage checks,
-# equivalence, early sign-off of both levels (the top's synthesis takes the
-# lane's routed views, so the lane is routed too), the floorplan check and
-# the lane's scan shift. Every step runs, and any failed step fails the run.
-CI_STEPS := ci-signoff ci-flow lane-equiv ci-early floorplan-check floorplan-check-fault scan-lane
+# mutants, the proof of the lane credit register's reset and its fault, the
+# lane through detailed placement with its stage checks, equivalence, early
+# sign-off of both levels (the top's synthesis takes the lane's routed views,
+# so the lane is routed too), the floorplan check and the lane's scan shift.
+# Every step runs, and any failed step fails the run.
+CI_STEPS := ci-signoff credit-proof credit-proof-fault ci-flow lane-equiv ci-early floorplan-check \
+            floorplan-check-fault scan-lane
 
 .PHONY: ci ci-signoff ci-early ci-flow
 ci:
@@ -138,6 +141,7 @@ signoff-top: bumps-check
 help:
 	@echo "make bench          testbench runs on RTL"
 	@echo "make model          protocol models (outside CI)"
+	@echo "make credit-proof   proof that lane 1's req_credit register needs no reset"
 	@echo "make lane-place     lane from synthesis to detailed placement"
 	@echo "make top-place      top from synthesis to detailed placement"
 	@echo "make lane-handoff   lane routed, with GDS, views and picture"
