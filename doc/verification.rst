@@ -16,6 +16,13 @@ interface specification and the design review, and it reads nothing inside the
 engine. The PHY inside the engine is the behavioural model ``d2d_phy``, which
 exchanges beats with the testbench through the package ``sge_phy_link_pkg``.
 
+One check looks inside the engine. It is bound to every instance of the kit's
+clock gate cell (``ICGx1_ASAP7_75t_R``) and checks that each gated clock rises
+only at a rising edge of ``core_clk``. The sign-off rules keep the design's own
+bench at the ports, so the check is in the sign-off's extra bench, which is the
+same testbench with the check's file added and runs ``dense32`` (section 11).
+``make bench`` builds the testbench with the check, so every run there has it.
+
 The parts are listed below.
 
 .. table:: Parts of the testbench
@@ -35,6 +42,9 @@ The parts are listed below.
    Reference model       model/sge_model.py              descriptor rules, addresses, vector bytes, ``tkeep``,
                                                          memory pattern, sector reads and lane retries
    Directed cases        tests/cases/coalesce.mem        coalescing cases written by model/gen_cases.py
+   Clock gate check      tb/sge_gate_check.sv            bound to each clock gate cell; reports a rise of its
+                                                         ``GCLK`` at any time other than the last ``core_clk``
+                                                         rise, which the clock process stamps in ``core_rise``
    Build and runs        mk/bench.mk                     ``make bench`` and ``make bench-four-state``
    ====================  ==============================  =====================================================
 
@@ -354,52 +364,77 @@ less ``RETRIES`` and of ``SECTOR_REREADS`` for each group of cases.
 
 ``make bench`` builds the testbench with Verilator under build/bench/verilator
 (about a minute on four threads) and runs every run named in the design's
-description, each with ``+period_ns`` last. ``make bench-four-state`` runs the same
-runs in the four-state simulator under build/bench/four_state. Both print a table of
-results and figures and fail unless every run ends with ``BENCH PASS``.
+description, each with ``+period_ns`` last. The files and runs of the sign-off's
+extra bench are added to the same build and list, so the clock gate check is
+in every run. ``make bench-four-state`` runs the same runs in the four-state
+simulator under build/bench/four_state. Both print a table of results and
+figures and fail unless every run ends with ``BENCH PASS``.
+
+``make credit-proof`` runs the proof of section 11 under build/formal, and
+``make credit-proof-fault`` runs it with ``test_mode`` left free, where it must
+fail. CI runs both.
 
 11. Mutant check
 ================
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic, in the RTL as Yosys reads it, and runs the twelve runs on each.
-``signoff run signoff/sge_top.toml --only mutants -j 4`` on the present RTL with
-this testbench catches 28 of the 30 (93%, one more was proved equivalent) and
-all 20 control mutants, against bars of 26 and 14. The mutants that the earlier testbench left and the run that
-now catches each are listed below.
+logic, in the RTL as Yosys reads it, and runs every run of the design's bench
+and of the extra bench on each. On commit e895d80,
+``signoff run signoff/sge_top.toml --only mutants -j 4`` catches 29 of the 30
+(96.7%, one more was proved equivalent) and all 20 control mutants, against
+bars of 26 and 14, in 1159 s. The design's bench alone catches 28 of the 30
+(93.3%), and only that count binds at a release. The mutants that earlier
+testbenches left and the run that now catches each are listed below.
 
 .. table:: Mutants caught by the added tests
 
-   ======  =======  =====================================================================  ========
+   ======  =======  =====================================================================  ===============
    Number  Draw     Change                                                                 Run
-   ======  =======  =====================================================================  ========
+   ======  =======  =====================================================================  ===============
    7       all      the counter read takes another counter's carry in flight               reject
+   10      all      the clock of the distributor's header gate inverted                    dense32 of the
+                                                                                           extra bench
    23      all      lane 5 takes a retry for slot 6 when it should drop it, and the        protocol
                     reverse
    27      all      lane 7 sees a re-request pending in slot 46 at all times               protocol
    90      control  lane 4 no longer cancels a re-request whose slot retires               protocol
    105     control  lane 1 lets an element join slot 46 in the cycle that it retires       retire
-   ======  =======  =====================================================================  ========
+   ======  =======  =====================================================================  ===============
 
-Two mutants survive.
+Number 10 makes the distributor's header registers load at the falling edge of
+``core_clk``. Their data and enable come from registers of the rising edge, so
+in zero-delay simulation they store the same values half a cycle early, and no
+test at the ports can tell the mutant apart (a stream whose ``tdata`` is random
+until 0.6 of the period still passes). The clock gate check of section 1 fails
+it in the second cycle of the run, on the header gate's cell alone::
 
-- Number 10 inverts the clock of the clock gate of the distributor's header
-  registers. In zero-delay simulation those registers then load at the falling
-  edge of ``core_clk``. Their data and enable come from registers of the rising
-  edge, so they store the same values half a cycle early, and no reader samples
-  them at the edge where they load. A stream whose ``tdata`` is random until 0.6
-  of the period, past the falling edge and past the 0.425 ns input delay that
-  the stream ports allow, still passes, because the port is registered before
-  them. No test at the ports can tell this mutant apart in zero-delay
-  simulation. It shows only where delays count, since the registers' input
-  paths then have half a period, which timing analysis or a simulation with
-  delays sees.
-- Number 15 leaves lane 1's register of ``req_credit`` out of reset. The
-  register takes ``req_credit`` in every cycle, reset or not, so it keeps a stale
-  credit only if one is returned in the last cycle of the lane's reset. No
-  reset of one to six cycles, placed 0 to 2 cycles after a transmit beat, showed
-  it. The testbench found no sequence at the ports that returns a credit in that
-  cycle.
+   BENCH FAIL: dense32: 1 errors, first: sge_tb.dut.u_distributor.u_header_gate.u_cell.u_gate_check: gated clock rose at 1.886 ns, core_clk last rose at 1.414 ns
+
+Number 15 survives. It leaves lane 1's register of ``req_credit`` out of reset,
+so the register differs from the design's only after a reset edge at which
+``req_credit`` is high. The register is read only by the lane's credit counter,
+and only through the input of its reset mux that a high ``reset_n`` selects.
+The packer drives ``req_credit`` from a register cleared by its own copy of the
+same synchronized reset, taken at the same edges, and while ``test_mode`` is low
+the synchronizer holds that reset for at least three edges. The edge before the
+lane's last reset edge is therefore in the packer's reset too, and
+``req_credit`` is low at the lane's last reset edge. No port sequence in
+functional mode can return a credit in that cycle, so no directed test was
+added. With ``test_mode`` high the raw reset bypasses the synchronizer, and a
+reset of one edge in traffic would leave lane 1 a fifth credit, but the
+interface specification requires ``test_mode`` low in functional mode and
+defines no traffic in test mode.
+
+``make credit-proof`` proves this with the open formal tools. It reads the RTL
+as the mutant check does, checks by selection that the register reaches no
+state but the credit counter and only through that mux input, leaves the
+packer's ``pop`` free, and shows by induction that the register equals its
+reset-less copy whenever the lane's ``reset_n`` is high, from a power-on reset
+with ``test_mode`` low. It passed in 26 s on commit e895d80.
+``make credit-proof-fault`` leaves ``test_mode`` free and fails at step 2, with
+``test_mode`` high through a reset of one edge. The sign-off's own proof allows
+any inputs, so it keeps the mutant as a survivor. The runs are recorded in the
+run record, Survivors of the mutant check.
 
 12. Not checked
 ===============
@@ -435,3 +470,7 @@ The following are not checked by this testbench.
   re-request, which is checked only to be the same in every lane.
 - ``RETRIES`` and ``SECTOR_REREADS`` in the cycle of a carry. They are read
   only in traffic.
+- Traffic through a core reset taken with ``test_mode`` high, which can last a
+  single edge. Mutant 15 shows only there.
+- Gated clocks in the sign-off's gate-level runs, which run the design's bench
+  without the clock gate check.

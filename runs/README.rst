@@ -67,7 +67,8 @@ the lanes and the PHY as placed area over the die.
 The records that follow give the cause and the fix of each run that decided
 something: ``lane_outline.rst`` (L1 to L4), ``lane_route.rst`` (L6),
 ``top_constraints.rst`` (T1 to T5), ``top_route.rst`` (T6 to T17, L8, L9),
-Supply of the PHY at the top (T17) and ``signoff_runs.rst`` (the whole
-sign-off runs of both levels). The figures
+Supply of the PHY at the top (T17), ``signoff_runs.rst`` (the whole
+sign-off runs of both levels) and Survivors of the mutant check (the top's
+mutant runs M1 and M2 and the credit proof). The figures
 in ``signoff.csv`` are written by the sign-off command's ``--record`` (run S6
 for the lane, S7 for the top).

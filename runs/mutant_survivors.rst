@@ -1,0 +1,119 @@
+.. ============================================================================
+.. mutant_survivors.rst  Mutants 10 and 15 of the top's mutant check
+.. ============================================================================
+
+=============================
+Survivors of the mutant check
+=============================
+
+1. Runs
+=======
+
+The mutant runs below are ``signoff run signoff/sge_top.toml --only mutants
+-j 4``, each with an output folder of its own. The proof runs are ``make
+credit-proof`` and ``make credit-proof-fault``.
+
+.. table:: Runs
+
+   =====  ========  ===========================  =========  ==================================================
+   Run    Commit    Command                      Time       Result
+   =====  ========  ===========================  =========  ==================================================
+   M1     79435e6   mutant check                 775 s      PASS: 28 of 30 and 20 of 20 caught; survivors 10
+                                                            and 15
+   M2     e895d80   mutant check                 1159 s     PASS: 29 of 30 and 20 of 20 caught; survivor 15
+   P1     e895d80   ``make credit-proof``        26 s       proof by induction passed
+   P2     e895d80   ``make credit-proof-fault``  26 s       failed at step 2, as it must
+   =====  ========  ===========================  =========  ==================================================
+
+The figures of both mutant runs are compared below.
+
+.. table:: Mutant check before and after
+
+   ==================================  =========  =========
+   Figure                              M1         M2
+   ==================================  =========  =========
+   All modules, caught of 30           28         29
+   All modules, design's bench alone   28         28
+   Control logic, caught of 20         20         20
+   Proved equivalent and replaced      1 (11)     1 (11)
+   Survivors                           10, 15     15
+   ==================================  =========  =========
+
+M2 reads::
+
+   PASS  mutants      2 of 2 items passed, 1159 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 15 (all): rtl/lane/sge_lane.sv:95: g_lane[1].u_lane.reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of g_lane[1].u_lane.credit_in
+
+M2 takes longer because the extra bench is built as a second simulation model
+and its run is added to every mutant. An earlier run of M2's check, made while
+other simulations shared the machine, took 1141 s and gave the same counts,
+with mutants 13 and 21 (both in the sideband reset) hung rather than failed.
+Both verdicts count as caught.
+
+2. Mutant 10
+============
+
+The mutant inverts the clock pin of the distributor's header gate cell. The
+header registers then load at the falling edge of ``core_clk``, half a cycle
+early, with the values they would have loaded at the next rising edge, and
+nothing reads them in between. No test at the ports can see this in
+zero-delay simulation.
+
+The extra bench adds a check bound to every clock gate cell of the engine,
+which reports a rise of its gated clock at any time other than the last rising
+edge of ``core_clk``. The check was first seen to fail with the inversion made
+by hand in a scratch copy of the distributor, in the workload and registers
+runs and in the four-state simulator's dense32 run, on that one cell. In M2 it
+catches the mutant in the second cycle of dense32::
+
+   BENCH FAIL: dense32: 1 errors, first: sge_tb.dut.u_distributor.u_header_gate.u_cell.u_gate_check: gated clock rose at 1.886 ns, core_clk last rose at 1.414 ns
+
+``make bench`` on commit e895d80 passed all twelve runs, each with the check
+(18.1 s of run time). A scratch count of gated clock edges showed that the
+dense32 run opens all 466 gates of the engine.
+
+3. Mutant 15
+============
+
+The mutant takes lane 1's ``req_credit`` register (``credit_in``) out of reset.
+The packer drives ``req_credit`` from a register of its own that is cleared in
+reset, and the lane and the packer take the same synchronized reset through
+one register each. With ``test_mode`` low the synchronizer holds the reset for
+at least three edges, so ``req_credit`` is low at the lane's last reset edge and
+the stale credit never reaches the credit counter. A directed test would need
+``test_mode`` high around a reset of one edge in traffic, which is outside
+functional mode as the interface specification defines it, so the survivor is
+answered by a proof.
+
+P1 reads the RTL as the mutant check does and flattens it. Selections then
+show that ``credit_in`` reaches one register, the credit counter, and only
+through the input of its reset mux that a high ``reset_n`` selects. The
+packer's ``pop`` is cut free, which leaves 8 flip-flops in the model, and
+induction proves that ``credit_in`` equals a reset-less copy whenever
+``reset_n`` is high, from a power-on reset with ``test_mode`` low::
+
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+P2 is the same proof with ``test_mode`` free. It fails at step 2 with
+``test_mode`` high and the lane in reset for one edge, in which ``req_credit``
+is high::
+
+   summary:   failed assertion credit_reset_check._witness_.check_assert_credit_reset_check_sv_48_34314 at credit_reset_check.sv:48.13-48.55 step 2
+   DONE (FAIL, rc=0)
+
+The selections were seen to fail on two changes made by hand to a scratch copy
+of the lane: ``credit_in`` added to the ``stat_busy`` register (two registers
+reached), and ``req_credit`` added to the counter's reset value (a register
+reached outside the mux's ``reset_n`` input).
+
+4. Not checked
+==============
+
+- The engine's behaviour after a core reset taken with ``test_mode`` high,
+  where mutant 15 would show.
+- The clock gate check in gate-level simulation, which runs the design's bench
+  without it.
+- Timing of the header registers' inputs under mutant 10, which only a
+  simulation with delays or timing analysis would see.
