@@ -1,10 +1,10 @@
 # ============================================================================
-# views.tcl  Routed lane's abstract LEF and one corner's Liberty
+# views.tcl  Routed block's abstract LEF and one corner's Liberty
 # ============================================================================
 
-# A driving cell on the clock port would count in every arc of the view, and
-# one on a data port would count again behind the top's own repeater, so the
-# view is written from a copy of the constraints without set_driving_cell.
+# A driving cell on a clock port would count in every arc of the view, and
+# one on a data port would count again behind the parent's own repeater, so
+# the view is written from a copy of the constraints without set_driving_cell.
 # Only one corner is loaded, so that each view keeps its own clock-to-output.
 set views $::env(FLOW_VIEWS)
 set work  $::env(FLOW_OUT)/views
@@ -35,12 +35,17 @@ set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_SPEF)
 read_sdc $::env(FLOW_SDC)
 
-# The top's leaf buffers reach the lane's clock pin with a 26 ps edge at SS
-# (run T9). With an ideal edge the view's insertion came out 20 ps short of
-# the lane's in flat timing, and the top's tree, balanced to the view, left
-# the lanes late (run T11). The transition adds no delay of a driver.
-set clock_edge [dict get {SS 26 TT 18 FF 13} $corner]
-set_input_transition $clock_edge [get_ports core_clk]
+# The view's arcs hold for the edge at the clock ports that they were
+# written with, so each corner's edge (port and ps) comes from the make
+# settings of the level. A port left out takes an ideal edge.
+set edge_variable VIEW_CLOCK_EDGES_$corner
+set clock_edges [expr {[info exists ::env($edge_variable)] ? $::env($edge_variable) : {}}]
+foreach {port edge} $clock_edges {
+    if {![llength [get_ports -quiet $port]]} {
+        error "$edge_variable names $port, which is no port of $name"
+    }
+    set_input_transition $edge [get_ports $port]
+}
 write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
 
 # ----------------------------------------------------------------------------

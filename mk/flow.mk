@@ -184,7 +184,7 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
 MACRO_VIEWS_lane = $(LANE_MACRO_LEFS) $(LANE_MACRO_LIBS)
-MACRO_VIEWS_top  = $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
+MACRO_VIEWS_top  = $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_LIBS_FAST)
 
 STAGES := swap:scan_swap.tcl:floorplan pdn:pdn.tcl:swap gplace:place_global.tcl:pdn \
           stitch:scan_stitch.tcl:gplace place:place_detail.tcl:stitch
@@ -204,7 +204,7 @@ ROUTE_STAGES_top  := cts:cts.tcl:place groute:route_global.tcl:cts route:route_d
 $(foreach level,lane top,$(foreach s,$(ROUTE_STAGES_$(level)),$(eval $(call router_stage,$(level),$(word 1,$(subst :, ,$(s))),$(word 2,$(subst :, ,$(s))),$(word 3,$(subst :, ,$(s))),FLOW_CORNERS="$(TIMING_CORNERS)"))))
 
 # ----------------------------------------------------------------------------
-# Lane hand-off from the routed database
+# Layout from the routed database
 # ----------------------------------------------------------------------------
 
 # The kit's cell layouts are merged into the routed DEF. The register files
@@ -237,29 +237,58 @@ endef
 $(eval $(call gds_stage,lane,$(LANE_TOP),$(LANE_MACRO_LEFS),,$(GDS_ALLOW_EMPTY)))
 $(eval $(call gds_stage,top,$(TOP_TOP),$(TOP_MACRO_LEFS),$(BUILD)/lane/final.gds,$(GDS_ALLOW_EMPTY)|d2d_phy))
 
-# One session per corner, so that each view keeps its own delays.
-$(BUILD)/lane/.hash/views: $(BUILD)/lane/final.odb FORCE
-	$(call update_hash,$@,$(BUILD)/lane/final.def $(BUILD)/lane/final.spef $(FLOW_DIR)/views.tcl \
-	    $(FLOW_COMMON) $(LANE_SDC),$(lane_settings))
+# ----------------------------------------------------------------------------
+# Abstract and timing views from the routed database
+# ----------------------------------------------------------------------------
 
-routed_views_env = $(lane_env) FLOW_INPUT=$(BUILD)/lane/final.def FLOW_SPEF=$(BUILD)/lane/final.spef \
-                   FLOW_VIEWS=$(LANE_HANDOFF) SGE_VIEWS=1
+# One session per corner, so that each view keeps its own delays. The top's
+# sign-off also reads a typical view of the lane.
+VIEW_CORNERS_lane := SS TT FF
+VIEW_CORNERS_top  := SS FF
 
-$(LANE_HANDOFF)/$(LANE_TOP).lef: $(BUILD)/lane/.hash/views
-	@echo "lane: routed views"
-	@cd $(FLOW_ROOT) && $(routed_views_env) FLOW_CORNER=SS \
-	    $(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_SS.log)
-	@cd $(FLOW_ROOT) && $(routed_views_env) FLOW_CORNER=TT \
-	    $(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_TT.log)
-	@cd $(FLOW_ROOT) && $(routed_views_env) FLOW_CORNER=FF \
-	    $(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/lane/logs/views_FF.log)
+# Edge at the clock ports, as port and ps, by corner. The top's leaf buffers
+# reach the lane's clock pin with a 26 ps edge at SS (run T9). With an ideal
+# edge the view's insertion came out 20 ps short of the lane's in flat timing,
+# and the top's tree, balanced to the view, left the lanes late (run T11). The
+# transition adds no delay of a driver.
+VIEW_CLOCK_EDGES_lane_SS := core_clk 26
+VIEW_CLOCK_EDGES_lane_TT := core_clk 18
+VIEW_CLOCK_EDGES_lane_FF := core_clk 13
 
-$(foreach corner,SS TT FF,$(LANE_HANDOFF)/$(LANE_TOP)_$(corner).lib): $(LANE_HANDOFF)/$(LANE_TOP).lef
+# The die's clock grid sets the edge at the top's clock ports. The block has
+# no figure for it, so the top's views take an ideal edge unless these name
+# ports and edges in the lane's form.
+VIEW_CLOCK_EDGES_top_SS  ?=
+VIEW_CLOCK_EDGES_top_FF  ?=
 
-lane-views: $(LANE_HANDOFF)/$(LANE_TOP).lef
+view_edges    = $(foreach corner,$(VIEW_CORNERS_$(1)),VIEW_CLOCK_EDGES_$(corner)='$(VIEW_CLOCK_EDGES_$(1)_$(corner))')
+view_settings = $(foreach corner,$(VIEW_CORNERS_$(1)),| $(corner) $(or $(VIEW_CLOCK_EDGES_$(1)_$(corner)),ideal))
 
-# Routed lane with its GDS, views and picture
+# $(1) level, $(2) top module
+define views_stage
+$(BUILD)/$(1)/.hash/views: $(BUILD)/$(1)/final.odb FORCE
+	$$(call update_hash,$$@,$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef $(FLOW_DIR)/views.tcl \
+	    $(FLOW_COMMON) $$($(1)_sdc) $$(MACRO_VIEWS_$(1)),$$($(1)_settings) $$(call view_settings,$(1)))
+
+$(BUILD)/$(1)/$(2).lef: $(BUILD)/$(1)/.hash/views
+	@echo "$(1): routed views"
+	@cd $(FLOW_ROOT) && for corner in $(VIEW_CORNERS_$(1)); do \
+	    $$($(1)_env) FLOW_INPUT=$(BUILD)/$(1)/final.def FLOW_SPEF=$(BUILD)/$(1)/final.spef \
+	    FLOW_VIEWS=$(BUILD)/$(1) SGE_VIEWS=1 FLOW_CORNER=$$$$corner $$(call view_edges,$(1)) \
+	    $$(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/$(1)/logs/views_$$$$corner.log); \
+	done
+
+$(foreach corner,$(VIEW_CORNERS_$(1)),$(BUILD)/$(1)/$(2)_$(corner).lib): $(BUILD)/$(1)/$(2).lef
+
+$(1)-views: $(BUILD)/$(1)/$(2).lef
+endef
+
+$(eval $(call views_stage,lane,$(LANE_TOP)))
+$(eval $(call views_stage,top,$(TOP_TOP)))
+
+# Routed level with its GDS, views and picture
 lane-handoff: lane-gds lane-views lane-final-image
+top-handoff: top-gds top-views top-final-image
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -296,7 +325,7 @@ $(eval $(call image_stage,top,final,top-final-image))
 # cells and stitched chains, which the floorplan check and equivalence read.
 flow-ci: lane-place
 
-.PHONY: FORCE flow-ci lane-gds lane-views lane-handoff lane-final-image \
+.PHONY: FORCE flow-ci lane-gds lane-views lane-handoff top-views top-handoff lane-final-image \
         $(foreach level,lane top,$(foreach s,synth floorplan swap pdn gplace stitch place image,$(level)-$(s))) \
         $(foreach level,lane top,$(foreach s,cts groute route final gds,$(level)-$(s))) top-eco top-feed top-final-image
 FORCE:
