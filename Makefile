@@ -13,6 +13,7 @@ include mk/scan.mk
 include mk/figures.mk
 include mk/flat.mk
 include mk/return.mk
+include mk/handoff.mk
 
 SIGNOFF       ?= signoff
 LEVELS        := sge_lane sge_top
@@ -56,43 +57,57 @@ ci-early: flow-ci top-synth
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each level's views go to build/handoff/LEVEL with a list of their hashes:
-# layout, netlist, parasitics and constraints, and for the lane its abstract
-# and one timing view per corner.
-HANDOFF_DIR   := build/handoff
-LANE_HANDOFF_FILES = build/lane/final.gds build/lane/sge_lane.lef build/lane/sge_lane_SS.lib \
-                     build/lane/sge_lane_TT.lib build/lane/sge_lane_FF.lib build/lane/final.v \
-                     build/lane/final.spef constraints/sge_lane.sdc constraints/sge_lane_shift.sdc
-TOP_HANDOFF_FILES  = build/top/final.gds build/top/final.v build/top/final.spef \
-                     constraints/sge_top.sdc constraints/sge_top_shift.sdc
+# Each level's views go to build/handoff/LEVEL as the flow wrote them, with a
+# manifest of their hashes, the run and the commit of the checkout, for
+# example make handoff LANE_RUN=L10 TOP_RUN=T18. The targets first bring
+# every stage up to date, so the files are those of the checkout. One
+# extraction serves both corners, so one SPEF stands for SS and FF.
+HANDOFF_DIR := build/handoff
+LANE_RUN    ?=
+TOP_RUN     ?=
 
-define collect_handoff
-@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-@for file in $(2); do cp $$file $(HANDOFF_DIR)/$(1)/ || exit 1; done
-@cd $(HANDOFF_DIR)/$(1) && sha256sum $(notdir $(2)) > MANIFEST.sha256
-@echo "$(1): views in $(HANDOFF_DIR)/$(1)" && cat $(HANDOFF_DIR)/$(1)/MANIFEST.sha256
-endef
+# kind:view:file
+LANE_HANDOFF_FILES := gds:-:build/lane/final.gds lef:-:build/lane/sge_lane.lef \
+                      liberty:SS:build/lane/sge_lane_SS.lib liberty:FF:build/lane/sge_lane_FF.lib \
+                      netlist:-:build/lane/final.v spef:SS:build/lane/final.spef spef:FF:build/lane/final.spef \
+                      sdc:func:constraints/sge_lane.sdc sdc:shift:constraints/sge_lane_shift.sdc
+TOP_HANDOFF_FILES  := gds:-:build/top/final.gds lef:-:build/top/sge_top.lef \
+                      liberty:SS:build/top/sge_top_SS.lib liberty:FF:build/top/sge_top_FF.lib \
+                      netlist:-:build/top/final.v spef:SS:build/top/final.spef spef:FF:build/top/final.spef \
+                      sdc:func:constraints/sge_top.sdc sdc:shift:constraints/sge_top_shift.sdc \
+                      bumps:-:build/top/floorplan/power_sources.toml
+
+# The top's stage records hold the hash of each lane view that the stage
+# read, and its hand-off fails unless they match the lane's hand-off. Flat
+# timing reads the lane's netlist and SPEF from the same paths.
+TOP_RECORDS        := build/top/.hash/final build/top/.hash/views build/top/.hash/gds
+
+handoff_copy = $(PYTHON) flow/handoff.py --root . --level $(1) --run '$(2)' --out $(HANDOFF_DIR)/$(1) \
+               $(addprefix --file ,$(3))
 
 .PHONY: handoff handoff-lane handoff-top
 handoff: handoff-lane handoff-top
 
 handoff-lane: lane-handoff
-	$(call collect_handoff,sge_lane,$(LANE_HANDOFF_FILES))
+	@$(call handoff_copy,sge_lane,$(LANE_RUN),$(LANE_HANDOFF_FILES))
 
-handoff-top: top-gds top-final-image
-	$(call collect_handoff,sge_top,$(TOP_HANDOFF_FILES))
+handoff-top: top-handoff handoff-lane
+	@$(call handoff_copy,sge_top,$(TOP_RUN),$(TOP_HANDOFF_FILES)) \
+	    --views $(HANDOFF_DIR)/sge_lane/MANIFEST.txt $(addprefix --built-with ,$(TOP_RECORDS))
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level is built from the sources, lane first, and signed off whole,
-# one level at a time because a run takes up to 36 GB. The project's own
-# scripts follow. Every step runs, and any failed step fails the target.
+# Every level is built from the sources, lane first, handed off and signed
+# off whole, one level at a time because a run takes up to 36 GB. The
+# project's own scripts follow. Every step runs, and any failed step fails
+# the target. The hand-off steps need the run names (LANE_RUN and TOP_RUN).
 SIGNOFF_JOBS  ?= 8
 OWN_CHECKS    := scan-lane scan-top four-state-netlist scan-fault four-state-fault \
                  flat-timing clock-tree flat-timing-fault clock-tree-fault \
-                 return-path return-path-fault figures-lane figures-top figures-fault
+                 return-path return-path-fault figures-lane figures-top figures-fault \
+                 handoff-fault
 SIGNOFF_STEPS := handoff-lane signoff-lane handoff-top signoff-top $(OWN_CHECKS)
 
 .PHONY: signoff signoff-lane signoff-top
@@ -142,6 +157,7 @@ help:
 	@echo "make top-place      top from synthesis to detailed placement"
 	@echo "make lane-handoff   lane routed, with GDS, views and picture"
 	@echo "make top-gds        top routed and streamed with the lanes' layouts"
-	@echo "make handoff        hand-off views of both levels in build/handoff"
+	@echo "make handoff        hand-off views of both levels in build/handoff, with"
+	@echo "                    LANE_RUN and TOP_RUN naming the runs"
 	@echo "make signoff        every level built and signed off, then the own checks"
 	@echo "make ci             what CI runs on every landing"
