@@ -107,7 +107,7 @@ SIGNOFF_JOBS  ?= 8
 OWN_CHECKS    := scan-lane scan-top four-state-netlist scan-fault four-state-fault \
                  flat-timing clock-tree flat-timing-fault clock-tree-fault \
                  return-path return-path-fault figures-lane figures-top figures-fault \
-                 handoff-fault
+                 handoff-fault phy-views phy-views-fault
 SIGNOFF_STEPS := handoff-lane signoff-lane handoff-top signoff-top $(OWN_CHECKS)
 
 .PHONY: signoff signoff-lane signoff-top

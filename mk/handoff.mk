@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk  Fault cases of the hand-off manifest
+# handoff.mk  PHY view check, and its faults and the manifest's
 # ============================================================================
 
 HANDOFF_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -8,14 +8,35 @@ PYTHON             ?= python3
 BUILD              ?= $(HANDOFF_ROOT)/build
 HANDOFF_CHECKS_DIR  = $(BUILD)/checks/handoff
 
-.PHONY: handoff-fault
+# ----------------------------------------------------------------------------
+# PHY views against the PHY team's figures
+# ----------------------------------------------------------------------------
+
+PHY_VIEW_LEF       ?= $(HANDOFF_ROOT)/views/d2d_phy.lef
+PHY_VIEW_SS        ?= $(HANDOFF_ROOT)/views/d2d_phy_ss.lib
+PHY_VIEW_TT        ?= $(HANDOFF_ROOT)/views/d2d_phy_tt.lib
+PHY_VIEW_FF        ?= $(HANDOFF_ROOT)/views/d2d_phy_ff.lib
+PHY_VIEW_FLOORPLAN ?= $(HANDOFF_ROOT)/flow/floorplan.toml
+PHY_VIEW_LIMITS    ?= $(HANDOFF_ROOT)/signoff/sge_top.limits.toml
+
+# $(1) LEF, $(2) slow view, $(3) fast view, $(4) floorplan settings, $(5) limits
+phy_views = $(PYTHON) $(HANDOFF_ROOT)/checks/phy_views.py --lef $(1) --lib-ss $(2) --lib-tt $(PHY_VIEW_TT) \
+            --lib-ff $(3) --floorplan $(4) --limits $(5)
+phy_views_given = $(call phy_views,$(PHY_VIEW_LEF),$(PHY_VIEW_SS),$(PHY_VIEW_FF),$(PHY_VIEW_FLOORPLAN),$(PHY_VIEW_LIMITS))
+
+.PHONY: phy-views phy-views-fault handoff-fault
+
+phy-views:
+	@mkdir -p $(HANDOFF_CHECKS_DIR)
+	@$(phy_views_given) > $(HANDOFF_CHECKS_DIR)/phy_views.txt 2>&1; status=$$?; \
+	cat $(HANDOFF_CHECKS_DIR)/phy_views.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Fault cases
 # ----------------------------------------------------------------------------
 
 # expect NAME WANT COMMAND..., where WANT is the check that must fail, or
-# 'error' for a copy that must stop, or 'pass' for a base case
+# 'error' for a reader or a copy that must stop, or 'pass' for a base case
 define handoff_expect
 expect() { \
   name=$$1; want=$$2; shift 2; log=$$dir/$$name.txt; \
@@ -35,6 +56,30 @@ planted() { \
 }; \
 failed=0
 endef
+
+# Each case edits one copy of the views or settings and runs the check on
+# it with the rest as given.
+phy-views-fault:
+	@rm -rf $(HANDOFF_CHECKS_DIR)/phy && mkdir -p $(HANDOFF_CHECKS_DIR)/phy
+	@$(handoff_expect); dir=$(HANDOFF_CHECKS_DIR)/phy; \
+	lef=$(PHY_VIEW_LEF); ss=$(PHY_VIEW_SS); ff=$(PHY_VIEW_FF); plan=$(PHY_VIEW_FLOORPLAN); limits=$(PHY_VIEW_LIMITS); \
+	expect base pass $(call phy_views,$$lef,$$ss,$$ff,$$plan,$$limits); \
+	\
+	sed 's/"300.0, 300.0", "300.0, 300.0"/"250.0, 250.0", "250.0, 250.0"/' $$ss > $$dir/setup.lib; \
+	planted $$ss $$dir/setup.lib setup_250 && expect setup_250 tx_setup $(call phy_views,$$lef,$$dir/setup.lib,$$ff,$$plan,$$limits); \
+	sed 's/"166.2, 166.2"/"400.0, 400.0"/' $$ff > $$dir/late.lib; \
+	planted $$ff $$dir/late.lib receive_late_ff && expect receive_late_ff rx_valid $(call phy_views,$$lef,$$ss,$$dir/late.lib,$$plan,$$limits); \
+	sed '/^  OBS/,/^  END/{/LAYER M7 ;/,+1d}' $$lef > $$dir/open.lef; \
+	planted $$lef $$dir/open.lef m7_open && expect m7_open blocked $(call phy_views,$$dir/open.lef,$$ss,$$ff,$$plan,$$limits); \
+	sed 's/^keepout_um *= *5.0/keepout_um        = 4.0/' $$plan > $$dir/keepout.toml; \
+	planted $$plan $$dir/keepout.toml keepout_4 && expect keepout_4 keepout $(call phy_views,$$lef,$$ss,$$ff,$$dir/keepout.toml,$$limits); \
+	sed 's/^bump_origin_um *= *\[22.5, 28.5\]/bump_origin_um    = [22.5, 18.5]/' $$plan > $$dir/bumps.toml; \
+	planted $$plan $$dir/bumps.toml bump_row_in_keepout && expect bump_row_in_keepout bumps $(call phy_views,$$lef,$$ss,$$ff,$$dir/bumps.toml,$$limits); \
+	sed 's/d2d_phy = 84.0/d2d_phy = 42.0/' $$limits > $$dir/limits.toml; \
+	planted $$limits $$dir/limits.toml current_half && expect current_half current $(call phy_views,$$lef,$$ss,$$ff,$$plan,$$dir/limits.toml); \
+	head -n 200 $$ss > $$dir/short.lib; \
+	expect truncated_lib error $(call phy_views,$$lef,$$dir/short.lib,$$ff,$$plan,$$limits); \
+	exit $$failed
 
 # The manifest's cases run on small files of their own: a lane hand-off, and
 # a top hand-off whose stage records name the lane's views.
