@@ -119,6 +119,19 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(FLAT_TIMING))
 clock-tree: $(FLAT_DIR)/clock_tree.txt
 	$(call flat_summary,clock $(CLOCK_TREE_OPTIONS),$^,$(FLAT_DIR)/clock_summary.txt)
 
+# Slack through each group of the lane's ports, in functional mode, the
+# figures that the lane's budgets are held to
+FLAT_PORT_GROUPS   := $(foreach corner,$(FLAT_CORNERS),port_groups_func_$(corner).txt)
+
+$(FLAT_DIR)/port_groups_%.txt: FORCE
+	$(call flat_session,$(FLAT_ROOT)/checks/flat_port_groups.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
+
+flat-port-groups: $(addprefix $(FLAT_DIR)/,$(FLAT_PORT_GROUPS))
+	@for report in $^; do \
+	    test -f $$report || { echo "$$report: no report, see its log"; exit 1; }; \
+	    echo "$$(basename $$report .txt)"; sed -n '/^== port groups/,/^== session/p' $$report | sed '1d;$$d'; \
+	done
+
 # Top wires estimated from the placed top, for a first flat run before the
 # top is routed (FLAT_TOP_NETLIST=build/top/place.v and this file as
 # FLAT_TOP_SPEF)
@@ -204,4 +217,4 @@ clock-tree-fault:
 
 FORCE:
 
-.PHONY: flat-timing clock-tree flat-estimate flat-timing-fault clock-tree-fault
+.PHONY: flat-timing clock-tree flat-port-groups flat-estimate flat-timing-fault clock-tree-fault
