@@ -24,24 +24,88 @@ own insertion delay.
 2. Budgets
 ==========
 
-The lane is constrained with the figures in the following table. The same share
-applies in functional mode (943 ps) and in shift mode (10 ns).
+The lane's functional and shift constraints set the figures of the next table
+for each port group, in the groups that the constraints name. Every data port
+is timed against the rising edge of ``core_clk``. The rules that set the
+figures are given in the table after it. The flat slack columns hold the worst
+slack through the group's pins over all eight lanes, with the top and the
+lanes linked flat on their extracted parasitics in functional mode: setup at
+SS and hold at FF.
 
 .. table:: Lane port budgets
 
-   ===========================  ==============  ==========  ===========
-   Figure                       Share           ``func``    ``shift``
-   ===========================  ==============  ==========  ===========
-   input delay, maximum         60% of period   565.8 ps    6000 ps
-   input delay, minimum                         0           0
-   output delay, maximum        60% of period   565.8 ps    6000 ps
-   output delay, minimum                        0           0
-   ===========================  ==============  ==========  ===========
+   ===============  ===============================  ===============  ======  ============  ==================  ========  ======  ======
+   Group            Ports (bits)                     Max delay, func  Min     Driver or     Clock edge          Rules     Flat    Flat
+                                                     / shift (ps)     (ps)    load                                        SS      FF
+   ===============  ===============================  ===============  ======  ============  ==================  ========  ======  ======
+   clock            ``core_clk`` (1)                 none             none    BUFx4         26 ps SS, 13 ps FF  B6
+                                                                                            in the views
+   control in       ``core_rst_n``,                  565.8 / 6000     0       BUFx4         ``core_clk`` rise,  B1 B2 B3
+                    ``cfg_issue_enable`` (2)                                                mean arrival        B5
+   index in         ``idx_desc_valid``,              565.8 / 6000     0       BUFx4         as above            B1 B2 B3
+                    ``idx_desc_base``, ``_size``,                                                               B5
+                    ``_count``, ``_dest``, ``_id``,
+                    ``idx_valid``, ``idx_data``
+                    (133)
+   index out        ``idx_word_credit``,             565.8 / 6000     0       10 fF         as above            B1 B2 B4
+                    ``idx_desc_credit`` (2)                                                                     B5
+   request in       ``req_credit`` (1)               565.8 / 6000     0       BUFx4         as above            B1 B2 B3
+                                                                                                                B5
+   request out      ``req_valid``, ``req_tag``,      565.8 / 6000     0       10 fF         as above            B1 B2 B4
+                    ``req_sector`` (43)                                                                         B5
+   return in        ``ret_valid``, ``ret_tag``,      565.8 / 6000     0       BUFx4         as above            B1 B2 B3
+                    ``ret_data``,                                                                               B5
+                    ``ret_retry_valid``,
+                    ``ret_retry_tag`` (272)
+   vector in        ``out_pull`` (1)                 565.8 / 6000     0       BUFx4         as above            B1 B2 B3
+                                                                                                                B5
+   vector out       ``out_avail``, ``out_beats``,    565.8 / 6000     0       10 fF         as above            B1 B2 B4
+                    ``out_valid``, ``out_data``,                                                                B5
+                    ``out_keep``, ``out_last``,
+                    ``out_dest``, ``out_id`` (314)
+   status out       ``stat_busy``,                   565.8 / 6000     0       10 fF         as above            B1 B2 B4
+                    ``stat_returned``,                                                                          B5
+                    ``stat_dropped``,
+                    ``stat_reread``,
+                    ``stat_retry`` (5)
+   scan in          ``scan_in`` (4)                  565.8 / 6000     0       BUFx4         as above            B1 B2 B3
+                                                                                                                B5
+   scan enable      ``scan_en`` (1)                  565.8 / none     0 /     BUFx4         as above            B3 B7
+                                                                      none
+   scan out         ``scan_out`` (4)                 565.8 / 6000     0       10 fF         as above            B1 B2 B4
+                                                                                                                B5
+   ===============  ===============================  ===============  ======  ============  ==================  ========  ======  ======
 
-Every input is driven by a BUFx4_ASAP7_75t_R, and every output drives 10 fF.
+BUFx4 stands for ``BUFx4_ASAP7_75t_R``. In all, 414 inputs carry a delay in
+functional mode and 413 in shift mode, 368 outputs carry a delay and a load in
+both, and all 415 input ports, the clock included, carry the driver.
 
-The lane keeps the remaining 40% (377.2 ps in ``func``) for its own part of each
-port path, from which setup uncertainty (28 ps) is also taken.
+The rules are listed below.
+
+.. table:: Rules of the budgets
+
+   =====  ==========================================================================  ==============
+   Rule   Statement                                                                   Reason
+   =====  ==========================================================================  ==============
+   B1     60% of the period lies outside the lane on every port path: 565.8 ps of     section 3
+          943 ps in ``func`` and 6000 ps of 10 ns in ``shift``
+   B2     minimum delay 0: data changes no earlier than the lane's mean clock         section 4
+          arrival, on either side of the boundary
+   B3     every input is driven by ``BUFx4_ASAP7_75t_R``, which stands for the top's  section 3
+          last repeater; the transition at the pin is the one that this cell gives
+          into the pin's load, with no separate input transition
+   B4     every output drives 10 fF, about 50 um of wire and one repeater's input,    section 3
+          so the top buffers each lane output within 50 um of the pin
+   B5     delays count from the rising edge of ``core_clk`` at the mean arrival of    section 1
+          the lane's registers, which becomes a reference pin once the tree is built
+   B6     the clock port is driven by ``BUFx4_ASAP7_75t_R`` at sign-off; the timing   views
+          views leave it undriven and take the edge that the top's leaf buffers
+          deliver, 26 ps at SS, 18 ps at TT and 13 ps at FF (run T9), because a
+          driver would count in every arc of the view
+   B7     the scan enable is held by case analysis, at 0 in ``func`` and 1 in         mode
+          ``shift``, so sign-off times none of its paths; the flow leaves it free
+          in ``func`` and bounds its paths at 10 ns, the shift period
+   =====  ==========================================================================  ==============
 
 3. Derivation
 =============
@@ -114,10 +178,31 @@ its output about 54 ps after its clock, which covers the 50 ps clock offset only
 narrowly, so the top adds hold delay where flat timing needs it. The lane's own
 port paths meet hold against a minimum delay of 0 at its own sign-off.
 
-5. Confirmation
+5. Sign-off configuration
+=========================
+
+The lane's sign-off configuration times its ports by one entry that covers
+every port. It requires the minimum input and output delays to be at most
+0% and the maximum delays at least 60% of the period of the delay's clock,
+counted from the mean arrival, a ``BUFx4_ASAP7_75t_R`` driver on every input,
+the clock included, and 10 fF on every output. Its clock entries give ``core_clk`` 943 ps in ``func`` and every
+clock 10 ns in ``shift``, with 8 ps of hold and 28 ps of setup uncertainty.
+
+The constraints were read by the timer in both modes on a stand-in netlist
+with the lane's ports, and written back. They give the figures of the
+table in section 2: every delay at exactly the configuration's bounds (0 and
+60%), the driver on all 415 inputs, 10 fF on all 368 outputs, and the same
+periods and uncertainties. The configuration therefore times the lane's ports
+from these budgets. The one difference is ``scan_en`` in ``shift``, which has
+no input delay there because case analysis holds it at 1. Two settings of the
+constraints apply only to the flow and are not read by sign-off: the free scan
+enable (B7) and the undriven clock of the views (B6).
+
+6. Confirmation
 ===============
 
 The lane is signed off alone against these budgets. The top times each lane by
 its Liberty views, and flat timing across both levels, on the extracted
 parasitics of each, confirms that every port path meets setup and hold with the
-top's real launch and capture registers.
+top's real launch and capture registers. ``make flat-port-groups`` gives the
+worst slack through each group of section 2 from that flat timing.
