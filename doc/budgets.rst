@@ -38,7 +38,7 @@ SS and hold at FF.
    Group            Ports (bits)                     Max delay, func  Min     Driver or     Clock edge          Rules     Flat    Flat
                                                      / shift (ps)     (ps)    load                                        SS      FF
    ===============  ===============================  ===============  ======  ============  ==================  ========  ======  ======
-   clock            ``core_clk`` (1)                 none             none    BUFx4         26 ps SS, 13 ps FF  B6
+   clock            ``core_clk`` (1)                 none             none    BUFx4         26 ps SS, 13 ps FF  B6        n/a     n/a
                                                                                             in the views
    control in       ``core_rst_n``,                  565.8 / 6000     0       BUFx4         ``core_clk`` rise,  B1 B2 B3
                     ``cfg_issue_enable`` (2)                                                mean arrival        B5
