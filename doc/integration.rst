@@ -143,15 +143,16 @@ for the edge at the clock pin that it was written with. The die's grid edge is
 not known to the block, so the engine's views are written with an ideal edge.
 Once the die gives the grid's edges, the views are written again with them
 set in ``VIEW_CLOCK_EDGES_top_SS`` and ``VIEW_CLOCK_EDGES_top_FF``. The next
-table holds the clock figures of the build.
+table holds the clock figures of the build. The sinks and the skew are
+measured at SS, where the window is set.
 
 .. table:: Clock figures of the build
 
    ============================================  ================  ================
    Figure                                        SS                FF
    ============================================  ================  ================
-   core sinks, earliest and latest arrival
-   skew across both levels, with derates
+   core sinks, earliest and latest arrival                         not measured
+   skew across both levels, with derates                           not measured
    ``core_clk`` insertion in the engine's view
    ``lite_clk`` insertion in the engine's view
    ============================================  ================  ================
