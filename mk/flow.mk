@@ -184,7 +184,7 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
 MACRO_VIEWS_lane = $(LANE_MACRO_LEFS) $(LANE_MACRO_LIBS)
-MACRO_VIEWS_top  = $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_LIBS_FAST)
+MACRO_VIEWS_top  = $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
 
 STAGES := swap:scan_swap.tcl:floorplan pdn:pdn.tcl:swap gplace:place_global.tcl:pdn \
           stitch:scan_stitch.tcl:gplace place:place_detail.tcl:stitch
@@ -261,6 +261,10 @@ VIEW_CLOCK_EDGES_lane_FF := core_clk 13
 VIEW_CLOCK_EDGES_top_SS  ?=
 VIEW_CLOCK_EDGES_top_FF  ?=
 
+# The views stage also records the fast macro views, which its FF session
+# reads, so that the top's hand-off can check the lane's fast view too.
+VIEW_FAST_LIBS_top := $(TOP_MACRO_LIBS_FAST)
+
 view_edges    = $(foreach corner,$(VIEW_CORNERS_$(1)),VIEW_CLOCK_EDGES_$(corner)='$(VIEW_CLOCK_EDGES_$(1)_$(corner))')
 view_settings = $(foreach corner,$(VIEW_CORNERS_$(1)),| $(corner) $(or $(VIEW_CLOCK_EDGES_$(1)_$(corner)),ideal))
 
@@ -268,7 +272,7 @@ view_settings = $(foreach corner,$(VIEW_CORNERS_$(1)),| $(corner) $(or $(VIEW_CL
 define views_stage
 $(BUILD)/$(1)/.hash/views: $(BUILD)/$(1)/final.odb FORCE
 	$$(call update_hash,$$@,$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef $(FLOW_DIR)/views.tcl \
-	    $(FLOW_COMMON) $$($(1)_sdc) $$(MACRO_VIEWS_$(1)),$$($(1)_settings) $$(call view_settings,$(1)))
+	    $(FLOW_COMMON) $$($(1)_sdc) $$(MACRO_VIEWS_$(1)) $$(VIEW_FAST_LIBS_$(1)),$$($(1)_settings) $$(call view_settings,$(1)))
 
 $(BUILD)/$(1)/$(2).lef: $(BUILD)/$(1)/.hash/views
 	@echo "$(1): routed views"
