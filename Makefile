@@ -62,12 +62,14 @@ ci-early: flow-ci top-synth
 
 # Each level's views go to build/handoff/LEVEL as the flow wrote them, with a
 # manifest of their hashes, the run and the commit of the checkout, for
-# example make handoff LANE_RUN=L10 TOP_RUN=T18. The targets first bring
+# example make handoff LANE_RUN=L11 TOP_RUN=T18 (by default the commit names
+# the runs). The targets first bring
 # every stage up to date, so the files are those of the checkout. One
 # extraction serves both corners, so one SPEF stands for SS and FF.
 HANDOFF_DIR := build/handoff
-LANE_RUN    ?=
-TOP_RUN     ?=
+CHECKOUT    := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+LANE_RUN    ?= lane-$(CHECKOUT)
+TOP_RUN     ?= top-$(CHECKOUT)
 
 # kind:view:file
 LANE_HANDOFF_FILES := gds:-:build/lane/final.gds lef:-:build/lane/sge_lane.lef \
@@ -105,7 +107,7 @@ handoff-top: top-handoff handoff-lane
 # Every level is built from the sources, lane first, handed off and signed
 # off whole, one level at a time because a run takes up to 36 GB. The
 # project's own scripts follow. Every step runs, and any failed step fails
-# the target. The hand-off steps need the run names (LANE_RUN and TOP_RUN).
+# the target.
 SIGNOFF_JOBS  ?= 8
 OWN_CHECKS    := scan-lane scan-top four-state-netlist scan-fault four-state-fault \
                  flat-timing clock-tree flat-timing-fault clock-tree-fault \
