@@ -76,7 +76,10 @@ if {$level eq "top"} {
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
     define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [list $lane_master]
+    add_pdn_stripe  -grid lanes -layer M7 -width $m7_width \
+        -spacing [expr {$lane_m7_pitch / 2 - $m7_width}] -pitch $lane_m7_pitch -offset 0.272
     add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid lanes -layers {M7 M8}
 }
 
 pdngen

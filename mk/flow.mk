@@ -161,7 +161,7 @@ lane_sdc = $(LANE_SDC)
 top_sdc  = $(TOP_SDC)
 
 $(eval $(call floorplan_stage,lane,$(LANE_TOP),$(LANE_MACRO_LEFS),))
-$(eval $(call floorplan_stage,top,$(TOP_TOP),$(TOP_MACRO_LEFS),--sources $(BUILD)/top/floorplan/power_sources.toml))
+$(eval $(call floorplan_stage,top,$(TOP_TOP),$(TOP_MACRO_LEFS),--sources $(BUILD)/top/floorplan/power_sources.toml --sources-edge $(BUILD)/top/floorplan/power_sources_edge.toml))
 
 # ----------------------------------------------------------------------------
 # Router stages after the floorplan
@@ -315,3 +315,19 @@ lane-query top-query: %-query:
 	@cd $(FLOW_ROOT) && $($*_env) FLOW_CORNERS="$(TIMING_CORNERS)" FLOW_INPUT=$(BUILD)/$*/$(STAGE).odb \
 	    $(call run_router,$(abspath $(QUERY)),$(abspath $(QUERY_LOG)))
 	@echo "$*: $(QUERY) on $(STAGE), log in $(QUERY_LOG)"
+
+# ----------------------------------------------------------------------------
+# Drop of the top's grid before placement
+# ----------------------------------------------------------------------------
+
+$(BUILD)/top/.hash/grid_drop: $(BUILD)/top/pdn.odb FORCE
+	$(call update_hash,$@,$(BUILD)/top/pdn.def $(BUILD)/top/floorplan/power_sources.toml \
+	    $(FLOW_DIR)/grid_drop.tcl $(FLOW_COMMON) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS),$(top_settings))
+
+$(BUILD)/top/grid_drop/drop.txt: $(BUILD)/top/.hash/grid_drop
+	@echo "top: drop of the grid"
+	@cd $(FLOW_ROOT) && $(top_env) FLOW_INPUT=$(BUILD)/top/pdn.def \
+	    GRID_SOURCES=$(BUILD)/top/floorplan/power_sources.toml GRID_OUT=$(BUILD)/top/grid_drop \
+	    $(call run_views,$(FLOW_DIR)/grid_drop.tcl,$(BUILD)/top/logs/grid_drop.log)
+
+top-grid-drop: $(BUILD)/top/grid_drop/drop.txt
