@@ -17,7 +17,10 @@ BOUNDARIES      = ["top to lane", "lane to top"]
 PHY_CHECKS      = ["transmit", "receive"]
 CORNER_CHECKS   = {("SS", "setup"), ("FF", "hold")}
 TIMING_SECTIONS = {"groups", "phy", "session", "end"} | {f"boundary {direction}" for direction in BOUNDARIES}
-CLOCK_SECTIONS  = {"groups", "sinks", "side", "session", "end"}
+CLOCK_SECTIONS  = {"groups", "global", "bound", "paths setup", "paths hold", "session", "end"}
+CLOCK_CORNERS   = ["SS", "FF"]
+GLOBAL_CORNER   = "SS"
+CHECKS          = ["setup", "hold"]
 MODES           = {"func", "shift"}
 
 NUMBER          = r"-?\d+(?:\.\d+)?"
@@ -240,9 +243,45 @@ def timing_line(report, elapsed, memory):
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# A path row holds the largest skew of one kind of path and the launch and
+# capture clock pins behind it, or "none" where no such path exists. Every
+# row but no_gates, which repeats the clock's own row without the clock
+# gates' enable paths, counts toward the worst.
+def read_paths(path, sections, check, expected):
+    rows = {}
+    worst = None
+    for entry in section(path, sections, f"paths {check}"):
+        key = entry[1].split()[0]
+        if key == "worst":
+            found = match(path, entry, rf"worst\s+({NUMBER})\s+(\S+)")
+            worst = (float(found.group(1)), found.group(2))
+            continue
+        found = re.fullmatch(rf"(\S+)\s+none\s+(\d+|timer)", entry[1])
+        if found:
+            rows[found.group(1)] = None
+            continue
+        found = match(path, entry, rf"(\S+)\s+({NUMBER})\s+(\d+|timer)\s+(\S+)\s+(\S+)")
+        rows[found.group(1)] = (float(found.group(2)), found.group(3), found.group(4), found.group(5))
+    for name in expected:
+        if name not in rows:
+            raise ReportError(f"{path}: no {name} row under paths {check}")
+    if worst is None:
+        raise ReportError(f"{path}: no worst line under paths {check}")
+    for name in (expected[0], "no_gates"):
+        if rows[name] is None:
+            raise ReportError(f"{path}: the timer gave no {check} skew on the {name} row")
+    judged = {name: row for name, row in rows.items() if name != "no_gates" and row is not None}
+    largest = max(abs(row[0]) for row in judged.values())
+    named = judged.get(worst[1])
+    if named is None or abs(named[0] - worst[0]) > 0.05 or abs(abs(worst[0]) - largest) > 0.05:
+        raise ReportError(f"{path}: the worst {check} line does not match its rows")
+    return {"rows": rows, "worst": (named[0], worst[1]) + named[2:]}
+
+
 def read_clock(path):
     sections = read_sections(path, CLOCK_SECTIONS)
-    keys = header(path, sections, ["design", "corner", "spef", "annotation", "check", "clock", "derates", "window"])
+    keys = header(path, sections, ["design", "corner", "spef", "annotation", "check", "clock", "side", "window",
+                                   "insertion"])
     found = re.fullmatch(rf"({NUMBER}) ({NUMBER})", keys["window"][0])
     if not found:
         raise ReportError(f"{path}: cannot read the window '{keys['window'][0]}'")
@@ -250,89 +289,144 @@ def read_clock(path):
         "design": keys["design"][0],
         "corner": keys["corner"][0],
         "clock": keys["clock"][0],
+        "side": keys["side"][0],
         "top_spef": top_parasitics(keys),
         "window": (float(found.group(1)), float(found.group(2))),
-        "groups": {},
+        "phy": keys["insertion"][0] != "none",
     }
     report["unannotated"], report["partial"] = annotation(path, keys)
+    if report["corner"] not in CLOCK_CORNERS:
+        raise ReportError(f"{path}: corner {report['corner']} is no session of the check")
+    for line in keys["insertion"]:
+        if line != "none" and not re.fullmatch(rf"\S+\s+early ({NUMBER})\s+late ({NUMBER})", line):
+            raise ReportError(f"{path}: cannot read the insertion '{line}'")
 
+    expected = [report["clock"], "no_gates"]
+    if report["phy"]:
+        expected.append("phy")
+    if report["side"] != "none":
+        expected += [f"{report['clock']}>{report['side']}", f"{report['side']}>{report['clock']}"]
+    report["paths"] = {check: read_paths(path, sections, check, expected) for check in CHECKS}
+
+    if report["corner"] == GLOBAL_CORNER:
+        read_arrivals(path, sections, report)
+    return report, session(path, sections)
+
+
+# Groups, global skew and the old bound, at the slow corner only
+def read_arrivals(path, sections, report):
     rows = section(path, sections, "groups")
     if not rows:
         raise ReportError(f"{path}: empty group table")
     match(path, rows[0], r"group\s+sinks\s+min\s+mean\s+max\s+early\s+late\s+outside")
+    groups = {}
     for entry in rows[1:]:
         found = match(path, entry, rf"(\S+)\s+(\d+)" + rf"\s+({NUMBER})" * 5 + r"\s+(\d+)")
-        report["groups"][found.group(1)] = [int(found.group(2))] + [float(found.group(i)) for i in range(3, 8)] + [int(found.group(8))]
+        groups[found.group(1)] = int(found.group(2))
 
     patterns = {
-        "sinks":    r"sinks\s+(\d+)",
-        "nominal":  rf"nominal\s+min ({NUMBER})\s+mean ({NUMBER})\s+max ({NUMBER})",
+        "sinks":   r"sinks\s+(\d+)",
+        "nominal": rf"nominal\s+min ({NUMBER})\s+mean ({NUMBER})\s+max ({NUMBER})",
+        "first":   rf"first\s+({NUMBER})\s+(\S+)",
+        "last":    rf"last\s+({NUMBER})\s+(\S+)",
+        "skew":    rf"skew\s+({NUMBER})",
+        "outside": r"outside\s+(\d+)",
+    }
+    figures = read_keyed(path, section(path, sections, "global"), patterns, "global")
+    report["sinks"] = int(figures["sinks"][0])
+    report["nominal"] = [float(value) for value in figures["nominal"]]
+    report["first"] = (float(figures["first"][0]), figures["first"][1])
+    report["last"] = (float(figures["last"][0]), figures["last"][1])
+    report["global"] = float(figures["skew"][0])
+    report["outside"] = int(figures["outside"][0])
+    if not report["sinks"]:
+        raise ReportError(f"{path}: {report['clock']} has no sinks")
+    if report["sinks"] != sum(groups.values()):
+        raise ReportError(f"{path}: the group rows do not add up to the sinks")
+    if abs(report["last"][0] - report["first"][0] - report["global"]) > 0.15:
+        raise ReportError(f"{path}: the global skew is not the last arrival less the first")
+
+    patterns = {
+        "derates":  rf"derates\s+early ({NUMBER})\s+late ({NUMBER})",
         "earliest": rf"earliest\s+({NUMBER})\s+\S+",
         "latest":   rf"latest\s+({NUMBER})\s+\S+",
-        "skew":     rf"skew\s+({NUMBER})",
-        "outside":  r"outside\s+(\d+)",
+        "bound":    rf"bound\s+({NUMBER})",
     }
-    for entry in section(path, sections, "sinks"):
+    figures = read_keyed(path, section(path, sections, "bound"), patterns, "bound")
+    report["bound"] = float(figures["bound"][0])
+
+
+def read_keyed(path, lines, patterns, name):
+    figures = {}
+    for entry in lines:
         key = entry[1].split()[0]
         if key not in patterns:
             unread(path, entry)
-        report[key] = [float(value) for value in match(path, entry, patterns[key]).groups()]
+        figures[key] = match(path, entry, patterns[key]).groups()
     for key in patterns:
-        if key not in report:
-            raise ReportError(f"{path}: no '{key}' line under sinks")
-    if report["sinks"][0] == 0:
-        raise ReportError(f"{path}: {report['clock']} has no sinks")
-    if report["sinks"][0] != sum(row[0] for row in report["groups"].values()):
-        raise ReportError(f"{path}: the group rows do not add up to the sinks")
-
-    side = {}
-    side_patterns = {
-        "clock":     r"clock\s+(\S+)",
-        "registers": r"registers\s+(\d+)",
-        "nominal":   rf"nominal\s+min ({NUMBER})\s+mean ({NUMBER})\s+max ({NUMBER})",
-        "offset":    rf"offset\s+min ({NUMBER})\s+max ({NUMBER})",
-        "skew":      rf"skew\s+({NUMBER})",
-    }
-    for entry in section(path, sections, "side"):
-        key = entry[1].split()[0]
-        if key not in side_patterns:
-            unread(path, entry)
-        side[key] = match(path, entry, side_patterns[key]).groups()
-    if "clock" not in side:
-        raise ReportError(f"{path}: no clock line under side")
-    if side["clock"][0] != "none":
-        if "registers" not in side:
-            raise ReportError(f"{path}: no registers line under side")
-        if int(side["registers"][0]) and not all(key in side for key in ("nominal", "offset", "skew")):
-            raise ReportError(f"{path}: the side clock lacks its figures")
-    report["side"] = side
-    return report, session(path, sections)
+        if key not in figures:
+            raise ReportError(f"{path}: no '{key}' line under {name}")
+    return figures
 
 
-def judge_clock(report, skew_limit, window):
+# One report of each corner, of one design and clock
+def pair_clock(reports):
+    by_corner = {}
+    for path, report, figures in reports:
+        if report["corner"] in by_corner:
+            raise ReportError(f"{path}: a second {report['corner']} report")
+        by_corner[report["corner"]] = (path, report, figures)
+    for corner in CLOCK_CORNERS:
+        if corner not in by_corner:
+            raise ReportError(f"no {corner} report among {', '.join(str(path) for path, _, _ in reports)}")
+    designs = {(report["design"], report["clock"]) for _, report, _ in by_corner.values()}
+    if len(designs) != 1:
+        raise ReportError(f"the reports are of several designs or clocks: {sorted(designs)}")
+    return {corner: by_corner[corner][1] for corner in CLOCK_CORNERS}, \
+           {corner: by_corner[corner][2] for corner in CLOCK_CORNERS}
+
+
+def judge_clock(reports, skew_limit, window):
+    slow = reports[GLOBAL_CORNER]
     faults = []
-    if report["skew"][0] > skew_limit:
-        faults.append(f"skew with derates {report['skew'][0]:.1f} ps, over {skew_limit:.0f}")
-    if window and report["outside"][0]:
-        faults.append(f"{int(report['outside'][0])} sinks outside {window[0]:.0f} to {window[1]:.0f} ps")
-    faults.extend(parasitics_faults(report))
+    if slow["global"] > skew_limit:
+        faults.append(f"global skew {slow['global']:.1f} ps, over {skew_limit:.0f}: "
+                      f"{slow['first'][1]} at {slow['first'][0]:.1f}, {slow['last'][1]} at {slow['last'][0]:.1f}")
+    for corner in CLOCK_CORNERS:
+        for check in CHECKS:
+            skew, row, launch, capture = reports[corner]["paths"][check]["worst"]
+            if abs(skew) > skew_limit:
+                faults.append(f"path skew {skew:.1f} ps at {corner} {check} ({row}), over {skew_limit:.0f}: "
+                              f"{launch} -> {capture}")
+    if window and slow["outside"]:
+        faults.append(f"{slow['outside']} sinks outside {window[0]:.0f} to {window[1]:.0f} ps")
+    for corner in CLOCK_CORNERS:
+        faults.extend(f"{corner}: {fault}" for fault in parasitics_faults(reports[corner]))
     return faults
 
 
-def clock_line(report, elapsed, memory, window):
-    low, mean, high = report["nominal"]
-    words = [f"{report['design']}  {report['clock']} {report['corner']}",
-             f"sinks {int(report['sinks'][0])}",
-             f"nominal {low:.1f} / {mean:.1f} / {high:.1f}",
-             f"skew {report['skew'][0]:.1f}",
-             f"outside {int(report['outside'][0])}" if window else "window not judged"]
-    side = report["side"]
-    if side["clock"][0] != "none":
-        words.append(f"{side['clock'][0]} registers {side['registers'][0]}")
-        if "offset" in side:
-            words.append(f"offset {float(side['offset'][0]):.1f} to {float(side['offset'][1]):.1f}")
-    words.append(f"{elapsed:.0f} s {memory} MB")
-    return "  ".join(words)
+def clock_lines(reports, figures, window):
+    slow = reports[GLOBAL_CORNER]
+    worst = max(((corner, check) for corner in CLOCK_CORNERS for check in CHECKS),
+                key=lambda key: abs(reports[key[0]]["paths"][key[1]]["worst"][0]))
+    path_skew = reports[worst[0]]["paths"][worst[1]]["worst"][0]
+    low, mean, high = slow["nominal"]
+    lines = ["  ".join([f"{slow['design']}  {slow['clock']}",
+                        f"global {slow['global']:.1f}",
+                        f"path {abs(path_skew):.1f} ({worst[0]} {worst[1]})",
+                        f"bound {slow['bound']:.1f} (not the skew)",
+                        f"outside {slow['outside']}" if window else "window not judged",
+                        f"sinks {slow['sinks']}"])]
+    lines.append(f"nominal    {low:.1f} / {mean:.1f} / {high:.1f} ps at {GLOBAL_CORNER}, no derates")
+    for corner in CLOCK_CORNERS:
+        for check in CHECKS:
+            paths = reports[corner]["paths"][check]
+            skew, row, launch, capture = paths["worst"]
+            lines.append(f"{corner} {check:<5}   {skew:7.1f}  {row:<18} {launch} -> {capture}"
+                         f"  ({slow['clock']} without gate enables {paths['rows']['no_gates'][0]:.1f})")
+    lines.append("sessions   " + ", ".join(f"{corner} {figures[corner][0]:.0f} s {figures[corner][1]} MB"
+                                          for corner in CLOCK_CORNERS))
+    return lines
 
 
 # ----------------------------------------------------------------------------
@@ -343,33 +437,59 @@ def main():
     parser = argparse.ArgumentParser(description="Summarize flat timing or clock tree reports")
     parser.add_argument("kind", choices=["timing", "clock"])
     parser.add_argument("reports", nargs="+", type=Path)
-    parser.add_argument("--skew-limit", type=float, help="largest skew with derates, ps (clock)")
+    parser.add_argument("--skew-limit", type=float, help="largest global and path skew, ps (clock)")
     parser.add_argument("--no-window", action="store_true", help="leave the arrival window unjudged (clock)")
     args = parser.parse_args()
     if args.kind == "clock" and args.skew_limit is None:
         parser.error("a clock summary needs --skew-limit")
 
+    if args.kind == "clock":
+        return clock_main(args)
+
     failed = False
     for path in args.reports:
         try:
-            if args.kind == "timing":
-                report, (elapsed, memory) = read_timing(path)
-                faults = judge_timing(report)
-                line = timing_line(report, elapsed, memory)
-            else:
-                report, (elapsed, memory) = read_clock(path)
-                window = None if args.no_window else report["window"]
-                faults = judge_clock(report, args.skew_limit, window)
-                line = clock_line(report, elapsed, memory, window)
+            report, (elapsed, memory) = read_timing(path)
         except ReportError as error:
             print(f"error: {error}")
             failed = True
             continue
-        print(f"{'FAIL' if faults else 'PASS'}  {line}")
+        faults = judge_timing(report)
+        print(f"{'FAIL' if faults else 'PASS'}  {timing_line(report, elapsed, memory)}")
         for fault in faults:
             print(f"      {fault}")
         failed = failed or bool(faults)
     return 1 if failed else 0
+
+
+# The corners' reports are judged together, so one that cannot be read fails
+# the whole check.
+def clock_main(args):
+    reports = []
+    failed = False
+    for path in args.reports:
+        try:
+            report, figures = read_clock(path)
+        except ReportError as error:
+            print(f"error: {error}")
+            failed = True
+            continue
+        reports.append((path, report, figures))
+    if failed:
+        return 1
+    try:
+        reports, figures = pair_clock(reports)
+    except ReportError as error:
+        print(f"error: {error}")
+        return 1
+
+    window = None if args.no_window else reports[GLOBAL_CORNER]["window"]
+    faults = judge_clock(reports, args.skew_limit, window)
+    lines = clock_lines(reports, figures, window)
+    print(f"{'FAIL' if faults else 'PASS'}  {lines[0]}")
+    for line in lines[1:] + faults:
+        print(f"      {line}")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":

@@ -52,12 +52,14 @@ flat_netlists       = $(FLAT_LANE_NETLIST)
 flat_sdc            = $(FLAT_ROOT)/constraints/sge_lane$(if $(filter shift,$(1)),_shift).sdc
 flat_macro_libs     = $(REGFILE_LIBS)
 flat_side_clock     =
+flat_phy_clock      =
 else
 flat_design         = sge_top
 flat_netlists       = $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST)
 flat_sdc            = $(FLAT_ROOT)/constraints/sge_top$(if $(filter shift,$(1)),_shift).sdc
 flat_macro_libs     = $(REGFILE_LIBS) $(PHY_LIB_$(1))
 flat_side_clock     = lite_clk
+flat_phy_clock      = d2d_phy/clk
 endif
 
 # ----------------------------------------------------------------------------
@@ -65,7 +67,7 @@ endif
 # ----------------------------------------------------------------------------
 
 # Window of every sink's arrival at the slow corner, PHY flops included, and
-# the largest skew with derates
+# the largest global skew and path skew
 CLOCK_NAME         ?= core_clk
 CLOCK_WINDOW       ?= 550 600
 CLOCK_SKEW_LIMIT   ?= 100
@@ -83,7 +85,7 @@ flat_env            = PLATFORM_DIR=$(PLATFORM_DIR) VT_FLAVOURS='$(VT_FLAVOURS)' 
                       FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_LANE_SPEF=$(call flat_lane_spef,$(2)) \
                       FLAT_MACRO_LIBS='$(call flat_macro_libs,$(2))' FLAT_REPORT=$(3) \
                       CLOCK_TREE_CLOCK=$(CLOCK_NAME) CLOCK_TREE_SIDE_CLOCK=$(flat_side_clock) \
-                      CLOCK_TREE_WINDOW='$(CLOCK_WINDOW)'
+                      CLOCK_TREE_PHY_CLOCK=$(flat_phy_clock) CLOCK_TREE_WINDOW='$(CLOCK_WINDOW)'
 
 # $(1) script, $(2) mode, $(3) corner, $(4) report. A session that stops
 # writes no report, and the summary then fails on the missing file, so that
@@ -103,21 +105,23 @@ endef
 FLAT_MODES         := func shift
 FLAT_CORNERS       := SS FF
 FLAT_TIMING        := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),timing_$(mode)_$(corner).txt))
-CLOCK_TREE_OPTIONS  = --skew-limit $(CLOCK_SKEW_LIMIT) $(if $(filter lane,$(FLAT_LEVEL)),--no-window)
+FLAT_CLOCK         := $(foreach corner,$(FLAT_CORNERS),clock_tree_$(corner).txt)
+clock_options       = --skew-limit $(1) $(if $(filter lane,$(FLAT_LEVEL)),--no-window)
+clock_reports       = $(addprefix $(1)/,$(FLAT_CLOCK))
 
 $(FLAT_DIR)/%.txt: THREADS = $(FLAT_THREADS)
 
 $(FLAT_DIR)/timing_%.txt: FORCE
 	$(call flat_session,$(FLAT_ROOT)/checks/flat_timing.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
 
-$(FLAT_DIR)/clock_tree.txt: FORCE
-	$(call flat_session,$(FLAT_ROOT)/checks/clock_tree.tcl,func,SS,$@)
+$(FLAT_DIR)/clock_tree_%.txt: FORCE
+	$(call flat_session,$(FLAT_ROOT)/checks/clock_tree.tcl,func,$*,$@)
 
 flat-timing: $(addprefix $(FLAT_DIR)/,$(FLAT_TIMING))
 	$(call flat_summary,timing,$^,$(FLAT_DIR)/timing_summary.txt)
 
-clock-tree: $(FLAT_DIR)/clock_tree.txt
-	$(call flat_summary,clock $(CLOCK_TREE_OPTIONS),$^,$(FLAT_DIR)/clock_summary.txt)
+clock-tree: $(call clock_reports,$(FLAT_DIR))
+	$(call flat_summary,clock $(call clock_options,$(CLOCK_SKEW_LIMIT)),$^,$(FLAT_DIR)/clock_summary.txt)
 
 # Top wires estimated from the placed top, for a first flat run before the
 # top is routed (FLAT_TOP_NETLIST=build/top/place.v and this file as
@@ -134,37 +138,45 @@ flat-estimate:
 # Fault cases
 # ----------------------------------------------------------------------------
 
-# Each case runs the functional slow-corner session on a planted fault:
+# Each case runs the functional sessions on a planted fault, those of timing
+# at the slow corner and those of the clock tree at both:
 #   clock_load     the lane's parasitics with FLAT_FAULT_LOAD_FF more at the
 #                  driver of one clock net, which the summary must fail on
 #                  slack or skew
 #   missing_spef   no lane parasitics, which must stop the session
 #   cut_clock      the level's clock port cut off from its tree (clock tree)
 #   missing_clock  a clock that the constraints lack (clock tree)
-# The session without a fault must pass first, or the cases show nothing.
-FLAT_FAULT_DIR      = $(FLAT_DIR)/faults
-FLAT_FAULT_LOAD_FF ?= 2000
-flat_make           = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-flat_cut_netlist    = $(if $(filter lane,$(FLAT_LEVEL)),FLAT_LANE_NETLIST,FLAT_TOP_NETLIST)
+#   tight_limit    the baseline's reports against a skew limit of
+#                  FLAT_FAULT_SKEW_LIMIT (clock tree)
+#   lost_section   the baseline's reports with the slow corner's hold paths
+#                  cut out (clock tree)
+# The sessions without a fault must pass first, or the cases show nothing.
+# Where the level misses the skew limit, give CLOCK_SKEW_LIMIT above its
+# figures on the command line, so that the cases can still be seen.
+FLAT_FAULT_DIR        = $(FLAT_DIR)/faults
+FLAT_FAULT_LOAD_FF   ?= 2000
+FLAT_FAULT_SKEW_LIMIT ?= 10
+flat_make             = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+flat_cut_netlist      = $(if $(filter lane,$(FLAT_LEVEL)),FLAT_LANE_NETLIST,FLAT_TOP_NETLIST)
 
-# $(1) case, $(2) summary kind and options, $(3) report, $(4) line the summary
-# must print, $(5) line the session log must hold, if any
+# $(1) case, $(2) summary kind and options, $(3) reports, $(4) line the
+# summary must print, $(5) line the first session's log must hold, if any
 define flat_expect
-$(FLAT_SUMMARY) $(2) $(3) > $(dir $(3))summary.txt 2>&1; code=$$?; \
-if [ $$code -eq 1 ] && grep -q '$(4)' $(dir $(3))summary.txt && \
-   { [ -z '$(5)' ] || grep -q '$(5)' $(basename $(3)).log; }; then \
-  echo "$(1): caught, $$(grep -m 1 -A 1 '$(4)' $(dir $(3))summary.txt | sed 's/^ *//' | paste -s -d ' ' | cut -c 1-160)"; \
-  [ -z '$(5)' ] || echo "    $$(grep -m 1 '$(5)' $(basename $(3)).log | cut -c 1-160)"; \
+$(FLAT_SUMMARY) $(2) $(3) > $(dir $(firstword $(3)))summary.txt 2>&1; code=$$?; \
+if [ $$code -eq 1 ] && grep -q '$(4)' $(dir $(firstword $(3)))summary.txt && \
+   { [ -z '$(5)' ] || grep -q '$(5)' $(basename $(firstword $(3))).log; }; then \
+  echo "$(1): caught, $$(grep -m 1 -A 1 '$(4)' $(dir $(firstword $(3)))summary.txt | sed 's/^ *//' | paste -s -d ' ' | cut -c 1-160)"; \
+  [ -z '$(5)' ] || echo "    $$(grep -m 1 '$(5)' $(basename $(firstword $(3))).log | cut -c 1-160)"; \
 else \
-  echo "$(1): NOT caught, exit $$code, see $(dir $(3))summary.txt"; failed=1; \
+  echo "$(1): NOT caught, exit $$code, see $(dir $(firstword $(3)))summary.txt"; failed=1; \
 fi
 endef
 
-# $(1) summary kind and options, $(2) report
+# $(1) summary kind and options, $(2) reports
 define flat_baseline
-$(FLAT_SUMMARY) $(1) $(2) > $(dir $(2))summary.txt 2>&1 || \
-  { cat $(dir $(2))summary.txt; echo "baseline: fails without a fault, so the cases show nothing"; exit 1; }; \
-echo "baseline: passes, $$(cut -c 7-120 $(dir $(2))summary.txt | head -n 1)"
+$(FLAT_SUMMARY) $(1) $(2) > $(dir $(firstword $(2)))summary.txt 2>&1 || \
+  { cat $(dir $(firstword $(2)))summary.txt; echo "baseline: fails without a fault, so the cases show nothing"; exit 1; }; \
+echo "baseline: passes, $$(cut -c 7-120 $(dir $(firstword $(2)))summary.txt | head -n 1)"
 endef
 
 flat-timing-fault:
@@ -182,24 +194,32 @@ flat-timing-fault:
 	$(call flat_expect,missing_spef,timing,$(FLAT_FAULT_DIR)/timing/missing_spef/timing_func_SS.txt,no report,lane parasitics: no file); \
 	exit $$failed
 
+clock-tree-fault: CLOCK_FAULT_DIR = $(FLAT_FAULT_DIR)/clock
+clock-tree-fault: CLOCK_OPTIONS = $(call clock_options,$(CLOCK_SKEW_LIMIT))
 clock-tree-fault:
-	@rm -rf $(FLAT_FAULT_DIR)/clock && mkdir -p $(FLAT_FAULT_DIR)/clock
-	@$(flat_make) FLAT_DIR=$(FLAT_FAULT_DIR)/clock/base $(FLAT_FAULT_DIR)/clock/base/clock_tree.txt
-	@$(call flat_baseline,clock $(CLOCK_TREE_OPTIONS),$(FLAT_FAULT_DIR)/clock/base/clock_tree.txt)
+	@rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
+	@$(flat_make) FLAT_DIR=$(CLOCK_FAULT_DIR)/base $(call clock_reports,$(CLOCK_FAULT_DIR)/base)
+	@$(call flat_baseline,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/base))
 	@$(PYTHON) $(FLAT_ROOT)/tests/faults/spef_clock_load.py --add-ff $(FLAT_FAULT_LOAD_FF) \
-	    $(call flat_lane_spef,SS) $(FLAT_FAULT_DIR)/clock/clock_load.spef
-	@$(flat_make) FLAT_DIR=$(FLAT_FAULT_DIR)/clock/clock_load FLAT_LANE_SPEF=$(FLAT_FAULT_DIR)/clock/clock_load.spef \
-	    $(FLAT_FAULT_DIR)/clock/clock_load/clock_tree.txt
-	@sed -f $(FLAT_ROOT)/tests/faults/netlist_cut_clock.sed $($(flat_cut_netlist)) > $(FLAT_FAULT_DIR)/clock/cut_clock.v
-	@! cmp -s $($(flat_cut_netlist)) $(FLAT_FAULT_DIR)/clock/cut_clock.v || { echo "cut_clock: the edit changed nothing"; exit 1; }
-	@$(flat_make) FLAT_DIR=$(FLAT_FAULT_DIR)/clock/cut_clock $(flat_cut_netlist)=$(FLAT_FAULT_DIR)/clock/cut_clock.v \
-	    $(FLAT_FAULT_DIR)/clock/cut_clock/clock_tree.txt
-	@$(flat_make) FLAT_DIR=$(FLAT_FAULT_DIR)/clock/missing_clock CLOCK_NAME=missing_clk \
-	    $(FLAT_FAULT_DIR)/clock/missing_clock/clock_tree.txt
+	    $(call flat_lane_spef,SS) $(CLOCK_FAULT_DIR)/clock_load.spef
+	@$(flat_make) FLAT_DIR=$(CLOCK_FAULT_DIR)/clock_load FLAT_LANE_SPEF=$(CLOCK_FAULT_DIR)/clock_load.spef \
+	    $(call clock_reports,$(CLOCK_FAULT_DIR)/clock_load)
+	@sed -f $(FLAT_ROOT)/tests/faults/netlist_cut_clock.sed $($(flat_cut_netlist)) > $(CLOCK_FAULT_DIR)/cut_clock.v
+	@! cmp -s $($(flat_cut_netlist)) $(CLOCK_FAULT_DIR)/cut_clock.v || { echo "cut_clock: the edit changed nothing"; exit 1; }
+	@$(flat_make) FLAT_DIR=$(CLOCK_FAULT_DIR)/cut_clock $(flat_cut_netlist)=$(CLOCK_FAULT_DIR)/cut_clock.v \
+	    $(call clock_reports,$(CLOCK_FAULT_DIR)/cut_clock)
+	@$(flat_make) FLAT_DIR=$(CLOCK_FAULT_DIR)/missing_clock CLOCK_NAME=missing_clk \
+	    $(call clock_reports,$(CLOCK_FAULT_DIR)/missing_clock)
+	@mkdir -p $(CLOCK_FAULT_DIR)/tight_limit $(CLOCK_FAULT_DIR)/lost_section
+	@cp $(call clock_reports,$(CLOCK_FAULT_DIR)/base) $(CLOCK_FAULT_DIR)/tight_limit
+	@cp $(call clock_reports,$(CLOCK_FAULT_DIR)/base) $(CLOCK_FAULT_DIR)/lost_section
+	@sed -i '/^== paths hold/,/^== session/{/^== session/!d}' $(CLOCK_FAULT_DIR)/lost_section/clock_tree_SS.txt
 	@failed=0; \
-	$(call flat_expect,clock_load,clock $(CLOCK_TREE_OPTIONS),$(FLAT_FAULT_DIR)/clock/clock_load/clock_tree.txt,skew with derates); \
-	$(call flat_expect,cut_clock,clock $(CLOCK_TREE_OPTIONS),$(FLAT_FAULT_DIR)/clock/cut_clock/clock_tree.txt,no report,reaches no register); \
-	$(call flat_expect,missing_clock,clock $(CLOCK_TREE_OPTIONS),$(FLAT_FAULT_DIR)/clock/missing_clock/clock_tree.txt,no report,no clock missing_clk); \
+	$(call flat_expect,clock_load,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/clock_load),global skew); \
+	$(call flat_expect,cut_clock,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/cut_clock),no report,reaches no register); \
+	$(call flat_expect,missing_clock,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/missing_clock),no report,no clock missing_clk); \
+	$(call flat_expect,tight_limit,clock $(call clock_options,$(FLAT_FAULT_SKEW_LIMIT)),$(call clock_reports,$(CLOCK_FAULT_DIR)/tight_limit),path skew); \
+	$(call flat_expect,lost_section,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/lost_section),no section); \
 	exit $$failed
 
 FORCE:
