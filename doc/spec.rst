@@ -366,11 +366,35 @@ The core clock runs down the spine as a trunk with taps at each pair of lanes, a
 the PHY and at the top's register clusters. The compute tiles are balanced to
 600 ps, so every core clock sink (flops, SRAM clock pins, and the PHY's internal
 flops at its clock pin plus 120 ps) is built to arrive between 550 and 600 ps at
-the slow corner. The 5% derates widen that 50 ps spread to about 100 ps, the
-skew limit across both levels, measured flat with derates. The lane's own tree
-is expected near 200 ps, and the top makes up the rest ahead of each lane pin.
-``lite_clk`` is balanced to the core tree at the registers that pass data
-between the two.
+the slow corner. The lane's own tree is expected near 200 ps, and the top makes
+up the rest ahead of each lane pin. ``lite_clk`` is balanced to the core tree at
+the registers that pass data between the two.
+
+Skew across both levels is measured flat, on the extracted parasitics of both
+levels, as the two figures in the next table.
+
+.. table:: Core clock skew across both levels
+
+   ===========  ==============================================================  ======
+   Figure       Definition                                                      Limit
+   ===========  ==============================================================  ======
+   Global skew  Spread of the nominal arrival at SS over every core clock       100 ps
+                sink, with no derate
+   Path skew    The timer's skew between the launch and capture clock pins of   100 ps
+                every timing path on ``core_clk``, and between ``core_clk``
+                and ``lite_clk``, at SS and FF, for setup and hold, in the
+                functional mode, with the 5% derates and with common path
+                pessimism removed
+   ===========  ==============================================================  ======
+
+The nominal arrival is the timer's late arrival with every derate set to 1. At
+the PHY's clock pin, the internal insertion that its view gives for the corner
+(120 ps at SS, 58.7 ps at FF) is added to the arrival, without a derate, before
+either figure is taken. Paths into the enables of clock gates are timing paths
+and count toward the path skew. The latest late arrival less the earliest early
+arrival over all sinks, with the 5% derates and no pessimism removed, is
+reported as well. It bounds the skew between any two sinks, but it is not the
+skew and has no limit of its own.
 
 The trees are built as follows. The lane's tree is held to 10 ps of skew and
 reaches about 212 ps. At the top, the tree builder balances the lanes' and the
