@@ -62,3 +62,42 @@ at +58.9 ps with no failing endpoint.
 Not checked in these runs: clock tree, routing, hold after the tree, IR drop
 and DRC. The worst hold slack, -6.9 ps with ideal clocks, is left to hold
 repair after the tree.
+
+4. Outline at 52% routed (L10, L11)
+===================================
+
+L9 routed at 50.2% in 193.428 x 72.36 um, and its picture showed the east
+fifth of the lane with no cells. The limits now hold the lane's die to
+13,520 um2, 52% over the 7,026 um2 of cells, taps and macros that L9 routed.
+The height stays, so that the top's stack of four lanes and its 6 um channels
+stay as they are, and the width shrinks in steps of 1.728 um, the common
+multiple of the site and the M4 to M7 track grid. The macro row, the pin edge
+and the mirrored placement are unchanged.
+
+L10 (186.624 um) routed at 51.6%, with 6,968 um2 of cells, taps and macros,
+so L11 takes one step more, to 184.896 um (13,379 um2). Hold and the tree were
+read after the clock tree stage, before routing, and again on the routed lane.
+
+.. table:: Lane outline, before and after
+
+   ==============================  ==========  ==========  ==========
+   Figure                          L9          L10         L11
+   ==============================  ==========  ==========  ==========
+   Die (um)                        193.4x72.4  186.6x72.4  184.9x72.4
+   Die area (um2)                  13,996      13,504      13,379
+   Utilization, routed             50.2%       51.6%       52.1%
+   Setup at SS after the tree      n/a         +38.4 ps    +28.0 ps
+   Hold at FF after the tree       n/a         +9.4 ps     +10.0 ps
+   Setup at SS, routed             +64.5 ps    +56.5 ps    +35.1 ps
+   Hold at FF, routed              +8.9 ps     +9.4 ps     +8.9 ps
+   Register clock at SS, routed    n/a         193.2-202.3 188.3-200.9
+   SLVT share                      3.1%        3.8%        3.7%
+   Router violations               0           0           0
+   ==============================  ==========  ==========  ==========
+
+L9's setup and hold are those of its sign-off run S6; the other figures are
+the flow's own reports. The lane's registers reach their clock 8.3 ps apart
+after the tree stage and 12.5 ps apart routed, against 10 ps that the tree is
+built to. Two clock gates of the return unit drive 256 and 320 registers
+through two and three buffer levels, so their own clock pins arrive about
+100 ps ahead of the registers (91.1 ps at the earliest in L11).
