@@ -19,6 +19,7 @@ SLVT_MAX_PCT       = 25.0
 UTILIZATION_PCT    = 52.0
 CHANNEL_MAX_UM     = 12.0
 PIN_DROP_MAX_PCT   = 2.0
+LANE_SUM_MAX_PCT   = 3.0
 SUPPLY_V           = 0.7
 LANE_MASTER        = "sge_lane"
 TOP_DESIGN         = "sge_top"
@@ -491,6 +492,36 @@ def run_pin_drop(args, report):
 
 
 # ----------------------------------------------------------------------------
+# Top's drop at each lane plus the lane's own
+# ----------------------------------------------------------------------------
+
+# A cross-check only: the top's 2% at the lanes' terminals and the lane's own
+# 1% stay limits of their own, judged by sign-off.
+def run_lane_sum(args, report):
+    design = read_placement(args.def_file)
+    lanes = sorted(n for n, entry in design.components.items() if entry[0] == args.lane_master)
+    if not lanes:
+        raise ParseError(f"{args.def_file}: no instance of {args.lane_master}")
+
+    rails = (("VDD", args.top_vdd_table, args.lane_vdd_table, lambda v: args.supply - v),
+             ("VSS", args.top_vss_table, args.lane_vss_table, lambda v: v))
+    for rail, top_table, lane_table, drop_of in rails:
+        own = max(drop_of(r[4]) for r in read_voltages(lane_table))
+        rows = read_voltages(top_table)
+        for lane in lanes:
+            chosen = [r for r in rows if plain(r[0]) == plain(lane) and r[1] == rail]
+            if not chosen:
+                report.line(False, f"lane-sum-{rail}",
+                            f"{plain(lane)}: no row of its {rail} terminal in {top_table}")
+                continue
+            top = max(drop_of(r[4]) for r in chosen)
+            total = 100 * (top + own) / args.supply
+            report.line(total <= args.limit_pct, f"lane-sum-{rail}",
+                        f"{plain(lane)}: {total:.2f} % = top {100 * top / args.supply:.2f} % at its "
+                        f"terminal + lane {100 * own / args.supply:.2f} % inside; limit {args.limit_pct:g} %")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -518,12 +549,22 @@ def main():
     drop.add_argument("--supply", type=float, default=SUPPLY_V)
     drop.add_argument("--limit-pct", type=float, default=PIN_DROP_MAX_PCT)
 
+    lane_sum = commands.add_parser("lane-sum")
+    lane_sum.add_argument("--def", dest="def_file", required=True)
+    lane_sum.add_argument("--lane-master", default="sge_lane")
+    lane_sum.add_argument("--top-vdd-table", required=True)
+    lane_sum.add_argument("--top-vss-table", required=True)
+    lane_sum.add_argument("--lane-vdd-table", required=True)
+    lane_sum.add_argument("--lane-vss-table", required=True)
+    lane_sum.add_argument("--supply", type=float, default=SUPPLY_V)
+    lane_sum.add_argument("--limit-pct", type=float, default=LANE_SUM_MAX_PCT)
+
     args = parser.parse_args()
     if args.command == "slvt" and args.level == "top" and not args.lane_def:
         parser.error("slvt --level top needs --lane-def")
 
     report = Report()
-    run = {"slvt": run_slvt, "area": run_area, "pin-drop": run_pin_drop}
+    run = {"slvt": run_slvt, "area": run_area, "pin-drop": run_pin_drop, "lane-sum": run_lane_sum}
     try:
         run[args.command](args, report)
     except (OSError, ParseError, layout.ParseError) as error:

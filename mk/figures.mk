@@ -47,6 +47,11 @@ figure_area_top     = $(figures) area --level top --lef $(figures_top_lefs) --de
 figure_pin_drop     = $(figures) pin-drop --instance '$(3)' --lef $(4) --def $(2) \
                       --vdd-table $(1)/VDD.voltage.csv --vss-table $(1)/VSS.voltage.csv
 
+# $(1) top's voltage tables, $(2) lane's, $(3) top's layout
+figure_lane_sum     = $(figures) lane-sum --def $(3) --top-vdd-table $(1)/VDD.voltage.csv \
+                      --top-vss-table $(1)/VSS.voltage.csv --lane-vdd-table $(2)/VDD.voltage.csv \
+                      --lane-vss-table $(2)/VSS.voltage.csv
+
 # $(1) record name, $(2) command. Every step runs, and the recipe fails at
 # its end if one of them failed.
 define figure_step
@@ -73,6 +78,7 @@ figures-top:
 	$(call figure_step,slvt_top,$(figure_slvt_top) $(FIGURES_TOP_DEF)) \
 	$(call figure_step,area_top,$(figure_area_top) $(FIGURES_TOP_DEF)) \
 	$(call figure_step,pin_drop_top,$(call figure_pin_drop,$(FIGURES_TOP_IR),$(FIGURES_TOP_DROP),$(FIGURES_TOP_PINS),$(FIGURES_PHY_LEF))) \
+	$(call figure_step,lane_sum,$(call figure_lane_sum,$(FIGURES_TOP_IR),$(FIGURES_LANE_IR),$(FIGURES_TOP_DROP))) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -84,6 +90,7 @@ figures-top:
 FIGURES_FAULT_DIR   = $(FIGURES_DIR)/faults
 FIGURES_FAULT_TOP  ?= $(BUILD)/top/place.def
 figure_drop_fault   = $(call figure_pin_drop,$$dir/ir,$(FIGURES_LANE_DROP),$(FIGURES_LANE_PINS),$(FIGURES_RAM_LEFS))
+figure_sum_fault    = $(call figure_lane_sum,$$dir/top_ir,$(FIGURES_LANE_IR),$(FIGURES_TOP_DROP))
 
 # expect NAME PATTERN COMMAND..., where PATTERN is a figure name, or
 # 'error' for a reader that must stop, or 'pass' for a base case
@@ -111,7 +118,8 @@ figures-fault:
 	@rm -rf $(FIGURES_FAULT_DIR) && mkdir -p $(FIGURES_FAULT_DIR)
 	@$(figures_expect); \
 	dir=$(FIGURES_FAULT_DIR); lane=$(FIGURES_LANE_DEF); top=$(FIGURES_FAULT_TOP); ir=$(FIGURES_LANE_IR); \
-	for input in $$lane $$top $(FIGURES_LANE_DROP) $$ir/VDD.voltage.csv $$ir/VSS.voltage.csv; do \
+	for input in $$lane $$top $(FIGURES_LANE_DROP) $$ir/VDD.voltage.csv $$ir/VSS.voltage.csv \
+	             $(FIGURES_TOP_DROP) $(FIGURES_TOP_IR)/VDD.voltage.csv $(FIGURES_TOP_IR)/VSS.voltage.csv; do \
 	  [ -f $$input ] || { echo "no input $$input, the fault cases were not run"; exit 1; }; \
 	done; \
 	\
@@ -149,5 +157,16 @@ figures-fault:
 	rm -f $$dir/ir/VDD.voltage.csv; \
 	expect drop_no_table error $(figure_drop_fault); \
 	rm -rf $$dir/ir; \
+	\
+	mkdir -p $$dir/top_ir; cp $(FIGURES_TOP_IR)/VDD.voltage.csv $(FIGURES_TOP_IR)/VSS.voltage.csv $$dir/top_ir/; \
+	expect sum_base pass $(figure_sum_fault); \
+	awk -F , -v OFS=, '$$1 ~ /g_lane.*3.*u_lane/ { $$6 = 0.679 } 1' \
+	    $(FIGURES_TOP_IR)/VDD.voltage.csv > $$dir/top_ir/VDD.voltage.csv; \
+	planted $(FIGURES_TOP_IR)/VDD.voltage.csv $$dir/top_ir/VDD.voltage.csv sum_3pct && expect sum_3pct lane-sum-VDD $(figure_sum_fault); \
+	awk -F , '$$1 !~ /g_lane.*3.*u_lane/' $(FIGURES_TOP_IR)/VDD.voltage.csv > $$dir/top_ir/VDD.voltage.csv; \
+	planted $(FIGURES_TOP_IR)/VDD.voltage.csv $$dir/top_ir/VDD.voltage.csv sum_no_rows && expect sum_no_rows lane-sum-VDD $(figure_sum_fault); \
+	rm -f $$dir/top_ir/VSS.voltage.csv; \
+	expect sum_no_table error $(figure_sum_fault); \
+	rm -rf $$dir/top_ir; \
 	\
 	exit $$failed
