@@ -410,12 +410,26 @@ less the lane's insertion.
 9. Power
 ========
 
-VDD and VSS bumps alternate on a 45 um grid outside the PHY footprint, and each
-bump is a source on M9. The top's mesh runs on M8 and M9 and reaches each lane's
-M6 power pins through M7. The PHY draws 120 mA from its M8 and M9 pins. The
-static drop limit of 3% is shared as 1% inside a lane and 2% in the top, and the
-PHY's pins are held to 2%. IR analysis counts 4 mW for each 128x64 macro and
-2 mW for each 64x64 macro.
+VDD and VSS bumps stand on a 45 um grid over the whole die, and each bump is a
+source on M9 at points along every M9 strap of its net under its 16 um pad.
+The nets alternate along rows and columns, and the east half of the grid
+mirrors the west half, so that a lane and its mirrored copy see the same
+bumps. The row at 28.5 um crosses the PHY, and its four sites there (two VDD,
+two VSS) land on the PHY's M9 supply pins. These sites are an assumption of
+the block, not a figure of the PHY team, and the integration notes state them.
+
+The top's mesh runs on M8 and M9, 1.6 um straps at a 5.625 um pitch for each
+net, and reaches each lane's M6 power pins through M7. Over the lanes, where
+the top routes no signal, M7 straps of 0.544 um stand at a 1.28 um pitch for
+each pair of nets, elsewhere at 10.8 um. The PHY draws 120 mA from its M8 and
+M9 pins.
+
+The static drop limit of 3% is shared as 1% inside a lane and 2% in the top,
+measured at the lanes' supply terminals and the top's own cells, and the PHY's
+pins are held to 2%. Each share is a limit of its own. The sum of the top's
+drop at a lane's terminals and the lane's own drop is reported per lane and
+rail as a cross-check against 3%. IR analysis counts 4 mW for each 128x64
+macro and 2 mW for each 64x64 macro.
 
 10. Sign-off levels
 ===================
