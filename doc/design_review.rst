@@ -13,7 +13,11 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each worked concrete cases
 through the plan and reported only faults they could show. A second reading of
 the plan and the requirements found cases S1 to S4. Each row gives the failing
-case, its severity, the fix, and the test or run that covers it.
+case, its severity, the fix, and the test or run that covers it. After the
+first full pass missed the drop at the PHY's supply pins and the skew across
+both levels, the clock and power section of the plan was changed, and a reader
+who had no part in the plan checked the change against the requirements.
+Rows R15 to R20 are the result.
 
 .. table:: Review findings
 
@@ -52,4 +56,22 @@ case, its severity, the fix, and the test or run that covers it.
                    flight, 0.44 sectors a cycle.                                    with their own completion, ``tdest`` and ``tid``.
    S4    medium    Broadcast lane scan inputs made the top's lane selection and     Four scan inputs a lane, 32 in all.                              ``make scan-top``: 32 lane chains and 3
                    arbitration untestable.                                                                                                           top chains shift their own data
+   R15   high      Fed from its edges alone, the PHY draws 120 mA over 180 x 60 um  Four bump sites over the PHY in the row at 28.5 um land on its   top's ir check at 2% on the PHY's
+                   carried 60 um in along M9 straps of one net at 28% density:      M9 supply pins, and the row north of its keep-out stays.         terminal; make top-grid-drop
+                   about 28 mV (4%), as the first full pass measured (4.10%).
+   R16   high      Latest late less earliest early arrival over 71,402 sinks read   Two figures: global skew (spread of nominal arrival at SS) and   make clock-tree and its fault cases
+                   111.3 ps although nominal arrivals spread 37.5 ps, because it    path skew (the timer's, with derates and pessimism removed).
+                   charged the shared trunk's derate to every pair.                 The old figure stays in the report as a bound.
+   R17   high      Two sinks at 600 and 550 ps that split at the root read 1.05 x   Sinks that exchange data share most of the trunk or sit close    path skew of make clock-tree at SS and FF,
+                   600 - 0.95 x 550 = 107.5 ps of path skew inside the window.      in the window. The check names the two clock pins behind the     setup and hold
+                                                                                    worst figure.
+   R18   high      The PHY's clock pin is built 120 ps early for its internal       The insertion that the PHY's view gives is added at its clock    make clock-tree lists the PHY's paths
+                   flops, so a skew taken at the pin reads at least 126 ps on       pin before either figure is taken. No PHY path is left out.
+                   every transmit path.
+   R19   medium    The requirements give no supply sites over the PHY.              The integration notes state the assumed sites, and the drop      integration notes; the top's drop with and
+                                                                                    with the PHY fed from its edges alone is reported beside the     without the sites
+                                                                                    signed-off figure.
+   R20   medium    A per-lane sum of the top's and the lane's drop against 3%       Each share stays a limit of its own and the sum is only a        top's ir check at every lane's terminal;
+                   would pass a broken 2% share at the top.                         cross-check. The bump pattern is chosen by the drop it gives at  per-lane sum of make figures-top
+                                                                                    each lane (the east half mirrors the west).
    ====  ========  ===============================================================  ===============================================================  ==========================================

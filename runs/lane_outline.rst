@@ -80,20 +80,20 @@ read after the clock tree stage, before routing, and again on the routed lane.
 
 .. table:: Lane outline, before and after
 
-   ==============================  ==========  ==========  ==========
-   Figure                          L9          L10         L11
-   ==============================  ==========  ==========  ==========
-   Die (um)                        193.4x72.4  186.6x72.4  184.9x72.4
-   Die area (um2)                  13,996      13,504      13,379
-   Utilization, routed             50.2%       51.6%       52.1%
-   Setup at SS after the tree      n/a         +38.4 ps    +28.0 ps
-   Hold at FF after the tree       n/a         +9.4 ps     +10.0 ps
-   Setup at SS, routed             +64.5 ps    +56.5 ps    +35.1 ps
-   Hold at FF, routed              +8.9 ps     +9.4 ps     +8.9 ps
-   Register clock at SS, routed    n/a         193.2-202.3 188.3-200.9
-   SLVT share                      3.1%        3.8%        3.7%
-   Router violations               0           0           0
-   ==============================  ==========  ==========  ==========
+   ==============================  ==============  ==============  ==============
+   Figure                          L9              L10             L11
+   ==============================  ==============  ==============  ==============
+   Die (um)                        193.4 x 72.4    186.6 x 72.4    184.9 x 72.4
+   Die area (um2)                  13,996          13,504          13,379
+   Utilization, routed             50.2%           51.6%           52.1%
+   Setup at SS after the tree      n/a             +38.4 ps        +28.0 ps
+   Hold at FF after the tree       n/a             +9.4 ps         +10.0 ps
+   Setup at SS, routed             +64.5 ps        +56.5 ps        +35.1 ps
+   Hold at FF, routed              +8.9 ps         +9.4 ps         +8.9 ps
+   Register clock at SS, routed    n/a             193.2 to 202.3  188.3 to 200.9
+   SLVT share                      3.1%            3.8%            3.7%
+   Router violations               0               0               0
+   ==============================  ==============  ==============  ==============
 
 L9's setup and hold are those of its sign-off run S6; the other figures are
 the flow's own reports. The lane's registers reach their clock 8.3 ps apart
