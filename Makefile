@@ -135,17 +135,21 @@ signoff-lane:
 # The sign-off reads the bump sources from a committed copy of what the
 # floorplan generates; a run on a stale copy would weigh bumps that the
 # layout does not have.
-TOP_BUMPS := $(BUILD)/top/floorplan/power_sources.toml
+TOP_BUMPS      := $(BUILD)/top/floorplan/power_sources.toml
+TOP_BUMPS_EDGE := $(BUILD)/top/floorplan/power_sources_edge.toml
 
 .PHONY: bumps bumps-check
 bumps: $(BUILD)/top/floorplan.odb
 	cp $(TOP_BUMPS) signoff/sge_top.bumps.toml
+	cp $(TOP_BUMPS_EDGE) signoff/sge_top.bumps_edge.toml
 
 bumps-check:
-	@test -f $(TOP_BUMPS) || { echo "no bump sources at $(TOP_BUMPS): build the top's floorplan first"; exit 1; }
-	@cmp -s $(TOP_BUMPS) signoff/sge_top.bumps.toml || \
-	    { echo "signoff/sge_top.bumps.toml differs from the floorplan's $(TOP_BUMPS): run make bumps"; exit 1; }
-	@echo "bump sources: signoff/sge_top.bumps.toml matches the floorplan"
+	@for pair in $(TOP_BUMPS):signoff/sge_top.bumps.toml $(TOP_BUMPS_EDGE):signoff/sge_top.bumps_edge.toml; do \
+	    built=$${pair%%:*}; kept=$${pair##*:}; \
+	    test -f $$built || { echo "no bump sources at $$built: build the top's floorplan first"; exit 1; }; \
+	    cmp -s $$built $$kept || { echo "$$kept differs from the floorplan's $$built: run make bumps"; exit 1; }; \
+	    echo "bump sources: $$kept matches the floorplan"; \
+	done
 
 signoff-top: bumps-check
 	$(SIGNOFF) run signoff/sge_top.toml -j $(SIGNOFF_JOBS) --record

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # The bump list is written by the floorplan step from the bump map, as the
-# power sources of VDD and VSS on M9.
-include  = ["signoff/sge_top.limits.toml", "signoff/sge_top.bumps.toml"]
+# power sources of VDD and VSS on M9. With -D bumps=bumps_edge the drop
+# analysis feeds the PHY from its edges alone, for comparison.
+include  = ["signoff/sge_top.limits.toml", "signoff/sge_top.$bumps.toml"]
 design   = "design.json"
 patience = 3
 
@@ -140,3 +141,10 @@ reason = "the re-request state never holds its unused fourth code"
 top      = "sge_tb"
 files    = ["tb/sge_phy_link_pkg.sv", "tb/sge_tb.sv", "tb/sge_gate_check.sv"]
 plusargs = ["+test=dense32"]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+[vars]
+bumps = "bumps"
