@@ -17,36 +17,39 @@ cells, taps and macros over the core.
 
 .. table:: Runs
 
-   =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
-   Run    Level   Commit    Stage reached       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area
-   =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
-   L1     lane    487d5ca   detailed placement  -97.3      -317      -6.9       0.0985    n/a    168.0 x 66.0 um, 60.6%
-   L2     lane    e6a4c60   detailed placement  +14.5      0         -6.9       0.0982    n/a    181.6 x 69.4 um, 52.9%
-   L3     lane    e6a4c60   detailed placement  -6.0       -225      -6.9       0.0996    n/a    193.4 x 72.4 um, 47.6%
-   L4     lane    22b27b7   detailed placement  +58.9      0         -6.9       0.0998    n/a    193.4 x 72.4 um, 47.4%
-   L5     lane    0ec6e24*  detailed placement  +29.3      0         -6.9       0.0993    n/a    193.4 x 72.4 um, 47.5%
-   L6     lane    56b3494   GDS, routed views   +68.3      0         +8.8 (FF)  0         0      193.4 x 72.4 um, 49.8%
-   T1     top     487d5ca   global placement    -1038      -375000   n/a        n/a       n/a    580.0 x 290.0 um, failed
-   T2     top     22b27b7   global placement    n/a        n/a       n/a        n/a       n/a    630.9 x 315.4 um, failed
-   T3     top     22b27b7   scan stitching      n/a        n/a       n/a        0.0997    n/a    630.9 x 315.4 um, failed
-   T4     top     22b27b7   detailed placement  -233.2     -1230     -5.5       0.0992    n/a    630.9 x 315.4 um, 66.2%
-   T5     top     0ec6e24*  detailed placement  +18.2      0         -5.6       0.0989    n/a    630.9 x 315.4 um, 66.2%
-   L7     lane    50eaa1e   GDS, routed views   +68.3      0         +8.8 (FF)  0         0      193.4 x 72.4 um, 49.8%
-   T6     top     8e9f0fb   global route        -163.2     n/a       n/a        18 edges  n/a    630.8 x 315.4 um, failed
-   T7     top     8e9f0fb*  detailed route      -77.0 GR   -157      +10.9      29 edges  182    630.8 x 315.4 um, failed
-   T8     top     e883248   GDS                 +9.0       0         +9.8 (FF)  n/a       0      630.8 x 315.4 um, 67.0%
-   T9     top     5ebe642*  GDS                 +4.2       0         +10.4 (FF) n/a       0      630.8 x 315.4 um, 67.0%
-   T10    top     5ebe642*  change stage, GDS   +21.0      0         +15.0 (FF) n/a       0      630.8 x 315.4 um, 67.0%
-   L8     lane    d3b353b   GDS, routed views   +57.7      0         +9.3 (FF)  322 edges 0      193.4 x 72.4 um, 50.2%
-   T11    top     d3b353b*  change stage, GDS   +36.7      0         +13.6 (FF) n/a       0      630.8 x 315.4 um, 67.0%
-   L9     lane    d3b353b   routed views        as L8      0         as L8      as L8     0      193.4 x 72.4 um, 50.2%
-   T12    top     d3b353b   change stage, GDS   +43.8      0         +14.9 (FF) 37 edges  0      630.8 x 315.4 um, 67.2%
-   T13    top     8dbaaa4   change stage, GDS   +43.8      0         +14.9 (FF) 37 edges  0      630.8 x 315.4 um, 67.2%
-   T16    top     b3f5d30   change stage, GDS   +15.5      0         +14.7 (FF) 35 edges  0      630.8 x 315.4 um, 67.2%
-   T17    top     9073b11   feed stage, GDS     +43.8      0         +14.9 (FF) 37 edges  0      630.8 x 315.4 um, 67.2%
-   =====  ======  ========  ==================  =========  ========  =========  ========  =====  ===========================
+   =====  ======  ========  ==================  =========  ========  ==========  =========  =====  ===========================
+   Run    Level   Commit    Stage reached       WNS (ps)   TNS (ps)  Hold (ps)   Overflow   DRC    Area
+   =====  ======  ========  ==================  =========  ========  ==========  =========  =====  ===========================
+   L1     lane    487d5ca   detailed placement  -97.3      -317      -6.9        0.0985     n/a    168.0 x 66.0 um, 60.6%
+   L2     lane    e6a4c60   detailed placement  +14.5      0         -6.9        0.0982     n/a    181.6 x 69.4 um, 52.9%
+   L3     lane    e6a4c60   detailed placement  -6.0       -225      -6.9        0.0996     n/a    193.4 x 72.4 um, 47.6%
+   L4     lane    22b27b7   detailed placement  +58.9      0         -6.9        0.0998     n/a    193.4 x 72.4 um, 47.4%
+   L5     lane    0ec6e24*  detailed placement  +29.3      0         -6.9        0.0993     n/a    193.4 x 72.4 um, 47.5%
+   L6     lane    56b3494   GDS, routed views   +68.3      0         +8.8 (FF)   0          0      193.4 x 72.4 um, 49.8%
+   T1     top     487d5ca   global placement    -1038      -375000   n/a         n/a        n/a    580.0 x 290.0 um, failed
+   T2     top     22b27b7   global placement    n/a        n/a       n/a         n/a        n/a    630.9 x 315.4 um, failed
+   T3     top     22b27b7   scan stitching      n/a        n/a       n/a         0.0997     n/a    630.9 x 315.4 um, failed
+   T4     top     22b27b7   detailed placement  -233.2     -1230     -5.5        0.0992     n/a    630.9 x 315.4 um, 66.2%
+   T5     top     0ec6e24*  detailed placement  +18.2      0         -5.6        0.0989     n/a    630.9 x 315.4 um, 66.2%
+   L7     lane    50eaa1e   GDS, routed views   +68.3      0         +8.8 (FF)   0          0      193.4 x 72.4 um, 49.8%
+   T6     top     8e9f0fb   global route        -163.2     n/a       n/a         18 edges   n/a    630.8 x 315.4 um, failed
+   T7     top     8e9f0fb*  detailed route      -77.0 GR   -157      +10.9       29 edges   182    630.8 x 315.4 um, failed
+   T8     top     e883248   GDS                 +9.0       0         +9.8 (FF)   n/a        0      630.8 x 315.4 um, 67.0%
+   T9     top     5ebe642*  GDS                 +4.2       0         +10.4 (FF)  n/a        0      630.8 x 315.4 um, 67.0%
+   T10    top     5ebe642*  change stage, GDS   +21.0      0         +15.0 (FF)  n/a        0      630.8 x 315.4 um, 67.0%
+   L8     lane    d3b353b   GDS, routed views   +57.7      0         +9.3 (FF)   322 edges  0      193.4 x 72.4 um, 50.2%
+   T11    top     d3b353b*  change stage, GDS   +36.7      0         +13.6 (FF)  n/a        0      630.8 x 315.4 um, 67.0%
+   L9     lane    d3b353b   routed views        as L8      0         as L8       as L8      0      193.4 x 72.4 um, 50.2%
+   T12    top     d3b353b   change stage, GDS   +43.8      0         +14.9 (FF)  37 edges   0      630.8 x 315.4 um, 67.2%
+   T13    top     8dbaaa4   change stage, GDS   +43.8      0         +14.9 (FF)  37 edges   0      630.8 x 315.4 um, 67.2%
+   T16    top     b3f5d30   change stage, GDS   +15.5      0         +14.7 (FF)  35 edges   0      630.8 x 315.4 um, 67.2%
+   T17    top     9073b11   feed stage, GDS     +43.8      0         +14.9 (FF)  37 edges   0      630.8 x 315.4 um, 67.2%
+   L10    lane    f8b0e7d*  GDS, routed views   +56.5      0         +9.4 (FF)   0          0      186.6 x 72.4 um, 51.6%
+   L11    lane    040c663   GDS, routed views   +35.1      0         +8.9 (FF)   0          0      184.9 x 72.4 um, 52.1%
+   T18    top     2488220   feed stage, GDS     +46.6      0         +14.7 (FF)  8 edges    0      630.8 x 315.4 um, 64.8%
+   =====  ======  ========  ==================  =========  ========  ==========  =========  =====  ===========================
 
-L6 to L9 and T8 to T17 give setup at SS and hold at FF after route on
+L6 to L11 and T8 to T18 give setup at SS and hold at FF after route on
 extracted parasitics, the top's with the lanes' timing views; GR marks a slack
 at global route, and an overflow given in edges counts those over the 75%
 capacity that global routing plans with, none being over full capacity. A
@@ -56,8 +59,14 @@ is L8's layout with views that take the top's 26 ps clock edge. T13 buffers
 every output port, T16 tried a branch of the top's tree for the lane pins
 (undone by 561e8a0), and T17 is T13's layout, component for component and
 wire for wire, with the PHY's supply pins fed by the feed stage; its flow
-is that of 561e8a0 too. The flat figures of T8 to T17, which link both
-levels, are in ``top_route.rst``. L6's
+is that of 561e8a0 too. L10 ran with a lane width of 186.624 um set in the
+floorplan settings and never committed, and L11 with the 184.896 um of
+040c663; L11 was built again at 2488220, byte for byte the same. T18 is the
+top on L11's views with the bumps over the PHY, the mirrored bump pattern
+and dense M7 over the lanes (Supply of the PHY at the top, section 5); its
+global route read -101.3 ps on a reset path to ``m_axis_tvalid`` before the
+change stage. The flat figures of T8 to T18, which link both levels, are in
+``top_route.rst`` and ``clock_skew.rst``. L6's
 global route had 341 edges over the 75% capacity it plans with (0.6% of the
 die) and none over full capacity. T4 ran with the chain-input change that
 e66239f commits, and L5 and T5 (commit marked with an asterisk) with all of
