@@ -1,0 +1,102 @@
+.. ============================================================================
+.. clock_skew.rst  Skew across both levels, runs T18 and L11
+.. ============================================================================
+
+====================================
+Skew across both levels (T18, L11)
+====================================
+
+1. Figures
+==========
+
+The skew of the core clock is now two figures, each at most 100 ps, taken flat
+on both levels' extracted parasitics (Sapajou-SGE specification, section 8).
+The global skew is the spread of the nominal arrival at SS over every core
+sink, and the path skew is the timer's skew between the launch and the capture
+clock pins of every timing path, at SS and FF, for setup and hold, with the 5%
+derates and with common path pessimism removed. The latest late less the
+earliest early arrival, which earlier runs reported as the skew (111.3 ps on
+T17), stays in the report as a bound. ``make clock-tree`` on T18 gives::
+
+   FAIL  sge_top  core_clk  global 31.1  path 127.6 (SS setup)  bound 104.1 (not the skew)  outside 0  sinks 71402
+         nominal    552.6 / 564.9 / 583.7 ps at SS, no derates
+         SS setup     127.6  core_clk           u_merger/write_pointer[0]$_DFFE_PP_/CLK -> u_merger/g_entry[0].u_entry_gate.u_cell/CLK  (core_clk without gate enables 61.3)
+         SS hold       95.1  core_clk           g_lane[7].u_lane/u_table/ret_accept$_SDFF_PP0_/CLK -> g_lane[7].u_lane/u_return/u_extract_gate.u_cell/CLK  (core_clk without gate enables -61.1)
+         FF setup     101.9  core_clk>lite_clk  g_lane[2].u_lane/stat_busy$_DFF_P_/CLK -> u_regs/local_rdata[10]$_SDFFE_PP0P_/CLK  (core_clk without gate enables 50.3)
+         FF hold     -104.3  lite_clk>core_clk  u_regs/stats_clear$_SDFF_PP0_/CLK -> u_stats/counter_piece[8][22]$_SDFF_PP0_/CLK  (core_clk without gate enables -51.0)
+
+Every sink lies in the 550 to 600 ps window, and the global skew passes. The
+path skew misses in three places, named below with their causes.
+
+.. table:: Worst path skew on T18 by kind of path (ps)
+
+   ======================================  =========  =========  =========  =========
+   Paths                                   SS setup   SS hold    FF setup   FF hold
+   ======================================  =========  =========  =========  =========
+   ``core_clk``, clock-gate enables        127.6      95.1       92.9       56.7
+   ``core_clk``, registers and memories    61.3       61.1       50.3       51.0
+   PHY (its insertion added)               102.3      60.9       48.0       40.9
+   ``core_clk`` to ``lite_clk``            70.1       93.6       101.9      16.6
+   ``lite_clk`` to ``core_clk``            84.7       69.4       18.6       104.3
+   ======================================  =========  =========  =========  =========
+
+2. Causes
+=========
+
+**Clock-gate enables.** The path skew of an enable path runs from a register
+at a leaf to the clock pin of a clock gate, which stands above its own
+registers in the tree. Gates that drive 256 to 512 registers reach them
+through two or three buffer levels, so their clock pins arrive 30 to 110 ps
+before the registers that drive their enables, and the derates on the
+unshared part come on top. The worst pair is the merger's write pointer and
+the clock pin of the gate of merger entry 0 (279 registers). In the lane the
+extraction gate drives 320 registers through three levels and the sector gate
+256 through two; in L11 the lane's gates reach their clock pins 91.1 ps
+before its registers at the earliest. The top's gates of that size are those
+of the PHY interface (receive 512, transmit 344), the unpacker's spine
+register (512), the merger's output (305) and entries (279 each), the
+distributor's beat registers (272) and the return select stage's hold and
+port registers (256 each). Every other gate drives 35 registers or fewer.
+The fix is at the tree's structure: each wide gated register split over
+several copies of its gate, so that each gate drives about 64 registers
+through one buffer level at most. That is an RTL change to the lane and the
+top, and was not made in this run.
+
+**PHY.** The PHY's clock pin takes its view's insertion (120 ps at SS) before
+the skew is taken. Its worst path is to the receive gate of the PHY
+interface (102.3 ps at SS setup), a gate enable of the kind above.
+
+**Between the core and the register clock.** ``core_clk`` and ``lite_clk``
+enter at ports of their own, so no part of their trees is shared and the
+derates act on both whole insertions (about 38 ps at FF). ``lite_clk`` is
+balanced to the core tree at SS by a chain of 13 buffers (423.5 ps), and a
+chain of that kind scales with the corner unlike the core tree's levels, so at
+FF the register block's clock stands apart from the lanes' and the statistics
+unit's, and the path skew reads 101.9 ps (setup) and 104.3 ps (hold). The fix
+is a register clock tree balanced at both corners, with the same buffer kinds
+and levels as the core tree.
+
+**The 16 ps of T17.** The 111.3 ps bound of T17 exceeded the derated window,
+1.05 x 596.0 - 0.95 x 558.5 = 95.2 ps, by 16 ps because the early and late
+arrivals at the top's gated registers differed by 18 to 19 ps before any
+derate (Top clock tree, routing and GDS, section 3). T18's bound reads
+104.1 ps for the same reason.
+
+3. Lane alone
+=============
+
+The same check on the lane alone (``make clock-tree FLAT_LEVEL=lane``, on L10)
+gave 12.8 ps of global skew and 115.2 ps of path skew at SS setup, from
+``u_table/ret_accept`` to the clock pin of ``u_return/u_extract_gate``, and
+27.7 ps without gate enables.
+
+4. What was not checked
+=======================
+
+The check ran on T18 with the flow's own extraction (``final.spef`` of each
+level), not on the sign-off run's parasitics. Its fault cases ran on the lane
+(``make clock-tree-fault FLAT_LEVEL=lane CLOCK_SKEW_LIMIT=150``) with the limit
+raised to 150 ps, because at 100 ps the base case already fails and the
+planted cases would show nothing. At the top the fault target fails for the
+same reason while the path skew stands above 100 ps. The split of the wide gates was
+not built in this run, so its effect on the figures is unmeasured here.
