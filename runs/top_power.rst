@@ -128,3 +128,52 @@ the distance from a lane's centre to the nearest bump of each net on the
 1.6 to about 1.8 um before the wide-metal spacing of 1.0 um is reached.
 Nothing of this was tried in a run. Both drops stay in ``signoff/pending``
 with S7's figures.
+
+5. Bumps over the PHY and dense M7 (T18)
+========================================
+
+The plan now takes the PHY's supply from bumps over its footprint as well as
+from the row north of its keep-out, and lets M7 be dense over the lanes,
+where the top routes no signal. Each path was worked out by hand first and
+then solved on the grid stage by ``make top-grid-drop``, which loads each
+lane with the 69.2 mW of its sign-off run S6 and the PHY with 84 mW, feeds
+the grid from the sign-off's bump list, and leaves out the top's own cells,
+which are not placed at that stage.
+
+- **PHY.** The bump row at 28.5 um crosses the PHY 1.5 um from the middle of
+  its M9 pins, where the analysis draws its current. Each of the four pads
+  over the PHY lands on three of its M9 pins of its own net. Six pins of each
+  net fed 1.5 and 2.5 um from their middles (0.23 Ohm each, 0.04 Ohm for the
+  six) carry 120 mA for about 4.7 mV, 0.7%, before the rest of the mesh
+  shares the load. The grid stage solved 0.64%.
+- **Lanes.** Each lane's current is drawn at the middle and both ends of
+  every M6 supply pin, 0.288 um wide (1.4 Ohm per um). With M7 at a 10.8 um
+  pitch, a pin's middle stood up to 5.4 um from an M7 strap of its net, a few
+  millivolts along the pin for 7 mA. M7 straps of 0.544 um now stand at a
+  1.28 um pitch for each pair of nets over the lanes, the densest the M7
+  rules allow, which brings every point within 0.6 um of a strap of its net.
+- **Bump pattern.** The grid holds 14 columns, so a pattern that only
+  alternates puts VSS where the mirrored east lanes have VDD in the west: the
+  east lanes read 2.75 to 3.13% on VDD and the west ones 1.55 to 1.68%. The
+  east half now mirrors the west, so every lane sees the same bumps as its
+  mirrored copy.
+
+.. table:: Drop solved on the grid stage before placement (worst terminal)
+
+   ================================  ============  ============  ============
+   Grid                              Lanes, VDD    Lanes, VSS    PHY, VDD
+   ================================  ============  ============  ============
+   Previous grid, trial              3.13%         2.61%         6.66%
+   Sites over the PHY, M7 at 2.176   1.56%         1.32%         0.64%
+   As above, M7 at 1.28              1.40%         1.14%         0.64%
+   As above, mirrored pattern        0.99%         1.14%         0.64%
+   T18                               1.01%         0.96%         0.64%
+   ================================  ============  ============  ============
+
+The first four rows were solved on a trial build with the 186.624 um lane of
+L10 (its top synthesis, floorplan and grid stages only); the previous grid's
+row has no feed stage, which S7 had (4.10% at the PHY). The same estimate
+read the lanes within 0.3% of S7 on VDD and up to 0.6% under it on VSS, where
+S7 also drew the top's own cells. The PHY on VSS reads as on VDD. T18 is the
+grid of the committed flow on L11. The sign-off run of T18 gives the figures
+that count.
