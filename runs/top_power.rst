@@ -173,7 +173,7 @@ which are not placed at that stage.
 The first four rows were solved on a trial build with the 186.624 um lane of
 L10 (its top synthesis, floorplan and grid stages only); the previous grid's
 row has no feed stage, which S7 had (4.10% at the PHY). The same estimate
-read the lanes within 0.3% of S7 on VDD and up to 0.6% under it on VSS, where
+read the lanes within 0.4% of S7 on VDD and up to 0.6% under it on VSS, where
 S7 also drew the top's own cells. The PHY on VSS reads as on VDD. T18 is the
 grid of the committed flow on L11. The sign-off run of T18 gives the figures
 that count.
