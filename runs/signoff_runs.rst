@@ -33,6 +33,8 @@ report; the whole list of items is in its ``report.json`` under
    S7     top    T17          204 min   SIGNOFF OPEN: 28 passed; open: ir (both
                                         drops, listed in signoff/pending)
    S6     lane   L9           47 min    SIGNOFF PASS, 27 checks passed
+   S8     lane   L11          43 min    SIGNOFF PASS, 28 checks passed (goals
+                                        included)
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -224,3 +226,19 @@ the first outline; the PHY's M8 pins were joined to nothing, and the bump row
 beside the PHY had been left out. Supply of the PHY at the top gives the causes, the
 feed stage that T17 adds on T13's routed layout, and what the PHY's own pins
 leave to the top. S7 is the whole run on T17.
+
+4. Lane at 52% (S8)
+===================
+
+S8 is the whole run on L11, the lane at 184.896 x 72.36 um, with the die
+area goal of the limits. It ended::
+
+   PASS  slack        36 of 36 items passed, 256 s
+   PASS  ir           2 of 2 items passed, 2556 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS sge_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its recorded figures include setup +40.1 ps and hold +8.7 ps, a die of
+13,379 um2 against the goal of 13,520 um2, 69.1 mW and 27,640 cells at
+synthesis. The top's flow and flat timing of T18 read the views that L11
+wrote, and the top's sign-off reads this run's report.
