@@ -7,6 +7,7 @@ import argparse
 import math
 import re
 import sys
+import importlib.util
 import tomllib
 from pathlib import Path
 
@@ -378,6 +379,14 @@ def check_abstract(report, macro, floorplan):
 
 # Grid sites whose pads lie over the PHY's footprint, each with the PHY's M9
 # pins of its own net whose whole width its pad covers
+def floorplan_bumps(floorplan):
+    script = Path(__file__).resolve().parent.parent / "flow" / "floorplan.py"
+    spec = importlib.util.spec_from_file_location("floorplan", script)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.bumps(floorplan)
+
+
 def check_bumps(report, macro, floorplan):
     top = floorplan["top"]
     power = top["power"]
@@ -389,16 +398,12 @@ def check_bumps(report, macro, floorplan):
     width, height = macro["size"]
     keepout = float(phy["keepout_um"])
 
-    sites = []
-    columns = int((phy_x + width - origin_x) // pitch) + 1
+    # The sites are those that the floorplan places, net and all, so that
+    # the check follows the bump pattern that sign-off is given.
+    sites = [(bx, by, net) for bx, by, net in floorplan_bumps(floorplan)
+             if phy_x <= bx - half_pad and bx + half_pad <= phy_x + width and
+             phy_y <= by - half_pad and by + half_pad <= phy_y + height]
     rows = int((phy_y + height - origin_y) // pitch) + 1
-    for i in range(columns):
-        for j in range(rows):
-            bx, by = origin_x + i * pitch, origin_y + j * pitch
-            inside = (phy_x <= bx - half_pad and bx + half_pad <= phy_x + width and
-                      phy_y <= by - half_pad and by + half_pad <= phy_y + height)
-            if inside:
-                sites.append((bx, by, "VDD" if (i + j) % 2 == 0 else "VSS"))
 
     lines = []
     landed = True

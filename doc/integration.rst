@@ -255,13 +255,16 @@ all 35 chains.
 8.1 Bumps and rails
 -------------------
 
-The engine has no supply pins. VDD and VSS bumps alternate on a 45 um grid
-from (22.5, 28.5) um, each with a 16 um pad, and each bump feeds the engine's
-M9 straps of its own net under its pad. The grid has 47 VDD and 47 VSS sites
-outside the PHY's footprint and the four over it of section 8.3. The
-engine's mesh runs on M8 and M9, in straps 1.6 um wide, VDD and VSS
-alternating at half of a 5.625 um pitch, with a VDD strap a quarter pitch
-(1.406 um) before each bump column. M7 straps over the lanes carry the mesh
+The engine has no supply pins. VDD and VSS bumps stand on a 45 um grid from
+(22.5, 28.5) um, each with a 16 um pad, and each bump feeds the engine's M9
+straps of its own net under its pad. The nets alternate along rows and
+columns, and the east half of the grid mirrors the west half, so that each
+lane sees the same bumps as its mirrored copy. The grid has 48 VDD and 46 VSS
+sites outside the PHY's footprint and the four over it of section 8.3, 50
+and 48 in all. The engine's mesh runs on M8 and M9, in straps 1.6 um wide, VDD
+and VSS alternating at half of a 5.625 um pitch, with a VDD strap a quarter
+pitch (1.406 um) before each bump column. Over the lanes, M7 straps of
+0.544 um stand at a 1.28 um pitch for each pair of nets and carry the mesh
 down to the lanes' own M6 supply pins. The hand-off lists every source point
 that the bumps give the engine's straps.
 
@@ -303,8 +306,8 @@ width of three M9 pins of its net.
    =====  ====================  ===========================================
    VSS    (247.5, 28.5)         17.873, 23.498, 29.123
    VDD    (292.5, 28.5)         60.061, 65.686, 71.311
-   VSS    (337.5, 28.5)         107.873, 113.498, 119.123
-   VDD    (382.5, 28.5)         150.061, 155.686, 161.311
+   VDD    (337.5, 28.5)         105.061, 110.686, 116.311
+   VSS    (382.5, 28.5)         152.873, 158.498, 164.123
    =====  ====================  ===========================================
 
 Without these bumps the PHY is fed from its north edge and its sides alone,
@@ -405,20 +408,20 @@ the views hold it and the value read back from the views by
 ``checks/phy_views.py`` (``make phy-views``, which fails on any figure that
 the views do not hold). The flat slack columns hold the worst slack of the
 flat timing across both levels in functional mode, which times setup at SS
-and hold at FF.
+and hold at FF (``make flat-timing`` on T18).
 
 .. table:: PHY team's figures against the views
 
    ========================  ======================================  ===================  ==========  ==========
    PHY team's figure         Where the views hold it                 Read back, SS / FF   Flat SS     Flat FF
    ========================  ======================================  ===================  ==========  ==========
-   transmit setup 300 ps     Liberty ``setup_rising`` on             300.0 / 300.0 ps                 not timed
+   transmit setup 300 ps     Liberty ``setup_rising`` on             300.0 / 300.0 ps     +124.0 ps   not timed
                              ``tx_valid``, ``tx_data``, related to
                              ``clk``
-   transmit hold 30 ps       Liberty ``hold_rising`` on              30.0 / 30.0 ps       not timed
+   transmit hold 30 ps       Liberty ``hold_rising`` on              30.0 / 30.0 ps       not timed   +88.8 ps
                              ``tx_valid``, ``tx_data``, related to
                              ``clk``
-   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps
+   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps     +138.0 ps   +44.5 ps
                              ``clk`` to ``rx_valid``, ``rx_sof``,
                              ``rx_data``
    insertion 120 ps          Liberty ``min_clock_tree_path`` and     120.0 / 58.7 ps      n/a         n/a
