@@ -90,7 +90,43 @@ gave 12.8 ps of global skew and 115.2 ps of path skew at SS setup, from
 ``u_table/ret_accept`` to the clock pin of ``u_return/u_extract_gate``, and
 27.7 ps without gate enables.
 
-4. What was not checked
+4. Trial: wide gates split by count
+===================================
+
+A trial build, on an RTL change that was not adopted, split the lane's sector
+and extraction registers and the return select stage's hold and port
+registers over several copies of their gates: four gates of 64 registers for
+each 256-bit register and one gate of 80 registers for each staging bank. The
+twelve bench runs passed on it, and the lane and the top were built through
+GDS as for L11 and T18 (0 router violations, setup +30.6 and +44.9 ps at SS,
+hold +9.7 and +12.5 ps at FF). ``make clock-tree`` on it gave:
+
+.. table:: Path skew at SS setup, T18 against the trial (ps)
+
+   ===============================================  ===========  ==========
+   Figure                                           T18          Trial
+   ===============================================  ===========  ==========
+   Global skew                                      31.1         25.7
+   Path skew, worst                                 127.6        118.5
+   Lane's extraction gate (lane alone, L10/trial)   115.2        118.5
+   Sector gates, worst enable path                  84.2         55 to 62
+   Return select hold and port gates                up to 123.2  65 to 89
+   Path skew without gate enables                   61.3         58.7
+   ===============================================  ===========  ==========
+
+The 64-register slices need one buffer level each and meet the limit. The
+extraction gates do not: each bank's 80 registers are spread over most of the
+lane's width (x from 13 to 144 um), data next to the banks and the row word
+copy next to the staging logic, so the tree still builds two or three levels
+below each gate. A split by location (the data registers apart from the row,
+word row and half-valid registers) would address that, and the top's other
+wide gates (PHY interface receive and transmit, the unpacker's spine register,
+the merger's output and entries, the distributor's beat registers), several
+over 100 ps in the trial, need the same. Some of the differences between the
+two builds are placement noise: the merger's entry gate read 127.6 ps in T18
+and 103.7 ps in the trial, with no change near it.
+
+5. What was not checked
 =======================
 
 The check ran on T18 with the flow's own extraction (``final.spef`` of each
@@ -98,5 +134,5 @@ level), not on the sign-off run's parasitics. Its fault cases ran on the lane
 (``make clock-tree-fault FLAT_LEVEL=lane CLOCK_SKEW_LIMIT=150``) with the limit
 raised to 150 ps, because at 100 ps the base case already fails and the
 planted cases would show nothing. At the top the fault target fails for the
-same reason while the path skew stands above 100 ps. The split of the wide gates was
-not built in this run, so its effect on the figures is unmeasured here.
+same reason while the path skew stands above 100 ps. The trial of section 4
+was not signed off, and its equivalence and scan were not run.
