@@ -143,18 +143,24 @@ for the edge at the clock pin that it was written with. The die's grid edge is
 not known to the block, so the engine's views are written with an ideal edge.
 Once the die gives the grid's edges, the views are written again with them
 set in ``VIEW_CLOCK_EDGES_top_SS`` and ``VIEW_CLOCK_EDGES_top_FF``. The next
-table holds the clock figures of the build. The sinks and the skew are
-measured at SS, where the window is set.
+table holds the clock figures of the build, from ``make clock-tree`` on T18
+and the views written from T18 (rising edge, the view's minimum and maximum
+clock tree path). The sinks and the global skew are measured at SS, where the
+window is set. The path skew misses its 100 ps (run record, Skew across both
+levels).
 
 .. table:: Clock figures of the build
 
    ============================================  ================  ================
    Figure                                        SS                FF
    ============================================  ================  ================
-   core sinks, earliest and latest arrival                         not measured
-   skew across both levels, with derates                           not measured
-   ``core_clk`` insertion in the engine's view
-   ``lite_clk`` insertion in the engine's view
+   core sinks, earliest and latest arrival       552.6, 583.7 ps   not measured
+   global skew, nominal arrival                  31.1 ps           not measured
+   path skew, with derates, worst                127.6 ps          104.3 ps
+   ``core_clk`` insertion in the engine's view   509.4 to 569.3    330.9 to 376.1
+                                                 ps                ps
+   ``lite_clk`` insertion in the engine's view   547.8 to 564.2    301.6 to 312.0
+                                                 ps                ps
    ============================================  ================  ================
 
 5. Resets
