@@ -101,3 +101,8 @@ after the tree stage and 12.5 ps apart routed, against 10 ps that the tree is
 built to. Two clock gates of the return unit drive 256 and 320 registers
 through two and three buffer levels, so their own clock pins arrive about
 100 ps ahead of the registers (91.1 ps at the earliest in L11).
+
+L11's picture (``lane_final.png``) still shows a corner without cells, now
+about 35 x 35 um in the north-east, away from the pin edge: the placer packs
+the logic to its density target of 0.60 toward the pins and the memories, and
+the outline is set by the routed area, not by that corner.
