@@ -103,6 +103,7 @@ through two and three buffer levels, so their own clock pins arrive about
 100 ps ahead of the registers (91.1 ps at the earliest in L11).
 
 L11's picture (``lane_final.png``) still shows a corner without cells, now
-about 35 x 35 um in the north-east, away from the pin edge: the placer packs
+about 30 um wide and 20 to 30 um tall in the north-east, away from the pin
+edge: the placer packs
 the logic to its density target of 0.60 toward the pins and the memories, and
 the outline is set by the routed area, not by that corner.
