@@ -245,14 +245,15 @@ chains. The chains are listed below.
    ==================  ======  ==========================  ===========================  ==========  ==============
    Chains              Count   Inputs                      Outputs                      Clock       Flops a chain
    ==================  ======  ==========================  ===========================  ==========  ==============
-   lane ``k``, 0 to 7  32      ``scan_lane_in[4k+3:4k]``   ``scan_lane_out[4k+3:4k]``   core_clk
-   top, core           1       ``scan_top_in[0]``          ``scan_top_out[0]``          core_clk
-   top, register       1       ``scan_top_in[1]``          ``scan_top_out[1]``          lite_clk
-   top, sideband       1       ``scan_top_in[2]``          ``scan_top_out[2]``          sb_clk
+   lane ``k``, 0 to 7  32      ``scan_lane_in[4k+3:4k]``   ``scan_lane_out[4k+3:4k]``   core_clk    1,863
+   top, core           1       ``scan_top_in[0]``          ``scan_top_out[0]``          core_clk    11,689
+   top, register       1       ``scan_top_in[1]``          ``scan_top_out[1]``          lite_clk    260
+   top, sideband       1       ``scan_top_in[2]``          ``scan_top_out[2]``          sb_clk      81
    ==================  ======  ==========================  ===========================  ==========  ==============
 
 Each lane has chains of its own, so the top's lane selection and arbitration
-can be tested with different data in each lane. ``scan_en`` is one pin for
+can be tested with different data in each lane. The chain lengths are those
+that ``make scan-top`` shifted through on T18 with L11. ``scan_en`` is one pin for
 all 35 chains.
 
 8. Supply
