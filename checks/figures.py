@@ -329,9 +329,13 @@ def run_area(args, report):
     if args.level == "lane":
         macro_area = sum(area_um2(b, dbu) for b in macros.values())
         figure = 100 * (cells + macro_area) / core_area
-        report.line(figure <= UTILIZATION_PCT, "utilization-lane",
-                    f"{figure:.1f} % of the core (cells and taps {cells:,.1f} um2, {len(macros)} macros "
-                    f"{macro_area:,.1f} um2, core {core_area:,.1f} um2), limit {UTILIZATION_PCT:.0f} %")
+        # The lane's outline is sized to the target, so it must read the
+        # target to the whole percent, not merely stay under it.
+        low, high = UTILIZATION_PCT - 0.5, UTILIZATION_PCT + 0.5
+        report.line(low <= figure < high, "utilization-lane",
+                    f"{figure:.2f} % of the core (cells and taps {cells:,.1f} um2, {len(macros)} macros "
+                    f"{macro_area:,.1f} um2, core {core_area:,.1f} um2), target {UTILIZATION_PCT:.0f} % "
+                    f"({low:g} to {high:g} %)")
         return
 
     # The top's own partition: the core less the lanes and the PHY keep-out

@@ -339,9 +339,11 @@ the north end under the stream pins. The register block and the bridge sit at
 the spine's west side by the middle channel.
 
 The first synthesis gave the sizes in the next table, from which the outline
-was set. The lane is placed near 47.5% so that the clock tree, hold buffers and
-repair bring the routed lane near 52%. With the spine, channels and margins
-fixed, a 2:1 top needs a lane width W = 4H - 96 um for a lane height H.
+was set and frozen with the RTL. The lane was then narrowed, at the same
+height, until the routed lane reached 52%: L11 routes 6,975 um2 of cells, taps
+and macros in 184.9 x 72.4 um. The top keeps its frozen outline, and the
+lanes stand against the spine, so the margins at the west and east edges
+grow to 14.8 um.
 
 .. table:: Floorplan from the first synthesis
 
@@ -350,14 +352,19 @@ fixed, a 2:1 top needs a lane width W = 4H - 96 um for a lane height H.
    ==========================  ===============  ==============================================
    Lane cells                  27,507           synthesis at 48 slots, 4,219 um2
    Lane macro area             1,639 um2        as planned
-   Lane core                   193.4 x 72.4 um  (placed cells and taps + macros) / 0.475
-   Top outline                 630.9 x 315.4    2 x 193.4 + 228 + 16 wide, 4 x 72.4 + 26 high
+   Lane core                   184.9 x 72.4 um  routed cells, taps and macros / 0.52
+   Top outline                 630.8 x 315.4    frozen: 2 x 193.4 + 228 + 16 wide at freeze,
+                                                4 x 72.4 + 26 high
    PHY                         180 x 60 um      at x 225.4, y 0, 24 um from each spine edge
    ==========================  ===============  ==============================================
 
 Utilization is the area of standard cells (taps included, fill and decap
 excluded) and macros over the core area, measured on the routed database. The
-target is 52% in each partition.
+target is 52% in each partition. The lane's outline is sized to it, so the
+routed lane must read 52% to the whole percent (51.5 to 52.5%). The top's
+outline is frozen and set by the lanes, the spine and the channels, so its
+own area (the core less the lanes and the PHY keep-out) must stay at or under
+52%.
 
 8. Clock tree
 =============

@@ -135,6 +135,9 @@ figures-fault:
 	awk '$$1 == "DIEAREA" { half = $$8 / 2 } $$1 == "ROW" && $$5 >= half { next } 1' $$lane > $$dir/rows.def; \
 	planted $$lane $$dir/rows.def area_half_rows && expect area_half_rows utilization-lane $(figure_area_lane) $$dir/rows.def; \
 	rm -f $$dir/rows.def; \
+	awk '$$1 == "DIEAREA" { high = $$8 } $$1 == "ROW" { print; $$2 = $$2 "_copy"; $$5 += high } 1' $$lane > $$dir/rows.def; \
+	planted $$lane $$dir/rows.def area_double_rows && expect area_double_rows utilization-lane $(figure_area_lane) $$dir/rows.def; \
+	rm -f $$dir/rows.def; \
 	head -c $$(( $$(stat -c %s $$lane) / 2 )) $$lane > $$dir/cut.def; \
 	expect area_cut_def error $(figure_area_lane) $$dir/cut.def; \
 	rm -f $$dir/cut.def; \
