@@ -343,7 +343,7 @@ was set and frozen with the RTL. The lane was then narrowed, at the same
 height, until the routed lane reached 52%: L11 routes 6,975 um2 of cells, taps
 and macros in 184.9 x 72.4 um. The top keeps its frozen outline, and the
 lanes stand against the spine, so the margins at the west and east edges
-grow to 14.8 um.
+grow to 16.5 and 16.4 um.
 
 .. table:: Floorplan from the first synthesis
 
