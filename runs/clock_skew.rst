@@ -126,7 +126,36 @@ over 100 ps in the trial, need the same. Some of the differences between the
 two builds are placement noise: the merger's entry gate read 127.6 ps in T18
 and 103.7 ps in the trial, with no change near it.
 
-5. What was not checked
+5. Trial: register clock chain in the tree's cells
+==================================================
+
+A second trial, a flow change not adopted in T18, built the chains that
+delay the roots of ``core_clk`` and ``lite_clk`` from ``BUFx4_ASAP7_75t_SL``
+in place of ``BUFx4_ASAP7_75t_R``, the kind of cell that the core tree itself
+uses, so that a chain scales with the corner as the tree does. It ran from
+T18's placement through the clock tree, routing and the change and feed
+stages at 4 threads (``lite_clk`` took 20 cells for 421.1 ps). The paths
+between the two clocks came under the limit at every corner and check:
+
+.. table:: Path skew between core_clk and lite_clk, T18 against the trial (ps)
+
+   ======================================  ==========  ==========
+   Paths                                   T18         Trial
+   ======================================  ==========  ==========
+   ``core_clk`` to ``lite_clk``, SS setup  70.1        69.3
+   ``core_clk`` to ``lite_clk``, SS hold   93.6        87.5
+   ``core_clk`` to ``lite_clk``, FF setup  101.9       69.5
+   ``lite_clk`` to ``core_clk``, FF hold   104.3       71.6
+   ======================================  ==========  ==========
+
+The trial's registers came in lower than T18's, 547.6 ps at the earliest, so
+237 sinks fell under the window's 550 ps. The routed tree now comes in 25 to
+30 ps under the clock tree stage's estimate, against 14 ps when the target of
+585 ps was set (run T7), so the target wants raising with the change. Its
+setup at SS read +15.4 ps in the flow, against +46.6 ps for T18, from a
+different route at another thread count.
+
+6. What was not checked
 =======================
 
 The check ran on T18 with the flow's own extraction (``final.spef`` of each
@@ -134,5 +163,5 @@ level), not on the sign-off run's parasitics. Its fault cases ran on the lane
 (``make clock-tree-fault FLAT_LEVEL=lane CLOCK_SKEW_LIMIT=150``) with the limit
 raised to 150 ps, because at 100 ps the base case already fails and the
 planted cases would show nothing. At the top the fault target fails for the
-same reason while the path skew stands above 100 ps. The trial of section 4
-was not signed off, and its equivalence and scan were not run.
+same reason while the path skew stands above 100 ps. The trials of sections 4 and 5
+were not signed off, and their equivalence and scan were not run.
