@@ -155,7 +155,44 @@ The trial's registers came in lower than T18's, 547.6 ps at the earliest, so
 setup at SS read +15.4 ps in the flow, against +46.6 ps for T18, from a
 different route at another thread count.
 
-6. What was not checked
+6. Trial: wide gates split by location
+======================================
+
+A third trial, on the first trial's RTL, split the gates by where their
+registers sit in the routed trial: in the lane, each bank's data over two
+gates of 32, the row and half-valid registers of all four banks on one gate
+(36) and the row word copies on another (28); at the top, the PHY
+interface's transmit gate by field, its receive gate, the spine register,
+the merger's entries and output and the distributor's beat registers in
+slices of at most 64 registers, grouped by place. The twelve bench runs
+passed, and an equivalence run of each changed module against its old RTL,
+outside the flow, found them equal.
+
+The lane now passes the clock check (global 13.5 ps, path skew 84.9 ps at
+a sector gate of the sector table, which was not split). At the top the path
+skew came to 99.7 ps, between a lane's ``stat_busy`` and the register block
+(a ``core_clk`` to ``lite_clk`` path, which section 5 addresses), with every
+gate enable path at or under 89.0 ps. The top still failed: 79 sinks arrived
+between 548.2 and 550.0 ps, the routed tree coming in 29.5 ps under the clock
+tree stage's estimate, and flat timing read -25.3 ps at SS on 17 paths from
+lane 1's ``out_beats`` and ``out_id`` into the merger, paths that the top's
+own timing with the lane's views put at +99 to +126 ps (section 7).
+
+7. The lane's views
+===================
+
+The third trial's flat miss showed that the lane's timing views can be
+optimistic: the view gives ``out_beats[1]`` 285 to 308 ps from the clock pin,
+where the lane's netlist timed alone reaches the port at 471.6 ps. The
+sessions that write the views read the routed DEF and then the lane's SPEF,
+and more than 1,000 of its instances and nets were not found by name (both
+messages reached their limit of 1,000 in each session of L11), so those
+wires carry no parasitics in the views. Flat timing, which reads the
+netlist and the SPEF by the same names, is not affected, and passes on T18
+(+15.5 ps at SS). The views are to be written from the netlist that the SPEF
+names, and the top built again on them.
+
+8. What was not checked
 =======================
 
 The check ran on T18 with the flow's own extraction (``final.spef`` of each
@@ -163,5 +200,5 @@ level), not on the sign-off run's parasitics. Its fault cases ran on the lane
 (``make clock-tree-fault FLAT_LEVEL=lane CLOCK_SKEW_LIMIT=150``) with the limit
 raised to 150 ps, because at 100 ps the base case already fails and the
 planted cases would show nothing. At the top the fault target fails for the
-same reason while the path skew stands above 100 ps. The trials of sections 4 and 5
+same reason while the path skew stands above 100 ps. The trials of sections 4 to 6
 were not signed off, and their equivalence and scan were not run.
