@@ -328,7 +328,7 @@ holds the drop at the PHY's pins in both cases.
    Feed                                 Limit       VDD          VSS
    ===================================  ==========  ===========  ===========
    four bumps over the PHY, and edges   2%
-   edges alone                          2%
+   edges alone                          2%          3.93%        3.32%
    ===================================  ==========  ===========  ===========
 
 9. PHY
