@@ -320,14 +320,17 @@ width of three M9 pins of its net.
 Without these bumps the PHY is fed from its north edge and its sides alone,
 through its own 1.6 um pins, which the run record Supply of the PHY at the
 top, section 4, found short of the 2% for an earlier build. The next table
-holds the drop at the PHY's pins in both cases.
+holds the drop at the PHY's pins in both cases on T18: with the bumps, as the
+grid check before placement solves it (``make top-grid-drop``), and fed from
+its edges alone, as the sign-off's drop analysis reads it with the bump list
+``bumps_edge``.
 
 .. table:: Static drop at the PHY's supply pins
 
    ===================================  ==========  ===========  ===========
    Feed                                 Limit       VDD          VSS
    ===================================  ==========  ===========  ===========
-   four bumps over the PHY, and edges   2%
+   four bumps over the PHY, and edges   2%          0.64%        0.63%
    edges alone                          2%          3.93%        3.32%
    ===================================  ==========  ===========  ===========
 
