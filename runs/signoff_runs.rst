@@ -35,6 +35,8 @@ report; the whole list of items is in its ``report.json`` under
    S6     lane   L9           47 min    SIGNOFF PASS, 27 checks passed
    S8     lane   L11          43 min    SIGNOFF PASS, 28 checks passed (goals
                                         included)
+   S9     top    T18          running   20 checks passed when this state was
+                                        committed, none failed
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -242,3 +244,27 @@ Its recorded figures include setup +40.1 ps and hold +8.7 ps, a die of
 13,379 um2 against the goal of 13,520 um2, 69.1 mW and 27,640 cells at
 synthesis. The top's flow and flat timing of T18 read the views that L11
 wrote, and the top's sign-off reads this run's report.
+
+
+5. Top with bumps over the PHY (S9)
+===================================
+
+S9 is the whole run on T18, started at 6 cores' worth of jobs (``-j 8``)
+after S8. When this state was committed it had reported 20 checks passed and
+none failed, among them::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  electrical   13 of 13 items passed, 9397 s
+   PASS  slack        42 of 42 items passed, 9410 s
+   PASS  power        5 of 5 items passed, 7678 s
+
+Its drop, routing, clock and constraint checks had not reported. A run of
+the drop check alone (``--only ir -D bumps=bumps_edge``) on the same layout,
+with the PHY fed from its edges alone, read::
+
+   fail drop/VDD: 3.931 % (at most 2), 27.5 mV at u_phy (316.168, 29.888)
+   fail drop/VSS: 3.3171 % (at most 2), 23.2 mV at u_phy (314.057, 29.88)
+
+and 1.00% at the worst lane's terminal on VDD, 0.97% on VSS, which the bumps
+over the PHY do not change.
