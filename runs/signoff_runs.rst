@@ -249,7 +249,7 @@ wrote, and the top's sign-off reads this run's report.
 5. Top with bumps over the PHY (S9)
 ===================================
 
-S9 is the whole run on T18, started at 6 cores' worth of jobs (``-j 8``)
+S9 is the whole run on T18, started with ``-j 8``
 after S8. When this state was committed it had reported 20 checks passed and
 none failed, among them::
 
