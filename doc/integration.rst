@@ -282,15 +282,18 @@ The static drop limit of 3% is shared between the levels as the next table
 gives, and the PHY's pins are held to 2%. The register files count 4 mW (128
 x 64) and 2 mW (64 x 64) each, and the PHY 120 mA from VDD.
 
+The figures are the sign-off's drop analysis: the lane's in its whole run S8
+on L11, the top's in its whole run S9 on T18, worst terminal of each kind.
+
 .. table:: Static drop by level
 
    ============================  ==========  ===========  ===========
    Terminals                     Limit       VDD          VSS
    ============================  ==========  ===========  ===========
-   lane, its own grid            1%
-   top, to each lane's pins      2%
-   top, to its own cells         2%
-   top, to the PHY's pins        2%
+   lane, its own grid            1%          0.39%        0.39%
+   top, to each lane's pins      2%          1.00%        0.96%
+   top, to its own cells         2%          0.92%        1.04%
+   top, to the PHY's pins        2%          0.35%        0.19%
    ============================  ==========  ===========  ===========
 
 8.3 Bumps over the PHY
@@ -320,17 +323,16 @@ width of three M9 pins of its net.
 Without these bumps the PHY is fed from its north edge and its sides alone,
 through its own 1.6 um pins, which the run record Supply of the PHY at the
 top, section 4, found short of the 2% for an earlier build. The next table
-holds the drop at the PHY's pins in both cases on T18: with the bumps, as the
-grid check before placement solves it (``make top-grid-drop``), and fed from
-its edges alone, as the sign-off's drop analysis reads it with the bump list
-``bumps_edge``.
+holds the drop at the PHY's pins in both cases on T18, as the sign-off's drop
+analysis reads it: with the bumps in the whole run S9, and fed from its edges
+alone in a run of the drop check with the bump list ``bumps_edge``.
 
 .. table:: Static drop at the PHY's supply pins
 
    ===================================  ==========  ===========  ===========
    Feed                                 Limit       VDD          VSS
    ===================================  ==========  ===========  ===========
-   four bumps over the PHY, and edges   2%          0.64%        0.63%
+   four bumps over the PHY, and edges   2%          0.35%        0.19%
    edges alone                          2%          3.93%        3.32%
    ===================================  ==========  ===========  ===========
 
