@@ -35,8 +35,9 @@ report; the whole list of items is in its ``report.json`` under
    S6     lane   L9           47 min    SIGNOFF PASS, 27 checks passed
    S8     lane   L11          43 min    SIGNOFF PASS, 28 checks passed (goals
                                         included)
-   S9     top    T18          running   20 checks passed when this state was
-                                        committed, none failed
+   S9     top    T18          230 min   FAIL: 28 passed; ir, on two pending rows
+                                        that no longer failed (its drop items
+                                        passed)
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -249,22 +250,43 @@ wrote, and the top's sign-off reads this run's report.
 5. Top with bumps over the PHY (S9)
 ===================================
 
-S9 is the whole run on T18, started with ``-j 8``
-after S8. When this state was committed it had reported 20 checks passed and
-none failed, among them::
+S9 is the whole run on T18, started with ``-j 8`` after S8. It ended::
 
-   PASS  gatesim      24 of 24 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  electrical   13 of 13 items passed, 9397 s
+   PASS  gatesim      24 of 24 items passed, 2105 s
+   PASS  drc          3 of 3 items passed, 8474 s
    PASS  slack        42 of 42 items passed, 9410 s
-   PASS  power        5 of 5 items passed, 7678 s
+   FAIL  ir           2 of 4 items passed, 12005 s
+         fail pending/drop/VDD: nothing fails under the pending row sge_top:ir:drop/VDD: remove the row
+         fail pending/drop/VSS: nothing fails under the pending row sge_top:ir:drop/VSS: remove the row
+   PASS  routing      6 of 6 items passed, 13821 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL sge_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its drop, routing, clock and constraint checks had not reported. A run of
-the drop check alone (``--only ir -D bumps=bumps_edge``) on the same layout,
-with the PHY fed from its edges alone, read::
+Both drop items passed, and the ir check failed only on the two rows of S7's
+drop, which ``signoff/pending`` still held when the run read it; they were
+removed four minutes after it started. Its voltage tables give the drop by
+kind of terminal:
+
+.. table:: Worst static drop by kind of terminal, S7 (T17) and S9 (T18)
+
+   ===========================  ==============  ==============  ==============  ==============
+   Terminals                    S7, VDD         S9, VDD         S7, VSS         S9, VSS
+   ===========================  ==============  ==============  ==============  ==============
+   PHY                          28.7 mV, 4.10%  2.43 mV, 0.35%  25.1 mV, 3.59%  1.35 mV, 0.19%
+   lanes (8), worst             20.1 mV, 2.87%  6.99 mV, 1.00%  22.2 mV, 3.17%  6.69 mV, 0.96%
+   top's cells, worst           17.6 mV, 2.51%  6.41 mV, 0.92%  17.8 mV, 2.55%  7.27 mV, 1.04%
+   ===========================  ==============  ==============  ==============  ==============
+
+Its recorded figures (``runs/signoff.csv``) include setup +48.4 ps and hold
++14.2 ps with the lanes' views, a die of 198,940 um2 against the goal of
+199,000 um2, 669 mW and 31,535 cells at synthesis. A run of the drop check
+alone (``--only ir -D bumps=bumps_edge``) on the same layout, with the PHY fed
+from its edges alone, read::
 
    fail drop/VDD: 3.931 % (at most 2), 27.5 mV at u_phy (316.168, 29.888)
    fail drop/VSS: 3.3171 % (at most 2), 23.2 mV at u_phy (314.057, 29.88)
 
 and 1.00% at the worst lane's terminal on VDD, 0.97% on VSS, which the bumps
-over the PHY do not change.
+over the PHY do not change. The slack check times the lanes by their views,
+whose parasitics are incomplete (``signoff/pending``, handoff:lane_views);
+flat timing across both levels, which does not rest on them, passes on T18.
