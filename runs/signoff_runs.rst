@@ -264,8 +264,13 @@ S9 is the whole run on T18, started with ``-j 8`` after S8. It ended::
 
 Both drop items passed, and the ir check failed only on the two rows of S7's
 drop, which ``signoff/pending`` still held when the run read it; they were
-removed four minutes after it started. Its voltage tables give the drop by
-kind of terminal:
+removed four minutes after it started. The drop check alone, run afterwards
+on the same layout and the present files (``--only ir``, 57 min), reads::
+
+   PASS  ir           2 of 2 items passed, 3422 s
+   SIGNOFF PARTIAL sge_top (not signed off): 1 passed; not run: ...
+
+S9's voltage tables give the drop by kind of terminal:
 
 .. table:: Worst static drop by kind of terminal, S7 (T17) and S9 (T18)
 
