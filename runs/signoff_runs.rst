@@ -38,6 +38,8 @@ report; the whole list of items is in its ``report.json`` under
    S9     top    T18          230 min   FAIL: 28 passed; ir, on two pending rows
                                         that no longer failed (its drop items
                                         passed)
+   S10    top    T18          197 min   SIGNOFF PASS, 29 checks passed (goals
+                                        included)
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -295,3 +297,30 @@ and 1.00% at the worst lane's terminal on VDD, 0.97% on VSS, which the bumps
 over the PHY do not change. The slack check times the lanes by their views,
 whose parasitics are incomplete (``signoff/pending``, handoff:lane_views);
 flat timing across both levels, which does not rest on them, passes on T18.
+
+6. Top signed off (S10)
+=======================
+
+S10 is the whole run on T18 again, started with ``-j 8`` on commit 29de33f,
+with ``signoff/pending`` holding only the project's own rows. It ended::
+
+   PASS  slack        42 of 42 items passed, 7340 s
+   PASS  clocks       19 of 19 items passed, 9819 s
+   PASS  ir           2 of 2 items passed, 10571 s
+   PASS  routing      6 of 6 items passed, 11796 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its items read as S9's on the same layout: setup +48.4 ps (SS, from the
+distributor into lane 1's ``idx_data``) and hold +14.2 ps with the lanes'
+views, drop 1.00% VDD at lane 5's terminal and 1.04% VSS at a clock buffer
+of the top, 669.2 mW on the workload test at TT, a die of 198,940 um2,
+the core clock's port registers within 11.5 ps of their mean at SS. Its
+recorded figures equal S9's, and ``runs/signoff.csv`` is unchanged.
+
+S10 signs off T18, whose lanes were timed by views with incomplete
+parasitics (section 5), and whose path skew across both levels (127.6 ps)
+missed the project's own clock check, which the command does not make. The
+present flow builds L12 and T22 instead (Skew across both levels, sections 8
+to 12), and a whole run on those has not been made yet.
+
