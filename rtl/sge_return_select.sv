@@ -73,7 +73,6 @@ module sge_return_select #(
         // Hold register
         // ====================================================================
 
-        logic                    hold_clk;
         logic [255:0]            held;
 
         always_ff @(posedge clk) begin
@@ -91,15 +90,25 @@ module sge_return_select #(
             end
         end
 
-        sge_clock_gate u_hold_gate (
-            .clk         (clk),
-            .enable      (hold_load[j]),
-            .scan_enable (scan_en),
-            .gated_clk   (hold_clk)
-        );
+        // Four gates of 64 flops each, on the same enable. One gate for all
+        // 256 took more buffer levels than the flops, and led them by up to
+        // 90 ps.
+        for (genvar s = 0; s < 4; s++) begin : g_hold_slice
+            logic                slice_clk;
+            logic [63:0]         slice;
 
-        always_ff @(posedge hold_clk) begin
-            held <= high_match[j] ? high_data : low_data;
+            sge_clock_gate u_hold_gate (
+                .clk         (clk),
+                .enable      (hold_load[j]),
+                .scan_enable (scan_en),
+                .gated_clk   (slice_clk)
+            );
+
+            always_ff @(posedge slice_clk) begin
+                slice <= high_match[j] ? high_data[64*s +: 64] : low_data[64*s +: 64];
+            end
+
+            assign held[64*s +: 64] = slice;
         end
 
         assign hold_data[j] = held;
@@ -108,7 +117,6 @@ module sge_return_select #(
         // Lane port registers
         // ====================================================================
 
-        logic                    port_clk;
         logic [255:0]            port_data;
 
         always_ff @(posedge clk) begin
@@ -131,15 +139,23 @@ module sge_return_select #(
             end
         end
 
-        sge_clock_gate u_port_gate (
-            .clk         (clk),
-            .enable      (deliver[j]),
-            .scan_enable (scan_en),
-            .gated_clk   (port_clk)
-        );
+        // Split as the hold register
+        for (genvar s = 0; s < 4; s++) begin : g_port_slice
+            logic                slice_clk;
+            logic [63:0]         slice;
 
-        always_ff @(posedge port_clk) begin
-            port_data <= hold_full[j] ? hold_data[j] : (low_match[j] ? low_data : high_data);
+            sge_clock_gate u_port_gate (
+                .clk         (clk),
+                .enable      (deliver[j]),
+                .scan_enable (scan_en),
+                .gated_clk   (slice_clk)
+            );
+
+            always_ff @(posedge slice_clk) begin
+                slice <= hold_full[j] ? hold_data[j][64*s +: 64] : (low_match[j] ? low_data[64*s +: 64] : high_data[64*s +: 64]);
+            end
+
+            assign port_data[64*s +: 64] = slice;
         end
 
         assign ret_data[j] = port_data;

@@ -29,18 +29,26 @@ module lane_return (
     // Sector data delay
     // ========================================================================
 
-    logic                       sector_clk;
     logic [255:0]               sector;
 
-    sge_clock_gate u_sector_gate (
-        .clk         (clk),
-        .enable      (ret_valid),
-        .scan_enable (scan_enable),
-        .gated_clk   (sector_clk)
-    );
+    // Four gates of 64 flops each, on the same enable. One gate for all 256
+    // took two buffer levels, and its clock pin led its flops by about 100 ps.
+    for (genvar s = 0; s < 4; s++) begin : g_sector_slice
+        logic                   slice_clk;
+        logic [63:0]            slice;
 
-    always_ff @(posedge sector_clk) begin
-        sector <= ret_data;
+        sge_clock_gate u_sector_gate (
+            .clk         (clk),
+            .enable      (ret_valid),
+            .scan_enable (scan_enable),
+            .gated_clk   (slice_clk)
+        );
+
+        always_ff @(posedge slice_clk) begin
+            slice <= ret_data[64*s +: 64];
+        end
+
+        assign sector[64*s +: 64] = slice;
     end
 
     // ========================================================================
@@ -65,15 +73,7 @@ module lane_return (
     // Staging write register
     // ========================================================================
 
-    logic                       extract_clk;
     logic [3:0][1:0]            half_valid;
-
-    sge_clock_gate u_extract_gate (
-        .clk         (clk),
-        .enable      (ret_accept),
-        .scan_enable (scan_enable),
-        .gated_clk   (extract_clk)
-    );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -84,15 +84,34 @@ module lane_return (
         end
     end
 
-    // The row goes twice: to the bank's address pins, and to the row word
-    // decode in the logic, so that neither drives the wire to the other
-    always_ff @(posedge extract_clk) begin
-        for (int b = 0; b < 4; b++) begin
-            write_row[b]      <= field[b][6:0];
-            write_word_row[b] <= field[b][6:0];
-            write_data[b]     <= {high_data[b], low_data[b]};
-            half_valid[b]     <= field[b][8:7];
+    // One gate for each bank's 80 flops, all on the same enable. The row
+    // goes twice: to the bank's address pins, and to the row word decode in
+    // the logic, so that neither drives the wire to the other.
+    for (genvar b = 0; b < 4; b++) begin : g_extract_bank
+        logic                   bank_clk;
+        logic [6:0]             bank_row;
+        logic [6:0]             bank_word_row;
+        logic [63:0]            bank_data;
+        logic [1:0]             bank_half_valid;
+
+        sge_clock_gate u_extract_gate (
+            .clk         (clk),
+            .enable      (ret_accept),
+            .scan_enable (scan_enable),
+            .gated_clk   (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk) begin
+            bank_row        <= field[b][6:0];
+            bank_word_row   <= field[b][6:0];
+            bank_data       <= {high_data[b], low_data[b]};
+            bank_half_valid <= field[b][8:7];
         end
+
+        assign write_row[b]      = bank_row;
+        assign write_word_row[b] = bank_word_row;
+        assign write_data[b]     = bank_data;
+        assign half_valid[b]     = bank_half_valid;
     end
 
     // Half masks and row word bits
