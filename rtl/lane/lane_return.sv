@@ -84,34 +84,71 @@ module lane_return (
         end
     end
 
-    // One gate for each bank's 80 flops, all on the same enable. The row
-    // goes twice: to the bank's address pins, and to the row word decode in
-    // the logic, so that neither drives the wire to the other.
+    // Gated by where the flops sit, all on the same enable: each bank's data
+    // halves by its pins, the row copies and half flags between the table and
+    // the banks, the row word copies toward the staging logic. One gate for a
+    // bank's 80 flops spanned the lane and took up to three buffer levels.
     for (genvar b = 0; b < 4; b++) begin : g_extract_bank
-        logic                   bank_clk;
-        logic [6:0]             bank_row;
-        logic [6:0]             bank_word_row;
-        logic [63:0]            bank_data;
-        logic [1:0]             bank_half_valid;
+        logic                   low_clk;
+        logic                   high_clk;
+        logic [31:0]            low_word;
+        logic [31:0]            high_word;
 
-        sge_clock_gate u_extract_gate (
+        sge_clock_gate u_low_gate (
             .clk         (clk),
             .enable      (ret_accept),
             .scan_enable (scan_enable),
-            .gated_clk   (bank_clk)
+            .gated_clk   (low_clk)
         );
 
-        always_ff @(posedge bank_clk) begin
-            bank_row        <= field[b][6:0];
-            bank_word_row   <= field[b][6:0];
-            bank_data       <= {high_data[b], low_data[b]};
-            bank_half_valid <= field[b][8:7];
+        sge_clock_gate u_high_gate (
+            .clk         (clk),
+            .enable      (ret_accept),
+            .scan_enable (scan_enable),
+            .gated_clk   (high_clk)
+        );
+
+        always_ff @(posedge low_clk) begin
+            low_word <= low_data[b];
         end
 
-        assign write_row[b]      = bank_row;
-        assign write_word_row[b] = bank_word_row;
-        assign write_data[b]     = bank_data;
-        assign half_valid[b]     = bank_half_valid;
+        always_ff @(posedge high_clk) begin
+            high_word <= high_data[b];
+        end
+
+        assign write_data[b] = {high_word, low_word};
+    end
+
+    logic                       row_clk;
+    logic                       word_row_clk;
+
+    sge_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (ret_accept),
+        .scan_enable (scan_enable),
+        .gated_clk   (row_clk)
+    );
+
+    sge_clock_gate u_word_row_gate (
+        .clk         (clk),
+        .enable      (ret_accept),
+        .scan_enable (scan_enable),
+        .gated_clk   (word_row_clk)
+    );
+
+    // The row goes twice: to the bank's address pins, and to the row word
+    // decode in the logic, so that neither drives the wire to the other
+    always_ff @(posedge row_clk) begin
+        for (int b = 0; b < 4; b++) begin
+            write_row[b]  <= field[b][6:0];
+            half_valid[b] <= field[b][8:7];
+        end
+    end
+
+    always_ff @(posedge word_row_clk) begin
+        for (int b = 0; b < 4; b++) begin
+            write_word_row[b] <= field[b][6:0];
+        end
     end
 
     // Half masks and row word bits
