@@ -126,9 +126,13 @@ module sge_distributor (
     assign s_axis_tready = ready & rst_n;
     assign push          = s_axis_tvalid & ready;
 
+    // The words of a beat reach idx_data through a word mux, so bit j of
+    // every word sits by idx_data[j]. Each beat has a gate for every 16-bit
+    // column of its four words (64 flops) and one for the sideband, which
+    // sits apart.
     for (genvar i = 0; i < 4; i++) begin : g_beat
 
-        logic                    beat_clk;
+        logic                    sideband_clk;
         logic                    beat_write;
         logic [255:0]            data;
         logic                    last;
@@ -138,15 +142,36 @@ module sge_distributor (
 
         assign beat_write = push & (write_pointer[1:0] == 2'(i));
 
-        sge_clock_gate u_beat_gate (
+        for (genvar c = 0; c < 4; c++) begin : g_column
+            logic                column_clk;
+            logic [3:0][15:0]    column;
+
+            sge_clock_gate u_beat_gate (
+                .clk         (clk),
+                .enable      (beat_write),
+                .scan_enable (scan_en),
+                .gated_clk   (column_clk)
+            );
+
+            always_ff @(posedge column_clk) begin
+                for (int w = 0; w < 4; w++) begin
+                    column[w] <= s_axis_tdata[64*w + 16*c +: 16];
+                end
+            end
+
+            for (genvar w = 0; w < 4; w++) begin : g_word
+                assign data[64*w + 16*c +: 16] = column[w];
+            end
+        end
+
+        sge_clock_gate u_sideband_gate (
             .clk         (clk),
             .enable      (beat_write),
             .scan_enable (scan_en),
-            .gated_clk   (beat_clk)
+            .gated_clk   (sideband_clk)
         );
 
-        always_ff @(posedge beat_clk) begin
-            data   <= s_axis_tdata;
+        always_ff @(posedge sideband_clk) begin
             last   <= s_axis_tlast;
             reject <= port_reject;
             words  <= port_words;

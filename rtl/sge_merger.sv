@@ -344,26 +344,48 @@ module sge_merger (
     logic [WIDTH-1:0]            head;
     logic                        valid;
 
+    // Each entry's data goes in four gates of 64 flops and its sideband in a
+    // fifth. A data bit sits where the lanes' pins put its column, anywhere
+    // in the FIFO, so no slicing of the data is tighter than another. The
+    // sideband sits apart at the west side.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
 
-        logic                    entry_clk;
         logic                    entry_write;
-        logic [WIDTH-1:0]        beat;
+        logic                    sideband_clk;
+        logic [WIDTH-1:BYTES]    sideband;
 
         assign entry_write = fifo_write & (write_pointer == 3'(i));
 
-        sge_clock_gate u_entry_gate (
+        for (genvar s = 0; s < 4; s++) begin : g_data_slice
+            logic                slice_clk;
+            logic [63:0]         slice;
+
+            sge_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (entry_write),
+                .scan_enable (scan_en),
+                .gated_clk   (slice_clk)
+            );
+
+            always_ff @(posedge slice_clk) begin
+                slice <= arrive_entry[64*s +: 64];
+            end
+
+            assign fifo_entry[i][64*s +: 64] = slice;
+        end
+
+        sge_clock_gate u_sideband_gate (
             .clk         (clk),
             .enable      (entry_write),
             .scan_enable (scan_en),
-            .gated_clk   (entry_clk)
+            .gated_clk   (sideband_clk)
         );
 
-        always_ff @(posedge entry_clk) begin
-            beat <= arrive_entry;
+        always_ff @(posedge sideband_clk) begin
+            sideband <= arrive_entry[WIDTH-1:BYTES];
         end
 
-        assign fifo_entry[i] = beat;
+        assign fifo_entry[i][WIDTH-1:BYTES] = sideband;
 
     end
 
@@ -399,7 +421,8 @@ module sge_merger (
     // Output register
     // ========================================================================
 
-    logic                        output_clk;
+    logic                        keep_clk;
+    logic                        sideband_clk;
     logic                        output_enable;
     logic [31:0]                 head_keep;
 
@@ -432,29 +455,60 @@ module sge_merger (
         end
     end
 
-    // The gate stays open in reset so the sideband fields clear
+    // The gates stay open in reset so the sideband fields clear
     assign output_enable = fifo_pop | !reset_n;
 
-    sge_clock_gate u_output_gate (
+    // The data goes in four gates of 64 flops, tkeep in one by the port's
+    // pins, and tdest, tid and tuser in another. One gate for all 305 took
+    // two buffer levels under it.
+    for (genvar s = 0; s < 4; s++) begin : g_output_slice
+        logic                    slice_clk;
+        logic [63:0]             slice;
+
+        sge_clock_gate u_output_gate (
+            .clk         (clk),
+            .enable      (output_enable),
+            .scan_enable (scan_en),
+            .gated_clk   (slice_clk)
+        );
+
+        always_ff @(posedge slice_clk) begin
+            slice <= head[64*s +: 64];
+        end
+
+        assign m_axis_tdata[64*s +: 64] = slice;
+    end
+
+    sge_clock_gate u_keep_gate (
         .clk         (clk),
         .enable      (output_enable),
         .scan_enable (scan_en),
-        .gated_clk   (output_clk)
+        .gated_clk   (keep_clk)
     );
 
-    always_ff @(posedge output_clk) begin
-        m_axis_tdata <= head[255:0];
-    end
-
-    always_ff @(posedge output_clk) begin
+    always_ff @(posedge keep_clk) begin
         if (!reset_n) begin
             m_axis_tkeep <= '0;
+        end
+        else begin
+            m_axis_tkeep <= head_keep;
+        end
+    end
+
+    sge_clock_gate u_sideband_gate (
+        .clk         (clk),
+        .enable      (output_enable),
+        .scan_enable (scan_en),
+        .gated_clk   (sideband_clk)
+    );
+
+    always_ff @(posedge sideband_clk) begin
+        if (!reset_n) begin
             m_axis_tdest <= '0;
             m_axis_tid   <= '0;
             m_axis_tuser <= 1'b0;
         end
         else begin
-            m_axis_tkeep <= head_keep;
             m_axis_tdest <= head[DEST +: 8];
             m_axis_tid   <= head[ID +: 8];
             m_axis_tuser <= head[USER];

@@ -70,7 +70,7 @@ module sge_phy_if (
     // ========================================================================
 
     logic                        tx_valid;
-    logic                        tx_clk;
+    logic                        tx_valid_clk;
     logic                        tx_enable;
     logic [7:0]                  field_valid;
     logic [7:0][6:0]             field_tag;
@@ -91,28 +91,47 @@ module sge_phy_if (
         end
     end
 
-    // The gate stays open in reset so the field valid bits clear
+    // The gates stay open in reset so the field valid bits clear
     assign tx_enable = tx_load | !reset_n;
 
-    sge_clock_gate u_tx_gate (
+    // One gate for each field's tag and sector, which sit by that field's
+    // pins, and one for the eight valid bits, which sit together elsewhere.
+    // One gate for all 344 flops took two buffer levels under it.
+    for (genvar r = 0; r < 8; r++) begin : g_tx_field
+        logic                    field_clk;
+        logic [6:0]              tag;
+        logic [34:0]             sector;
+
+        sge_clock_gate u_tx_gate (
+            .clk         (clk),
+            .enable      (tx_enable),
+            .scan_enable (scan_en),
+            .gated_clk   (field_clk)
+        );
+
+        always_ff @(posedge field_clk) begin
+            tag    <= tx_load_tag[r];
+            sector <= tx_load_sector[r];
+        end
+
+        assign field_tag[r]    = tag;
+        assign field_sector[r] = sector;
+    end
+
+    sge_clock_gate u_tx_valid_gate (
         .clk         (clk),
         .enable      (tx_enable),
         .scan_enable (scan_en),
-        .gated_clk   (tx_clk)
+        .gated_clk   (tx_valid_clk)
     );
 
-    always_ff @(posedge tx_clk) begin
+    always_ff @(posedge tx_valid_clk) begin
         if (!reset_n) begin
             field_valid <= '0;
         end
         else begin
             field_valid <= tx_load_valid;
         end
-    end
-
-    always_ff @(posedge tx_clk) begin
-        field_tag    <= tx_load_tag;
-        field_sector <= tx_load_sector;
     end
 
     assign tx_sent_valid = field_valid;
@@ -140,7 +159,6 @@ module sge_phy_if (
     // Receive capture
     // ========================================================================
 
-    logic                        rx_clk;
     logic                        rx_enable;
 
     // In test mode the valid and start flags capture zero and the data
@@ -159,15 +177,24 @@ module sge_phy_if (
         end
     end
 
-    sge_clock_gate u_rx_gate (
-        .clk         (clk),
-        .enable      (rx_enable),
-        .scan_enable (scan_en),
-        .gated_clk   (rx_clk)
-    );
+    // Eight gates of 64 flops, each slice in order along the receive pins.
+    // One gate for all 512 took two buffer levels under it.
+    for (genvar s = 0; s < 8; s++) begin : g_rx_slice
+        logic                    slice_clk;
+        logic [63:0]             slice;
 
-    always_ff @(posedge rx_clk) begin
-        rx_data <= phy_rx_data;
+        sge_clock_gate u_rx_gate (
+            .clk         (clk),
+            .enable      (rx_enable),
+            .scan_enable (scan_en),
+            .gated_clk   (slice_clk)
+        );
+
+        always_ff @(posedge slice_clk) begin
+            slice <= phy_rx_data[64*s +: 64];
+        end
+
+        assign rx_data[64*s +: 64] = slice;
     end
 
 endmodule

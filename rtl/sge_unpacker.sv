@@ -135,8 +135,6 @@ module sge_unpacker (
     // Spine register
     // ========================================================================
 
-    logic                        spine_clk;
-
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             spine_valid      <= 2'b00;
@@ -155,15 +153,24 @@ module sge_unpacker (
         spine_tag[1]  <= sector_tag[1][6:0];
     end
 
-    sge_clock_gate u_spine_gate (
-        .clk         (clk),
-        .enable      (rx_valid),
-        .scan_enable (scan_en),
-        .gated_clk   (spine_clk)
-    );
+    // Eight gates of 64 flops, each slice in order along the receive
+    // register. One gate for all 512 took two buffer levels under it.
+    for (genvar s = 0; s < 8; s++) begin : g_spine_slice
+        logic                    slice_clk;
+        logic [63:0]             slice;
 
-    always_ff @(posedge spine_clk) begin
-        spine_data <= rx_data;
+        sge_clock_gate u_spine_gate (
+            .clk         (clk),
+            .enable      (rx_valid),
+            .scan_enable (scan_en),
+            .gated_clk   (slice_clk)
+        );
+
+        always_ff @(posedge slice_clk) begin
+            slice <= rx_data[64*s +: 64];
+        end
+
+        assign spine_data[64*s +: 64] = slice;
     end
 
 endmodule
