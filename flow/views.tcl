@@ -1,6 +1,18 @@
 # ============================================================================
-# views.tcl  Routed block's abstract LEF and one corner's Liberty
+# views.tcl  Routed block's timing view at one corner, or its abstract LEF
 # ============================================================================
+
+# FLOW_VIEW_PART is 'timing' or 'abstract'. Each corner's timing view is
+# written in a session of its own from the routed netlist and the SPEF, which
+# names its instances and nets as the netlist does. Read over the routed DEF,
+# over a thousand of those names were not found in each session (run L11),
+# so those wires carried no parasitics and some output arcs read short
+# (out_beats[1] at 285 to 308 ps against 471.6 ps from the netlist). The
+# abstract is written once, from the routed DEF.
+set part $::env(FLOW_VIEW_PART)
+if {$part ni {timing abstract}} {
+    error "FLOW_VIEW_PART is '$part': 'timing' or 'abstract' expected"
+}
 
 # A driving cell on a clock port would count in every arc of the view, and
 # one on a data port would count again behind the parent's own repeater, so
@@ -27,12 +39,29 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 set name [[ord::get_db_block] getName]
 
+if {$part eq "abstract"} {
+    if {[file extension $::env(FLOW_INPUT)] ne ".def"} {
+        error "the abstract is written from the routed DEF, not $::env(FLOW_INPUT)"
+    }
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
+    exit 0
+}
+if {[file extension $::env(FLOW_INPUT)] ne ".v"} {
+    error "a timing view is written from the routed netlist, not $::env(FLOW_INPUT)"
+}
+
 # ----------------------------------------------------------------------------
 # Timing view on extracted wires
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_SPEF)
+# Every name in the SPEF must be found, or wires go without parasitics.
+with_output_to_variable spef_messages { read_spef $::env(FLOW_SPEF) }
+puts -nonewline $spef_messages
+set unmatched [regexp -all -line {^\[WARNING STA-(1648|1650)\]} $spef_messages]
+if {$unmatched > 0} {
+    error "$unmatched instance or net names of $::env(FLOW_SPEF) are not in the design"
+}
 read_sdc $::env(FLOW_SDC)
 
 # The view's arcs hold for the edge at the clock ports that they were
@@ -47,11 +76,3 @@ foreach {port edge} $clock_edges {
     set_input_transition $edge [get_ports $port]
 }
 write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
-
-# ----------------------------------------------------------------------------
-# Abstract, once
-# ----------------------------------------------------------------------------
-
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/$name.lef
-}

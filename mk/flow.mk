@@ -271,16 +271,18 @@ view_settings = $(foreach corner,$(VIEW_CORNERS_$(1)),| $(corner) $(or $(VIEW_CL
 # $(1) level, $(2) top module
 define views_stage
 $(BUILD)/$(1)/.hash/views: $(BUILD)/$(1)/final.odb FORCE
-	$$(call update_hash,$$@,$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef $(FLOW_DIR)/views.tcl \
+	$$(call update_hash,$$@,$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(FLOW_DIR)/views.tcl \
 	    $(FLOW_COMMON) $$($(1)_sdc) $$(MACRO_VIEWS_$(1)) $$(VIEW_FAST_LIBS_$(1)),$$($(1)_settings) $$(call view_settings,$(1)))
 
 $(BUILD)/$(1)/$(2).lef: $(BUILD)/$(1)/.hash/views
 	@echo "$(1): routed views"
 	@cd $(FLOW_ROOT) && for corner in $(VIEW_CORNERS_$(1)); do \
-	    $$($(1)_env) FLOW_INPUT=$(BUILD)/$(1)/final.def FLOW_SPEF=$(BUILD)/$(1)/final.spef \
-	    FLOW_VIEWS=$(BUILD)/$(1) SGE_VIEWS=1 FLOW_CORNER=$$$$corner $$(call view_edges,$(1)) \
-	    $$(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/$(1)/logs/views_$$$$corner.log); \
-	done
+	    $$($(1)_env) FLOW_INPUT=$(BUILD)/$(1)/final.v FLOW_SPEF=$(BUILD)/$(1)/final.spef \
+	    FLOW_VIEWS=$(BUILD)/$(1) SGE_VIEWS=1 FLOW_CORNER=$$$$corner FLOW_VIEW_PART=timing $$(call view_edges,$(1)) \
+	    $$(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/$(1)/logs/views_$$$$corner.log) || exit 1; \
+	done; \
+	$$($(1)_env) FLOW_INPUT=$(BUILD)/$(1)/final.def FLOW_VIEWS=$(BUILD)/$(1) SGE_VIEWS=1 FLOW_CORNER=SS \
+	FLOW_VIEW_PART=abstract $$(call run_views,$(FLOW_DIR)/views.tcl,$(BUILD)/$(1)/logs/views_abstract.log)
 
 $(foreach corner,$(VIEW_CORNERS_$(1)),$(BUILD)/$(1)/$(2)_$(corner).lib): $(BUILD)/$(1)/$(2).lef
 
