@@ -52,15 +52,22 @@ if {$level eq "lane"} {
 
 # The compute tiles clock their stream registers between 550 and 600 ps at
 # SS, so the top delays the root of each tree by a chain of buffers next to
-# its port until its registers' mean arrival comes near 585 ps. The routed
-# tree came in 14 ps under this estimate at the registers (run T7), which
-# puts them near the window's middle. lite_clk passes data
-# to and from core_clk registers, so it is delayed to the same figure. The
-# chain is common to every sink of its clock, so it adds no skew, and it is
-# kept from repair, which would otherwise take it out again.
+# its port until its registers' mean arrival comes near 597 ps. The routed
+# tree now comes in 25 to 30 ps under this estimate at the registers (29.5 ps
+# in the trial of the clock gates split by location, 14 ps in run T7), and
+# the registers' arrivals lie mostly below their mean, so the routed sinks
+# come near 560 to 590 ps, inside the window with room at both ends.
+# lite_clk passes data to and from core_clk registers, so it is delayed to
+# the same figure. Its chain is built of the SLVT buffers that the core tree
+# itself uses: a chain of RVT buffers scaled with the corner unlike the tree,
+# and put the paths between core_clk and lite_clk at 101.9 ps (setup) and
+# 104.3 ps (hold) of path skew at FF (run T18), against 69.5 and 71.6 ps
+# with SLVT chains. The chain is common to every sink of its clock, so it
+# adds no skew, and it is kept from repair, which would otherwise take it
+# out again.
 if {$level eq "top"} {
-    set insertion_target 585.0
-    set coarse_cell      BUFx4_ASAP7_75t_R
+    set insertion_target 597.0
+    set coarse_cell      BUFx4_ASAP7_75t_SL
     set fine_cell        BUFx2_ASAP7_75t_SL
     set chain_step_um    1.08
     set block            [ord::get_db_block]
