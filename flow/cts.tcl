@@ -25,9 +25,20 @@ estimate_parasitics -placement
 # counts the lane's own spread on top of the top's 400 ps, so the lane's
 # tree is held to 10 ps: at 20 ps it routed to 22 ps, and the skew across
 # both levels came to 103 ps (run T10).
+#
+# At the top, the path skew into a clock gate's enable is the gate's own
+# delay and the leaf under it (about 67 ps at SS), plus 5% of derate on each
+# of the two branches below the point where the launching register's branch
+# and the gate's branch part: 25 ps on the worst path of T19, whose branches
+# part 305 ps into the tree, at a split that runs through the merger. Levels built of BUFx4f and
+# BUFx6f took 40 to 46 ps with slews of 48 to 54 ps there, so the top's tree
+# is built of the three strongest sizes alone: a faster tree puts less delay
+# below the divergence, and the root chain, whose derate the pessimism
+# removal takes back, makes up the rest of the insertion.
 set clock_name     core_clk
 set tree_skew      [dict get {lane 10 top 20} $level]
-set tree_buffers   [lmap size {4f 6f 8 12f 16f 24} {string cat BUFx${size}_ASAP7_75t_SL}]
+set tree_sizes     [dict get {lane {4f 6f 8 12f 16f 24} top {12f 16f 24}} $level]
+set tree_buffers   [lmap size $tree_sizes {string cat BUFx${size}_ASAP7_75t_SL}]
 clock_tree_synthesis -max_skew $tree_skew -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
