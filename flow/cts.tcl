@@ -63,11 +63,11 @@ if {$level eq "lane"} {
 
 # The compute tiles clock their stream registers between 550 and 600 ps at
 # SS, so the top delays the root of each tree by a chain of buffers next to
-# its port until its registers' mean arrival comes near 597 ps. The routed
-# tree now comes in 25 to 30 ps under this estimate at the registers (29.5 ps
-# in the trial of the clock gates split by location, 14 ps in run T7), and
-# the registers' arrivals lie mostly below their mean, so the routed sinks
-# come near 560 to 590 ps, inside the window with room at both ends.
+# its port until its registers' mean arrival comes near 603 ps. The routed
+# tree of the strongest buffer sizes comes in 28.6 ps under this estimate at
+# the registers (run T20; 23.5 ps for T19's tree, 14 ps in run T7), and with
+# the sinks then at 551.7 to 585.2 ps for a target of 597 ps, 603 ps puts
+# them near the window's middle.
 # lite_clk passes data to and from core_clk registers, so it is delayed to
 # the same figure. Its chain is built of the SLVT buffers that the core tree
 # itself uses: a chain of RVT buffers scaled with the corner unlike the tree,
@@ -77,7 +77,7 @@ if {$level eq "lane"} {
 # adds no skew, and it is kept from repair, which would otherwise take it
 # out again.
 if {$level eq "top"} {
-    set insertion_target 597.0
+    set insertion_target 603.0
     set coarse_cell      BUFx4_ASAP7_75t_SL
     set fine_cell        BUFx2_ASAP7_75t_SL
     set chain_step_um    1.08

@@ -108,6 +108,62 @@ foreach pin $lane_pins {
     incr resized
 }
 
+# lite_clk enters at a port of its own and shares no part of its tree with
+# core_clk, so the derates act on both whole insertions, and the two trees'
+# means must agree closely for the paths between them. The clock tree stage
+# balances lite_clk's root chain to the core tree on estimated wires, and
+# the routed core tree came in 28.6 ps under that estimate with the chain
+# over it (run T20: 103.9 ps of path skew at SS hold from a lane's stat_busy
+# into the register block). So the chain's cells are sized here, on the
+# routed and extracted tree, until lite_clk's registers come nearest the
+# core registers' mean. The chain is common to every lite_clk register, so
+# one register's arrival follows it, and a new size keeps the wires.
+set lite_sinks [dict get [clock_sinks lite_clk SS] register]
+lassign [arrival_figures $lite_sinks] lite_count lite_least lite_before lite_most
+set lite_probe [get_pins [lindex $lite_sinks 0 0]]
+set lite_aim   [expr {[clock_arrival lite_clk $lite_probe SS] + $top_mean - $lite_before}]
+set chain_sizes [lmap size {2 3 4 4f 5 6f 8 10 12 12f} {string cat BUFx${size}_ASAP7_75t_SL}]
+set chain_cells {}
+foreach inst [$block getInsts] {
+    if {[string match lite_clk_delay* [$inst getName]]} {
+        lappend chain_cells [$inst getName]
+    }
+}
+if {![llength $chain_cells]} {
+    error "no cells of lite_clk's root chain"
+}
+set chain_resized 0
+foreach name $chain_cells {
+    set inst [$block findInst $name]
+    set kept [[$inst getMaster] getName]
+    if {$kept ni $chain_sizes} {
+        error "chain cell $name is a $kept, not one of the chain's sizes"
+    }
+    $inst setDoNotTouch 0
+    set best $kept
+    set gap  [expr {abs([clock_arrival lite_clk $lite_probe SS] - $lite_aim)}]
+    if {$gap > 1.0} {
+        foreach size $chain_sizes {
+            replace_cell $name $size
+            set trial [expr {abs([clock_arrival lite_clk $lite_probe SS] - $lite_aim)}]
+            if {$trial < $gap - 0.2} {
+                set best $size
+                set gap  $trial
+            }
+        }
+        replace_cell $name $best
+        if {$best ne $kept} {
+            incr chain_resized
+        }
+    }
+    $inst setDoNotTouch 1
+}
+lassign [arrival_figures [dict get [clock_sinks lite_clk SS] register]] lite_count lite_least lite_after lite_most
+if {abs($lite_after - $top_mean) > 5.0} {
+    error [format "lite_clk registers at %.1f ps after sizing its chain, the core registers at %.1f ps" \
+        $lite_after $top_mean]
+}
+
 # Sign-off wants a buffer between every port and logic. Repair leaves some
 # outputs on an inverter or a gate (s_axis_tready in T9, seven m_axis_tkeep
 # bits in T12), so each of those gets a buffer of its own.
@@ -168,6 +224,9 @@ puts $out [format "%-28s %.1f to %.1f ps" "lane pins before" \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
 puts $out [format "%-28s %.1f to %.1f ps" "lane pins after" \
     [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+puts $out [format "%-28s %d of %d" "lite chain cells sized" $chain_resized [llength $chain_cells]]
+puts $out [format "%-28s %.1f ps before, %.1f ps after sizing (core registers %.1f)" "lite_clk registers" \
+    $lite_before $lite_after $top_mean]
 puts $out [format "%-28s %.1f ps" "setup at SS before" $setup_before]
 puts $out [format "%-28s %d" "router violations" $violations]
 puts $out [clock_insertion_report core_clk SS]
