@@ -42,6 +42,66 @@ lassign [slack_figures max SS] setup_before
 remove_fillers
 global_route -start_incremental
 
+# Each root chain's cells are sized on the routed and extracted tree, with
+# its wires kept, until a register of its clock (which the whole chain
+# delays alike) comes nearest its aim: {clock probe aim} in, the number of
+# cells sized and the gap left out.
+set chain_sizes [lmap size {2 3 4 4f 5 6f 8 10 12 12f} {string cat BUFx${size}_ASAP7_75t_SL}]
+proc size_chain {clock probe aim} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match ${clock}_delay* [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    if {![llength $cells]} {
+        error "no cells of ${clock}'s root chain"
+    }
+    set sized 0
+    foreach inst $cells {
+        set name [$inst getName]
+        set kept [[$inst getMaster] getName]
+        if {$kept ni $::chain_sizes} {
+            error "chain cell $name is a $kept, not one of the chain's sizes"
+        }
+        $inst setDoNotTouch 0
+        set best $kept
+        set gap  [expr {abs([clock_arrival $clock $probe SS] - $aim)}]
+        if {$gap > 1.0} {
+            foreach size $::chain_sizes {
+                replace_cell $name $size
+                set trial [expr {abs([clock_arrival $clock $probe SS] - $aim)}]
+                if {$trial < $gap - 0.2} {
+                    set best $size
+                    set gap  $trial
+                }
+            }
+            replace_cell $name $best
+            if {$best ne $kept} {
+                incr sized
+            }
+        }
+        $inst setDoNotTouch 1
+    }
+    list $sized [llength $cells] [expr {[clock_arrival $clock $probe SS] - $aim}]
+}
+
+# The core chain is set at the clock tree stage in whole cells (about 20 ps
+# each) on estimated wires, and the routed tree comes in 23 to 29 ps under
+# that estimate (runs T19 to T21), which left T21's lowest sink 0.3 ps inside
+# the 550 to 600 ps window. So the chain is sized here until the middle of
+# the top registers' arrivals comes to the window's middle. Flat timing, by
+# which the window is judged, put the top's registers 8.5 to 8.8 ps later
+# than this stage does (T19 to T21), so the aim is 575 ps less 8.7 ps.
+set flat_register_offset 8.7
+set core_sinks [dict get [clock_sinks core_clk SS] register]
+lassign [arrival_figures $core_sinks] count core_least core_mean core_most
+set core_middle_before [expr {($core_least + $core_most) / 2.0}]
+set core_probe [get_pins [lindex $core_sinks 0 0]]
+set core_aim   [expr {[clock_arrival core_clk $core_probe SS] + 575.0 - $flat_register_offset - $core_middle_before}]
+lassign [size_chain core_clk $core_probe $core_aim] core_sized core_cells core_gap
+
 # The routed tree left the lanes' clock pins 10 to 12 ps apart, which the
 # skew across both levels counts in full, and flat timing put the lanes'
 # sinks 14 to 17 ps after the pin plus the view's insertion (run T11). Each
@@ -114,50 +174,14 @@ foreach pin $lane_pins {
 # balances lite_clk's root chain to the core tree on estimated wires, and
 # the routed core tree came in 28.6 ps under that estimate with the chain
 # over it (run T20: 103.9 ps of path skew at SS hold from a lane's stat_busy
-# into the register block). So the chain's cells are sized here, on the
-# routed and extracted tree, until lite_clk's registers come nearest the
-# core registers' mean. The chain is common to every lite_clk register, so
-# one register's arrival follows it, and a new size keeps the wires.
+# into the register block). So lite_clk's chain is sized until its
+# registers come nearest the core registers' mean, and the stage stops if
+# they end more than 5 ps apart.
 set lite_sinks [dict get [clock_sinks lite_clk SS] register]
 lassign [arrival_figures $lite_sinks] lite_count lite_least lite_before lite_most
 set lite_probe [get_pins [lindex $lite_sinks 0 0]]
 set lite_aim   [expr {[clock_arrival lite_clk $lite_probe SS] + $top_mean - $lite_before}]
-set chain_sizes [lmap size {2 3 4 4f 5 6f 8 10 12 12f} {string cat BUFx${size}_ASAP7_75t_SL}]
-set chain_cells {}
-foreach inst [$block getInsts] {
-    if {[string match lite_clk_delay* [$inst getName]]} {
-        lappend chain_cells [$inst getName]
-    }
-}
-if {![llength $chain_cells]} {
-    error "no cells of lite_clk's root chain"
-}
-set chain_resized 0
-foreach name $chain_cells {
-    set inst [$block findInst $name]
-    set kept [[$inst getMaster] getName]
-    if {$kept ni $chain_sizes} {
-        error "chain cell $name is a $kept, not one of the chain's sizes"
-    }
-    $inst setDoNotTouch 0
-    set best $kept
-    set gap  [expr {abs([clock_arrival lite_clk $lite_probe SS] - $lite_aim)}]
-    if {$gap > 1.0} {
-        foreach size $chain_sizes {
-            replace_cell $name $size
-            set trial [expr {abs([clock_arrival lite_clk $lite_probe SS] - $lite_aim)}]
-            if {$trial < $gap - 0.2} {
-                set best $size
-                set gap  $trial
-            }
-        }
-        replace_cell $name $best
-        if {$best ne $kept} {
-            incr chain_resized
-        }
-    }
-    $inst setDoNotTouch 1
-}
+lassign [size_chain lite_clk $lite_probe $lite_aim] chain_resized chain_count lite_gap
 lassign [arrival_figures [dict get [clock_sinks lite_clk SS] register]] lite_count lite_least lite_after lite_most
 if {abs($lite_after - $top_mean) > 5.0} {
     error [format "lite_clk registers at %.1f ps after sizing its chain, the core registers at %.1f ps" \
@@ -224,7 +248,10 @@ puts $out [format "%-28s %.1f to %.1f ps" "lane pins before" \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
 puts $out [format "%-28s %.1f to %.1f ps" "lane pins after" \
     [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
-puts $out [format "%-28s %d of %d" "lite chain cells sized" $chain_resized [llength $chain_cells]]
+puts $out [format "%-28s %d of %d" "core chain cells sized" $core_sized $core_cells]
+puts $out [format "%-28s %.1f to %.1f ps, middle %.1f before; aim %.1f, %.1f ps off after" "core_clk registers" \
+    $core_least $core_most $core_middle_before [expr {575.0 - $flat_register_offset}] $core_gap]
+puts $out [format "%-28s %d of %d" "lite chain cells sized" $chain_resized $chain_count]
 puts $out [format "%-28s %.1f ps before, %.1f ps after sizing (core registers %.1f)" "lite_clk registers" \
     $lite_before $lite_after $top_mean]
 puts $out [format "%-28s %.1f ps" "setup at SS before" $setup_before]
