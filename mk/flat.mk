@@ -171,6 +171,9 @@ FLAT_FAULT_LOAD_FF   ?= 2000
 FLAT_FAULT_SKEW_LIMIT ?= 10
 flat_make             = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 flat_cut_netlist      = $(if $(filter lane,$(FLAT_LEVEL)),FLAT_LANE_NETLIST,FLAT_TOP_NETLIST)
+# With the port cut off, the lane's session stops at its first register and
+# the top's at the PHY's clock pin, which it checks first.
+cut_clock_message     = $(if $(filter lane,$(FLAT_LEVEL)),reaches no register,$(CLOCK_NAME) does not reach u_phy/clk)
 
 # $(1) case, $(2) summary kind and options, $(3) reports, $(4) line the
 # summary must print, $(5) line the first session's log must hold, if any
@@ -229,7 +232,7 @@ clock-tree-fault:
 	@sed -i '/^== paths hold/,/^== session/{/^== session/!d}' $(CLOCK_FAULT_DIR)/lost_section/clock_tree_SS.txt
 	@failed=0; \
 	$(call flat_expect,clock_load,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/clock_load),global skew); \
-	$(call flat_expect,cut_clock,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/cut_clock),no report,reaches no register); \
+	$(call flat_expect,cut_clock,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/cut_clock),no report,$(cut_clock_message)); \
 	$(call flat_expect,missing_clock,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/missing_clock),no report,no clock missing_clk); \
 	$(call flat_expect,tight_limit,clock $(call clock_options,$(FLAT_FAULT_SKEW_LIMIT)),$(call clock_reports,$(CLOCK_FAULT_DIR)/tight_limit),path skew); \
 	$(call flat_expect,lost_section,clock $(CLOCK_OPTIONS),$(call clock_reports,$(CLOCK_FAULT_DIR)/lost_section),no section); \

@@ -48,12 +48,14 @@ return-path:
 # ----------------------------------------------------------------------------
 
 # Flops of the return path as named after synthesis. The select flops feed
-# one lane, 2 * pair + lane, and the lane flops feed every lane.
+# one lane, 2 * pair + lane, and the lane flops feed every lane. A port
+# register is held in four slices of 64 bits, each behind its own clock
+# gate, so bit b is bit b mod 64 of slice b / 64.
 RETURN_FAULT_DIR     = $(RETURN_DIR)/faults
-RETURN_CHAIN_TOP    ?= g_pair[1].u_select/g_lane[0].port_data[5]
+RETURN_CHAIN_TOP    ?= g_pair[1].u_select/g_lane[0].g_port_slice[0].slice[5]
 RETURN_CHAIN_TOP_AT ?= g_lane[2].u_lane
 RETURN_CHAIN_LANE   ?= u_table/ret_accept
-RETURN_CUT_TOP      ?= g_pair[3].u_select/g_lane[1].port_data[7]
+RETURN_CUT_TOP      ?= g_pair[3].u_select/g_lane[1].g_port_slice[0].slice[7]
 RETURN_CUT_TOP_AT   ?= g_lane[7].u_lane
 RETURN_CUT_LANE     ?= u_return/write_enable[2]
 
