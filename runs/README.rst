@@ -9,11 +9,11 @@ Run record
 1. Runs
 =======
 
-Each run below was made with the flow at the commit named, at 8 threads. Slacks
-are at the slow corner (SS) with ideal clocks, 5% derates and the locked
-uncertainty, as the flow's placement report gives them. Hold is the worst hold
-slack before the clock tree. DRC is not counted before routing. Utilization is
-cells, taps and macros over the core.
+Each run below was made with the flow at the commit named, at 8 threads (the
+tops from T18 on at 6). Slacks are at the slow corner (SS) with ideal clocks,
+5% derates and the locked uncertainty, as the flow's placement report gives
+them. Hold is the worst hold slack before the clock tree. DRC is not counted
+before routing. Utilization is cells, taps and macros over the core.
 
 .. table:: Runs
 
@@ -47,6 +47,11 @@ cells, taps and macros over the core.
    L10    lane    f8b0e7d*  GDS, routed views   +56.5      0         +9.4 (FF)   0          0      186.6 x 72.4 um, 51.6%
    L11    lane    040c663   GDS, routed views   +35.1      0         +8.9 (FF)   0          0      184.9 x 72.4 um, 52.1%
    T18    top     2488220   feed stage, GDS     +46.6      0         +14.7 (FF)  8 edges    0      630.8 x 315.4 um, 64.8%
+   L12    lane    8a6e5df   GDS, routed views   +47.0      0         +9.5 (FF)   n/r        0      184.9 x 72.4 um, 52.0%
+   T19    top     eaa073f   feed stage, GDS     +46.6      0         +13.8 (FF)  7 edges    0      630.8 x 315.4 um, 64.6%
+   T20    top     eaa073f*  feed stage, GDS     +38.2      0         +13.5 (FF)  n/r        0      630.8 x 315.4 um, 64.6%
+   T21    top     6b5ffbd*  feed stage, GDS     +32.6      0         +13.6 (FF)  10 edges   0      630.8 x 315.4 um, 64.6%
+   T22    top     efc939f*  feed stage, GDS     +32.1      0         +13.6 (FF)  10 edges   0      630.8 x 315.4 um, 64.6%
    =====  ======  ========  ==================  =========  ========  ==========  =========  =====  ===========================
 
 L6 to L11 and T8 to T18 give setup at SS and hold at FF after route on
@@ -66,7 +71,14 @@ top on L11's views with the bumps over the PHY, the mirrored bump pattern
 and dense M7 over the lanes (Supply of the PHY at the top, section 5); its
 global route read -101.3 ps on a reset path to ``m_axis_tvalid`` before the
 change stage. The flat figures of T8 to T18, which link both levels, are in
-``top_route.rst`` and ``clock_skew.rst``. L6's
+``top_route.rst`` and ``clock_skew.rst``. L12 is the lane with its clock
+gates split by location, its views written from the routed netlist; it was
+built again at 6 threads in the runs of T20 to T22, byte for byte the same,
+and n/r marks a figure not recorded. T19 is the top on L12's views with the
+same split at the top and root chains of SLVT buffers; T20 builds the top's
+tree of the three strongest buffer sizes, T21 sizes ``lite_clk``'s chain on
+the routed tree and T22 the core chain too, each from T19's placement at 6
+threads (Skew across both levels, sections 8 to 10). L6's
 global route had 341 edges over the 75% capacity it plans with (0.6% of the
 die) and none over full capacity. T4 ran with the chain-input change that
 e66239f commits, and L5 and T5 (commit marked with an asterisk) with all of
