@@ -143,23 +143,23 @@ for the edge at the clock pin that it was written with. The die's grid edge is
 not known to the block, so the engine's views are written with an ideal edge.
 Once the die gives the grid's edges, the views are written again with them
 set in ``VIEW_CLOCK_EDGES_top_SS`` and ``VIEW_CLOCK_EDGES_top_FF``. The next
-table holds the clock figures of the build, from ``make clock-tree`` on T18
-and the views written from T18 (rising edge, the view's minimum and maximum
-clock tree path). The sinks and the global skew are measured at SS, where the
-window is set. The path skew misses its 100 ps (run record, Skew across both
-levels).
+table holds the clock figures of the build, from ``make clock-tree`` on T22
+and the views written from T22 (rising edge, the view's minimum and maximum
+clock tree path, the lanes' clock pins included). The sinks and the global
+skew are measured at SS, where the window is set. Both skews pass their
+100 ps (run record, Skew across both levels, section 10).
 
 .. table:: Clock figures of the build
 
    ============================================  ================  ================
    Figure                                        SS                FF
    ============================================  ================  ================
-   core sinks, earliest and latest arrival       552.6, 583.7 ps   not measured
-   global skew, nominal arrival                  31.1 ps           not measured
-   path skew, with derates, worst                127.6 ps          104.3 ps
-   ``core_clk`` insertion in the engine's view   509.4 to 569.3    330.9 to 376.1
+   core sinks, earliest and latest arrival       555.6, 587.3 ps   not measured
+   global skew, nominal arrival                  31.7 ps           not measured
+   path skew, with derates, worst                86.1 ps           83.0 ps
+   ``core_clk`` insertion in the engine's view   359.1 to 580.5    299.0 to 401.8
                                                  ps                ps
-   ``lite_clk`` insertion in the engine's view   547.8 to 564.2    301.6 to 312.0
+   ``lite_clk`` insertion in the engine's view   541.1 to 558.5    352.2 to 363.1
                                                  ps                ps
    ============================================  ================  ================
 
@@ -253,8 +253,8 @@ chains. The chains are listed below.
 
 Each lane has chains of its own, so the top's lane selection and arbitration
 can be tested with different data in each lane. The chain lengths are those
-that ``make scan-top`` shifted through on T18 with L11. ``scan_en`` is one pin for
-all 35 chains.
+that ``make scan-top`` shifted through on T18 with L11 and on T22 with L12.
+``scan_en`` is one pin for all 35 chains.
 
 8. Supply
 =========
@@ -420,20 +420,20 @@ the views hold it and the value read back from the views by
 ``checks/phy_views.py`` (``make phy-views``, which fails on any figure that
 the views do not hold). The flat slack columns hold the worst slack of the
 flat timing across both levels in functional mode, which times setup at SS
-and hold at FF (``make flat-timing`` on T18).
+and hold at FF (``make flat-timing`` on T22).
 
 .. table:: PHY team's figures against the views
 
    ========================  ======================================  ===================  ==========  ==========
    PHY team's figure         Where the views hold it                 Read back, SS / FF   Flat SS     Flat FF
    ========================  ======================================  ===================  ==========  ==========
-   transmit setup 300 ps     Liberty ``setup_rising`` on             300.0 / 300.0 ps     +124.0 ps   not timed
+   transmit setup 300 ps     Liberty ``setup_rising`` on             300.0 / 300.0 ps     +96.7 ps    not timed
                              ``tx_valid``, ``tx_data``, related to
                              ``clk``
-   transmit hold 30 ps       Liberty ``hold_rising`` on              30.0 / 30.0 ps       not timed   +88.8 ps
+   transmit hold 30 ps       Liberty ``hold_rising`` on              30.0 / 30.0 ps       not timed   +81.6 ps
                              ``tx_valid``, ``tx_data``, related to
                              ``clk``
-   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps     +138.0 ps   +44.5 ps
+   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps     +121.4 ps   +48.9 ps
                              ``clk`` to ``rx_valid``, ``rx_sof``,
                              ``rx_data``
    insertion 120 ps          Liberty ``min_clock_tree_path`` and     120.0 / 58.7 ps      n/a         n/a
