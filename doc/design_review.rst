@@ -58,20 +58,22 @@ Rows R15 to R20 are the result.
                    arbitration untestable.                                                                                                           top chains shift their own data
    R15   high      Fed from its edges alone, the PHY draws 120 mA over 180 x 60 um  Four bump sites over the PHY in the row at 28.5 um land on its   top's ir check at 2% on the PHY's
                    carried 60 um in along M9 straps of one net at 28% density:      M9 supply pins, and the row north of its keep-out stays.         terminal; make top-grid-drop
-                   about 28 mV (4%), as the first full pass measured (4.10%).
+                   about 28 mV (4%), as the first full pass measured (4.10%).                                                                        (S9 on T18: 0.35% VDD, 0.19% VSS)
    R16   high      Latest late less earliest early arrival over 71,402 sinks read   Two figures: global skew (spread of nominal arrival at SS) and   make clock-tree and its fault cases
-                   111.3 ps although nominal arrivals spread 37.5 ps, because it    path skew (the timer's, with derates and pessimism removed).
-                   charged the shared trunk's derate to every pair.                 The old figure stays in the report as a bound.
+                   111.3 ps although nominal arrivals spread 37.5 ps, because it    path skew (the timer's, with derates and pessimism removed).     (T22: global 31.7 ps, path 86.1 ps; fault
+                   charged the shared trunk's derate to every pair.                 The old figure stays in the report as a bound.                   cases at 100 ps)
    R17   high      Two sinks at 600 and 550 ps that split at the root read 1.05 x   Sinks that exchange data share most of the trunk or sit close    path skew of make clock-tree at SS and FF,
                    600 - 0.95 x 550 = 107.5 ps of path skew inside the window.      in the window. The check names the two clock pins behind the     setup and hold
-                                                                                    worst figure.
+                                                                                    worst figure.                                                    (T22: worst 86.1 ps at SS setup, 83.0
+                                                                                                                                                     ps at FF)
    R18   high      The PHY's clock pin is built 120 ps early for its internal       The insertion that the PHY's view gives is added at its clock    make clock-tree lists the PHY's paths
-                   flops, so a skew taken at the pin reads at least 126 ps on       pin before either figure is taken. No PHY path is left out.
+                   flops, so a skew taken at the pin reads at least 126 ps on       pin before either figure is taken. No PHY path is left out.      (T22: 73.5 ps, its insertion added)
                    every transmit path.
    R19   medium    The requirements give no supply sites over the PHY.              The integration notes state the assumed sites, and the drop      integration notes; the top's drop with and
                                                                                     with the PHY fed from its edges alone is reported beside the     without the sites
-                                                                                    signed-off figure.
+                                                                                    signed-off figure.                                               (S9 and its ir run with -D
+                                                                                                                                                     bumps=bumps_edge: 0.35% and 3.93% VDD)
    R20   medium    A per-lane sum of the top's and the lane's drop against 3%       Each share stays a limit of its own and the sum is only a        top's ir check at every lane's terminal;
                    would pass a broken 2% share at the top.                         cross-check. The bump pattern is chosen by the drop it gives at  per-lane sum of make figures-top
-                                                                                    each lane (the east half mirrors the west).
+                                                                                    each lane (the east half mirrors the west).                      (S9: worst lane 1.00% VDD, 0.96% VSS)
    ====  ========  ===============================================================  ===============================================================  ==========================================
