@@ -410,9 +410,10 @@ it in the second cycle of the run, on the header gate's cell alone::
 
    BENCH FAIL: dense32: 1 errors, first: sge_tb.dut.u_distributor.u_header_gate.u_cell.u_gate_check: gated clock rose at 1.886 ns, core_clk last rose at 1.414 ns
 
-Number 15 survives. It leaves lane 1's register of ``req_credit`` out of reset,
-so the register differs from the design's only after a reset edge at which
-``req_credit`` is high. The register is read only by the lane's credit counter,
+Number 15 survives (number 16 in the draw on the RTL whose clock gates are
+split by location, the same line, signal and fault). It leaves lane 1's
+register of ``req_credit`` out of reset, so the register differs from the
+design's only after a reset edge at which ``req_credit`` is high. The register is read only by the lane's credit counter,
 and only through the input of its reset mux that a high ``reset_n`` selects.
 The packer drives ``req_credit`` from a register cleared by its own copy of the
 same synchronized reset, taken at the same edges, and while ``test_mode`` is low

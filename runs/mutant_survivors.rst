@@ -23,6 +23,10 @@ credit-proof`` and ``make credit-proof-fault``.
    M2     e895d80   mutant check                 1159 s     PASS: 29 of 30 and 20 of 20 caught; survivor 15
    P1     e895d80   ``make credit-proof``        26 s       proof by induction passed
    P2     e895d80   ``make credit-proof-fault``  26 s       failed at step 2, as it must
+   M3     aee4186   mutant check, in CI          1248 s     PASS: 29 of 30 and 20 of 20 caught; survivor 16,
+                                                            the same mutant as 15 (line, signal and fault),
+                                                            numbered 16 in the draw on the RTL of the gate
+                                                            split
    =====  ========  ===========================  =========  ==================================================
 
 The figures of both mutant runs are compared below.
