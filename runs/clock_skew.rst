@@ -212,9 +212,9 @@ the trial's at 4 threads. Routed: 52.0% utilization, setup +47.0 ps at SS,
 hold +9.5 ps at FF, no router violation, 4.4% SLVT. Its picture
 (``lane_final.png``) shows the north-east corner without cells over about
 45 x 20 um, more than L11's 30 x 25 um: the placer packs the logic to its
-density target of 0.60 toward the pins and the memories, and the clock gates
-of the extraction registers now sit by their registers. The utilization is
-the routed area over the core and stays at 52.0%. On T19 ``make
+density target of 0.60 toward the pins and the memories (Lane outline,
+section 4); why the corner grew with the split was not looked into. The
+utilization is the routed area over the core and stays at 52.0%. On T19 ``make
 clock-tree`` gave::
 
    FAIL  sge_top  core_clk  global 29.2  path 100.2 (SS setup)  bound 100.5 (not the skew)  outside 0  sinks 71402
