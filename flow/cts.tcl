@@ -25,9 +25,20 @@ estimate_parasitics -placement
 # counts the lane's own spread on top of the top's 400 ps, so the lane's
 # tree is held to 10 ps: at 20 ps it routed to 22 ps, and the skew across
 # both levels came to 103 ps (run T10).
+#
+# At the top, the path skew into a clock gate's enable is the gate's own
+# delay and the leaf under it (about 67 ps at SS), plus 5% of derate on each
+# of the two branches below the point where the launching register's branch
+# and the gate's branch part: 25 ps on the worst path of T19, whose branches
+# part 305 ps into the tree, at a split that runs through the merger. Levels built of BUFx4f and
+# BUFx6f took 40 to 46 ps with slews of 48 to 54 ps there, so the top's tree
+# is built of the three strongest sizes alone: a faster tree puts less delay
+# below the divergence, and the root chain, whose derate the pessimism
+# removal takes back, makes up the rest of the insertion.
 set clock_name     core_clk
 set tree_skew      [dict get {lane 10 top 20} $level]
-set tree_buffers   [lmap size {4f 6f 8 12f 16f 24} {string cat BUFx${size}_ASAP7_75t_SL}]
+set tree_sizes     [dict get {lane {4f 6f 8 12f 16f 24} top {12f 16f 24}} $level]
+set tree_buffers   [lmap size $tree_sizes {string cat BUFx${size}_ASAP7_75t_SL}]
 clock_tree_synthesis -max_skew $tree_skew -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -52,15 +63,22 @@ if {$level eq "lane"} {
 
 # The compute tiles clock their stream registers between 550 and 600 ps at
 # SS, so the top delays the root of each tree by a chain of buffers next to
-# its port until its registers' mean arrival comes near 585 ps. The routed
-# tree came in 14 ps under this estimate at the registers (run T7), which
-# puts them near the window's middle. lite_clk passes data
-# to and from core_clk registers, so it is delayed to the same figure. The
-# chain is common to every sink of its clock, so it adds no skew, and it is
-# kept from repair, which would otherwise take it out again.
+# its port until its registers' mean arrival comes near 603 ps. The routed
+# tree of the strongest buffer sizes comes in 28.6 ps under this estimate at
+# the registers (run T20; 23.5 ps for T19's tree, 14 ps in run T7), and with
+# the sinks then at 551.7 to 585.2 ps for a target of 597 ps, 603 ps puts
+# them near the window's middle.
+# lite_clk passes data to and from core_clk registers, so it is delayed to
+# the same figure. Its chain is built of the SLVT buffers that the core tree
+# itself uses: a chain of RVT buffers scaled with the corner unlike the tree,
+# and put the paths between core_clk and lite_clk at 101.9 ps (setup) and
+# 104.3 ps (hold) of path skew at FF (run T18), against 69.5 and 71.6 ps
+# with SLVT chains. The chain is common to every sink of its clock, so it
+# adds no skew, and it is kept from repair, which would otherwise take it
+# out again.
 if {$level eq "top"} {
-    set insertion_target 585.0
-    set coarse_cell      BUFx4_ASAP7_75t_R
+    set insertion_target 603.0
+    set coarse_cell      BUFx4_ASAP7_75t_SL
     set fine_cell        BUFx2_ASAP7_75t_SL
     set chain_step_um    1.08
     set block            [ord::get_db_block]

@@ -29,18 +29,26 @@ module lane_return (
     // Sector data delay
     // ========================================================================
 
-    logic                       sector_clk;
     logic [255:0]               sector;
 
-    sge_clock_gate u_sector_gate (
-        .clk         (clk),
-        .enable      (ret_valid),
-        .scan_enable (scan_enable),
-        .gated_clk   (sector_clk)
-    );
+    // Four gates of 64 flops each, on the same enable. One gate for all 256
+    // took two buffer levels, and its clock pin led its flops by about 100 ps.
+    for (genvar s = 0; s < 4; s++) begin : g_sector_slice
+        logic                   slice_clk;
+        logic [63:0]            slice;
 
-    always_ff @(posedge sector_clk) begin
-        sector <= ret_data;
+        sge_clock_gate u_sector_gate (
+            .clk         (clk),
+            .enable      (ret_valid),
+            .scan_enable (scan_enable),
+            .gated_clk   (slice_clk)
+        );
+
+        always_ff @(posedge slice_clk) begin
+            slice <= ret_data[64*s +: 64];
+        end
+
+        assign sector[64*s +: 64] = slice;
     end
 
     // ========================================================================
@@ -65,15 +73,7 @@ module lane_return (
     // Staging write register
     // ========================================================================
 
-    logic                       extract_clk;
     logic [3:0][1:0]            half_valid;
-
-    sge_clock_gate u_extract_gate (
-        .clk         (clk),
-        .enable      (ret_accept),
-        .scan_enable (scan_enable),
-        .gated_clk   (extract_clk)
-    );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -84,14 +84,70 @@ module lane_return (
         end
     end
 
+    // Gated by where the flops sit, all on the same enable: each bank's data
+    // halves by its pins, the row copies and half flags between the table and
+    // the banks, the row word copies toward the staging logic. One gate for a
+    // bank's 80 flops spanned the lane and took up to three buffer levels.
+    for (genvar b = 0; b < 4; b++) begin : g_extract_bank
+        logic                   low_clk;
+        logic                   high_clk;
+        logic [31:0]            low_word;
+        logic [31:0]            high_word;
+
+        sge_clock_gate u_low_gate (
+            .clk         (clk),
+            .enable      (ret_accept),
+            .scan_enable (scan_enable),
+            .gated_clk   (low_clk)
+        );
+
+        sge_clock_gate u_high_gate (
+            .clk         (clk),
+            .enable      (ret_accept),
+            .scan_enable (scan_enable),
+            .gated_clk   (high_clk)
+        );
+
+        always_ff @(posedge low_clk) begin
+            low_word <= low_data[b];
+        end
+
+        always_ff @(posedge high_clk) begin
+            high_word <= high_data[b];
+        end
+
+        assign write_data[b] = {high_word, low_word};
+    end
+
+    logic                       row_clk;
+    logic                       word_row_clk;
+
+    sge_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (ret_accept),
+        .scan_enable (scan_enable),
+        .gated_clk   (row_clk)
+    );
+
+    sge_clock_gate u_word_row_gate (
+        .clk         (clk),
+        .enable      (ret_accept),
+        .scan_enable (scan_enable),
+        .gated_clk   (word_row_clk)
+    );
+
     // The row goes twice: to the bank's address pins, and to the row word
     // decode in the logic, so that neither drives the wire to the other
-    always_ff @(posedge extract_clk) begin
+    always_ff @(posedge row_clk) begin
         for (int b = 0; b < 4; b++) begin
-            write_row[b]      <= field[b][6:0];
+            write_row[b]  <= field[b][6:0];
+            half_valid[b] <= field[b][8:7];
+        end
+    end
+
+    always_ff @(posedge word_row_clk) begin
+        for (int b = 0; b < 4; b++) begin
             write_word_row[b] <= field[b][6:0];
-            write_data[b]     <= {high_data[b], low_data[b]};
-            half_valid[b]     <= field[b][8:7];
         end
     end
 
