@@ -91,5 +91,5 @@ something: ``lane_outline.rst`` (L1 to L4), ``lane_route.rst`` (L6),
 Supply of the PHY at the top (T17), ``signoff_runs.rst`` (the whole
 sign-off runs of both levels) and Survivors of the mutant check (the top's
 mutant runs M1 and M2 and the credit proof). The figures
-in ``signoff.csv`` are written by the sign-off command's ``--record`` (run S6
-for the lane, S7 for the top).
+in ``signoff.csv`` are written by the sign-off command's ``--record`` (run
+S11 for the lane, S10 for the top).

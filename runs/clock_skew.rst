@@ -336,24 +336,24 @@ netlists), with its fault target:
 
 .. table:: Project checks on L12 and T22
 
-   =====================  ===========================================================  ==========================================
-   Check                  Result                                                       Fault target
-   =====================  ===========================================================  ==========================================
-   ``flat-timing``        func and shift pass; SS setup +11.0 ps (top to lane),        clock load and a missing SPEF caught
-                          FF hold +9.5 ps; PHY transmit +96.7 / +81.6 ps, receive
-                          +121.4 / +48.9 ps at SS / FF
-   ``clock-tree``         pass: sinks 555.6 to 587.3 ps, global 31.7 ps, path 86.1 ps  all five cases caught at 100 ps, once the
-                                                                                       cut clock case took the top's message
-   ``scan-lane``,         4 lane chains of 1,863 flops; 39 chains at the top (32 lane  swapped scan inputs at both levels, a PHY
-   ``scan-top``           chains, top chains of 11,689, 260 and 81 flops), PHY         output in test mode and a missing netlist
-                          outputs quiet in test mode                                   caught
-   ``four-state-netlist`` 15 of 15 control outputs pass over 1,548 cycles              an unreset register and an open PHY input
-                                                                                       caught
-   ``return-path``        6 to 8 stages in every lane                                  all seven caught, once two plants named
-                                                                                       the split registers
-   ``phy-views``          10 of 10 figures read back                                   all seven caught
-   ``handoff-fault``      both bases pass as given                                     all five caught
-   =====================  ===========================================================  ==========================================
+   ======================  ===========================================================  ==========================================
+   Check                   Result                                                       Fault target
+   ======================  ===========================================================  ==========================================
+   ``flat-timing``         func and shift pass; SS setup +11.0 ps (top to lane),        clock load and a missing SPEF caught
+                           FF hold +9.5 ps; PHY transmit +96.7 / +81.6 ps, receive
+                           +121.4 / +48.9 ps at SS / FF
+   ``clock-tree``          pass: sinks 555.6 to 587.3 ps, global 31.7 ps, path 86.1 ps  all five cases caught at 100 ps, once the
+                                                                                        cut clock case took the top's message
+   ``scan-lane``,          4 lane chains of 1,863 flops; 39 chains at the top (32 lane  swapped scan inputs at both levels, a PHY
+   ``scan-top``            chains, top chains of 11,689, 260 and 81 flops), PHY         output in test mode and a missing netlist
+                           outputs quiet in test mode                                   caught
+   ``four-state-netlist``  15 of 15 control outputs pass over 1,548 cycles              an unreset register and an open PHY input
+                                                                                        caught
+   ``return-path``         6 to 8 stages in every lane                                  all seven caught, once two plants named
+                                                                                        the split registers
+   ``phy-views``           10 of 10 figures read back                                   all seven caught
+   ``handoff-fault``       both bases pass as given                                     all five caught
+   ======================  ===========================================================  ==========================================
 
 The lane's SLVT share is 4.4% and its utilization 52.02% (``figures-lane``'s
 first two items); the top's SLVT share among its own cells is 12.6% (its

@@ -10,18 +10,18 @@ sge_lane,bench_sectors_per_kcycle_long,1750
 sge_lane,bench_sectors_per_kcycle_short,1750
 sge_lane,bench_slot_lifetime_cycles,220
 sge_lane,bench_slot_overhead_cycles,10
-sge_lane,cell_area_um2,5271.69
+sge_lane,cell_area_um2,5256.7
 sge_lane,core_area_um2,13379.1
 sge_lane,die_area_um2,13379.1
 sge_lane,excepted_endpoints,0
 sge_lane,exceptions,2
-sge_lane,hold_slack_ns,0.00869
+sge_lane,hold_slack_ns,0.008705
 sge_lane,period_ns,0.943
-sge_lane,power_mw,69.0864
-sge_lane,setup_slack_ns,0.04005
-sge_lane,synth_cells,27640
-sge_lane,timed_endpoints,32232
-sge_lane,wire_length_um,249904
+sge_lane,power_mw,69.3984
+sge_lane,setup_slack_ns,0.062364
+sge_lane,synth_cells,27818
+sge_lane,timed_endpoints,32256
+sge_lane,wire_length_um,247181
 sge_top,bench_beats_per_kcycle,1000
 sge_top,bench_cycles,9370
 sge_top,bench_dense4_bytes_per_kcycle,8000

@@ -40,6 +40,8 @@ report; the whole list of items is in its ``report.json`` under
                                         passed)
    S10    top    T18          197 min   SIGNOFF PASS, 29 checks passed (goals
                                         included)
+   S11    lane   L12          38 min    FAIL: 27 passed; mutants (25 of 30
+                                        caught, against 85%)
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -323,4 +325,47 @@ parasitics (section 5), and whose path skew across both levels (127.6 ps)
 missed the project's own clock check, which the command does not make. The
 present flow builds L12 and T22 instead (Skew across both levels, sections 8
 to 12), and a whole run on those has not been made yet.
+
+7. Lane with its clock gates split (S11)
+========================================
+
+S11 is the whole run on L12, the lane whose wide gated registers are split
+over clones of their gates, with its timing views written from the netlist.
+Every check but one passed: setup +62.4 ps at SS and hold +8.7 ps (the
+lane's own budgets), 0.37% VDD and 0.39% VSS of drop, 69.4 mW, a die of
+13,379 um2 against 13,520 um2, coverage 100% of lines and 99.6% of
+branches, gate simulation 24 of 24, equivalence, DRC and LVS. It ended::
+
+   FAIL  mutants      1 of 2 items passed, 2264 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL sge_lane (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check draws its mutants from the RTL, and the split changed the
+lane's RTL, so the draw differs from S8's. Five of its 30 survive:
+
+.. table:: Survivors of S11's draw
+
+   ======  ==========================  =====================================================
+   Number  Place                       Change
+   ======  ==========================  =====================================================
+   2       ``lane_staging.sv:68``      bit 1 of a bank's word set of a row stuck at 1, so
+                                       the row counts a word as written before it is
+   6       ``lane_return.sv:158``      ``write_enable[2]`` stuck at 1 in bank 2's written
+                                       words
+   8       ``sge_clock_gate.sv:12``    scan enable inverted at the cell of bank 1's low data
+                                       gate, so that gate passes every edge
+   26      ``lane_expand.sv:527``      a context freed in the cycle after it is taken
+   27      ``lane_expand.sv:261``      a descriptor's first word taken while an allocation
+                                       is pending
+   ======  ==========================  =====================================================
+
+Numbers 6 and 8 lie in logic that the split touched; 2, 26 and 27 lie in
+files that it did not change, and show parts of the lane that its bench does
+not drive hard enough (a row completed out of order, back-to-back
+descriptors against a stalled address stage). None was analysed further in
+this stop. Each wants a test of its own, or a proof where no port sequence
+shows it, and the design and the draw stay as they are. The miss stands in
+``signoff/pending``. L11's draw passed in S8, so the lane stays signed off
+on L11. The control draw passed (three survivors, at least 70% caught).
+S11's figures are recorded in ``runs/signoff.csv``.
 
