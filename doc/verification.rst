@@ -18,7 +18,10 @@ exchanges beats with the testbench through the package ``sge_phy_link_pkg``.
 
 One check looks inside the engine. It is bound to every instance of the kit's
 clock gate cell (``ICGx1_ASAP7_75t_R``) and checks that each gated clock rises
-only at a rising edge of ``core_clk``. The sign-off rules keep the design's own
+only at a rising edge of ``core_clk``, and only when the gate's enable or the
+bench's own scan enable was high while the clock was low. The scan enable is
+taken from the bench, not from the cell's pin, so a gate whose scan enable pin
+is wrong is seen. The sign-off rules keep the design's own
 bench at the ports, so the check is in the sign-off's extra bench, which is the
 same testbench with the check's file added and runs ``dense32`` (section 11).
 ``make bench`` builds the testbench with the check, so every run there has it.
@@ -44,7 +47,9 @@ The parts are listed below.
    Directed cases        tests/cases/coalesce.mem        coalescing cases written by model/gen_cases.py
    Clock gate check      tb/sge_gate_check.sv            bound to each clock gate cell; reports a rise of its
                                                          ``GCLK`` at any time other than the last ``core_clk``
-                                                         rise, which the clock process stamps in ``core_rise``
+                                                         rise, which the clock process stamps in ``core_rise``,
+                                                         and a rise with ``ENA`` and the bench's ``scan_en``
+                                                         low in the low phase before it
    Build and runs        mk/bench.mk                     ``make bench`` and ``make bench-four-state``
    ====================  ==============================  =====================================================
 

@@ -112,7 +112,31 @@ of the lane: ``credit_in`` added to the ``stat_busy`` register (two registers
 reached), and ``req_credit`` added to the counter's reset value (a register
 reached outside the mux's ``reset_n`` input).
 
-4. Not checked
+4. The lane's draw on the split RTL (S11)
+=========================================
+
+The mutant check draws its mutants from the RTL, so the lane's draw changed
+with the clock gate split, and S11 caught 25 of its 30 (83.3%, against 85%;
+Whole sign-off runs, section 7). Survivor 8 inverts the scan enable at the
+cell of the gate of bank 1's low data in the return path, so that gate passes
+every edge. The register behind it is read only through ``write_data``, in
+the cycle after ``ret_accept`` when the bank writes it, and it then holds the
+value taken at that accept either way, so no port shows the mutant: it costs
+power only. The clock gate check now also reports a gated clock that rises
+with the gate's enable and the bench's own scan enable low in the low phase
+before it; the scan enable is read from the bench, not from the cell's pin.
+The twelve bench runs pass with it (``make bench``). Built with a copy of the
+gate model that inverts the scan enable of that one cell (a change made by
+hand outside the project), ``dense32`` reads::
+
+   BENCH FAIL: dense32: 1 errors, first: sge_tb.dut.g_lane[0].u_lane.u_return.g_extract_bank[1].u_low_gate.u_cell.u_gate_check: gated clock rose at 0.471 ns with its enable and the scan enable low
+
+The check is in the top's extra bench, which the lane's configuration does
+not run, and a release counts the design's own bench alone, so the lane's
+count is unchanged until its own bench catches these mutants. Survivors 2, 6,
+26 and 27 were not analysed in this stop.
+
+5. Not checked
 ==============
 
 - The engine's behaviour after a core reset taken with ``test_mode`` high,

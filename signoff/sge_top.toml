@@ -136,7 +136,8 @@ reason = "the re-request state never holds its unused fourth code"
 
 # The design's bench reads only the ports. This copy of it adds a check, bound
 # to the kit's clock gate cell, that every gated clock rises only at a rising
-# edge of core_clk. One traffic run opens all 466 gates.
+# edge of core_clk, and only with the gate's enable or the bench's scan enable
+# high in the low phase before it, in the traffic run dense32.
 [[extra_bench]]
 top      = "sge_tb"
 files    = ["tb/sge_phy_link_pkg.sv", "tb/sge_tb.sv", "tb/sge_gate_check.sv"]
