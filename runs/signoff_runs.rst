@@ -369,3 +369,26 @@ shows it, and the design and the draw stay as they are. The miss stands in
 on L11. The control draw passed (three survivors, at least 70% caught).
 S11's figures are recorded in ``runs/signoff.csv``.
 
+8. Partial run on T22
+=====================
+
+After S11, the top's timing checks ran alone on T22 (``--only parasitics,
+slack, corners, electrical, clocks, sdc, constrained, exceptions, levels,
+goals``, 65 min). Every timing check passed: slack 42 of 42 (setup +35.1 ps
+at SS, from ``s_axis_tdata[56]`` into the distributor, hold +13.1 ps, with
+the lanes' views), corners 11 of 11, electrical 13 of 13, clocks 19 of 19
+(the core clock's port registers within 12.1 ps of their mean at SS, clock
+slew 32.0 ps at worst), sdc, constrained and exceptions. Two items did not
+pass, for reasons outside the layout::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail sge_lane: build/signoff/sge_lane/report.json says FAIL
+   ERROR goals        0 of 3 items passed, 0 s
+         error bench_sectors_per_kcycle: this run measured no figure bench_sectors_per_kcycle; ...
+
+The levels check reads the lane's last whole run, S11, whose verdict is FAIL
+on its mutant check (section 7), so the top's whole run on T22 waits for the
+lane's. The goals check was asked for in a run that measured no bench or
+area figures, and had nothing to judge. The drop, DRC, LVS, routing, gate
+simulation and the other checks of a whole run were not run on T22.
+
