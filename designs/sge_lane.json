@@ -26,7 +26,8 @@
             "+test=sb_reset",
             "+test=protocol",
             "+test=backpressure",
-            "+test=registers"
+            "+test=registers",
+            "+test=ordering"
         ]
     },
     "spec": "doc/spec.rst",

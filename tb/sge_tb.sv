@@ -777,6 +777,8 @@ module sge_tb;
     int unsigned stale_percent       = 0;
     bit          chiplet_paused      = 1'b0;
     int          special_latency[logic [34:0]];
+    int unsigned sector_latency[logic [34:0]];
+    bit          hold_sector[logic [34:0]];
     int unsigned slow_percent        = 0;
     int unsigned slow_min            = 300;
     int unsigned slow_max            = 500;
@@ -924,11 +926,14 @@ module sge_tb;
         entry.address = request.address;
         entry.tag     = request.tag;
         entry.stamp   = request.cycle;
-        entry.held    = hold_all;
+        entry.held    = hold_all | hold_sector.exists(sector);
         entry.stale   = 1'b0;
         entry.probe   = 1'b0;
         entry.drop    = 1'b0;
         entry.due     = request.cycle + pick_latency();
+        if (sector_latency.exists(sector)) begin
+            entry.due = request.cycle + sector_latency[sector];
+        end
         if (probe_of_x.exists(sector) && !retry) begin
             probe = probe_of_x[sector];
             probe_x_requests[probe]++;
@@ -4570,6 +4575,313 @@ module sge_tb;
         check_irq("after a core reset of an idle engine");
     endtask
 
+
+    // ------------------------------------------------------------------------
+    // Word order in the staging rows, and descriptor contexts over a stall
+    // ------------------------------------------------------------------------
+
+    // A descriptor of a batch is one full row of eight 4-byte elements, so
+    // that the row's completion alone releases its vector. Word w comes from
+    // sector S of that row, except the words first_late and last_late, which
+    // come from sectors of their own that answer 40 and 100 cycles after S
+    // does. So in every row one bank word is written half by half, last of
+    // the row, in the order given. A half marked written too early, or marked
+    // again after its row was freed, shows as a wrong word on the output.
+    int unsigned order_region = 0;
+    Descriptor   order_last;
+
+    function automatic Descriptor late_word_descriptor(int unsigned count, int first_late, int last_late);
+        Descriptor   d;
+        logic [39:0] base;
+        int unsigned row;
+        int unsigned word;
+        int unsigned sector;
+        order_region++;
+        base = {8'h6C, 12'(order_region), 20'h0};
+        d = new_descriptor(base, 3'd0, 16'(count));
+        for (int k = 0; k < int'(count); k++) begin
+            row  = k / 8;
+            word = k % 8;
+            sector = 3 * row + ((word == first_late) ? 1 : (word == last_late) ? 2 : 0);
+            d.indices[k] = 8 * sector + word;
+            sector_latency[(base + 40'(d.indices[k]) * 40'd4) >> 5] =
+                (word == first_late) ? 60 : (word == last_late) ? 120 : 20;
+        end
+        return d;
+    endfunction
+
+    // Each lane must take at least a ring's 128 rows, or the batch has not
+    // shown what it is for
+    task automatic late_word_batch(int vectors, int first_late, int last_late);
+        Descriptor   batch[$];
+        int unsigned rows[8];
+        for (int v = 0; v < vectors; v++) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                batch.push_back(late_word_descriptor(8, first_late, last_late));
+                push_descriptor(batch[$]);
+            end
+        end
+        wait_idle(40000);
+        foreach (batch[i]) begin
+            if (batch[i].lane >= 0) begin
+                rows[batch[i].lane] += batch[i].count / 8;
+            end
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+            if (rows[lane] < 128) begin
+                error($sformatf("ordering: lane %0d took %0d rows of the batch, less than its ring of 128", lane,
+                                rows[lane]));
+            end
+        end
+    endtask
+
+    // A shifted 4-byte vector A of 64 elements ends with a flush pair that
+    // is formed from A's context after A's last index word has been read.
+    // Returns are held, so the sector table fills and the pipeline stops;
+    // the number of A's pairs that share a sector moves the stop over A's
+    // last pairs, one slot a step. Two short descriptors follow, the second
+    // on another base, and may take their contexts while A is stopped. A's
+    // last element must still come from A's base.
+    task automatic context_sweep(int steps);
+        Descriptor       d;
+        logic [39:0]     base;
+        int unsigned     seen_requests;
+        longint unsigned quiet_since;
+        for (int shared = 0; shared < steps; shared++) begin
+            hold_all = 1'b1;
+            for (int lane = 0; lane < 8; lane++) begin
+                order_region++;
+                base = {8'h6D, 12'(order_region), 20'h0};
+                d = new_descriptor(base, 3'd0, 16'd64);
+                d.indices[0] = 1;
+                for (int p = 1; p <= 31; p++) begin
+                    if (p <= shared) begin
+                        d.indices[2 * p - 1] = 8 * p + 1;
+                        d.indices[2 * p]     = 8 * p + 2;
+                    end else begin
+                        d.indices[2 * p - 1] = 8 * (2 * p) + 1;
+                        d.indices[2 * p]     = 8 * (2 * p + 1) + 1;
+                    end
+                end
+                d.indices[63] = 8 * 70 + 1;
+                push_descriptor(d);
+            end
+            for (int lane = 0; lane < 8; lane++) begin
+                order_region++;
+                d = new_descriptor({8'h6E, 12'(order_region), 20'h0}, 3'd0, 16'd2);
+                d.indices[0] = 0;
+                d.indices[1] = 9;
+                push_descriptor(d);
+            end
+            for (int lane = 0; lane < 8; lane++) begin
+                order_region++;
+                d = new_descriptor({8'h6F, 12'(order_region), 20'h0}, 3'd0, 16'd2);
+                d.indices[0] = 16;
+                d.indices[1] = 25;
+                order_push(d);
+            end
+            while (!stream_idle()) begin
+                wait_cycles(1);
+            end
+            seen_requests = tally_requests;
+            quiet_since   = cycle;
+            while (cycle < quiet_since + 150) begin
+                wait_cycles(1);
+                if (tally_requests != seen_requests) begin
+                    seen_requests = tally_requests;
+                    quiet_since   = cycle;
+                end
+            end
+            hold_all = 1'b0;
+            release_held();
+            wait_idle(20000);
+        end
+    endtask
+
+
+    // A descriptor whose first word is read while the allocation of the one
+    // before it waits. The scene is built in one lane, found from the round
+    // robin. Two fillers take all staging rows but A's and keep them, since
+    // each waits for its last sector. A opens sectors, then runs 40 pairs
+    // split over two open sectors, which take two cycles each and no slot,
+    // so that the lane falls behind the distributor; then three quick pairs,
+    // one pair that takes the table's last slot, and three more quick pairs,
+    // the first of which waits for a slot. B (one index word) follows A at
+    // once, so its word is read a cycle behind A's last and its allocation
+    // waits for rows, and C is read while the pipeline waits for the slot.
+    // A's count of opened sectors is stepped by one on either side.
+    function automatic Descriptor order_small(logic [7:0] region_tag);
+        Descriptor d;
+        order_region++;
+        d = new_descriptor({region_tag, 12'(order_region), 20'h0}, 3'd0, 16'd1);
+        d.indices[0] = 0;
+        return d;
+    endfunction
+
+    // the next descriptor goes to the lane after the last one's
+    task automatic order_push(Descriptor d);
+        push_descriptor(d);
+        order_last = d;
+    endtask
+
+    task automatic order_spacers(int number);
+        for (int n = 0; n < number; n++) begin
+            order_push(order_small(8'h67));
+        end
+    endtask
+
+    // Opened sectors of A and the staging banks already taken in each
+    bit [3:0] sector_banks[int];
+    int       bank_cursor;
+
+    function automatic int join_sector(int opened, int bank, int other);
+        for (int n = 0; n < opened; n++) begin
+            int s;
+            s = (bank_cursor + n) % opened;
+            if (s != other && !sector_banks[s][bank]) begin
+                sector_banks[s][bank] = 1'b1;
+                bank_cursor = s + 1;
+                return s;
+            end
+        end
+        error("bench: no opened sector of A has the staging bank free");
+        return 0;
+    endfunction
+
+    task automatic pending_allocation(int lane, int opened);
+        Descriptor       fill[2];
+        Descriptor       a;
+        Descriptor       b;
+        Descriptor       c;
+        logic [39:0]     base;
+        int              p;
+        int              count;
+        int              fill_rows[2];
+        int              next_lane;
+        int unsigned     seen_requests;
+        longint unsigned quiet_since;
+
+        if (order_last == null || order_last.lane < 0) begin
+            error("bench: the lane of the last descriptor is not known, so the round robin cannot be followed");
+            return;
+        end
+        next_lane = (order_last.lane + 1) % 8;
+        order_spacers((lane + 8 - next_lane) % 8);
+
+        // A's pairs: opened, 40 split, 3 quick, 1 new, 3 quick
+        count        = 2 * (opened + 47);
+        fill_rows[0] = (128 - (count + 7) / 8 + 1) / 2;
+        fill_rows[1] = (128 - (count + 7) / 8) / 2;
+        for (int f = 0; f < 2; f++) begin
+            order_region++;
+            base = {8'h68, 12'(order_region), 20'h0};
+            fill[f] = new_descriptor(base, 3'd3, 16'(fill_rows[f]));
+            for (int k = 0; k < fill_rows[f]; k++) begin
+                fill[f].indices[k] = k;
+            end
+            hold_sector[base[39:5] + 35'(fill_rows[f] - 1)] = 1'b1;
+            order_push(fill[f]);
+            order_spacers(7);
+        end
+
+        // Pair p of A lands in staging bank p % 4, and a slot takes one
+        // element group a bank. Each opened sector takes its own pair's bank,
+        // and the later pairs join sectors at banks still free there.
+        order_region++;
+        base = {8'h69, 12'(order_region), 20'h0};
+        a = new_descriptor(base, 3'd0, 16'(count));
+        sector_banks.delete();
+        bank_cursor = 0;
+        p = 0;
+        for (int s = 0; s < opened; s++) begin
+            a.indices[2 * p]     = 8 * s;
+            a.indices[2 * p + 1] = 8 * s + 1;
+            sector_banks[s] = 4'(1 << (p % 4));
+            p++;
+        end
+        for (int j = 0; j < 40; j++) begin
+            a.indices[2 * p]     = 8 * join_sector(opened, p % 4, -1) + 2;
+            a.indices[2 * p + 1] = 8 * join_sector(opened, p % 4, int'(a.indices[2 * p] / 8)) + 3;
+            p++;
+        end
+        for (int j = 0; j < 7; j++) begin
+            if (j == 3) begin
+                a.indices[2 * p]     = 8 * 100;
+                a.indices[2 * p + 1] = 8 * 100 + 1;
+            end else begin
+                a.indices[2 * p]     = 8 * join_sector(opened, p % 4, -1) + 6;
+                a.indices[2 * p + 1] = a.indices[2 * p] + 1;
+            end
+            p++;
+        end
+        for (int k = 0; k < int'(a.count); k++) begin
+            hold_sector[(base + 40'(a.indices[k]) * 40'd4) >> 5] = 1'b1;
+        end
+        order_push(a);
+        order_spacers(7);
+
+        order_region++;
+        b = new_descriptor({8'h6A, 12'(order_region), 20'h0}, 3'd0, 16'd2);
+        b.indices[0] = 0;
+        b.indices[1] = 9;
+        order_push(b);
+        order_spacers(7);
+
+        order_region++;
+        c = new_descriptor({8'h6B, 12'(order_region), 20'h0}, 3'd0, 16'd2);
+        c.indices[0] = 16;
+        c.indices[1] = 25;
+        order_push(c);
+
+        while (!stream_idle()) begin
+            wait_cycles(1);
+        end
+        seen_requests = tally_requests;
+        quiet_since   = cycle;
+        while (cycle < quiet_since + 200) begin
+            wait_cycles(1);
+            if (tally_requests != seen_requests) begin
+                seen_requests = tally_requests;
+                quiet_since   = cycle;
+            end
+        end
+        hold_sector.delete();
+        release_held();
+        wait_idle(20000);
+        if (a.lane != lane || fill[0].lane != lane || fill[1].lane != lane || b.lane != lane || c.lane != lane) begin
+            error($sformatf("ordering: the scene for a waiting allocation in lane %0d went to lanes %0d, %0d, %0d, %0d, %0d",
+                            lane, fill[0].lane, fill[1].lane, a.lane, b.lane, c.lane));
+        end
+    endtask
+
+    task automatic run_ordering();
+        startup(32);
+        latency_min = 20;
+        latency_max = 20;
+
+        // the high half of bank 2 last, after its low half, through the
+        // whole ring of every lane
+        late_word_batch(136, 4, 5);
+
+        // one row whose last write is bank 2's low half alone, then quiet,
+        // then the ring once round with that half last in every row, so
+        // that the quiet row comes round again
+        for (int lane = 0; lane < 8; lane++) begin
+            push_descriptor(late_word_descriptor(8, 5, 4));
+        end
+        wait_idle(20000);
+        wait_cycles(200);
+        late_word_batch(136, 5, 4);
+        sector_latency.delete();
+
+        context_sweep(16);
+
+        for (int opened = 44; opened <= 46; opened++) begin
+            pending_allocation(0, opened);
+        end
+        final_checks();
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -4598,6 +4910,7 @@ module sge_tb;
             "protocol":     run_protocol();
             "backpressure": run_backpressure();
             "registers":    run_registers();
+            "ordering":     run_ordering();
             default:        error($sformatf("no run named %s", test_name));
         endcase
         finish_run();
