@@ -26,8 +26,7 @@
             "+test=sb_reset",
             "+test=protocol",
             "+test=backpressure",
-            "+test=registers",
-            "+test=ordering"
+            "+test=registers"
         ]
     },
     "spec": "doc/spec.rst",

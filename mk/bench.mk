@@ -27,7 +27,7 @@ BENCH_RTL     := $(wildcard rtl/lib/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard r
 BENCH_SOURCES := tb/sge_phy_link_pkg.sv tb/sge_tb.sv
 BENCH_ARGS    := +test=workload +test=dense32 +test=dense4 +test=coalesce +test=retire +test=reject \
                  +test=core_reset +test=lite_reset +test=sb_reset +test=protocol +test=backpressure \
-                 +test=registers +test=ordering
+                 +test=registers
 endif
 
 # The sign-off's extra bench is this testbench with checks bound inside the

@@ -3074,6 +3074,7 @@ module sge_tb;
         end
         count_sectors = 1'b0;
         note($sformatf("%0d coalescing cases checked", cases.size()));
+        ordering_sequences();
         final_checks();
     endtask
 
@@ -4854,8 +4855,8 @@ module sge_tb;
         end
     endtask
 
-    task automatic run_ordering();
-        startup(32);
+    // After the coalescing cases, on an idle engine
+    task automatic ordering_sequences();
         latency_min = 20;
         latency_max = 20;
 
@@ -4879,7 +4880,6 @@ module sge_tb;
         for (int opened = 44; opened <= 46; opened++) begin
             pending_allocation(0, opened);
         end
-        final_checks();
     endtask
 
     // ========================================================================
@@ -4910,7 +4910,6 @@ module sge_tb;
             "protocol":     run_protocol();
             "backpressure": run_backpressure();
             "registers":    run_registers();
-            "ordering":     run_ordering();
             default:        error($sformatf("no run named %s", test_name));
         endcase
         finish_run();
