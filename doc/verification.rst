@@ -160,7 +160,9 @@ Every failure is printed with its simulation time and core cycle.
 
 The twelve runs are listed below with the review finding or design decision
 that each covers. The times are those of one Verilator run on the full design;
-all twelve take about 13 s of processor time together.
+all twelve take about 24 s of processor time together (``make bench`` on the
+commit that added section 12, 24.1 s). The sign-off allows twelve runs at
+most and asks for all of them within 40 s.
 
 .. table:: Runs
 
@@ -173,10 +175,14 @@ all twelve take about 13 s of processor time together.
    dense32       contiguous 32-byte elements in 2 KB descriptors             output rate  ``beats_per_kcycle``          4,200   0.6 s
    dense4        contiguous 4-byte then 8-byte elements, odd and even        R2           ``dense4_bytes_per_kcycle``,  4,700   0.6 s
                  word starts                                                              ``dense8_bytes_per_kcycle``
-   coalesce      28 directed cases from the reference model: odd starts,     R1, R4, D6   none                          4,900   0.6 s
-                 parity changes, repeated 4-, 8-, 16- and 32-byte elements,
-                 the top of the address space; requests per case at the
-                 pins, ``SECTOR_REQUESTS`` and ``SECTOR_REREADS``
+   coalesce      28 directed cases from the reference model: odd starts,     R1, R4, D6,  none                          30,800  4.4 s
+                 parity changes, repeated 4-, 8-, 16- and 32-byte elements,  mutant
+                 the top of the address space; requests per case at the      check
+                 pins, ``SECTOR_REQUESTS`` and ``SECTOR_REREADS``; then the
+                 ordering sequences of section 12: bank 2's halves written
+                 last in one-row vectors through every lane's ring, a row
+                 reused after its last write, a flush pair over a stalled
+                 pipeline, a first word read while an allocation waits
    retire        a sector's slot retiring as later pairs join it, swept      R1, R8       ``slot_overhead_cycles``,     10,000  1.4 s
                  cycle by cycle, twice; 4,000 cycles of hot sectors with                  ``retire_meet_lane_slots``
                  full tables; probes in slots 46 and 47 of every lane
@@ -442,7 +448,67 @@ with ``test_mode`` low. It passed in 26 s on commit e895d80.
 any inputs, so it keeps the mutant as a survivor. The runs are recorded in the
 run record, Survivors of the mutant check.
 
-12. Not checked
+12. Word order in staging rows and descriptor contexts
+======================================================
+
+The coalesce run ends with three sequences that drive the lane where random
+traffic reaches seldom or never. They were written after the lane's mutant
+draw on the RTL of the clock gate split left mutants that the bench did not
+catch (section 11), from the RTL's description of the staging rows, the index
+expansion and the streamer. The sign-off allows twelve runs, so they join the
+directed run rather than forming a run of their own.
+
+Late bank words. A staging row is complete once all eight of its word bits are
+set, and a vector leaves once all its rows are complete. Each descriptor here
+is one row of eight 4-byte elements, so that the row's completion alone lets
+its vector leave. Words 0 to 3, 6 and 7 come from one sector that answers 20
+cycles after its request, and words 4 and 5 (the two halves of bank 2) from
+sectors of their own that answer after 60 and 120 cycles. The first pass
+writes the low half before the high half, 136 rows in every lane, so that the
+whole ring of 128 rows is used. One row a lane then gets the opposite order,
+with the low half written last, and the engine stays quiet for 200 cycles, so
+that the row is freed with nothing else returned to the lane since. The second
+pass, with the low half last in every row, comes round the ring to that row.
+A half marked written before its data, or marked again after its row was freed,
+lets a row leave with the last vector's word, and the scoreboard sees it. Each
+pass checks that every lane took at least 128 rows.
+
+Context over a stall. A shifted 4-byte vector of 64 elements ends with a flush
+pair, which takes its element from the held index and its base from the
+vector's context after the last index word was read. With every return held,
+each lane gets such a vector and two one-word descriptors behind it, the second
+on another base. The table fills and the pipeline stops; the number of the
+vector's pairs that share a sector moves the stop over its last pairs, one slot
+at a time, in 16 steps. A context freed too early lets the third descriptor's
+base into the flush pair, which then requests a sector that no descriptor
+needs.
+
+Waiting allocation. In one lane, chosen by following the round robin from the
+last descriptor's lane (lane 0), two fillers of 32-byte elements take all
+staging rows but those of a 4-byte vector A, and keep them, since each waits
+for its last sector. A opens 45 sectors, which with the fillers' two leave one
+slot free, then runs 40 pairs split over two open sectors at staging banks
+still free there (two cycles each, no slot), so that the lane falls behind the
+distributor; then three quick pairs, one that takes the last slot, and three
+more, the first of which waits for a slot. B, one index word, follows A at once
+in the same lane, so its word is read one cycle after A's last and its
+allocation waits for rows; C is read while the pipeline waits for the slot.
+When the returns are released, the pipeline moves on while B's allocation still
+waits, and C's first word must stay where it is until B's is taken. The count of
+opened sectors is stepped from 44 to 46. The run checks that the fillers, A, B
+and C all went to the chosen lane.
+
+Built against the sign-off's mutated netlist of the lane's run S11 (Whole
+sign-off runs, section 7), the coalesce run fails mutant 2 (row 84's bank 2
+high half marked whenever bank 2's last write was to that row), 6 (bank 2's
+low half marked after its write enable fell), 26 (a context freed a cycle after
+it is taken) and 27 (a first word taken while an allocation waits), which the
+twelve runs left alive before these sequences were added. Its third sequence was seen to reach the state
+it aims at (B's pair in the index stage, C's first word read, B's allocation
+waiting) in a copy of the bench that printed the lane's pipeline, made for that
+look alone and not committed.
+
+13. Not checked
 ===============
 
 The following are not checked by this testbench.
