@@ -1,5 +1,5 @@
 .. ============================================================================
-.. mutant_survivors.rst  Mutants 10 and 15 of the top's mutant check
+.. mutant_survivors.rst  Survivors of the mutant checks of both levels
 .. ============================================================================
 
 =============================
@@ -27,6 +27,9 @@ credit-proof`` and ``make credit-proof-fault``.
                                                             the same mutant as 15 (line, signal and fault),
                                                             numbered 16 in the draw on the RTL of the gate
                                                             split
+   M4     9384ca2   mutant check, in CI          1453 s     PASS: 29 of 30 and 20 of 20 caught; survivor 16;
+                                                            the bench with the ordering sequences in its
+                                                            coalesce run
    =====  ========  ===========================  =========  ==================================================
 
 The figures of both mutant runs are compared below.
@@ -132,9 +135,61 @@ hand outside the project), ``dense32`` reads::
    BENCH FAIL: dense32: 1 errors, first: sge_tb.dut.g_lane[0].u_lane.u_return.g_extract_bank[1].u_low_gate.u_cell.u_gate_check: gated clock rose at 0.471 ns with its enable and the scan enable low
 
 The check is in the top's extra bench, which the lane's configuration does
-not run, and a release counts the design's own bench alone, so the lane's
-count is unchanged until its own bench catches these mutants. Survivors 2, 6,
-26 and 27 were not analysed in this stop.
+not run, and a release counts the design's own bench alone, so survivor 8
+stays: no port of the lane shows it.
+
+Survivors 2, 6, 26 and 27 were then read against the RTL, each for the state
+that shows it at the ports:
+
+- 2 sets bank 2's high half of row 84 (the draw's one ``$or`` cell of that
+  row) whenever bank 2's last write was to row 84. It shows only if that half
+  is still to come when the row's other words are complete and the row is its
+  vector's last, so the bench's vectors of many rows, whose later rows end
+  later, hide it.
+- 6 keeps bank 2's low half marked after its write enable falls, as long as
+  no other return reaches the lane. It shows only when the row that took that
+  write is freed with the lane quiet and the ring then comes round to it.
+- 26 frees a descriptor's context a cycle after it is taken. Only a shifted
+  vector's flush pair reads the context after the last index word, so it
+  shows only when the pipeline stops between that read and the flush and two
+  more descriptors arrive meanwhile.
+- 27 lets a descriptor's first word in while the allocation before it waits.
+  The wait must come from full staging rows, the pipeline must hold the
+  earlier descriptor's pair ahead of the address stage, and the first word
+  must already be read, which needs the one-cycle gap that a descriptor
+  start leaves behind a run of quick pairs.
+
+The coalesce run now ends with three sequences that set up exactly these
+states (Sapajou-SGE top-level testbench, section 12). A thirteenth run
+was tried first and failed the sign-off's design check, which allows twelve.
+The runs below used the mutated netlist and model of S11's mutant check,
+built by hand with the new bench in place of the old (the build command of
+its log, with the bench file and the output folder changed), and the
+option that chooses a mutant.
+
+.. table:: The coalesce run against S11's draw (commit ab637d4)
+
+   ========  =========================================================================================
+   Mutant    Result
+   ========  =========================================================================================
+   none      BENCH PASS
+   2         BENCH FAIL: data of a one-row vector, byte 20 (word 5) is ff, expected a8
+   6         BENCH FAIL: data of a one-row vector, byte 16 (word 4) is 34, expected bb
+   26        BENCH FAIL: request for sector 6f899008c0, which no descriptor in flight needs
+   27        BENCH FAIL: data of a filler vector, byte 0 is 2a, expected b0
+   ========  =========================================================================================
+
+Before the sequences were final, two versions missed: vectors of 16 rows did
+not show mutant 2, and a version of the third sequence whose split pairs
+joined sectors at staging banks already taken there opened new slots and
+stopped the pipeline too early, which left 27 alive. A copy of the bench
+that printed lane 0's pipeline each cycle, used for that look alone and not
+committed, showed both causes and then the state that the final version
+reaches: B's pair in the index stage, C's first word read, B's allocation
+waiting for rows and the sector table full.
+
+The lane's whole run S12 (commit 9384ca2) then caught 29 of the 30 (96.7%,
+against 85%), with survivor 8 alone left (Whole sign-off runs, section 9).
 
 5. Not checked
 ==============

@@ -42,6 +42,8 @@ report; the whole list of items is in its ``report.json`` under
                                         included)
    S11    lane   L12          38 min    FAIL: 27 passed; mutants (25 of 30
                                         caught, against 85%)
+   S12    lane   L12          39 min    SIGNOFF PASS, 28 checks passed (goals
+                                        included); mutants 29 of 30
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -391,4 +393,34 @@ on its mutant check (section 7), so the top's whole run on T22 waits for the
 lane's. The goals check was asked for in a run that measured no bench or
 area figures, and had nothing to judge. The drop, DRC, LVS, routing, gate
 simulation and the other checks of a whole run were not run on T22.
+
+9. Lane with the ordering sequences (S12)
+=========================================
+
+S12 is the whole run on L12 again, at commit 9384ca2, after the coalesce run
+of the design's bench gained the three ordering sequences (Sapajou-SGE
+top-level testbench, section 12) and the lane's pending row was removed. The
+layout and its views are S11's, byte for byte (``make lane-handoff`` reran no
+stage). It ran in 2339 s at 8 cores while CI ran beside it, and ended::
+
+   PASS  mutants      2 of 2 items passed, 2304 s
+         note: survivor 8 (all): rtl/lib/sge_clock_gate.sv:12: u_return.g_extract_bank[0].u_high_gate.scan_enable inverted at pin SE of u_return.g_extract_bank[1].u_low_gate.u_cell
+   PASS  ir           2 of 2 items passed, 2339 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS sge_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check caught 29 of its 30 (96.7%, against 85%; S11 25), with the
+same draw as S11, and 18 of 20 in control logic (90%, against 70%; survivors
+106, the streamer's ``follow_shift`` stuck at 1, and 109, the reset of
+``stat_busy`` inverted). The one survivor of the full draw is number 8, which
+costs power only (Survivors of the mutant check, section 4). Every other
+figure equals S11's: setup +62.4 ps and hold +8.7 ps, 0.37% VDD and 0.39% VSS
+of drop, 69.4 mW, a die of 13,379 um2, coverage 100% of lines and 99.6% of
+branches, gate simulation 24 of 24, DRC and LVS. The recorded figures in
+``runs/signoff.csv`` are unchanged.
+
+A first run of this check on commit 4b1ea20, which had made the sequences a
+thirteenth bench run, stopped at its design check (``bench/runs: 13 runs (at
+most 12)``, seen in CI on the same commit) and was ended; the sequences now
+close the coalesce run.
 
