@@ -154,6 +154,20 @@ bumps-check:
 signoff-top: bumps-check
 	$(SIGNOFF) run signoff/sge_top.toml -j $(SIGNOFF_JOBS) --record
 
+# A release run applies the release bars, counts the design's own bench
+# alone, allows nothing open, and compares its figures with runs/signoff.csv,
+# which the record runs above write. Each level has an output folder of its
+# own, so the record runs' reports stay; the top's levels check reads the
+# lane's record run.
+.PHONY: release release-lane release-top
+release: release-lane release-top
+
+release-lane:
+	$(SIGNOFF) run signoff/sge_lane.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release_lane
+
+release-top: bumps-check
+	$(SIGNOFF) run signoff/sge_top.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release_top
+
 # ----------------------------------------------------------------------------
 # Help
 # ----------------------------------------------------------------------------
@@ -170,4 +184,5 @@ help:
 	@echo "make handoff        hand-off views of both levels in build/handoff, with"
 	@echo "                    LANE_RUN and TOP_RUN naming the runs"
 	@echo "make signoff        every level built and signed off, then the own checks"
+	@echo "make release        both levels signed off at the release bars, against the record"
 	@echo "make ci             what CI runs on every landing"
