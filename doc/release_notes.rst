@@ -75,12 +75,23 @@ The views carry the limits below.
 - **Supply.** The engine's abstract has no supply pins. The bump sources give
   the points where the die's bumps feed the engine's M9 straps.
 
-4. Open items
-=============
+4. Sign-off and open items
+==========================
 
-The earlier build, run T17, left two limits missed, as the Sapajou-SGE
-overview gives them in section 1: the static drop at the PHY's supply pins,
-4.10% on VDD and 3.59% on VSS against 2%, and the clock skew across both
-levels, 111.3 ps with derates against 100 ps. The rebuild feeds the PHY from
-bumps over its footprint (integration notes, section 8.3). Both are measured
-again on the layout of this release.
+Both levels are signed off on the layouts of this release: the lane (L12) by
+its whole run S12 and the top (T22, with L12's views) by its whole run S13,
+each SIGNOFF PASS at commit 9384ca2 (Whole sign-off runs, sections 9 and 10).
+``signoff/pending`` is empty. The two misses of the earlier build T17 (the
+drop at the PHY's supply pins and the skew across both levels) are met: 0.35%
+VDD and 0.19% VSS at the PHY with the bumps over its footprint (3.93% and
+3.32% fed from its edges alone, on T18), and a path skew of 86.1 ps and a
+global skew of 31.7 ps on T22.
+
+Still open for the release itself: the runs at the release bars (``make
+release``), which compare their figures with the record that S12 and S13
+wrote, have not run, so 1.0 is not cut and carries no tag. Two mutants of
+the sign-off's draws survive and are known: the lane's number 8 (a clock
+gate's scan enable inverted, which costs power only; the clock gate check of
+the top's extra bench sees it) and the top's number 16 (lane 1's credit
+register out of reset, which a proof shows no functional port sequence can
+reach).

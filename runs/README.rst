@@ -92,4 +92,4 @@ Supply of the PHY at the top (T17), ``signoff_runs.rst`` (the whole
 sign-off runs of both levels) and Survivors of the mutant check (the top's
 mutant runs M1 and M2 and the credit proof). The figures
 in ``signoff.csv`` are written by the sign-off command's ``--record`` (run
-S11 for the lane, S10 for the top).
+S12 for the lane, S13 for the top).

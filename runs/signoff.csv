@@ -33,16 +33,16 @@ sge_top,bench_sectors_per_kcycle_long,1750
 sge_top,bench_sectors_per_kcycle_short,1750
 sge_top,bench_slot_lifetime_cycles,220
 sge_top,bench_slot_overhead_cycles,10
-sge_top,cell_area_um2,10745.5
+sge_top,cell_area_um2,10271
 sge_top,core_area_um2,198938
 sge_top,die_area_um2,198938
 sge_top,excepted_endpoints,1931
 sge_top,exceptions,23
-sge_top,hold_slack_ns,0.01416
+sge_top,hold_slack_ns,0.013101
 sge_top,max_delays_ns,12.829
 sge_top,period_ns,0.943
-sge_top,power_mw,669.248
-sge_top,setup_slack_ns,0.048417
-sge_top,synth_cells,31535
-sge_top,timed_endpoints,54556
-sge_top,wire_length_um,1.25083e+06
+sge_top,power_mw,671.581
+sge_top,setup_slack_ns,0.035096
+sge_top,synth_cells,32024
+sge_top,timed_endpoints,54846
+sge_top,wire_length_um,1.25634e+06

@@ -44,6 +44,8 @@ report; the whole list of items is in its ``report.json`` under
                                         caught, against 85%)
    S12    lane   L12          39 min    SIGNOFF PASS, 28 checks passed (goals
                                         included); mutants 29 of 30
+   S13    top    T22          189 min   SIGNOFF PASS, 29 checks passed (goals
+                                        included)
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -423,4 +425,31 @@ A first run of this check on commit 4b1ea20, which had made the sequences a
 thirteenth bench run, stopped at its design check (``bench/runs: 13 runs (at
 most 12)``, seen in CI on the same commit) and was ended; the sequences now
 close the coalesce run.
+
+10. Top signed off on T22 (S13)
+===============================
+
+S13 is the top's whole run on T22 with L12's views, at commit 9384ca2 (the
+lane's S12 passed on the same commit; later commits change records,
+documents and the Makefile's release target only), 189 min at 8 cores. It
+ended::
+
+   PASS  slack        42 of 42 items passed, 5089 s
+   PASS  ir           2 of 2 items passed, 9561 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +35.1 ps at SS (``s_axis_tdata[56]`` into the distributor, as in the
+partial run of section 8), hold +13.1 ps; drop 1.00% VDD at lane 5's terminal
+and 1.07% VSS at a clock buffer, against 2%; 0 router violations, opens or
+shorts over 83,779 nets; DRC on 258 rules; LVS; gate simulation of all twelve
+runs from three seeds and all ones; coverage 100% of lines and 99.8% of
+branches; mutants 29 of 30 (survivor 16, the proved credit register) and 20
+of 20; 671.6 mW at TT; a die of 198,940 um2 against 199,000 um2. The levels
+check read S12's PASS. The project's figure script on S13's drop tables
+(``make figures-top``) gives 0.35% VDD and 0.19% VSS at the PHY's terminal,
+the lanes' terminals at most 1.00% VDD and 0.96% VSS, and each lane's sum
+with its own drop at most 1.38% against 3%. The record in
+``runs/signoff.csv`` now holds S13's figures for the top.
 
