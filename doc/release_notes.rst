@@ -87,9 +87,10 @@ VDD and 0.19% VSS at the PHY with the bumps over its footprint (3.93% and
 3.32% fed from its edges alone, on T18), and a path skew of 86.1 ps and a
 global skew of 31.7 ps on T22.
 
-Still open for the release itself: the runs at the release bars (``make
+This commit is the candidate for 1.0. The runs at the release bars (``make
 release``), which compare their figures with the record that S12 and S13
-wrote, have not run, so 1.0 is not cut and carries no tag. Two mutants of
+wrote, run on it; the commit that records their verdicts names it, and the
+tag ``v1.0`` marks it if both levels pass. Two mutants of
 the sign-off's draws survive and are known: the lane's number 8 (a clock
 gate's scan enable inverted, which costs power only; the clock gate check of
 the top's extra bench sees it) and the top's number 16 (lane 1's credit
