@@ -87,12 +87,19 @@ VDD and 0.19% VSS at the PHY with the bumps over its footprint (3.93% and
 3.32% fed from its edges alone, on T18), and a path skew of 86.1 ps and a
 global skew of 31.7 ps on T22.
 
-This commit is the candidate for 1.0. The runs at the release bars (``make
-release``), which compare their figures with the record that S12 and S13
-wrote, run on it; the commit that records their verdicts names it, and the
-tag ``v1.0`` marks it if both levels pass. Two mutants of
+Release 1.0 is commit f455c62, tagged ``v1.0``. Its runs at the release
+bars (``make release``) passed there: R1, the lane on L12, SIGNOFF PASS with
+29 checks, and R2, the top on T22 with L12's views, SIGNOFF PASS with 30
+checks, each with the record check comparing every figure with S12's and
+S13's (Whole sign-off runs, section 11). No item is pending. The hand-off
+manifests of ``make handoff LANE_RUN=L12 TOP_RUN=T22`` name f455c62 with a
+clean tree. One ``make signoff`` from a clean checkout with both whole record
+runs in it has not run on f455c62; its parts ran as separate steps on the
+same layouts. Two mutants of
 the sign-off's draws survive and are known: the lane's number 8 (a clock
 gate's scan enable inverted, which costs power only; the clock gate check of
 the top's extra bench sees it) and the top's number 16 (lane 1's credit
 register out of reset, which a proof shows no functional port sequence can
-reach).
+reach). Without the extra bench, as a release run counts, the top's
+number 13 (a lane clock gate's clock inverted at the distributor's header
+gate) also survives: R2 caught 28 of 30.

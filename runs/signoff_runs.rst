@@ -10,7 +10,7 @@ Whole sign-off runs
 =======
 
 Each run below is ``signoff run signoff/LEVEL.toml`` with no ``--only``, at 6
-or 8 cores. The first runs at each level found faults in the project's own
+or 8 cores; R1 and R2 add ``--release``. The first runs at each level found faults in the project's own
 files, which the next commit mended. The lines quoted are from each run's
 report; the whole list of items is in its ``report.json`` under
 ``build/signoff/``.
@@ -46,6 +46,10 @@ report; the whole list of items is in its ``report.json`` under
                                         included); mutants 29 of 30
    S13    top    T22          189 min   SIGNOFF PASS, 29 checks passed (goals
                                         included)
+   R1     lane   L12          38 min    release run: SIGNOFF PASS, 29 checks passed
+                                        (record included)
+   R2     top    T22          187 min   release run: SIGNOFF PASS, 30 checks passed
+                                        (record included)
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -453,3 +457,52 @@ the lanes' terminals at most 1.00% VDD and 0.96% VSS, and each lane's sum
 with its own drop at most 1.38% against 3%. The record in
 ``runs/signoff.csv`` now holds S13's figures for the top.
 
+11. Release runs of 1.0 (R1, R2)
+================================
+
+R1 and R2 are ``make release`` at commit f455c62 (tagged ``v1.0``), on the
+layouts and views of S12 and S13 (L12 and T22), at 8 cores, one after the
+other. A release run applies the release bars: the design's own bench counts
+alone, nothing may be open, and every recorded figure is compared with
+``runs/signoff.csv``. Before R2, ``make handoff LANE_RUN=L12 TOP_RUN=T22`` ran
+in a clean clone of f455c62 that shares the build folder; it reran no stage
+(42 s) and its manifests name f455c62 with a clean tree.
+
+R1, the lane, 38 min, ended::
+
+   PASS  mutants      2 of 2 items passed, 2235 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals S12's: setup +62.4 ps, hold +8.7 ps, 69.4 mW, a die of
+13,379 um2, coverage 100% of lines and 99.6% of branches, mutants 29 of 30
+(survivor 8) and 18 of 20 in control logic (survivors 106 and 109).
+
+R2, the top with L12's views, 187 min, ended::
+
+   PASS  slack        42 of 42 items passed, 6954 s
+   PASS  ir           2 of 2 items passed, 8566 s
+   PASS  routing      6 of 6 items passed, 11174 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS sge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +35.1 ps and hold +13.1 ps, drop 1.00% VDD and 1.07% VSS, 0 router
+violations over 83,779 nets, 671.6 mW, a die of 198,940 um2: each as in S13.
+Coverage from the design's own bench alone is 100% of lines and 99.8% of
+branches. The mutants caught fall from 29 to 28 of 30 (93.3%, against 85%),
+since the extra bench no longer counts: number 13, a lane clock gate's clock
+inverted at the distributor's header gate, which S13 saw caught only by the
+extra bench's clock gate check, survives with number 16 (the proved credit
+register); 20 of 20 in control logic. The levels check read the lane's
+record run S12 (``build/signoff/sge_lane``), not R1, whose folder is
+``build/signoff/release_lane``.
+
+The project's own checks of ``make signoff`` (the steps after the two whole
+runs: scan, four-state, flat timing, clock tree, return path, figures,
+hand-off and PHY views, each with its fault target) then ran in the same clean
+clone of f455c62 as one ``make signoff`` loop with only those steps: 17
+passed, 0 failed. A single ``make signoff`` from a clean checkout, with both
+whole record runs in it, has not run on f455c62.
