@@ -93,9 +93,11 @@ bars (``make release``) passed there: R1, the lane on L12, SIGNOFF PASS with
 checks, each with the record check comparing every figure with S12's and
 S13's (Whole sign-off runs, section 11). No item is pending. The hand-off
 manifests of ``make handoff LANE_RUN=L12 TOP_RUN=T22`` name f455c62 with a
-clean tree. One ``make signoff`` from a clean checkout with both whole record
-runs in it has not run on f455c62; its parts ran as separate steps on the
-same layouts. Two mutants of
+clean tree. One ``make signoff`` in a fresh clone of ``v1.0`` with an empty build
+folder rebuilt both levels, handed them off, signed them off whole (S14,
+lane, SIGNOFF PASS with 28 checks; S15, top, SIGNOFF PASS with 29 checks) and
+ran the 17 own checks: 21 of 21 steps passed in 131 minutes, with every
+recorded figure as in S12 and S13 (Whole sign-off runs, section 12). Two mutants of
 the sign-off's draws survive and are known: the lane's number 8 (a clock
 gate's scan enable inverted, which costs power only; the clock gate check of
 the top's extra bench sees it) and the top's number 16 (lane 1's credit

@@ -50,6 +50,10 @@ report; the whole list of items is in its ``report.json`` under
                                         (record included)
    R2     top    T22          187 min   release run: SIGNOFF PASS, 30 checks passed
                                         (record included)
+   S14    lane   rebuilt      18 min    SIGNOFF PASS, 28 checks passed; in ``make
+                                        signoff`` from an empty build folder
+   S15    top    rebuilt      92 min    SIGNOFF PASS, 29 checks passed; in the same
+                                        ``make signoff``
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -506,3 +510,47 @@ hand-off and PHY views, each with its fault target) then ran in the same clean
 clone of f455c62 as one ``make signoff`` loop with only those steps: 17
 passed, 0 failed. A single ``make signoff`` from a clean checkout, with both
 whole record runs in it, has not run on f455c62.
+
+12. One make signoff from a clean checkout of v1.0 (S14, S15)
+=============================================================
+
+``make signoff SIGNOFF_JOBS=8`` ran once in a fresh clone checked out at
+``v1.0`` (f455c62), with an empty build folder and the stages at 8 threads.
+It rebuilt both levels from the sources, handed each off, ran both whole
+record runs and then the project's own checks, and ended::
+
+   21 passed, 0 failed
+   real	130m27.710s
+
+The steps and their times, read from the run's log:
+
+- handoff-lane: the lane from synthesis to GDS and its views, about 3 min;
+  the flow's final report gives +47.0 ps of setup at SS and +9.5 ps of hold
+  at FF, 0 router violations and 52.0% utilization, as L12's did.
+- signoff-lane (S14): ``SIGNOFF PASS sge_lane: 28 passed``, 18 min; mutants
+  29 of 30 (survivor 8), control 18 of 20 (survivors 106 and 109).
+- handoff-top: the top from synthesis to GDS and its views on the rebuilt
+  lane's views, about 7 min.
+- signoff-top (S15): ``SIGNOFF PASS sge_top: 29 passed``, 92 min; slack 42
+  of 42, mutants 29 of 30 with the extra bench (survivor 16; 93.3%, 28 of
+  30, by the design's own bench alone, as in R2), control 20 of 20.
+- the 17 own checks: all passed, with the figures of Skew across both levels
+  and of the README (flat timing +10.97 ps setup at SS and +9.49 ps hold at
+  FF, global skew 31.7 ps and path skew 86.1 ps over 71,402 sinks, 6 to 8
+  return stages in every lane, SLVT 4.4%, 12.6% and 6.4%, utilization 52.02%,
+  channels 5.976 um, drop 0.35% VDD and 0.19% VSS at the PHY); each fault
+  target caught its plants.
+
+Both record runs rewrote their rows of ``runs/signoff.csv`` in that clone,
+and the file stayed byte for byte as committed: the 23 figures of the lane
+and the 24 of the top (setup +35.1 ps, hold +13.1 ps, 671.6 mW, 198,940 um2,
+among others) equal S12's and S13's, so the layouts rebuilt from the
+committed files are those that were signed off. The record check is not
+applicable in a record run, which writes the figures and compares none; the
+comparison is the unchanged file. ``make handoff`` then ran in the same
+clone in 11 s, rerunning no stage; both manifests name f455c62, ``v1.0``,
+with a clean tree.
+
+The whole runs were faster than S12 and S13 (18 and 92 against 39 and 189
+min) on the same settings and with the same items; the machine was a fresh
+one with nothing else running.
