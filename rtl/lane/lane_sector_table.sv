@@ -319,6 +319,7 @@ module lane_sector_table #(
     // ========================================================================
 
     logic [SLOTS-1:0]        retry_clear;
+    logic [SLOTS-1:0]        retry_mask;
     logic [SLOTS-1:0]        free_load;
 
     assign free_load = free_valid ? free_slot : '0;
@@ -334,7 +335,7 @@ module lane_sector_table #(
         else begin
             slot_waiting <= waiting & ~retire;
             slot_open    <= open & ~retire & ~close;
-            slot_retry   <= (slot_retry | retry_hit) & ~retire & ~retry_clear;
+            slot_retry   <= (slot_retry | (retry_hit & ~retry_mask)) & ~retire & ~retry_clear;
             fresh        <= alloc;
 
             // The generation flips at release, so an allocation finds it ready
@@ -550,24 +551,28 @@ module lane_sector_table #(
     // Re-requests
     // ========================================================================
 
-    typedef enum logic [1:0] {
-        RETRY_IDLE,
-        RETRY_PICKED,
-        RETRY_READY
-    } retry_state_t;
-
-    retry_state_t            retry_state;
+    // Two stages: a slot picked from the retry bits, then its tag and sector
+    // registered for the send. Both move on in every cycle that the stage
+    // ahead does, so re-requests leave one a cycle.
+    logic                    pick_valid;
     logic [SLOTS-1:0]        retry_select;
     logic [SLOTS-1:0]        retry_pick;
     logic                    retry_seen;
     logic [5:0]              retry_index;
     logic                    retry_generation;
     logic [34:0]             retry_sector;
-    logic                    retry_live;
+    logic                    pick_live;
+    logic                    pick_free;
+    logic                    pick_load;
+    logic                    send_valid;
+    logic                    send_free;
+    logic                    send_load;
     logic                    retry_cancel;
+    logic                    retry_held;
     logic [6:0]              retry_tag_q;
     logic [34:0]             retry_sector_q;
     logic                    send_retry;
+    logic                    retry_busy;
 
     always_comb begin
         retry_seen = 1'b0;
@@ -576,8 +581,6 @@ module lane_sector_table #(
             retry_seen    = retry_seen | slot_retry[s];
         end
     end
-
-    assign retry_clear = (retry_state == RETRY_IDLE) ? retry_pick : '0;
 
     always_comb begin
         retry_index  = 6'd0;
@@ -590,43 +593,55 @@ module lane_sector_table #(
 
     // A slot retired before its re-request leaves needs none
     assign retry_generation = |(retry_select & slot_generation);
-    assign retry_live       = |(retry_select & waiting & ~retire);
-    assign retry_cancel     = |(retry_select & retire);
+    assign pick_live        = pick_valid & |(retry_select & waiting & ~retire);
+    assign retry_cancel     = send_valid & accept & (ret_tag == retry_tag_q);
+
+    assign send_free = ~send_valid | send_retry | retry_cancel;
+    assign send_load = send_free & pick_live;
+    assign pick_free = ~pick_valid | send_load | ~pick_live;
+    assign pick_load = pick_free & retry_seen;
+
+    assign retry_clear = pick_load ? retry_pick : '0;
+
+    // A retry for a slot in either stage finds its re-request still waiting,
+    // so it must not set the slot's retry bit again
+    assign retry_held = send_valid & (ret_retry_tag == retry_tag_q);
+    assign retry_mask = (pick_valid ? retry_select : '0) | {SLOTS{retry_held}};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            retry_state  <= RETRY_IDLE;
+            pick_valid   <= 1'b0;
             retry_select <= '0;
+            send_valid   <= 1'b0;
         end
         else begin
-            case (retry_state)
-                RETRY_IDLE: begin
-                    if (retry_seen) begin
-                        retry_state  <= RETRY_PICKED;
-                        retry_select <= retry_pick;
-                    end
-                end
-                RETRY_PICKED: begin
-                    retry_state <= retry_live ? RETRY_READY : RETRY_IDLE;
-                end
-                RETRY_READY: begin
-                    if (send_retry | retry_cancel) begin
-                        retry_state <= RETRY_IDLE;
-                    end
-                end
-                default: begin
-                    retry_state <= RETRY_IDLE;
-                end
-            endcase
+            if (pick_load) begin
+                pick_valid   <= 1'b1;
+                retry_select <= retry_pick;
+            end
+            else if (pick_free) begin
+                pick_valid <= 1'b0;
+            end
+
+            if (send_load) begin
+                send_valid <= 1'b1;
+            end
+            else if (send_free) begin
+                send_valid <= 1'b0;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (retry_state == RETRY_PICKED) begin
+        if (send_load) begin
             retry_tag_q    <= {retry_generation, retry_index};
             retry_sector_q <= retry_sector;
         end
     end
+
+    // New requests wait from the cycle in which a retry arrives until no
+    // re-request is left, so none passes a re-request
+    assign retry_busy = ret_retry_valid | retry_seen | pick_valid | send_valid;
 
     // ========================================================================
     // Request issue
@@ -636,14 +651,14 @@ module lane_sector_table #(
     logic                    can_send;
     logic                    retry_ready;
 
-    assign retry_ready = (retry_state == RETRY_READY) & ~retry_cancel;
+    assign retry_ready = send_valid & ~retry_cancel;
     assign can_send    = issue_enable & (credits != 3'd0);
     assign send_retry  = can_send & retry_ready;
-    assign queue_pop   = can_send & ~retry_ready & (queue_count != 3'd0);
+    assign queue_pop   = can_send & ~retry_busy & (queue_count != 3'd0);
 
     assign req_valid  = send_retry | queue_pop;
-    assign req_tag    = retry_ready ? retry_tag_q : queue_tag[queue_head];
-    assign req_sector = retry_ready ? retry_sector_q : queue_sector[queue_head];
+    assign req_tag    = send_valid ? retry_tag_q : queue_tag[queue_head];
+    assign req_sector = send_valid ? retry_sector_q : queue_sector[queue_head];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -747,6 +762,11 @@ module lane_sector_table #(
         a_alloc_state: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
             fresh_slot[s] |-> slot_sector[s] == new_sector && slot_banks[s] == new_banks);
     end
+
+    // A slot is in at most one place on its way to a re-request
+    a_retry_once: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
+        pick_valid |-> (retry_select & slot_retry) == '0
+                    && !(send_valid && retry_select[retry_tag_q[5:0]]));
 
     a_credits: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         credits <= 3'(CREDITS));
