@@ -212,11 +212,14 @@ module sge_phy_cfg_bridge (
     endproperty
     assert property (acknowledge_on_request);
 
-    // Fields held while an access waits to start
+    // Fields held while an access waits to start. The write data is the
+    // register block's held write data, which a later write may replace
+    // while a read waits, so it counts for a write only.
     property fields_stable;
         @(posedge lite_clk) disable iff (!lite_rst_n)
         pending && !requested && !$past(window_valid) |->
-            $stable(window_write) && $stable(window_address) && $stable(window_wdata);
+            $stable(window_write) && $stable(window_address)
+            && (!window_write || $stable(window_wdata));
     endproperty
     assert property (fields_stable);
 
