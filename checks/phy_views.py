@@ -293,6 +293,7 @@ def check_timing(report, slow, fast):
                  f"Liberty rising_edge arcs from {CLOCK_PIN} to {', '.join(RECEIVE_PINS)}",
                  f"SS {ps(valid['SS'])}, FF {ps(valid['FF'])}")
 
+    report.valid = valid
     insertion = {}
     for corner, cell in both.items():
         clock = pin_groups(cell, CLOCK_PIN)
@@ -309,7 +310,43 @@ def check_timing(report, slow, fast):
                  f"internal clock insertion {INSERTION_PS:g} ps",
                  f"Liberty min_clock_tree_path and max_clock_tree_path on {CLOCK_PIN}",
                  f"SS {ps(insertion['SS'])}, FF {ps(insertion['FF'])}")
+    report.insertion = insertion
     return both
+
+
+# The views give the time at which the outputs are valid. For hold, the
+# constraints derate the arcs down to the earliest change that the view
+# generator assumes, the insertion plus the kit's fastest flop.
+EARLY_DERATE = re.compile(r"^\s*set_timing_derate\s+-cell_delay\s+-early\s+([0-9.]+)\s+\[get_lib_cells\s+\*/" + CELL + r"\]\s*$", re.M)
+
+
+def view_generator():
+    script = Path(__file__).resolve().parent.parent / "views" / "make_phy_views.py"
+    spec = importlib.util.spec_from_file_location("make_phy_views", script)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def check_early(report, constraints):
+    generator = view_generator()
+    kit = {"SS": "SS", "FF": "FF"}
+    bound = {c: min(report.insertion[c]) + generator.fastest_flop(kit[c]) for c in kit}
+    readings = []
+    ok = True
+    for path in constraints:
+        factors = EARLY_DERATE.findall(Path(path).read_text())
+        if len(factors) != 1:
+            raise ParseError(f"{path}: {len(factors)} early derates on {CELL}, one expected")
+        factor = float(factors[0])
+        for corner in kit:
+            earliest = factor * min(report.valid[corner])
+            ok = ok and earliest <= bound[corner] + 1e-6
+            readings.append(f"{Path(path).name} {corner} {earliest:.1f} ps")
+    report.check("rx_early", ok,
+                 f"outputs may change from SS {bound['SS']:.1f} ps, FF {bound['FF']:.1f} ps after {CLOCK_PIN}",
+                 "early derate on the clock to output arcs in the constraints",
+                 ", ".join(readings))
 
 
 def check_current(report, both, typical, limits):
@@ -441,6 +478,7 @@ def main():
     parser.add_argument("--lib-ff", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--limits", required=True, help="the top's sign-off limits")
+    parser.add_argument("--sdc", required=True, action="append", help="constraints of a mode, once each")
     args = parser.parse_args()
 
     report = Report()
@@ -455,6 +493,7 @@ def main():
             limits = tomllib.load(handle)
         print(f"{CELL}: {args.lef}, {args.lib_ss}, {args.lib_ff}")
         both = check_timing(report, slow, fast)
+        check_early(report, args.sdc)
         check_current(report, both, typical, limits)
         check_abstract(report, macro, floorplan)
         check_bumps(report, macro, floorplan)

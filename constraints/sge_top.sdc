@@ -23,6 +23,12 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
+# The PHY's view gives only the time at which its outputs are valid. They may
+# change as early as its insertion plus the kit's fastest flop clock to
+# output (84.3 ps at FF, 163.7 ps at SS), so its arcs take an early derate
+# that keeps every corner at or below that bound for hold.
+set_timing_derate -cell_delay -early 0.48 [get_lib_cells */d2d_phy]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -18,10 +18,12 @@ PHY_VIEW_TT        ?= $(HANDOFF_ROOT)/views/d2d_phy_tt.lib
 PHY_VIEW_FF        ?= $(HANDOFF_ROOT)/views/d2d_phy_ff.lib
 PHY_VIEW_FLOORPLAN ?= $(HANDOFF_ROOT)/flow/floorplan.toml
 PHY_VIEW_LIMITS    ?= $(HANDOFF_ROOT)/signoff/sge_top.limits.toml
+PHY_VIEW_SDC       ?= $(HANDOFF_ROOT)/constraints/sge_top.sdc $(HANDOFF_ROOT)/constraints/sge_top_shift.sdc
 
-# $(1) LEF, $(2) slow view, $(3) fast view, $(4) floorplan settings, $(5) limits
+# $(1) LEF, $(2) slow view, $(3) fast view, $(4) floorplan settings, $(5) limits,
+# $(6) constraints as --sdc options, the given ones where empty
 phy_views = $(PYTHON) $(HANDOFF_ROOT)/checks/phy_views.py --lef $(1) --lib-ss $(2) --lib-tt $(PHY_VIEW_TT) \
-            --lib-ff $(3) --floorplan $(4) --limits $(5)
+            --lib-ff $(3) --floorplan $(4) --limits $(5) $(or $(6),$(foreach sdc,$(PHY_VIEW_SDC),--sdc $(sdc)))
 phy_views_given = $(call phy_views,$(PHY_VIEW_LEF),$(PHY_VIEW_SS),$(PHY_VIEW_FF),$(PHY_VIEW_FLOORPLAN),$(PHY_VIEW_LIMITS))
 
 .PHONY: phy-views phy-views-fault handoff-fault
@@ -69,6 +71,8 @@ phy-views-fault:
 	planted $$ss $$dir/setup.lib setup_250 && expect setup_250 tx_setup $(call phy_views,$$lef,$$dir/setup.lib,$$ff,$$plan,$$limits); \
 	sed 's/"166.2, 166.2"/"400.0, 400.0"/' $$ff > $$dir/late.lib; \
 	planted $$ff $$dir/late.lib receive_late_ff && expect receive_late_ff rx_valid $(call phy_views,$$lef,$$ss,$$dir/late.lib,$$plan,$$limits); \
+	sdc=$(firstword $(PHY_VIEW_SDC)); sed 's/-early 0.48 \[get_lib_cells/-early 0.60 [get_lib_cells/' $$sdc > $$dir/early.sdc; \
+	planted $$sdc $$dir/early.sdc early_derate_060 && expect early_derate_060 rx_early $(call phy_views,$$lef,$$ss,$$ff,$$plan,$$limits,--sdc $$dir/early.sdc); \
 	sed '/^  OBS/,/^  END/{/LAYER M7 ;/,+1d}' $$lef > $$dir/open.lef; \
 	planted $$lef $$dir/open.lef m7_open && expect m7_open blocked $(call phy_views,$$dir/open.lef,$$ss,$$ff,$$plan,$$limits); \
 	sed 's/^keepout_um *= *5.0/keepout_um        = 4.0/' $$plan > $$dir/keepout.toml; \
