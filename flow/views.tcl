@@ -76,3 +76,97 @@ foreach {port edge} $clock_edges {
     set_input_transition $edge [get_ports $port]
 }
 write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Clock insertion at the real sinks
+# ----------------------------------------------------------------------------
+
+# The model's clock tree path arcs end at the clock pins of hardened blocks,
+# whose own trees lie behind them. Their views state that part as clock tree
+# path arcs of their own, which the latency report adds as internal latency,
+# so each clock port's arcs are written again from that report.
+proc latency_window {clock path} {
+    report_clock_latency -include_internal_latency -clock $clock -digits 3 > $path
+    set file [open $path r]
+    set report [read $file]
+    close $file
+    set window {}
+    foreach edge {rise fall} {
+        set section [string first "$edge -> $edge" $report]
+        if {$section < 0 ||
+            ![regexp -start $section -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $report -> low high]} {
+            error "no $edge latency of clock [get_name $clock] in the report:\n$report"
+        }
+        dict set window $edge [list $low $high]
+    }
+    return $window
+}
+
+# Start and end offsets of the body of the first group that opens with head
+proc group_span {text head start} {
+    if {![regexp -indices -start $start -- "${head}\\s*\\\{" $text opening]} {
+        return {}
+    }
+    set index [expr {[lindex $opening 1] + 1}]
+    set depth 1
+    while {$depth > 0} {
+        if {![regexp -indices -start $index {[{}]} $text brace]} {
+            error "unbalanced braces in the view after offset [lindex $opening 0]"
+        }
+        set index [expr {[lindex $brace 0] + 1}]
+        incr depth [expr {[string index $text [lindex $brace 0]] eq "\{" ? 1 : -1}]
+    }
+    return [list [expr {[lindex $opening 1] + 1}] [expr {$index - 2}]]
+}
+
+# The report derates as the constraints do, and the model's arcs are nominal
+unset_timing_derate
+
+set view_path $views/${name}_$corner.lib
+set file [open $view_path r]
+set text [read $file]
+close $file
+
+foreach clock [get_clocks *] {
+    set ports [get_property $clock sources]
+    if {[llength $ports] != 1 || ![llength [get_ports -quiet [get_full_name $ports]]]} {
+        continue
+    }
+    set port [get_full_name $ports]
+    set pin_span [group_span $text "pin\\(\"$port\"\\)" 0]
+    if {$pin_span eq ""} {
+        error "$view_path: no pin $port"
+    }
+    lassign $pin_span pin_start pin_end
+    set window [latency_window $clock $work/latency_${corner}_[get_name $clock].txt]
+    set body [string range $text $pin_start $pin_end]
+    set written 0
+    set start 0
+    while {[set span [group_span $body {timing\(\)} $start]] ne ""} {
+        lassign $span timing_start timing_end
+        set timing [string range $body $timing_start $timing_end]
+        if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $timing -> bound]} {
+            set at [expr {$bound eq "min" ? 0 : 1}]
+            foreach edge {rise fall} {
+                set value [format %.3f [lindex [dict get $window $edge] $at]]
+                if {![regsub "(cell_${edge}\\(scalar\\)\\s*\\\{\\s*values\\(\")\[^\"\]*(\"\\);)" $timing "\\1$value\\2" timing]} {
+                    error "$view_path: $port has no scalar cell_$edge in its ${bound}_clock_tree_path arc"
+                }
+            }
+            puts "clock tree path $bound at $port: rise [format %.1f [lindex [dict get $window rise] $at]],\
+                  fall [format %.1f [lindex [dict get $window fall] $at]] ps"
+            set body [string replace $body $timing_start $timing_end $timing]
+            set timing_end [expr {$timing_start + [string length $timing] - 1}]
+            incr written
+        }
+        set start [expr {$timing_end + 2}]
+    }
+    if {$written != 2} {
+        error "$view_path: $port has $written clock tree path arcs, two expected"
+    }
+    set text [string replace $text $pin_start $pin_end $body]
+}
+
+set file [open $view_path w]
+puts -nonewline $file $text
+close $file
