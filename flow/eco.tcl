@@ -168,6 +168,79 @@ foreach pin $lane_pins {
     incr resized
 }
 
+# The builder balances the PHY's clock pin with the insertion of its view,
+# but put it 26 to 38 ps late on the estimated tree (run T23: the pin at
+# 481.5 ps in flat timing, its flops at 601.5 ps against the 600 ps edge of
+# the window). The buffers that drive the pin alone take the sizes, one at a
+# time from the pin up, that bring it nearest the top's registers' mean less
+# the view's insertion. Flat timing put the pin 4.6 to 5.5 ps after this
+# stage (the rebuilt T22 and T23), which the aim allows for.
+set phy_view {}
+foreach lib $::env(MACRO_LIBS) {
+    if {[string match *${phy_master}_ss.lib $lib]} {
+        set phy_view $lib
+    }
+}
+if {$phy_view eq ""} {
+    error "no slow view of $phy_master among the macro views"
+}
+set source [open $phy_view]
+set text   [read $source]
+close $source
+if {![regexp {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.]+)"} $text -> phy_insertion]} {
+    error "no max_clock_tree_path in $phy_view"
+}
+set phy_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $phy_master} {
+        lappend phy_pins [$inst findITerm clk]
+    }
+}
+if {[llength $phy_pins] != 1} {
+    error "[llength $phy_pins] instances of $phy_master in the design"
+}
+set phy_pin    [get_pins [[[lindex $phy_pins 0] getInst] getName]/clk]
+set phy_offset 5.0
+set phy_aim    [expr {$top_mean - $phy_insertion - $phy_offset}]
+set phy_before [clock_arrival core_clk $phy_pin SS]
+set branch     {}
+set iterm      [lindex $phy_pins 0]
+while {[llength $branch] < 4} {
+    set net     [$iterm getNet]
+    set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 2} {
+        break
+    }
+    set driver [[lindex $drivers 0] getInst]
+    if {[[$driver getMaster] getName] ni $leaf_sizes} {
+        break
+    }
+    lappend branch $driver
+    set iterm [$driver findITerm A]
+}
+set phy_sized 0
+foreach driver $branch {
+    set name [$driver getName]
+    set kept [[$driver getMaster] getName]
+    $driver setDoNotTouch 0
+    set best $kept
+    set gap  [expr {abs($phy_aim - [clock_arrival core_clk $phy_pin SS])}]
+    foreach size $leaf_sizes {
+        replace_cell $name $size
+        set trial [expr {abs($phy_aim - [clock_arrival core_clk $phy_pin SS])}]
+        if {$trial < $gap - 0.5} {
+            set best $size
+            set gap  $trial
+        }
+    }
+    replace_cell $name $best
+    if {$best ne $kept} {
+        incr phy_sized
+    }
+    $driver setDoNotTouch 1
+}
+set phy_after [clock_arrival core_clk $phy_pin SS]
+
 # lite_clk enters at a port of its own and shares no part of its tree with
 # core_clk, so the derates act on both whole insertions, and the two trees'
 # means must agree closely for the paths between them. The clock tree stage
@@ -248,6 +321,8 @@ puts $out [format "%-28s %.1f to %.1f ps" "lane pins before" \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
 puts $out [format "%-28s %.1f to %.1f ps" "lane pins after" \
     [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+puts $out [format "%-28s %d of %d, pin at %.1f ps before and %.1f ps after; aim %.1f ps" "PHY clock branch sized" \
+    $phy_sized [llength $branch] $phy_before $phy_after $phy_aim]
 puts $out [format "%-28s %d of %d" "core chain cells sized" $core_sized $core_cells]
 puts $out [format "%-28s %.1f to %.1f ps, middle %.1f before; aim %.1f, %.1f ps off after" "core_clk registers" \
     $core_least $core_most $core_middle_before [expr {575.0 - $flat_register_offset}] $core_gap]
