@@ -320,6 +320,7 @@ module lane_sector_table #(
 
     logic [SLOTS-1:0]        retry_clear;
     logic [SLOTS-1:0]        retry_mask;
+    logic                    direct_retry;
     logic [SLOTS-1:0]        free_load;
 
     assign free_load = free_valid ? free_slot : '0;
@@ -335,7 +336,7 @@ module lane_sector_table #(
         else begin
             slot_waiting <= waiting & ~retire;
             slot_open    <= open & ~retire & ~close;
-            slot_retry   <= (slot_retry | (retry_hit & ~retry_mask)) & ~retire & ~retry_clear;
+            slot_retry   <= (slot_retry | (retry_hit & ~retry_mask & {SLOTS{~direct_retry}})) & ~retire & ~retry_clear;
             fresh        <= alloc;
 
             // The generation flips at release, so an allocation finds it ready
@@ -551,9 +552,11 @@ module lane_sector_table #(
     // Re-requests
     // ========================================================================
 
-    // Two stages: a slot picked from the retry bits, then its tag and sector
-    // registered for the send. Both move on in every cycle that the stage
-    // ahead does, so re-requests leave one a cycle.
+    // A retry that finds no re-request waiting is sent in its own cycle. The
+    // others wait in the retry bits and pass two stages, a slot picked and
+    // then its tag and sector registered for the send. Both stages move on
+    // in every cycle that the stage ahead does, so re-requests leave one a
+    // cycle.
     logic                    pick_valid;
     logic [SLOTS-1:0]        retry_select;
     logic [SLOTS-1:0]        retry_pick;
@@ -572,7 +575,7 @@ module lane_sector_table #(
     logic [6:0]              retry_tag_q;
     logic [34:0]             retry_sector_q;
     logic                    send_retry;
-    logic                    retry_busy;
+    logic                    retry_backlog;
 
     always_comb begin
         retry_seen = 1'b0;
@@ -639,9 +642,7 @@ module lane_sector_table #(
         end
     end
 
-    // New requests wait from the cycle in which a retry arrives until no
-    // re-request is left, so none passes a re-request
-    assign retry_busy = ret_retry_valid | retry_seen | pick_valid | send_valid;
+    assign retry_backlog = retry_seen | pick_valid | send_valid;
 
     // ========================================================================
     // Request issue
@@ -650,15 +651,31 @@ module lane_sector_table #(
     logic [2:0]              credits;
     logic                    can_send;
     logic                    retry_ready;
+    logic [34:0]             direct_sector;
 
-    assign retry_ready = send_valid & ~retry_cancel;
-    assign can_send    = issue_enable & (credits != 3'd0);
-    assign send_retry  = can_send & retry_ready;
-    assign queue_pop   = can_send & ~retry_busy & (queue_count != 3'd0);
+    // The direct sector is chosen by the tag alone, and the retry decode
+    // only decides whether it is sent
+    always_comb begin
+        direct_sector = 35'd0;
+        for (int s = 0; s < SLOTS; s++) begin
+            direct_sector = direct_sector | ((ret_retry_tag[5:0] == 6'(s)) ? slot_sector[s] : 35'd0);
+        end
+    end
 
-    assign req_valid  = send_retry | queue_pop;
-    assign req_tag    = send_valid ? retry_tag_q : queue_tag[queue_head];
-    assign req_sector = send_valid ? retry_sector_q : queue_sector[queue_head];
+    assign retry_ready  = send_valid & ~retry_cancel;
+    assign can_send     = issue_enable & (credits != 3'd0);
+    assign send_retry   = can_send & retry_ready;
+    assign direct_retry = can_send & ~retry_backlog & retry_taken;
+
+    // New requests wait in the cycle of a retry and while a re-request is
+    // left, so none passes a re-request
+    assign queue_pop = can_send & ~retry_backlog & ~ret_retry_valid & (queue_count != 3'd0);
+
+    assign req_valid  = send_retry | direct_retry | queue_pop;
+    assign req_tag    = send_valid ? retry_tag_q
+                      : ret_retry_valid ? ret_retry_tag : queue_tag[queue_head];
+    assign req_sector = send_valid ? retry_sector_q
+                      : ret_retry_valid ? direct_sector : queue_sector[queue_head];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
