@@ -3925,11 +3925,12 @@ module sge_tb;
     endtask
 
     // The same race in every lane: two sectors in each of beats 1 and 2,
-    // then copies of the beat 2 sectors some cycles later. The copy of the
-    // retried tag either comes while the re-request is pending and cancels
-    // it, or after it has left, when the answer to the re-request is dropped.
-    // Lanes are copies of one partition, so at each distance every lane must
-    // choose alike, and the distances must give both outcomes.
+    // then copies of the beat 2 sectors some cycles later. A copy that comes
+    // while the re-request is pending cancels it, and one that comes after
+    // it has left is taken while the answer to the re-request is dropped.
+    // With a request credit free the re-request leaves in the retry's own
+    // cycle, so at every distance it must have left. Lanes are copies of one
+    // partition, so at each distance every lane must choose alike.
     task automatic retry_copy_sweep(input int span);
         Descriptor       d;
         int              entries[$];
@@ -4039,8 +4040,9 @@ module sge_tb;
                 end
             end
         end
-        if (senders == 0 || senders == 8 * span) begin
-            error($sformatf("bench: copies %0d to %0d cycles after a retry gave one outcome only", 4, span + 3));
+        if (senders != 8 * span) begin
+            error($sformatf("copies %0d to %0d cycles after a retry cancelled %0d of %0d re-requests, which leave in the retry's cycle",
+                            4, span + 3, 8 * span - senders, 8 * span));
         end
         note($sformatf("retried tags met by copies 4 to %0d cycles later: %0d of %0d re-requests left first",
                        span + 3, senders, 8 * span));
@@ -4423,8 +4425,9 @@ module sge_tb;
 
     // In every lane, two sectors in each of beats 1 and 2 of a flit, so the
     // low sector of beat 2 is retried, and in beat 0 of the next flit a copy
-    // of that sector. The copy retires the slot two cycles after the retry,
-    // while the lane picks the re-request, so no re-request may leave.
+    // of that sector. With a request credit free, the re-request leaves in
+    // the retry's own cycle, so the copy two cycles behind retires the slot
+    // after it has left, and the answer to the re-request is dropped.
     task automatic copy_meets_picked_retry();
         Descriptor  d;
         int         entries[$];
@@ -4472,21 +4475,25 @@ module sge_tb;
             compose_placed(entries, positions);
             compose_copies(copy, '{0});
 
-            // the copy is the return of the retried sector, and the lane
-            // model's retry for it is closed by the copy, not a re-request
+            // the copy is the return of the retried sector
             tally_real++;
-            tally_retried++;
             wait_cycles(12);
             @(negedge core_clk);
         end
         wait_cycles(60);
-        foreach (pending[i]) begin
-            foreach (retried_tags[t]) begin
+        foreach (retried_tags[t]) begin
+            bit seen;
+            seen = 1'b0;
+            foreach (pending[i]) begin
                 if (pending[i].tag == retried_tags[t]) begin
-                    error($sformatf("tag %h was requested again after a copy retired its slot two cycles behind the retry",
-                                    retried_tags[t]));
                     pending[i].drop = 1'b1;
+                    seen = 1'b1;
                 end
+            end
+            if (!seen) begin
+                error($sformatf("tag %h was not requested again before a copy two cycles behind its retry",
+                                retried_tags[t]));
+                tally_retried++;
             end
         end
         if (retried_tags.size() < 4) begin
@@ -4500,13 +4507,13 @@ module sge_tb;
         foreach (expected[k]) begin
             expected[k] = -1;
         end
-        expected[C_REQUESTS] = 32;
+        expected[C_REQUESTS] = 32 + retried_tags.size();
         expected[C_RETURNS]  = 32;
         expected[C_RETRIES]  = retried_tags.size();
-        expected[C_DROPPED]  = 0;
+        expected[C_DROPPED]  = retried_tags.size();
         expect_growth(expected, "copies two cycles behind their retries");
         check_counters("after copies two cycles behind their retries");
-        note($sformatf("copies met picked re-requests in %0d lanes", retried_tags.size()));
+        note($sformatf("copies came after the re-requests had left in %0d lanes", retried_tags.size()));
     endtask
 
     // Whole flits of returns for each idle lane in turn, back to back. From
