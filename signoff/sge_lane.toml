@@ -81,14 +81,3 @@ reason = "an accepted descriptor's base is a multiple of 4 bytes, so its two low
 [[retimed]]
 registers = ["u_expand.*"]
 reason    = "synthesis moves part of the element address sum across the expansion pipeline's registers; the lane's equivalence run proves its netlist equal to the RTL"
-
-# ----------------------------------------------------------------------------
-# Coverage
-# ----------------------------------------------------------------------------
-
-# The re-request state has three codes in use. Reset and every transition
-# lead to one of them, so the fourth code and its default item never occur.
-[[coverage.exclude]]
-module = "lane_sector_table"
-text   = ["default: begin"]
-reason = "the re-request state never holds its unused fourth code"
