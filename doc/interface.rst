@@ -311,28 +311,37 @@ one beat.
 
 Each lane has ``SLOTS`` outstanding-sector slots (48). The tag names the lane,
 the slot and the slot's generation bit, which flips at every allocation of the
-slot. A returned sector is accepted when its slot is waiting with that
-generation. Otherwise (the slot is idle, the generation differs, the slot number
-is ``SLOTS`` or more, or the return comes during the drain) the sector is
-dropped, counted in ``RETURNS_DROPPED`` and sets status bit DROPPED. A repeated
-tag that arrives after its slot was reused with the other generation is
-therefore dropped. A tag repeated while its own request is still waiting cannot
-be told from the real return, and a tag repeated two allocations later has the
-same generation again. Both are protocol violations that the engine does not
+slot. A slot is waiting from its allocation until a return of its generation is
+accepted, whether or not its request has left. A returned sector is accepted
+when its slot is waiting with that generation. Otherwise (the slot is idle, the
+generation differs, the slot number is ``SLOTS`` or more, or the return comes
+during the drain) the sector is dropped, counted in ``RETURNS_DROPPED`` and sets
+status bit DROPPED. A repeated tag that arrives after its slot was reused with
+the other generation is therefore dropped. A tag repeated while its own request
+is still waiting cannot be told from the real return, and a tag repeated two
+allocations later has the same generation again. These, and a return for a slot
+whose request has not left, are protocol violations that the engine does not
 detect.
 
 A lane writes one sector a cycle into staging and has one hold register. When
 more sectors for one lane arrive than the lane can take and hold, the sector
-that finds no room is not lost: the lane requests it again with the same tag,
-and the event is counted in ``RETRIES``. A second return for the same tag then
-answers the new request.
+that finds no room is not lost. Its tag goes to the lane as a retry, and the
+lane requests the sector again with the same tag. A second return for the same
+tag then answers the new request.
 
 A return or a retry is taken only when its slot is waiting with the tag's
-generation, and everything else is dropped and counted, retries included. A data
-return for a slot whose re-request is pending retires the slot and cancels the
-re-request. A retry for a slot that already waits to request again changes
-nothing. A re-request carries the slot's stored sector address and its tag, and
-leaves ahead of new requests.
+generation, and everything else is dropped and counted, retries included. Every
+retry that is taken is counted in ``RETRIES``, including one for a slot that
+already waits to request again, which changes nothing else. A re-request
+carries the slot's stored sector address and its tag.
+
+For a retry at the lane's ``ret_retry_valid`` pin (section 9) in cycle ``p``, a
+new request can still leave the lane's pins in cycle ``p + 1``, and from cycle
+``p + 2`` on no new request leaves the lane before the re-request. Re-requests
+leave at one a cycle while request credits allow, the first in cycle ``p + 5``
+at the earliest. A data return for the slot retires it and cancels the
+re-request as long as the re-request has not left, which holds for any return
+that reaches the lane's pins by cycle ``p + 3``.
 
 The chiplet must return every copy of a tag before its slot has been allocated
 twice more, which one generation bit needs, and ``DRAIN_CYCLES`` must exceed the
@@ -416,11 +425,11 @@ While the core domain is in reset, counters read as zero.
    0x020    ``DESC_ACCEPTED``    RO      0            descriptors accepted
    0x024    ``DESC_REJECTED``    RO      0            descriptors rejected
    0x028    ``FRAMING_ERRORS``   RO      0            descriptors with a misplaced ``tlast``
-   0x02C    ``SECTOR_REQUESTS``  RO      0            requests sent to the PHY, retries included
+   0x02C    ``SECTOR_REQUESTS``  RO      0            requests sent to the PHY, re-requests included
    0x030    ``SECTOR_RETURNS``   RO      0            returned sectors accepted
    0x034    ``RETURNS_DROPPED``  RO      0            returned sectors dropped
    0x038    ``SECTOR_REREADS``   RO      0            second slots opened for an open sector
-   0x03C    ``RETRIES``          RO      0            sectors requested again for lack of room
+   0x03C    ``RETRIES``          RO      0            retries taken
    0x040    ``VECTORS_OUT``      RO      0            vectors sent, rejections included
    0x800    PHY window           RW                   0x800 to 0xFFC: PHY register (offset - 0x800) / 4
    =======  ===================  ======  ===========  ===================================================

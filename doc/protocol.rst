@@ -199,12 +199,13 @@ specification.
    generation, or during the drain is dropped and counted in
    ``RETURNS_DROPPED``.
 2. A data return for a slot with a re-request pending retires the slot and
-   cancels the re-request. A retry for a slot already retrying changes nothing.
-   A retry from a repeated tag that comes after the re-request has left makes
-   the slot retrying again, so two requests for one tag can be outstanding, and
-   the later answer is dropped as stale.
+   cancels the re-request. A retry for a slot already retrying changes nothing
+   but the ``RETRIES`` count. A retry from a repeated tag that comes after the
+   re-request has left makes the slot retrying again, so two requests for one
+   tag can be outstanding, and the later answer is dropped as stale.
 3. A re-request carries the slot's stored sector address and its tag
-   unchanged, and leaves ahead of new requests.
+   unchanged, and leaves ahead of the lane's new requests from the second
+   cycle after the retry (interface specification, section 6.3).
 4. The chiplet must return every copy of a tag before its slot is allocated
    twice more. One generation bit cannot tell a later copy from the return of
    the slot's next-but-one request. The shortest slot lifetime is one round
@@ -214,7 +215,9 @@ specification.
    chiplet's longest return latency, repeats included. The default of 1024
    cycles covers the latency of about 282 cycles at the PHY's pins.
 6. A return or retry for a queued slot cannot occur under rules 4 and 5. The
-   model treats it as an error, and the RTL should drop and count it as stale.
+   model treats it as an error. The RTL takes it as it takes one for a sent
+   slot, because a slot is waiting from its allocation (interface
+   specification, section 6.3).
 7. The two elements of a pair that name one sector go to one slot in one cycle
    when the second one's bank is free in that slot at the start of the cycle,
    and a slot allocated in that cycle counts as free in every bank. Without
@@ -285,10 +288,11 @@ beat.
   in ``RETURNS_DROPPED``, DRAIN_DONE must be set, and the first requests after
   the drain, which use generation 1 again, must get their own data.
 - **Retry and re-request.** Place two sectors of lane L in each of two
-  consecutive beats of one flit. The fourth sector finds the hold register
-  taken, and its tag goes back to the lane as a retry. The same tag must leave
-  again on the transmit port before any new request of lane L, ``RETRIES``
-  must count one, and the vector must leave with its data and ``tuser`` low.
+  consecutive beats of one flit. The low-half sector of the second beat finds
+  the hold register taken, and its tag goes back to the lane as a retry. The
+  same tag must leave again on the transmit port before any new request that
+  leaves lane L from the second cycle after the retry on, ``RETRIES`` must
+  count one, and the vector must leave with its data and ``tuser`` low.
   In a second run the chiplet model also repeats the first copy of that tag
   before the re-request is answered, so the slot retires on the copy, and the
   answer to the re-request must be dropped and counted.
