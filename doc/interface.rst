@@ -248,7 +248,10 @@ at the port the order of vectors is free, and a receiver must match vectors by
 earlier descriptors.
 
 The engine can send one beat a cycle with no idle cycle between vectors, as long
-as finished vectors are waiting.
+as finished vectors are waiting, except that the merger starts two vectors of
+one lane at least four cycles apart and takes at most one rejection beat every
+six cycles. Beats that already wait in the merger's buffer, up to eight, leave
+back to back.
 
 6. Chiplet transfers at the PHY
 ===============================

@@ -269,7 +269,7 @@ The rates that the engine is built for are listed below.
    ===============================  ===============================================================
    Returned sectors                 7 every 4 cycles, at most one a lane a cycle plus one held
    Ingress                          2 indices a cycle, one descriptor at a time
-   Output, 16- and 32-byte          1 beat a cycle from any lane with a finished vector
+   Output, 16- and 32-byte          1 beat a cycle, vectors of one lane at least 4 cycles apart
    Output, 8-byte elements          0.5 beats a cycle, bound by ingress
    Output, 4-byte elements          0.25 beats a cycle, bound by ingress
    Vectors in flight                16 a lane
@@ -297,8 +297,9 @@ flops have only an inverted output.
 Short descriptors keep the slots full because up to 16 vectors a lane are in
 flight. With eight 16-byte elements a descriptor, a lane receives a descriptor
 every 32 cycles, so about nine vectors a lane are in flight over a 290-cycle
-lifetime. A 2 KB vector of 4-byte elements with the shift takes 65 rows, so the
-next such vector in the same lane waits for two rows to drain.
+lifetime. Long vectors are limited by staging rows instead. A 2 KB vector takes
+64 rows, so two fit in a lane's staging at once, and a vector of 4-byte elements
+is at most 1 KB, 33 rows with the shift.
 
 7. Floorplan
 ============
