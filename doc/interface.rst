@@ -393,22 +393,26 @@ element, joins included, until a slot or a queue entry frees.
 ----------
 
 The registers are 32 bits wide at byte addresses that are multiples of four. The
-block accepts one write (address and data together) and one read at a time, and
-takes a new access only after the previous response has been accepted. When a
-write and a read are accepted in the same cycle, the write takes effect first.
-An access to an address that is not a multiple of four, or to an address that
-no register occupies, completes with SLVERR (``2'b10``), and a read then returns
-zero. Writes to read-only registers are ignored and complete with OKAY. Write
-strobes are honoured byte by byte: ``IRQ_ENABLE`` takes byte 0, ``DRAIN_CYCLES``
-bytes 0 and 1, and ``STATS_CLEAR`` and the clearing of ``IRQ_STATUS`` need
-``wstrb[0]``.
+block accepts the address and data of one write, in any order, and one read at a
+time, and takes a new access only after the previous response has been accepted.
+When a write and a read are accepted in the same cycle, the write takes effect
+first. An access to an address that is not a multiple of four, or to an address
+that no register occupies, completes with SLVERR (``2'b10``), and a read then
+returns zero. Writes to read-only registers are ignored and complete with OKAY.
+Write strobes are honoured byte by byte: ``IRQ_ENABLE`` takes byte 0,
+``DRAIN_CYCLES`` bytes 0 and 1, and ``STATS_CLEAR`` and the clearing of
+``IRQ_STATUS`` need ``wstrb[0]``.
 
 8.2 Map
 -------
 
-The register map is given below. Counters are 32 bits, count core-domain
-events, wrap, and are cleared by the core reset and by ``CONTROL.STATS_CLEAR``.
-While the core domain is in reset, counters read as zero.
+The register map is given below. Bits that no field names read 0 and ignore
+writes. Counters are 32 bits, count core-domain events, wrap, and are cleared by
+the core reset and by ``CONTROL.STATS_CLEAR``. While the core domain is in
+reset, counters read as zero. ``DESC_ACCEPTED`` and ``DESC_REJECTED`` count a
+descriptor when the distributor parses its header, and ``FRAMING_ERRORS`` when
+it parses the descriptor's last index beat. A beat can be parsed several beats
+after the port took it.
 
 .. table:: Registers
 
@@ -437,16 +441,18 @@ While the core domain is in reset, counters read as zero.
    0x800    PHY window           RW                   0x800 to 0xFFC: PHY register (offset - 0x800) / 4
    =======  ===================  ======  ===========  ===================================================
 
-``irq`` is high when any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. A
-status bit is set by its event and cleared by writing 1. When an event and the
-clearing write come in the same cycle, the bit stays set. When
+``irq`` is registered on ``lite_clk``. It is high when any bit is set in both
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows both at the next ``lite_clk``
+edge. A status bit is set by its event and cleared by writing 1. When an event
+and the clearing write come in the same cycle, the bit stays set. When
 ``STATS_CLEAR`` and an event come in the same cycle, the counter is cleared and
 the event is not counted. ``IRQ_STATUS`` lives in the core domain and is cleared
-by the core reset. DRAIN_DONE is set in the cycle after a drain ends, and also
-after a core reset with ``DRAIN_CYCLES`` at 0. During a core reset STATUS.DRAIN
-reads 1 unless ``DRAIN_CYCLES`` is 0. A register write takes effect in the first
-core cycle of the ``lite_clk`` cycle after it is accepted, and that is the cycle
-that the same-cycle rules above refer to.
+by the core reset. DRAIN_DONE is set ``DRAIN_CYCLES`` + 5 core cycles after the
+cycle in which ``core_rst_n`` rises at the pin (one cycle more when the rise
+meets a clock edge), also with ``DRAIN_CYCLES`` at 0. During a core reset
+STATUS.DRAIN reads 1 unless ``DRAIN_CYCLES`` is 0. A register write takes effect
+in the first core cycle of the ``lite_clk`` cycle after it is accepted, and that
+is the cycle that the same-cycle rules above refer to.
 
 A lane can drop a return and a retry in the same cycle but passes one drop a
 cycle to ``RETURNS_DROPPED``, and holds the rest in a backlog of up to 127.
@@ -464,10 +470,12 @@ An access to the window is carried to the PHY's configuration port in the
 response is given when the PHY acknowledges. A write must have ``wstrb`` all
 ones, or it completes with SLVERR and is not passed on. While the sideband
 domain is in reset, an access completes at once with SLVERR. One PHY access is
-in progress at a time. An access abandoned by a register-domain reset keeps
-STATUS.BRIDGE_BUSY set until the PHY acknowledges it, and the next access waits
-for that. A read and a write to the window that are accepted in
-the same cycle are carried write first.
+in progress at a time. STATUS.BRIDGE_BUSY is set while an access is in progress,
+and stays set after the response until the sideband handshake has returned to
+idle, up to about four ``sb_clk`` cycles. An access abandoned by a
+register-domain reset keeps it set until the PHY has acknowledged that access
+and the handshake is idle. The next access waits for that. A read and a write
+to the window that are accepted in the same cycle are carried write first.
 
 9. Lane partition ports
 =======================
