@@ -248,7 +248,10 @@ at the port the order of vectors is free, and a receiver must match vectors by
 earlier descriptors.
 
 The engine can send one beat a cycle with no idle cycle between vectors, as long
-as finished vectors are waiting.
+as finished vectors are waiting, except that the merger starts two vectors of
+one lane at least four cycles apart and takes at most one rejection beat every
+six cycles. Beats that already wait in the merger's buffer, up to eight, leave
+back to back.
 
 6. Chiplet transfers at the PHY
 ===============================
@@ -311,28 +314,37 @@ one beat.
 
 Each lane has ``SLOTS`` outstanding-sector slots (48). The tag names the lane,
 the slot and the slot's generation bit, which flips at every allocation of the
-slot. A returned sector is accepted when its slot is waiting with that
-generation. Otherwise (the slot is idle, the generation differs, the slot number
-is ``SLOTS`` or more, or the return comes during the drain) the sector is
-dropped, counted in ``RETURNS_DROPPED`` and sets status bit DROPPED. A repeated
-tag that arrives after its slot was reused with the other generation is
-therefore dropped. A tag repeated while its own request is still waiting cannot
-be told from the real return, and a tag repeated two allocations later has the
-same generation again. Both are protocol violations that the engine does not
+slot. A slot is waiting from its allocation until a return of its generation is
+accepted, whether or not its request has left. A returned sector is accepted
+when its slot is waiting with that generation. Otherwise (the slot is idle, the
+generation differs, the slot number is ``SLOTS`` or more, or the return comes
+during the drain) the sector is dropped, counted in ``RETURNS_DROPPED`` and sets
+status bit DROPPED. A repeated tag that arrives after its slot was reused with
+the other generation is therefore dropped. A tag repeated while its own request
+is still waiting cannot be told from the real return, and a tag repeated two
+allocations later has the same generation again. These, and a return for a slot
+whose request has not left, are protocol violations that the engine does not
 detect.
 
 A lane writes one sector a cycle into staging and has one hold register. When
 more sectors for one lane arrive than the lane can take and hold, the sector
-that finds no room is not lost: the lane requests it again with the same tag,
-and the event is counted in ``RETRIES``. A second return for the same tag then
-answers the new request.
+that finds no room is not lost. Its tag goes to the lane as a retry, and the
+lane requests the sector again with the same tag. A second return for the same
+tag then answers the new request.
 
 A return or a retry is taken only when its slot is waiting with the tag's
-generation, and everything else is dropped and counted, retries included. A data
-return for a slot whose re-request is pending retires the slot and cancels the
-re-request. A retry for a slot that already waits to request again changes
-nothing. A re-request carries the slot's stored sector address and its tag, and
-leaves ahead of new requests.
+generation, and everything else is dropped and counted, retries included. Every
+retry that is taken is counted in ``RETRIES``, including one for a slot that
+already waits to request again, which changes nothing else. A re-request
+carries the slot's stored sector address and its tag.
+
+For a retry at the lane's ``ret_retry_valid`` pin (section 9) in cycle ``p``, a
+new request can still leave the lane's pins in cycle ``p + 1``, and from cycle
+``p + 2`` on no new request leaves the lane before the re-request. Re-requests
+leave at one a cycle while request credits allow, the first in cycle ``p + 5``
+at the earliest. A data return for the slot retires it and cancels the
+re-request as long as the re-request has not left, which holds for any return
+that reaches the lane's pins by cycle ``p + 3``.
 
 The chiplet must return every copy of a tag before its slot has been allocated
 twice more, which one generation bit needs, and ``DRAIN_CYCLES`` must exceed the
@@ -381,22 +393,26 @@ element, joins included, until a slot or a queue entry frees.
 ----------
 
 The registers are 32 bits wide at byte addresses that are multiples of four. The
-block accepts one write (address and data together) and one read at a time, and
-takes a new access only after the previous response has been accepted. When a
-write and a read are accepted in the same cycle, the write takes effect first.
-An access to an address that is not a multiple of four, or to an address that
-no register occupies, completes with SLVERR (``2'b10``), and a read then returns
-zero. Writes to read-only registers are ignored and complete with OKAY. Write
-strobes are honoured byte by byte: ``IRQ_ENABLE`` takes byte 0, ``DRAIN_CYCLES``
-bytes 0 and 1, and ``STATS_CLEAR`` and the clearing of ``IRQ_STATUS`` need
-``wstrb[0]``.
+block accepts the address and data of one write, in any order, and one read at a
+time, and takes a new access only after the previous response has been accepted.
+When a write and a read are accepted in the same cycle, the write takes effect
+first. An access to an address that is not a multiple of four, or to an address
+that no register occupies, completes with SLVERR (``2'b10``), and a read then
+returns zero. Writes to read-only registers are ignored and complete with OKAY.
+Write strobes are honoured byte by byte: ``IRQ_ENABLE`` takes byte 0,
+``DRAIN_CYCLES`` bytes 0 and 1, and ``STATS_CLEAR`` and the clearing of
+``IRQ_STATUS`` need ``wstrb[0]``.
 
 8.2 Map
 -------
 
-The register map is given below. Counters are 32 bits, count core-domain
-events, wrap, and are cleared by the core reset and by ``CONTROL.STATS_CLEAR``.
-While the core domain is in reset, counters read as zero.
+The register map is given below. Bits that no field names read 0 and ignore
+writes. Counters are 32 bits, count core-domain events, wrap, and are cleared by
+the core reset and by ``CONTROL.STATS_CLEAR``. While the core domain is in
+reset, counters read as zero. ``DESC_ACCEPTED`` and ``DESC_REJECTED`` count a
+descriptor when the distributor parses its header, and ``FRAMING_ERRORS`` when
+it parses the descriptor's last index beat. A beat can be parsed several beats
+after the port took it.
 
 .. table:: Registers
 
@@ -416,25 +432,27 @@ While the core domain is in reset, counters read as zero.
    0x020    ``DESC_ACCEPTED``    RO      0            descriptors accepted
    0x024    ``DESC_REJECTED``    RO      0            descriptors rejected
    0x028    ``FRAMING_ERRORS``   RO      0            descriptors with a misplaced ``tlast``
-   0x02C    ``SECTOR_REQUESTS``  RO      0            requests sent to the PHY, retries included
+   0x02C    ``SECTOR_REQUESTS``  RO      0            requests sent to the PHY, re-requests included
    0x030    ``SECTOR_RETURNS``   RO      0            returned sectors accepted
    0x034    ``RETURNS_DROPPED``  RO      0            returned sectors dropped
    0x038    ``SECTOR_REREADS``   RO      0            second slots opened for an open sector
-   0x03C    ``RETRIES``          RO      0            sectors requested again for lack of room
+   0x03C    ``RETRIES``          RO      0            retries taken
    0x040    ``VECTORS_OUT``      RO      0            vectors sent, rejections included
    0x800    PHY window           RW                   0x800 to 0xFFC: PHY register (offset - 0x800) / 4
    =======  ===================  ======  ===========  ===================================================
 
-``irq`` is high when any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. A
-status bit is set by its event and cleared by writing 1. When an event and the
-clearing write come in the same cycle, the bit stays set. When
+``irq`` is registered on ``lite_clk``. It is high when any bit is set in both
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows both at the next ``lite_clk``
+edge. A status bit is set by its event and cleared by writing 1. When an event
+and the clearing write come in the same cycle, the bit stays set. When
 ``STATS_CLEAR`` and an event come in the same cycle, the counter is cleared and
 the event is not counted. ``IRQ_STATUS`` lives in the core domain and is cleared
-by the core reset. DRAIN_DONE is set in the cycle after a drain ends, and also
-after a core reset with ``DRAIN_CYCLES`` at 0. During a core reset STATUS.DRAIN
-reads 1 unless ``DRAIN_CYCLES`` is 0. A register write takes effect in the first
-core cycle of the ``lite_clk`` cycle after it is accepted, and that is the cycle
-that the same-cycle rules above refer to.
+by the core reset. DRAIN_DONE is set ``DRAIN_CYCLES`` + 5 core cycles after the
+cycle in which ``core_rst_n`` rises at the pin (one cycle more when the rise
+meets a clock edge), also with ``DRAIN_CYCLES`` at 0. During a core reset
+STATUS.DRAIN reads 1 unless ``DRAIN_CYCLES`` is 0. A register write takes effect
+in the first core cycle of the ``lite_clk`` cycle after it is accepted, and that
+is the cycle that the same-cycle rules above refer to.
 
 A lane can drop a return and a retry in the same cycle but passes one drop a
 cycle to ``RETURNS_DROPPED``, and holds the rest in a backlog of up to 127.
@@ -452,10 +470,12 @@ An access to the window is carried to the PHY's configuration port in the
 response is given when the PHY acknowledges. A write must have ``wstrb`` all
 ones, or it completes with SLVERR and is not passed on. While the sideband
 domain is in reset, an access completes at once with SLVERR. One PHY access is
-in progress at a time. An access abandoned by a register-domain reset keeps
-STATUS.BRIDGE_BUSY set until the PHY acknowledges it, and the next access waits
-for that. A read and a write to the window that are accepted in
-the same cycle are carried write first.
+in progress at a time. STATUS.BRIDGE_BUSY is set while an access is in progress,
+and stays set after the response until the sideband handshake has returned to
+idle, up to about four ``sb_clk`` cycles. An access abandoned by a
+register-domain reset keeps it set until the PHY has acknowledged that access
+and the handshake is idle. The next access waits for that. A read and a write
+to the window that are accepted in the same cycle are carried write first.
 
 9. Lane partition ports
 =======================

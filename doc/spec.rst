@@ -88,12 +88,15 @@ Both sectors of a return beat may belong to one lane, and nothing in the link
 protocol prevents it. A lane writes one sector a cycle, so its select stage has
 one hold register. In each cycle the lane takes the held sector if there is one,
 else an arriving one, and an arriving sector that the lane does not take enters
-the hold register if it is free. A sector that finds the hold register taken is
+the hold register if it is free. The hold register emptied by this cycle's take
+counts as free. When two sectors for one lane arrive while a sector is held, the
+high-half sector is held and the low-half one is retried. A retried sector is
 not dropped. Its tag goes to the lane as a retry, the slot stays open and
-waiting, and the lane requests the sector again with the same tag ahead of new
-requests. The retry costs one more round trip for that sector and is counted. A
-held sector takes the spare stage of the return path, so the eight-cycle bound
-holds for every sector that is written.
+waiting, and the lane requests the sector again with the same tag, in the order
+that the interface specification gives (section 6.3). The retry costs one more
+round trip for that sector and is counted. A held sector takes the spare stage
+of the return path, so the eight-cycle bound holds for every sector that is
+written.
 
 2.4 Sector table
 ----------------
@@ -266,7 +269,7 @@ The rates that the engine is built for are listed below.
    ===============================  ===============================================================
    Returned sectors                 7 every 4 cycles, at most one a lane a cycle plus one held
    Ingress                          2 indices a cycle, one descriptor at a time
-   Output, 16- and 32-byte          1 beat a cycle from any lane with a finished vector
+   Output, 16- and 32-byte          1 beat a cycle, vectors of one lane at least 4 cycles apart
    Output, 8-byte elements          0.5 beats a cycle, bound by ingress
    Output, 4-byte elements          0.25 beats a cycle, bound by ingress
    Vectors in flight                16 a lane
@@ -294,8 +297,9 @@ flops have only an inverted output.
 Short descriptors keep the slots full because up to 16 vectors a lane are in
 flight. With eight 16-byte elements a descriptor, a lane receives a descriptor
 every 32 cycles, so about nine vectors a lane are in flight over a 290-cycle
-lifetime. A 2 KB vector of 4-byte elements with the shift takes 65 rows, so the
-next such vector in the same lane waits for two rows to drain.
+lifetime. Long vectors are limited by staging rows instead. A 2 KB vector takes
+64 rows, so two fit in a lane's staging at once, and a vector of 4-byte elements
+is at most 1 KB, 33 rows with the shift.
 
 7. Floorplan
 ============
