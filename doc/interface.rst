@@ -340,11 +340,12 @@ carries the slot's stored sector address and its tag.
 
 For a retry at the lane's ``ret_retry_valid`` pin (section 9) in cycle ``p``, a
 new request can still leave the lane's pins in cycle ``p + 1``, and from cycle
-``p + 2`` on no new request leaves the lane before the re-request. Re-requests
-leave at one a cycle while request credits allow, the first in cycle ``p + 5``
-at the earliest. A data return for the slot retires it and cancels the
-re-request as long as the re-request has not left, which holds for any return
-that reaches the lane's pins by cycle ``p + 3``.
+``p + 2`` on no new request leaves the lane before the re-request. When no other
+re-request waits and a request credit is free, the re-request leaves in cycle
+``p + 2``. Otherwise it waits behind the re-requests ahead of it and for a
+credit, and re-requests leave at one a cycle while credits allow. A data return
+for the slot retires it and cancels the re-request if the re-request has not
+yet left.
 
 The chiplet must return every copy of a tag before its slot has been allocated
 twice more, which one generation bit needs, and ``DRAIN_CYCLES`` must exceed the
