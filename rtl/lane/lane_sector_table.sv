@@ -585,12 +585,16 @@ module lane_sector_table #(
         end
     end
 
+    // One sector mux serves both ways out. The picked slot uses it while the
+    // pick stage holds one, and a retry sent in its own cycle, which needs
+    // that stage empty, uses it by the retry's tag alone.
     always_comb begin
         retry_index  = 6'd0;
         retry_sector = 35'd0;
         for (int s = 0; s < SLOTS; s++) begin
             retry_index  = retry_index | (retry_select[s] ? 6'(s) : 6'd0);
-            retry_sector = retry_sector | (retry_select[s] ? slot_sector[s] : 35'd0);
+            retry_sector = retry_sector
+                         | ((pick_valid ? retry_select[s] : ret_retry_tag[5:0] == 6'(s)) ? slot_sector[s] : 35'd0);
         end
     end
 
@@ -651,16 +655,6 @@ module lane_sector_table #(
     logic [2:0]              credits;
     logic                    can_send;
     logic                    retry_ready;
-    logic [34:0]             direct_sector;
-
-    // The direct sector is chosen by the tag alone, and the retry decode
-    // only decides whether it is sent
-    always_comb begin
-        direct_sector = 35'd0;
-        for (int s = 0; s < SLOTS; s++) begin
-            direct_sector = direct_sector | ((ret_retry_tag[5:0] == 6'(s)) ? slot_sector[s] : 35'd0);
-        end
-    end
 
     assign retry_ready  = send_valid & ~retry_cancel;
     assign can_send     = issue_enable & (credits != 3'd0);
@@ -675,7 +669,7 @@ module lane_sector_table #(
     assign req_tag    = send_valid ? retry_tag_q
                       : ret_retry_valid ? ret_retry_tag : queue_tag[queue_head];
     assign req_sector = send_valid ? retry_sector_q
-                      : ret_retry_valid ? direct_sector : queue_sector[queue_head];
+                      : ret_retry_valid ? retry_sector : queue_sector[queue_head];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
