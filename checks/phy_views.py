@@ -317,7 +317,7 @@ def check_timing(report, slow, fast):
 # The views give the time at which the outputs are valid. For hold, the
 # constraints derate the arcs down to the earliest change that the view
 # generator assumes, the insertion plus the kit's fastest flop.
-EARLY_DERATE = re.compile(r"^\s*set_timing_derate\s+-cell_delay\s+-early\s+([0-9.]+)\s+\[get_lib_cells\s+\*/" + CELL + r"\]\s*$", re.M)
+EARLY_DERATE = re.compile(r"^\s*set_timing_derate\s+-cell_delay\s+-data\s+-early\s+([0-9.]+)\s+\[get_lib_cells\s+\*/" + CELL + r"\]\s*$", re.M)
 
 
 def view_generator():

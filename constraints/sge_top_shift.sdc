@@ -25,7 +25,7 @@ set_timing_derate -late  1.05
 # change as early as its insertion plus the kit's fastest flop clock to
 # output (84.3 ps at FF, 163.7 ps at SS), so its arcs take an early derate
 # that keeps every corner at or below that bound for hold.
-set_timing_derate -cell_delay -early 0.48 [get_lib_cells */d2d_phy]
+set_timing_derate -cell_delay -data -early 0.48 [get_lib_cells */d2d_phy]
 
 # ----------------------------------------------------------------------------
 # Mode
