@@ -241,6 +241,69 @@ foreach driver $branch {
 }
 set phy_after [clock_arrival core_clk $phy_pin SS]
 
+# A clock gate sits above its registers, so its enable path counts the
+# gate's own delay and its leaf in the path skew, with 5% of derate on each
+# branch below the split (T24: 106.7 ps at SS into a merger entry gate, from
+# a register on a leaf that hangs off another leaf, against the 100 ps
+# limit). The buffer that drives a gate's clock pin takes the size that
+# brings the worst enable path skew of its gates nearest zero, where that
+# skew exceeds 90 ps by this stage's timer (about 25 ps over flat timing's
+# figure), and only as late as keeps the latest core register inside the
+# window, flat timing's 8.7 ps included. The size moves every sink of the
+# buffer alike.
+proc enable_skew {gates} {
+    set worst {}
+    foreach path_end [find_timing_paths -to [lmap gate $gates {get_pins $gate/ENA}] -path_delay max \
+                          -group_path_count [llength $gates] -endpoint_path_count 1] {
+        set skew [expr {[$path_end clk_skew] * 1e12}]
+        if {$worst eq "" || $skew > $worst} {
+            set worst $skew
+        }
+    }
+    return $worst
+}
+set gate_bound  90.0
+lassign [arrival_figures [dict get [clock_sinks core_clk SS] register]] count least mean core_latest
+set gate_room   [expr {600.0 - $flat_register_offset - $core_latest}]
+set gate_drivers {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach other [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $leaf_sizes} {
+            dict lappend gate_drivers [[$other getInst] getName] [$inst getName]
+        }
+    }
+}
+set gates_sized {}
+dict for {name gates} $gate_drivers {
+    set before [enable_skew $gates]
+    if {$before eq "" || $before <= $gate_bound} {
+        continue
+    }
+    set driver    [$block findInst $name]
+    set clock_pin [get_pins [lindex $gates 0]/CLK]
+    set start     [clock_arrival core_clk $clock_pin SS]
+    set kept      [[$driver getMaster] getName]
+    $driver setDoNotTouch 0
+    set best $kept
+    set gap  [expr {abs($before)}]
+    foreach size $leaf_sizes {
+        replace_cell $name $size
+        set trial [enable_skew $gates]
+        if {abs($trial) < $gap - 0.5 && [clock_arrival core_clk $clock_pin SS] - $start <= $gate_room} {
+            set best $size
+            set gap  [expr {abs($trial)}]
+        }
+    }
+    replace_cell $name $best
+    $driver setDoNotTouch 1
+    if {$best ne $kept} {
+        lappend gates_sized [list $name [llength $gates] $kept $best $before [enable_skew $gates]]
+    }
+}
+
 # lite_clk enters at a port of its own and shares no part of its tree with
 # core_clk, so the derates act on both whole insertions, and the two trees'
 # means must agree closely for the paths between them. The clock tree stage
@@ -323,6 +386,11 @@ puts $out [format "%-28s %.1f to %.1f ps" "lane pins after" \
     [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 puts $out [format "%-28s %d of %d, pin at %.1f ps before and %.1f ps after; aim %.1f ps" "PHY clock branch sized" \
     $phy_sized [llength $branch] $phy_before $phy_after $phy_aim]
+foreach entry $gates_sized {
+    lassign $entry name count kept best before after
+    puts $out [format "%-28s %s (%d gates): %s to %s, enable path skew %.1f to %.1f ps" "gate clock buffer sized" \
+        $name $count $kept $best $before $after]
+}
 puts $out [format "%-28s %d of %d" "core chain cells sized" $core_sized $core_cells]
 puts $out [format "%-28s %.1f to %.1f ps, middle %.1f before; aim %.1f, %.1f ps off after" "core_clk registers" \
     $core_least $core_most $core_middle_before [expr {575.0 - $flat_register_offset}] $core_gap]
