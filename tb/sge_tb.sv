@@ -828,6 +828,17 @@ module sge_tb;
     int           meet_gap            = 10;
     return_mark_t returned_at[logic [37:0]];
 
+    // requests at the transmit pins, in stamps, while a directed case
+    // follows them
+    typedef struct {
+        longint unsigned stamp;
+        logic [9:0]      tag;
+        bit              again;
+    } sent_t;
+
+    bit          order_log_on        = 1'b0;
+    sent_t       sent_log[$];
+
     function automatic bit in_drain(longint unsigned stamp);
         return stamp >= release_stamp && stamp < drain_end + 2;
     endfunction
@@ -902,6 +913,9 @@ module sge_tb;
                                      real_data: 1'b0});
         end
         slot_state[index] = '{tag: request.tag, address: request.address, valid: 1'b1, answered: 1'b0};
+        if (order_log_on) begin
+            sent_log.push_back('{stamp: request.cycle, tag: request.tag, again: retry});
+        end
 
         if (retry) begin
             slot_retries[index]++;
@@ -1358,6 +1372,71 @@ module sge_tb;
         flit_infos.push_back(info);
     endfunction
 
+    // Flit position of half h (0 low, 1 high) of beat n, counted through
+    // consecutive flits. Beat 0 of a flit holds one sector.
+    function automatic int beat_place(int n, int half);
+        return 7 * (n / 4) + ((n % 4 == 0) ? 0 : 2 * (n % 4) - 1 + half);
+    endfunction
+
+    // Consecutive directed flits of real returns, found in the pending list
+    // by tag, and of copies with their real data. Item i goes to flit
+    // places[i] / 7 at position places[i] % 7.
+    function automatic void compose_sequence(request_t items[$], bit copy[$], int places[$]);
+        flit_info_t info;
+        rx_beat_t   beat;
+        int         flits;
+        int         p;
+        int         found;
+        flits = 0;
+        foreach (places[i]) begin
+            if (places[i] / 7 + 1 > flits) begin
+                flits = places[i] / 7 + 1;
+            end
+        end
+        for (int f = 0; f < flits; f++) begin
+            for (int b = 0; b < 4; b++) begin
+                beats[b] = '0;
+            end
+            for (int q = 0; q < 7; q++) begin
+                info.kind[q]    = KIND_NONE;
+                info.stamp[q]   = 0;
+                info.address[q] = '0;
+                info.tag[q]     = '0;
+            end
+            foreach (items[i]) begin
+                if (places[i] / 7 != f) begin
+                    continue;
+                end
+                p = places[i] % 7;
+                place_sector(p, sector_data(items[i].address, 1'b0), items[i].tag, 1'b1);
+                info.kind[p]    = copy[i] ? KIND_COPY : KIND_REAL;
+                info.address[p] = items[i].address;
+                info.tag[p]     = items[i].tag;
+                if (!copy[i]) begin
+                    found = -1;
+                    foreach (pending[j]) begin
+                        if (found < 0 && pending[j].tag == items[i].tag && !pending[j].stale) begin
+                            found = j;
+                        end
+                    end
+                    if (found < 0) begin
+                        error($sformatf("bench: no request of tag %h waits at the chiplet", items[i].tag));
+                    end else begin
+                        info.stamp[p] = pending[found].stamp;
+                        slot_state[{items[i].tag[9:7], items[i].tag[5:0]}].answered = 1'b1;
+                        pending.delete(found);
+                    end
+                end
+            end
+            for (int b = 0; b < 4; b++) begin
+                beat.data = beats[b];
+                beat.sof  = (b == 0);
+                rx_queue.push_back(beat);
+            end
+            flit_infos.push_back(info);
+        end
+    endfunction
+
     // Directed flit of returns that the engine must drop
     function automatic void compose_poisoned(request_t drops[$], int positions[$]);
         flit_info_t info;
@@ -1396,6 +1475,9 @@ module sge_tb;
         int              last;
         int              waiting;
         int              probe;
+        int              retried;
+        logic [9:0]      copy_tags[8][$];
+        int              index;
         while (rx_log.size() > 0) begin
             record = rx_log.pop_front();
             stamp  = record.cycle + 1;
@@ -1426,6 +1508,7 @@ module sge_tb;
             last  = (rx_beat == 0) ? 0 : 2 * rx_beat;
             for (int l = 0; l < 8; l++) begin
                 arrivals[l] = 0;
+                copy_tags[l].delete();
             end
 
             // sampled while the core was in reset: not seen
@@ -1444,6 +1527,7 @@ module sge_tb;
                 end
                 arrivals[rx_flit.tag[p][9:7]]++;
                 if (rx_flit.kind[p] == KIND_COPY) begin
+                    copy_tags[rx_flit.tag[p][9:7]].push_back(rx_flit.tag[p]);
                     continue;
                 end else if (rx_flit.kind[p] == KIND_POISONED) begin
                     tally_dropped++;
@@ -1480,7 +1564,20 @@ module sge_tb;
                     waiting--;
                 end
                 hold_count[l] = (waiting > 0) ? 1 : 0;
-                tally_retries += waiting - hold_count[l];
+                retried = waiting - hold_count[l];
+                tally_retries += retried;
+
+                // A copy retried while its tag's request is out lets the
+                // lane request the tag a second time, which the request
+                // check would take for a fault, so no run may send one
+                for (int c = 0; c < copy_tags[l].size(); c++) begin
+                    index = {copy_tags[l][c][9:7], copy_tags[l][c][5:0]};
+                    if (retried > 0 && slot_state[index].valid && slot_state[index].tag == copy_tags[l][c]
+                        && !slot_state[index].answered) begin
+                        error($sformatf("bench: a copy of tag %h may have been retried after the tag's request left",
+                                        copy_tags[l][c]));
+                    end
+                end
             end
             hold_stamp = stamp;
         end
@@ -4139,6 +4236,7 @@ module sge_tb;
         end
         check_counters("after copies of retried tags");
         copy_meets_picked_retry();
+        second_retry_of_waiting_slot(2, 13);
         drop_flood(12);
 
         // retry storm with every table full
@@ -4507,6 +4605,197 @@ module sge_tb;
         expect_growth(expected, "copies two cycles behind their retries");
         check_counters("after copies two cycles behind their retries");
         note($sformatf("copies met picked re-requests in %0d lanes", retried_tags.size()));
+    endtask
+
+    // A retry for a slot whose re-request still waits changes nothing. With
+    // the transmit port stopped behind full tables, no lane has a request
+    // credit. In each lane a pair of sectors meets the taken hold register,
+    // and copies of both meet it again gap beats later, so that whichever
+    // half the lane retries, its slot is retried twice before its
+    // re-request can leave. Once the port runs, one re-request may follow.
+    task automatic second_retry_of_waiting_slot(input int first_gap, input int gaps);
+        Descriptor   d;
+        request_t    lane_requests[$];
+        request_t    items[$];
+        bit          copy[$];
+        int          places[$];
+        int          lanes[$];
+        int          gap[8];
+        logic [9:0]  pair_tags[8][2];
+        int          origin;
+        int          first;
+        int          retries_growth;
+        int          dropped_growth;
+        int          moved;
+        int          times;
+        int          ahead;
+        logic [9:0]  retried_tag;
+        bit          seen;
+        logic [31:0] value;
+        string       outcome;
+        outcome = "";
+        for (int round = 0; round < (gaps + 7) / 8; round++) begin
+            wait_idle(20000);
+            read_counter_start();
+            hold_all         = 1'b1;
+            tx_ready_percent = 100;
+
+            // forty requests out in every lane
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h7B_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd40);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (pending.size() < 320) begin
+                wait_cycles(1);
+            end
+            wait_cycles(20);
+
+            // full tables behind a stopped port
+            tx_ready_percent = 0;
+            wait_cycles(4);
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h7C_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd13);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (!stream_idle()) begin
+                wait_cycles(1);
+            end
+            wait_cycles(200);
+            chiplet_paused = 1'b1;
+            while (rx_queue.size() > 0) begin
+                wait_cycles(1);
+            end
+            @(negedge core_clk);
+
+            // Per lane, back to back: a pair that fills the hold register,
+            // the pair T (low) and C (high), gap - 1 single sectors that
+            // keep the hold register taken, and copies of T and C as a pair.
+            // The first retry moves from beat 2 to beat 3 where the copies
+            // would otherwise fall on a beat 0, which holds one sector.
+            sent_log.delete();
+            order_log_on = 1'b1;
+            items.delete();
+            copy.delete();
+            places.delete();
+            lanes.delete();
+            origin = 0;
+            for (int l = 0; l < 8; l++) begin
+                gap[l] = first_gap + (8 * round + l) % gaps;
+                lane_requests.delete();
+                foreach (pending[i]) begin
+                    if (pending[i].tag[9:7] == l) begin
+                        lane_requests.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
+                    end
+                end
+                if (lane_requests.size() < gap[l] + 3) begin
+                    error($sformatf("bench: lane %0d has %0d requests at the chiplet for a second retry %0d beats behind",
+                                    l, lane_requests.size(), gap[l]));
+                    continue;
+                end
+                lanes.push_back(l);
+                first = ((2 + gap[l]) % 4 == 0) ? 3 : 2;
+                pair_tags[l][0] = lane_requests[2].tag;
+                pair_tags[l][1] = lane_requests[3].tag;
+                for (int i = 0; i < 4; i++) begin
+                    items.push_back(lane_requests[i]);
+                    copy.push_back(1'b0);
+                    places.push_back(beat_place(origin + first - 1 + i / 2, i % 2));
+                end
+                for (int n = 1; n < gap[l]; n++) begin
+                    items.push_back(lane_requests[3 + n]);
+                    copy.push_back(1'b0);
+                    places.push_back(beat_place(origin + first + n, 0));
+                end
+                for (int i = 2; i < 4; i++) begin
+                    items.push_back(lane_requests[i]);
+                    copy.push_back(1'b1);
+                    places.push_back(beat_place(origin + first + gap[l], i % 2));
+                end
+                origin += 4 * ((first + gap[l] + 4) / 4);
+
+                // the retried half's copy closes the lane model's retry, and
+                // the other copy finds its slot retired
+                tally_real++;
+                tally_retried++;
+                tally_dropped++;
+            end
+            expected_irq |= IRQ_DROPPED;
+            compose_sequence(items, copy, places);
+            while (rx_queue.size() > 0) begin
+                wait_cycles(1);
+            end
+            wait_cycles(40);
+
+            // The interface does not say whether a retry that changes
+            // nothing counts in RETRIES or in RETURNS_DROPPED, so either is
+            // taken and the tallies follow the engine.
+            reg_read(REG_RETRIES, value);
+            retries_growth = value - counter_start[C_RETRIES];
+            reg_read(REG_RETURNS_DROPPED, value);
+            dropped_growth = value - counter_start[C_DROPPED];
+            if (retries_growth + dropped_growth != 3 * lanes.size() || retries_growth < lanes.size()
+                || retries_growth > 2 * lanes.size()) begin
+                error($sformatf("second retries in %0d lanes: RETRIES grew by %0d and RETURNS_DROPPED by %0d",
+                                lanes.size(), retries_growth, dropped_growth));
+            end else begin
+                moved = 2 * lanes.size() - retries_growth;
+                tally_retries -= moved;
+                tally_retried -= moved;
+                tally_real    -= moved;
+                tally_dropped += moved;
+            end
+
+            // re-requests once the port runs
+            tx_ready_percent = 100;
+            wait_cycles(150);
+            foreach (lanes[n]) begin
+                times = 0;
+                ahead = 0;
+                seen  = 1'b0;
+                foreach (sent_log[i]) begin
+                    if (sent_log[i].tag == pair_tags[lanes[n]][0] || sent_log[i].tag == pair_tags[lanes[n]][1]) begin
+                        times++;
+                        retried_tag = sent_log[i].tag;
+                        seen = 1'b1;
+                    end else if (!seen && sent_log[i].tag[9:7] == lanes[n]) begin
+                        ahead++;
+                    end
+                end
+                if (times != 1) begin
+                    error($sformatf("lane %0d: tags %h and %h, one retried twice %0d beats apart while its re-request waited, were requested %0d times, expected once",
+                                    lanes[n], pair_tags[lanes[n]][0], pair_tags[lanes[n]][1], gap[lanes[n]], times));
+                end
+
+                // the four requests that took the lane's credits leave first
+                if (times > 0 && ahead < 4) begin
+                    error($sformatf("bench: lane %0d sent its re-request behind %0d requests, so it had a credit when the copies came",
+                                    lanes[n], ahead));
+                end
+                outcome = {outcome, $sformatf(" %0d:%0d", gap[lanes[n]], times)};
+
+                // answers to extra re-requests are dropped as stale
+                seen = 1'b0;
+                foreach (pending[i]) begin
+                    if (times > 1 && pending[i].tag == retried_tag) begin
+                        pending[i].drop = seen;
+                        seen = 1'b1;
+                    end
+                end
+            end
+            order_log_on   = 1'b0;
+            hold_all       = 1'b0;
+            chiplet_paused = 1'b0;
+            release_held();
+        end
+        wait_idle(20000);
+        check_counters("after second retries of waiting slots");
+        note($sformatf("second retries while the re-request waited, beats apart and re-requests sent:%s", outcome));
     endtask
 
     // Whole flits of returns for each idle lane in turn, back to back. From
