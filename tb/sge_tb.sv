@@ -828,16 +828,22 @@ module sge_tb;
     int           meet_gap            = 10;
     return_mark_t returned_at[logic [37:0]];
 
-    // requests at the transmit pins, in stamps, while a directed case
-    // follows them
+    // requests at the transmit pins and retries of the lane model, in
+    // stamps, while a directed case follows them
     typedef struct {
         longint unsigned stamp;
         logic [9:0]      tag;
         bit              again;
     } sent_t;
 
+    typedef struct {
+        longint unsigned stamp;
+        int              lane;
+    } retry_mark_t;
+
     bit          order_log_on        = 1'b0;
     sent_t       sent_log[$];
+    retry_mark_t retry_log[$];
 
     function automatic bit in_drain(longint unsigned stamp);
         return stamp >= release_stamp && stamp < drain_end + 2;
@@ -1566,6 +1572,9 @@ module sge_tb;
                 hold_count[l] = (waiting > 0) ? 1 : 0;
                 retried = waiting - hold_count[l];
                 tally_retries += retried;
+                if (retried > 0 && order_log_on) begin
+                    retry_log.push_back('{stamp: stamp, lane: l});
+                end
 
                 // A copy retried while its tag's request is out lets the
                 // lane request the tag a second time, which the request
@@ -4237,6 +4246,7 @@ module sge_tb;
         check_counters("after copies of retried tags");
         copy_meets_picked_retry();
         second_retry_of_waiting_slot(2, 13);
+        re_requests_first(4);
         drop_flood(12);
 
         // retry storm with every table full
@@ -4796,6 +4806,195 @@ module sge_tb;
         wait_idle(20000);
         check_counters("after second retries of waiting slots");
         note($sformatf("second retries while the re-request waited, beats apart and re-requests sent:%s", outcome));
+    endtask
+
+    // Re-requests leave ahead of new requests. One lane holds 30 slots whose
+    // answers the chiplet keeps, and a descriptor of 32 new sectors enters
+    // it. As its first request reaches the transmit pins, the held sectors
+    // come back two a beat, one in each beat 0, through five flits, so that
+    // 12 of them meet the lane's taken hold register within 15 beats, while
+    // the transmit port takes every beat. No new request may leave while a
+    // re-request waits, apart from one already on its way when the retry
+    // came.
+    //
+    // A retried sector's beat at the receive pins at stamp E is in the
+    // lane's input register in the cycle after edge E + 3. A request that
+    // the lane issues no later than that cycle passes the lane's request
+    // port, the packer's queue and the transmit register, and is at the
+    // transmit pins by E + 7. A later new request counts as passing a
+    // re-request while more retries are older than that than re-requests
+    // have left.
+    localparam int UNDER_WAY_CYCLES = 7;
+
+    task automatic re_requests_first(input int scenes);
+        Descriptor       d;
+        Descriptor       fresh;
+        request_t        items[$];
+        bit              copy[$];
+        int              places[$];
+        int              lane;
+        int              retried;
+        int              sent;
+        int              waiting;
+        int              late;
+        int              under_way;
+        int              between;
+        longint unsigned first_retry;
+        longint unsigned first_again;
+        longint unsigned last_again;
+        longint unsigned first_late;
+        longint unsigned waited;
+        string           order;
+        for (int scene = 0; scene < scenes; scene++) begin
+            wait_idle(20000);
+            hold_all         = 1'b1;
+            tx_ready_percent = 100;
+
+            // thirty held answers in every lane
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h7D_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd30);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (pending.size() < 240) begin
+                wait_cycles(1);
+            end
+            wait_cycles(20);
+
+            // new sectors into the next lane
+            sent_log.delete();
+            retry_log.delete();
+            order_log_on = 1'b1;
+            fresh = new_descriptor(40'h7E_0000_0000 + 40'(scene << 20), 3'd3, 16'd32);
+            foreach (fresh.indices[k]) begin
+                fresh.indices[k] = k;
+            end
+            push_descriptor(fresh);
+            waited = cycle;
+            while (fresh.lane < 0 && cycle < waited + 2000) begin
+                wait_cycles(1);
+            end
+            if (fresh.lane < 0) begin
+                error("bench: the descriptor of new sectors sent no request");
+                order_log_on = 1'b0;
+                break;
+            end
+            lane = fresh.lane;
+            chiplet_paused = 1'b1;
+            @(negedge core_clk);
+
+            // retries in every beat but beat 0 of each flit
+            items.delete();
+            copy.delete();
+            places.delete();
+            foreach (pending[i]) begin
+                if (pending[i].tag[9:7] == lane && pending[i].address[39:32] == 8'h7D && items.size() < 30) begin
+                    items.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
+                    copy.push_back(1'b0);
+                end
+            end
+            for (int n = 1; n <= 17; n++) begin
+                places.push_back(beat_place(n, 0));
+                if (n % 4 != 0) begin
+                    places.push_back(beat_place(n, 1));
+                end
+            end
+            if (items.size() != 30) begin
+                error($sformatf("bench: lane %0d holds %0d answers, 30 expected", lane, items.size()));
+                order_log_on = 1'b0;
+                break;
+            end
+            compose_sequence(items, copy, places);
+
+            waited = cycle;
+            do begin
+                wait_cycles(1);
+                sent = 0;
+                foreach (sent_log[i]) begin
+                    sent += (sent_log[i].tag[9:7] == lane && sent_log[i].again);
+                end
+            end while (sent < 12 && cycle < waited + 400);
+            wait_cycles(20);
+            order_log_on = 1'b0;
+
+            retried = 0;
+            foreach (retry_log[r]) begin
+                if (retry_log[r].lane == lane) begin
+                    if (retried == 0) begin
+                        first_retry = retry_log[r].stamp;
+                    end
+                    retried++;
+                end
+            end
+            if (retried != 12 || sent != 12) begin
+                error($sformatf("bench: lane %0d had %0d retries and %0d re-requests, 12 expected", lane, retried, sent));
+            end
+
+            // first and last re-request
+            first_again = 0;
+            last_again  = 0;
+            foreach (sent_log[i]) begin
+                if (sent_log[i].tag[9:7] == lane && sent_log[i].again) begin
+                    if (first_again == 0) begin
+                        first_again = sent_log[i].stamp;
+                    end
+                    last_again = sent_log[i].stamp;
+                end
+            end
+
+            // each new request against the re-requests waiting
+            late      = 0;
+            under_way = 0;
+            between   = 0;
+            order     = "";
+            foreach (sent_log[i]) begin
+                if (sent_log[i].tag[9:7] != lane || retried == 0 || sent_log[i].stamp <= first_retry) begin
+                    continue;
+                end
+                if (sent_log[i].again) begin
+                    order = {order, $sformatf(" %0dR", sent_log[i].stamp - first_retry)};
+                    continue;
+                end
+                order = {order, $sformatf(" %0d", sent_log[i].stamp - first_retry)};
+                waiting = 0;
+                foreach (retry_log[r]) begin
+                    if (retry_log[r].lane == lane && retry_log[r].stamp + UNDER_WAY_CYCLES < sent_log[i].stamp) begin
+                        waiting++;
+                    end
+                end
+                foreach (sent_log[j]) begin
+                    if (sent_log[j].tag[9:7] == lane && sent_log[j].again && sent_log[j].stamp < sent_log[i].stamp) begin
+                        waiting--;
+                    end
+                end
+                if (waiting > 0) begin
+                    if (late == 0) begin
+                        first_late = sent_log[i].stamp;
+                    end
+                    late++;
+                end
+                if (sent_log[i].stamp < first_again) begin
+                    under_way++;
+                end else if (sent_log[i].stamp < last_again) begin
+                    between++;
+                end
+            end
+            if (late > 0) begin
+                error($sformatf("lane %0d: %0d new requests left while re-requests waited, the first %0d cycles after the first retried sector was at the receive pins",
+                                lane, late, first_late - first_retry));
+                note($sformatf("lane %0d requests, cycles after the first retry, R for a re-request:%s", lane, order));
+            end
+            note($sformatf("lane %0d: first re-request %0d cycles after the first retry, %0d new requests before it and %0d between the first and last re-request",
+                           lane, first_again - first_retry, under_way, between));
+
+            hold_all       = 1'b0;
+            chiplet_paused = 1'b0;
+            release_held();
+        end
+        wait_idle(20000);
+        check_counters("after re-requests among new requests");
     endtask
 
     // Whole flits of returns for each idle lane in turn, back to back. From
