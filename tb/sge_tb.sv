@@ -4475,6 +4475,7 @@ module sge_tb;
             end
         join
         cfg_ack_delay = 3;
+        window_read_behind_write();
         lite_random = 1'b1;
         for (int n = 0; n < 6; n++) begin
             reg_write(REG_PHY_WINDOW + 12'(4 * (300 + n)), 32'(n * 7919));
@@ -5062,6 +5063,102 @@ module sge_tb;
         core_reset_release();
         watch_drain();
         check_irq("after a core reset of an idle engine");
+    endtask
+
+    // A window read taken while a window write is in the sideband domain
+    // starts only once that write's acknowledge has fallen. A second write,
+    // taken as soon as the first one's response is, lands while the read
+    // still waits to start, and replaces the write data that the register
+    // block holds. The read must still return the first write's data, and
+    // both writes must reach the PHY. The read follows the first write by 0
+    // to 54 lite cycles, inside the first write's 70 or so with a PHY
+    // acknowledge of 8 sideband cycles.
+    task automatic window_read_behind_write();
+        int              spacings[8];
+        logic [8:0]      number;
+        logic [31:0]     first_data;
+        logic [31:0]     third_data;
+        logic [31:0]     read_data;
+        logic [1:0]      first_response;
+        logic [1:0]      third_response;
+        logic [1:0]      read_response;
+        bit              abandoned;
+        longint unsigned first_accept;
+        longint unsigned first_done;
+        longint unsigned third_accept;
+        longint unsigned read_accept;
+        real             read_request_ns;
+        int unsigned     log_size;
+        int unsigned     found[3];
+        string           reached;
+        reached  = "";
+        spacings = '{0, 1, 5, 11, 19, 29, 41, 53};
+        cfg_ack_delay = 8;
+        foreach (spacings[n]) begin
+            number     = 9'(200 + n);
+            first_data = 32'h5EED_0000 | 32'(n << 12) | 32'(number);
+            third_data = 32'hF00D_0000 | 32'(n << 12) | 32'(number + 100);
+            log_size   = cfg_log.size();
+            fork
+                begin
+                    lite_write(REG_PHY_WINDOW + 12'(4 * number), first_data, 4'hF, first_response, abandoned);
+                    first_accept = write_accept_cycle;
+                    first_done   = write_done_cycle;
+                    lite_write(REG_PHY_WINDOW + 12'(4 * (number + 100)), third_data, 4'hF, third_response, abandoned);
+                    third_accept = write_accept_cycle;
+                end
+                begin
+                    if (spacings[n] > 0) begin
+                        while (!write_waiting) begin
+                            @(negedge core_clk);
+                        end
+                        repeat (spacings[n]) @(posedge lite_clk);
+                    end
+                    lite_read(REG_PHY_WINDOW + 12'(4 * number), read_data, read_response, abandoned);
+                    read_accept = read_accept_cycle;
+                end
+            join
+
+            if (first_response !== OKAY || third_response !== OKAY || read_response !== OKAY) begin
+                error($sformatf("window read %0d lite cycles behind a write: responses %b, %b and %b for the writes and the read",
+                                (read_accept - first_accept) / 2, first_response, third_response, read_response));
+            end
+            if (read_data !== first_data) begin
+                error($sformatf("window read %0d lite cycles behind a write returned %h, expected %h",
+                                (read_accept - first_accept) / 2, read_data, first_data));
+            end
+
+            // the PHY saw both writes and the read, once each
+            found = '{0, 0, 0};
+            for (int i = log_size; i < cfg_log.size(); i++) begin
+                if (cfg_log[i].write && cfg_log[i].address == number && cfg_log[i].data == first_data) begin
+                    found[0]++;
+                end else if (!cfg_log[i].write && cfg_log[i].address == number) begin
+                    found[1]++;
+                    read_request_ns = real'(cfg_log[i].ack_time_ps) / 1000.0 - 10.0 * real'(cfg_ack_delay);
+                end else if (cfg_log[i].write && cfg_log[i].address == number + 100 && cfg_log[i].data == third_data) begin
+                    found[2]++;
+                end
+            end
+            if (found[0] != 1 || found[1] != 1 || found[2] != 1 || cfg_log.size() != log_size + 3) begin
+                error($sformatf("window read %0d lite cycles behind a write: the PHY saw the first write %0d times, the read %0d and the second write %0d, of %0d accesses",
+                                (read_accept - first_accept) / 2, found[0], found[1], found[2], cfg_log.size() - log_size));
+            end
+
+            // The read's request reaches the PHY's pins at least two
+            // sideband cycles after the read starts, so the second write
+            // was taken before the read started if it came 20 ns earlier
+            if (read_accept >= first_done) begin
+                error($sformatf("bench: the window read was taken %0d cycles after the write's response", read_accept - first_done));
+            end
+            if (found[1] == 1 && real'(third_accept) * period_ns + 20.0 > read_request_ns) begin
+                error($sformatf("bench: the second write was taken at cycle %0d, when the window read could have started",
+                                third_accept));
+            end
+            reached = {reached, $sformatf(" %0d", (read_accept - first_accept) / 2)};
+        end
+        cfg_ack_delay = 3;
+        note($sformatf("window reads taken behind a write by, in lite cycles:%s", reached));
     endtask
 
 
