@@ -4644,7 +4644,9 @@ module sge_tb;
         bit          seen;
         logic [31:0] value;
         string       outcome;
+        string       counted;
         outcome = "";
+        counted = "";
         for (int round = 0; round < (gaps + 7) / 8; round++) begin
             wait_idle(20000);
             read_counter_start();
@@ -4756,6 +4758,7 @@ module sge_tb;
                                 lanes.size(), retries_growth, dropped_growth));
             end else begin
                 moved = 2 * lanes.size() - retries_growth;
+                counted = {counted, $sformatf(" %0d/%0d", lanes.size() - moved, moved)};
                 tally_retries -= moved;
                 tally_retried -= moved;
                 tally_real    -= moved;
@@ -4807,6 +4810,7 @@ module sge_tb;
         wait_idle(20000);
         check_counters("after second retries of waiting slots");
         note($sformatf("second retries while the re-request waited, beats apart and re-requests sent:%s", outcome));
+        note($sformatf("the copies' retries counted as retries and as drops, by round:%s", counted));
     endtask
 
     // Re-requests leave ahead of new requests. One lane holds 30 slots whose
@@ -4818,14 +4822,15 @@ module sge_tb;
     // re-request waits, apart from one already on its way when the retry
     // came.
     //
-    // A retried sector's beat at the receive pins at stamp E is in the
-    // lane's input register in the cycle after edge E + 3. A request that
-    // the lane issues no later than that cycle passes the lane's request
-    // port, the packer's queue and the transmit register, and is at the
-    // transmit pins by E + 7. A later new request counts as passing a
-    // re-request while more retries are older than that than re-requests
-    // have left.
-    localparam int UNDER_WAY_CYCLES = 7;
+    // A retried sector's beat at the receive pins at stamp E is at the
+    // lane's retry port in the cycle after edge E + 2, and in the lane's
+    // input register a cycle later. A request that the lane issued no later
+    // than the cycle in which the retry stood at its port, before the lane
+    // could see it, passes the lane's request port, the packer's queue and
+    // the transmit register, and is at the transmit pins by E + 6. A later
+    // new request counts as passing a re-request while more retries are
+    // older than that than re-requests have left.
+    localparam int UNDER_WAY_CYCLES = 6;
 
     task automatic re_requests_first(input int scenes);
         Descriptor       d;
@@ -4840,6 +4845,7 @@ module sge_tb;
         int              late;
         int              under_way;
         int              between;
+        longint unsigned last_before;
         longint unsigned first_retry;
         longint unsigned first_again;
         longint unsigned last_again;
@@ -4946,10 +4952,11 @@ module sge_tb;
             end
 
             // each new request against the re-requests waiting
-            late      = 0;
-            under_way = 0;
-            between   = 0;
-            order     = "";
+            late        = 0;
+            under_way   = 0;
+            between     = 0;
+            last_before = first_retry;
+            order       = "";
             foreach (sent_log[i]) begin
                 if (sent_log[i].tag[9:7] != lane || retried == 0 || sent_log[i].stamp <= first_retry) begin
                     continue;
@@ -4978,6 +4985,7 @@ module sge_tb;
                 end
                 if (sent_log[i].stamp < first_again) begin
                     under_way++;
+                    last_before = sent_log[i].stamp;
                 end else if (sent_log[i].stamp < last_again) begin
                     between++;
                 end
@@ -4987,8 +4995,8 @@ module sge_tb;
                                 lane, late, first_late - first_retry));
                 note($sformatf("lane %0d requests, cycles after the first retry, R for a re-request:%s", lane, order));
             end
-            note($sformatf("lane %0d: first re-request %0d cycles after the first retry, %0d new requests before it and %0d between the first and last re-request",
-                           lane, first_again - first_retry, under_way, between));
+            note($sformatf("lane %0d: first re-request %0d cycles after the first retry, %0d new requests before it, the last at %0d, and %0d between the first and last re-request",
+                           lane, first_again - first_retry, under_way, last_before - first_retry, between));
 
             hold_all       = 1'b0;
             chiplet_paused = 1'b0;
@@ -5091,7 +5099,9 @@ module sge_tb;
         int unsigned     log_size;
         int unsigned     found[3];
         string           reached;
+        int              shortest;
         reached  = "";
+        shortest = 0;
         spacings = '{0, 1, 5, 11, 19, 29, 41, 53};
         cfg_ack_delay = 8;
         foreach (spacings[n]) begin
@@ -5156,9 +5166,13 @@ module sge_tb;
                                 third_accept));
             end
             reached = {reached, $sformatf(" %0d", (read_accept - first_accept) / 2)};
+            if (shortest == 0 || (first_done - first_accept) / 2 < shortest) begin
+                shortest = (first_done - first_accept) / 2;
+            end
         end
         cfg_ack_delay = 3;
-        note($sformatf("window reads taken behind a write by, in lite cycles:%s", reached));
+        note($sformatf("window reads taken behind a write by, in lite cycles:%s; the write took at least %0d",
+                       reached, shortest));
     endtask
 
 
