@@ -108,6 +108,12 @@ one sector a cycle and holds one more, and a sector that finds both taken is
 expected back as a request with its own tag. The count this gives must equal both
 the requests seen again with an answered tag and ``RETRIES``.
 
+A copy in a beat that has a retry for its lane may be the retried sector. If its
+tag's request is out at that time, the lane may then request the tag a second
+time, which the protocol allows and the request check of section 3 does not.
+The chiplet model therefore fails the run when a run sends such a copy, and the
+request check holds for every run that passes.
+
 Times are kept as the edge number at which the receiver samples a beat. The
 pin-to-pin latency is the sampling edge of a sector's receive beat less that of
 its request's transmit beat.
@@ -161,7 +167,9 @@ Every failure is printed with its simulation time and core cycle.
 The twelve runs are listed below with the review finding or design decision
 that each covers. The times are those of one Verilator run on the full design;
 all twelve take about 24 s of processor time together (``make bench`` on the
-commit that added section 12, 24.1 s). The sign-off allows twelve runs at
+commit that added section 12, 24.1 s). The protocol and registers rows were
+measured again when those runs gained the cases of sections 8 and 13, on a
+machine where all twelve took 12.6 s. The sign-off allows twelve runs at
 most and asks for all of them within 40 s.
 
 .. table:: Runs
@@ -205,19 +213,22 @@ most and asks for all of them within 40 s.
                  while the access waits in the sideband domain
    sb_reset      sideband reset while a PHY access waits, SLVERR at once     R6 case A    none                          2,100   0.2 s
                  while held, an access in the first cycle after it
-   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          13,600  2.0 s
+   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          20,800  2.2 s
                  retries), repeated tags after reuse, idle-slot tags,        D1, D2
-                 retried tags met by copies of their returns in every lane
-                 (section 8), 3,000 cycles of retry storm with every
-                 table full, partly filled flits, junk in invalid fields
+                 retried tags met by copies of their returns in every lane,
+                 a second retry of a waiting slot, re-requests among new
+                 requests (section 8), 3,000 cycles of retry storm with
+                 every table full, partly filled flits, junk in invalid
+                 fields
    backpressure  ``tx_ready`` at 35 to 80%, ``m_axis_tready`` at 15 to 55%,  D7           none                          6,700   0.9 s
                  gaps on ``s_axis``, random latency 5 to 200 and order,
                  random register timing, rejections in the mix, counters
                  read in traffic
-   registers     reset values, read-only writes, SLVERR addresses, RW1C,     R9 (part)    none                          7,700   0.9 s
+   registers     reset values, read-only writes, SLVERR addresses, RW1C,     R9 (part)    none                          12,100  1.1 s
                  masking, ``STATS_CLEAR``, a write and a read in one cycle,
                  the PHY window at both ends, partial strobes,
-                 ``BRIDGE_BUSY``, then 300 cycles of scan shift
+                 ``BRIDGE_BUSY``, a window read behind a window write
+                 (section 13), then 300 cycles of scan shift
    ============  ==========================================================  ===========  ============================  ======  =====
 
 Every run also prints ``FIGURE cycles``. The workload measures the engine's own
@@ -344,6 +355,38 @@ three ways.
   one partition, so the run fails unless all eight make the same choice at each
   distance, and unless the distances give both outcomes (the present design
   cancels at 4 cycles and sends at 5 and more).
+
+Two cases then check the order in which a lane requests again.
+
+A second retry of a waiting slot. Every lane takes 40 sectors whose answers the
+chiplet holds, the transmit port stops, and 13 more sectors fill each table
+behind it, so that no lane has a request credit left. In each lane a pair of
+held sectors meets the taken hold register, and copies of the same pair meet it
+again 2 to 14 beats later, with one sector in each beat between to keep the
+hold register taken. Each lane takes its own distance, and two rounds give
+every distance. Whichever half the lane retries is retried twice while its
+re-request waits in the lane, and the second retry must change nothing. Once
+the port runs again, the lane must send one request of the pair's tags, behind
+the four that hold its credits. The interface does not say whether a retry that
+changes nothing counts in ``RETRIES`` or in ``RETURNS_DROPPED``, so the case
+takes either as long as the two grow by three a lane together. The present
+design counts it in ``RETRIES``.
+
+Re-requests ahead of new requests. A lane holds 30 slots whose answers the
+chiplet keeps, and a descriptor of 32 new 32-byte sectors enters it. When the
+first new request is at the transmit pins, the held sectors come back in five
+flits, two a beat and one in each beat 0, so that 12 of them are retried within
+15 beats while the transmit port takes every beat. A new request of the lane
+then fails the case if it reaches the transmit pins more than 6 cycles after the
+beat of a retried sector whose re-request has not yet left, counted over the
+lane's retries and re-requests. A retried sector stands at the lane's retry
+port 3 cycles after the receive pins, and a request that the lane issued by
+then, before it could see the retry, passes the lane's request port, the
+packer's queue and the transmit register and reaches the transmit pins 6 cycles
+after the retried beat at the latest. Four lanes take the case in turn. On the
+present design the first re-request leaves 10 cycles after the first retried
+beat, the last new request before it 6 cycles after, and the 12 re-requests
+leave with no new request between them.
 
 The retry storm then runs for 3,000 cycles with 8-index descriptors of random
 16-byte elements and a latency of 60 to 160 cycles, which keeps every table
@@ -508,7 +551,23 @@ it aims at (B's pair in the index stage, C's first word read, B's allocation
 waiting) in a copy of the bench that printed the lane's pipeline, made for that
 look alone and not committed.
 
-13. Not checked
+13. A window read behind a window write
+=======================================
+
+The registers run takes a window write, then a window read of the same PHY
+register 0 to 54 lite cycles later, while the write is still in the sideband
+domain, and a second window write to another PHY register as soon as the first
+write's response is taken. The read starts only once the first write's
+acknowledge has fallen, so the second write is taken while the read waits, and
+it replaces the write data that the register block holds. All three accesses
+must complete with OKAY, the read must return the first write's data, and the
+PHY must see each access once. The PHY acknowledges after 8 sideband cycles
+here, so the first write waits at least 82 lite cycles for its response. The
+run also fails if the read was taken after the first write's response, or if
+the second write was taken later than 20 ns before the read's request could
+have reached the PHY, because the sequence would then not be the one above.
+
+14. Not checked
 ===============
 
 The following are not checked by this testbench.
@@ -540,6 +599,12 @@ The following are not checked by this testbench.
   trial flood of 50 flits a lane read 2624 drops for 2800 sent.
 - The distance at which a copy of a retried tag stops cancelling the
   re-request, which is checked only to be the same in every lane.
+- Whether a retry that changes nothing counts in ``RETRIES`` or in
+  ``RETURNS_DROPPED``. The interface leaves it open, and the second-retry case
+  of section 8 takes either.
+- Two requests of one tag outstanding after a copy is retried once its
+  re-request has left, which the protocol allows. No run sends such a copy
+  (section 2).
 - ``RETRIES`` and ``SECTOR_REREADS`` in the cycle of a carry. They are read
   only in traffic.
 - Traffic through a core reset taken with ``test_mode`` high, which can last a
