@@ -4644,16 +4644,13 @@ module sge_tb;
         int          first;
         int          retries_growth;
         int          dropped_growth;
-        int          moved;
         int          times;
         int          ahead;
         logic [9:0]  retried_tag;
         bit          seen;
         logic [31:0] value;
         string       outcome;
-        string       counted;
         outcome = "";
-        counted = "";
         for (int round = 0; round < (gaps + 7) / 8; round++) begin
             wait_idle(20000);
             read_counter_start();
@@ -4752,24 +4749,14 @@ module sge_tb;
             end
             wait_cycles(40);
 
-            // The interface does not say whether a retry that changes
-            // nothing counts in RETRIES or in RETURNS_DROPPED, so either is
-            // taken and the tallies follow the engine.
+            // Every retry taken counts, one that changes nothing as well
             reg_read(REG_RETRIES, value);
             retries_growth = value - counter_start[C_RETRIES];
             reg_read(REG_RETURNS_DROPPED, value);
             dropped_growth = value - counter_start[C_DROPPED];
-            if (retries_growth + dropped_growth != 3 * lanes.size() || retries_growth < lanes.size()
-                || retries_growth > 2 * lanes.size()) begin
-                error($sformatf("second retries in %0d lanes: RETRIES grew by %0d and RETURNS_DROPPED by %0d",
-                                lanes.size(), retries_growth, dropped_growth));
-            end else begin
-                moved = 2 * lanes.size() - retries_growth;
-                counted = {counted, $sformatf(" %0d/%0d", lanes.size() - moved, moved)};
-                tally_retries -= moved;
-                tally_retried -= moved;
-                tally_real    -= moved;
-                tally_dropped += moved;
+            if (retries_growth != 2 * lanes.size() || dropped_growth != lanes.size()) begin
+                error($sformatf("second retries in %0d lanes: RETRIES grew by %0d and RETURNS_DROPPED by %0d, expected %0d and %0d",
+                                lanes.size(), retries_growth, dropped_growth, 2 * lanes.size(), lanes.size()));
             end
 
             // re-requests once the port runs
@@ -4817,7 +4804,6 @@ module sge_tb;
         wait_idle(20000);
         check_counters("after second retries of waiting slots");
         note($sformatf("second retries while the re-request waited, beats apart and re-requests sent:%s", outcome));
-        note($sformatf("the copies' retries counted as retries and as drops, by round:%s", counted));
     endtask
 
     // Re-requests leave ahead of new requests. One lane holds 30 slots whose
@@ -5000,8 +4986,8 @@ module sge_tb;
             if (late > 0) begin
                 error($sformatf("lane %0d: %0d new requests left while re-requests waited, the first %0d cycles after the first retried sector was at the receive pins",
                                 lane, late, first_late - first_retry));
-                note($sformatf("lane %0d requests, cycles after the first retry, R for a re-request:%s", lane, order));
             end
+            note($sformatf("lane %0d requests, cycles after the first retry, R for a re-request:%s", lane, order));
             note($sformatf("lane %0d: first re-request %0d cycles after the first retry, %0d new requests before it, the last at %0d, and %0d between the first and last re-request",
                            lane, first_again - first_retry, under_way, last_before - first_retry, between));
 
