@@ -213,7 +213,7 @@ most and asks for all of them within 40 s.
                  while the access waits in the sideband domain
    sb_reset      sideband reset while a PHY access waits, SLVERR at once     R6 case A    none                          2,100   0.2 s
                  while held, an access in the first cycle after it
-   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          20,800  2.2 s
+   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          20,900  2.0 s
                  retries), repeated tags after reuse, idle-slot tags,        D1, D2
                  retried tags met by copies of their returns in every lane,
                  a second retry of a waiting slot, re-requests among new
@@ -224,7 +224,7 @@ most and asks for all of them within 40 s.
                  gaps on ``s_axis``, random latency 5 to 200 and order,
                  random register timing, rejections in the mix, counters
                  read in traffic
-   registers     reset values, read-only writes, SLVERR addresses, RW1C,     R9 (part)    none                          12,100  1.1 s
+   registers     reset values, read-only writes, SLVERR addresses, RW1C,     R9 (part)    none                          11,900  1.0 s
                  masking, ``STATS_CLEAR``, a write and a read in one cycle,
                  the PHY window at both ends, partial strobes,
                  ``BRIDGE_BUSY``, a window read behind a window write
@@ -367,10 +367,8 @@ hold register taken. Each lane takes its own distance, and two rounds give
 every distance. Whichever half the lane retries is retried twice while its
 re-request waits in the lane, and the second retry must change nothing. Once
 the port runs again, the lane must send one request of the pair's tags, behind
-the four that hold its credits. The interface does not say whether a retry that
-changes nothing counts in ``RETRIES`` or in ``RETURNS_DROPPED``, so the case
-takes either as long as the two grow by three a lane together. The present
-design counts it in ``RETRIES``.
+the four that hold its credits. Both retries count in ``RETRIES``, and the copy
+of the other half finds its slot retired and counts in ``RETURNS_DROPPED``.
 
 Re-requests ahead of new requests. A lane holds 30 slots whose answers the
 chiplet keeps, and a descriptor of 32 new 32-byte sectors enters it. When the
@@ -380,13 +378,14 @@ flits, two a beat and one in each beat 0, so that 12 of them are retried within
 then fails the case if it reaches the transmit pins more than 6 cycles after the
 beat of a retried sector whose re-request has not yet left, counted over the
 lane's retries and re-requests. A retried sector stands at the lane's retry
-port 3 cycles after the receive pins, and a request that the lane issued by
-then, before it could see the retry, passes the lane's request port, the
-packer's queue and the transmit register and reaches the transmit pins 6 cycles
-after the retried beat at the latest. Four lanes take the case in turn. On the
-present design the first re-request leaves 10 cycles after the first retried
-beat, the last new request before it 6 cycles after, and the 12 re-requests
-leave with no new request between them.
+port 3 cycles after the receive pins, and the interface lets a new request leave
+the lane's pins in the next cycle, which then passes the packer's queue and the
+transmit register and reaches the transmit pins 6 cycles after the retried beat.
+Four lanes take the case in turn. On the present design the first re-request
+leaves 7 cycles after the first retried beat, the last new request before it 6
+cycles after, and one new request leaves between the re-requests, 13 cycles
+after the first retried beat, when the five re-requests then due have left and
+the next retry is 6 cycles old.
 
 The retry storm then runs for 3,000 cycles with 8-index descriptors of random
 16-byte elements and a latency of 60 to 160 cycles, which keeps every table
@@ -562,7 +561,7 @@ acknowledge has fallen, so the second write is taken while the read waits, and
 it replaces the write data that the register block holds. All three accesses
 must complete with OKAY, the read must return the first write's data, and the
 PHY must see each access once. The PHY acknowledges after 8 sideband cycles
-here, so the first write waits at least 82 lite cycles for its response. The
+here, so the first write waits at least 83 lite cycles for its response. The
 run also fails if the read was taken after the first write's response, or if
 the second write was taken later than 20 ns before the read's request could
 have reached the PHY, because the sequence would then not be the one above.
@@ -599,9 +598,6 @@ The following are not checked by this testbench.
   trial flood of 50 flits a lane read 2624 drops for 2800 sent.
 - The distance at which a copy of a retried tag stops cancelling the
   re-request, which is checked only to be the same in every lane.
-- Whether a retry that changes nothing counts in ``RETRIES`` or in
-  ``RETURNS_DROPPED``. The interface leaves it open, and the second-retry case
-  of section 8 takes either.
 - Two requests of one tag outstanding after a copy is retried once its
   re-request has left, which the protocol allows. No run sends such a copy
   (section 2).
