@@ -828,6 +828,23 @@ module sge_tb;
     int           meet_gap            = 10;
     return_mark_t returned_at[logic [37:0]];
 
+    // requests at the transmit pins and retries of the lane model, in
+    // stamps, while a directed case follows them
+    typedef struct {
+        longint unsigned stamp;
+        logic [9:0]      tag;
+        bit              again;
+    } sent_t;
+
+    typedef struct {
+        longint unsigned stamp;
+        int              lane;
+    } retry_mark_t;
+
+    bit          order_log_on        = 1'b0;
+    sent_t       sent_log[$];
+    retry_mark_t retry_log[$];
+
     function automatic bit in_drain(longint unsigned stamp);
         return stamp >= release_stamp && stamp < drain_end + 2;
     endfunction
@@ -902,6 +919,9 @@ module sge_tb;
                                      real_data: 1'b0});
         end
         slot_state[index] = '{tag: request.tag, address: request.address, valid: 1'b1, answered: 1'b0};
+        if (order_log_on) begin
+            sent_log.push_back('{stamp: request.cycle, tag: request.tag, again: retry});
+        end
 
         if (retry) begin
             slot_retries[index]++;
@@ -1358,6 +1378,71 @@ module sge_tb;
         flit_infos.push_back(info);
     endfunction
 
+    // Flit position of half h (0 low, 1 high) of beat n, counted through
+    // consecutive flits. Beat 0 of a flit holds one sector.
+    function automatic int beat_place(int n, int half);
+        return 7 * (n / 4) + ((n % 4 == 0) ? 0 : 2 * (n % 4) - 1 + half);
+    endfunction
+
+    // Consecutive directed flits of real returns, found in the pending list
+    // by tag, and of copies with their real data. Item i goes to flit
+    // places[i] / 7 at position places[i] % 7.
+    function automatic void compose_sequence(request_t items[$], bit copy[$], int places[$]);
+        flit_info_t info;
+        rx_beat_t   beat;
+        int         flits;
+        int         p;
+        int         found;
+        flits = 0;
+        foreach (places[i]) begin
+            if (places[i] / 7 + 1 > flits) begin
+                flits = places[i] / 7 + 1;
+            end
+        end
+        for (int f = 0; f < flits; f++) begin
+            for (int b = 0; b < 4; b++) begin
+                beats[b] = '0;
+            end
+            for (int q = 0; q < 7; q++) begin
+                info.kind[q]    = KIND_NONE;
+                info.stamp[q]   = 0;
+                info.address[q] = '0;
+                info.tag[q]     = '0;
+            end
+            foreach (items[i]) begin
+                if (places[i] / 7 != f) begin
+                    continue;
+                end
+                p = places[i] % 7;
+                place_sector(p, sector_data(items[i].address, 1'b0), items[i].tag, 1'b1);
+                info.kind[p]    = copy[i] ? KIND_COPY : KIND_REAL;
+                info.address[p] = items[i].address;
+                info.tag[p]     = items[i].tag;
+                if (!copy[i]) begin
+                    found = -1;
+                    foreach (pending[j]) begin
+                        if (found < 0 && pending[j].tag == items[i].tag && !pending[j].stale) begin
+                            found = j;
+                        end
+                    end
+                    if (found < 0) begin
+                        error($sformatf("bench: no request of tag %h waits at the chiplet", items[i].tag));
+                    end else begin
+                        info.stamp[p] = pending[found].stamp;
+                        slot_state[{items[i].tag[9:7], items[i].tag[5:0]}].answered = 1'b1;
+                        pending.delete(found);
+                    end
+                end
+            end
+            for (int b = 0; b < 4; b++) begin
+                beat.data = beats[b];
+                beat.sof  = (b == 0);
+                rx_queue.push_back(beat);
+            end
+            flit_infos.push_back(info);
+        end
+    endfunction
+
     // Directed flit of returns that the engine must drop
     function automatic void compose_poisoned(request_t drops[$], int positions[$]);
         flit_info_t info;
@@ -1396,6 +1481,9 @@ module sge_tb;
         int              last;
         int              waiting;
         int              probe;
+        int              retried;
+        logic [9:0]      copy_tags[8][$];
+        int              index;
         while (rx_log.size() > 0) begin
             record = rx_log.pop_front();
             stamp  = record.cycle + 1;
@@ -1426,6 +1514,7 @@ module sge_tb;
             last  = (rx_beat == 0) ? 0 : 2 * rx_beat;
             for (int l = 0; l < 8; l++) begin
                 arrivals[l] = 0;
+                copy_tags[l].delete();
             end
 
             // sampled while the core was in reset: not seen
@@ -1444,6 +1533,7 @@ module sge_tb;
                 end
                 arrivals[rx_flit.tag[p][9:7]]++;
                 if (rx_flit.kind[p] == KIND_COPY) begin
+                    copy_tags[rx_flit.tag[p][9:7]].push_back(rx_flit.tag[p]);
                     continue;
                 end else if (rx_flit.kind[p] == KIND_POISONED) begin
                     tally_dropped++;
@@ -1480,7 +1570,23 @@ module sge_tb;
                     waiting--;
                 end
                 hold_count[l] = (waiting > 0) ? 1 : 0;
-                tally_retries += waiting - hold_count[l];
+                retried = waiting - hold_count[l];
+                tally_retries += retried;
+                if (retried > 0 && order_log_on) begin
+                    retry_log.push_back('{stamp: stamp, lane: l});
+                end
+
+                // A copy retried while its tag's request is out lets the
+                // lane request the tag a second time, which the request
+                // check would take for a fault, so no run may send one
+                for (int c = 0; c < copy_tags[l].size(); c++) begin
+                    index = {copy_tags[l][c][9:7], copy_tags[l][c][5:0]};
+                    if (retried > 0 && slot_state[index].valid && slot_state[index].tag == copy_tags[l][c]
+                        && !slot_state[index].answered) begin
+                        error($sformatf("bench: a copy of tag %h may have been retried after the tag's request left",
+                                        copy_tags[l][c]));
+                    end
+                end
             end
             hold_stamp = stamp;
         end
@@ -4141,6 +4247,8 @@ module sge_tb;
         end
         check_counters("after copies of retried tags");
         copy_meets_picked_retry();
+        second_retry_of_waiting_slot(2, 13);
+        re_requests_first(4);
         drop_flood(12);
 
         // retry storm with every table full
@@ -4369,6 +4477,7 @@ module sge_tb;
             end
         join
         cfg_ack_delay = 3;
+        window_read_behind_write();
         lite_random = 1'b1;
         for (int n = 0; n < 6; n++) begin
             reg_write(REG_PHY_WINDOW + 12'(4 * (300 + n)), 32'(n * 7919));
@@ -4516,6 +4625,380 @@ module sge_tb;
         note($sformatf("copies came after the re-requests had left in %0d lanes", retried_tags.size()));
     endtask
 
+    // A retry for a slot whose re-request still waits changes nothing. With
+    // the transmit port stopped behind full tables, no lane has a request
+    // credit. In each lane a pair of sectors meets the taken hold register,
+    // and copies of both meet it again gap beats later, so that whichever
+    // half the lane retries, its slot is retried twice before its
+    // re-request can leave. Once the port runs, one re-request may follow.
+    task automatic second_retry_of_waiting_slot(input int first_gap, input int gaps);
+        Descriptor   d;
+        request_t    lane_requests[$];
+        request_t    items[$];
+        bit          copy[$];
+        int          places[$];
+        int          lanes[$];
+        int          gap[8];
+        logic [9:0]  pair_tags[8][2];
+        int          origin;
+        int          first;
+        int          retries_growth;
+        int          dropped_growth;
+        int          times;
+        int          ahead;
+        logic [9:0]  retried_tag;
+        bit          seen;
+        logic [31:0] value;
+        string       outcome;
+        outcome = "";
+        for (int round = 0; round < (gaps + 7) / 8; round++) begin
+            wait_idle(20000);
+            read_counter_start();
+            hold_all         = 1'b1;
+            tx_ready_percent = 100;
+
+            // forty requests out in every lane
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h7B_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd40);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (pending.size() < 320) begin
+                wait_cycles(1);
+            end
+            wait_cycles(20);
+
+            // full tables behind a stopped port
+            tx_ready_percent = 0;
+            wait_cycles(4);
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h7C_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd13);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (!stream_idle()) begin
+                wait_cycles(1);
+            end
+            wait_cycles(200);
+            chiplet_paused = 1'b1;
+            while (rx_queue.size() > 0) begin
+                wait_cycles(1);
+            end
+            @(negedge core_clk);
+
+            // Per lane, back to back: a pair that fills the hold register,
+            // the pair T (low) and C (high), gap - 1 single sectors that
+            // keep the hold register taken, and copies of T and C as a pair.
+            // The first retry moves from beat 2 to beat 3 where the copies
+            // would otherwise fall on a beat 0, which holds one sector.
+            sent_log.delete();
+            order_log_on = 1'b1;
+            items.delete();
+            copy.delete();
+            places.delete();
+            lanes.delete();
+            origin = 0;
+            for (int l = 0; l < 8; l++) begin
+                gap[l] = first_gap + (8 * round + l) % gaps;
+                lane_requests.delete();
+                foreach (pending[i]) begin
+                    if (pending[i].tag[9:7] == l) begin
+                        lane_requests.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
+                    end
+                end
+                if (lane_requests.size() < gap[l] + 3) begin
+                    error($sformatf("bench: lane %0d has %0d requests at the chiplet for a second retry %0d beats behind",
+                                    l, lane_requests.size(), gap[l]));
+                    continue;
+                end
+                lanes.push_back(l);
+                first = ((2 + gap[l]) % 4 == 0) ? 3 : 2;
+                pair_tags[l][0] = lane_requests[2].tag;
+                pair_tags[l][1] = lane_requests[3].tag;
+                for (int i = 0; i < 4; i++) begin
+                    items.push_back(lane_requests[i]);
+                    copy.push_back(1'b0);
+                    places.push_back(beat_place(origin + first - 1 + i / 2, i % 2));
+                end
+                for (int n = 1; n < gap[l]; n++) begin
+                    items.push_back(lane_requests[3 + n]);
+                    copy.push_back(1'b0);
+                    places.push_back(beat_place(origin + first + n, 0));
+                end
+                for (int i = 2; i < 4; i++) begin
+                    items.push_back(lane_requests[i]);
+                    copy.push_back(1'b1);
+                    places.push_back(beat_place(origin + first + gap[l], i % 2));
+                end
+                origin += 4 * ((first + gap[l] + 4) / 4);
+
+                // the retried half's copy closes the lane model's retry, and
+                // the other copy finds its slot retired
+                tally_real++;
+                tally_retried++;
+                tally_dropped++;
+            end
+            expected_irq |= IRQ_DROPPED;
+            compose_sequence(items, copy, places);
+            while (rx_queue.size() > 0) begin
+                wait_cycles(1);
+            end
+            wait_cycles(40);
+
+            // Every retry taken counts, one that changes nothing as well
+            reg_read(REG_RETRIES, value);
+            retries_growth = value - counter_start[C_RETRIES];
+            reg_read(REG_RETURNS_DROPPED, value);
+            dropped_growth = value - counter_start[C_DROPPED];
+            if (retries_growth != 2 * lanes.size() || dropped_growth != lanes.size()) begin
+                error($sformatf("second retries in %0d lanes: RETRIES grew by %0d and RETURNS_DROPPED by %0d, expected %0d and %0d",
+                                lanes.size(), retries_growth, dropped_growth, 2 * lanes.size(), lanes.size()));
+            end
+
+            // re-requests once the port runs
+            tx_ready_percent = 100;
+            wait_cycles(150);
+            foreach (lanes[n]) begin
+                times = 0;
+                ahead = 0;
+                seen  = 1'b0;
+                foreach (sent_log[i]) begin
+                    if (sent_log[i].tag == pair_tags[lanes[n]][0] || sent_log[i].tag == pair_tags[lanes[n]][1]) begin
+                        times++;
+                        retried_tag = sent_log[i].tag;
+                        seen = 1'b1;
+                    end else if (!seen && sent_log[i].tag[9:7] == lanes[n]) begin
+                        ahead++;
+                    end
+                end
+                if (times != 1) begin
+                    error($sformatf("lane %0d: tags %h and %h, one retried twice %0d beats apart while its re-request waited, were requested %0d times, expected once",
+                                    lanes[n], pair_tags[lanes[n]][0], pair_tags[lanes[n]][1], gap[lanes[n]], times));
+                end
+
+                // the four requests that took the lane's credits leave first
+                if (times > 0 && ahead < 4) begin
+                    error($sformatf("bench: lane %0d sent its re-request behind %0d requests, so it had a credit when the copies came",
+                                    lanes[n], ahead));
+                end
+                outcome = {outcome, $sformatf(" %0d:%0d", gap[lanes[n]], times)};
+
+                // answers to extra re-requests are dropped as stale
+                seen = 1'b0;
+                foreach (pending[i]) begin
+                    if (times > 1 && pending[i].tag == retried_tag) begin
+                        pending[i].drop = seen;
+                        seen = 1'b1;
+                    end
+                end
+            end
+            order_log_on   = 1'b0;
+            hold_all       = 1'b0;
+            chiplet_paused = 1'b0;
+            release_held();
+        end
+        wait_idle(20000);
+        check_counters("after second retries of waiting slots");
+        note($sformatf("second retries while the re-request waited, beats apart and re-requests sent:%s", outcome));
+    endtask
+
+    // Re-requests leave ahead of new requests. One lane holds 30 slots whose
+    // answers the chiplet keeps, and a descriptor of 32 new sectors enters
+    // it. As its first request reaches the transmit pins, the held sectors
+    // come back two a beat, one in each beat 0, through five flits, so that
+    // 12 of them meet the lane's taken hold register within 15 beats, while
+    // the transmit port takes every beat. No new request may leave while a
+    // re-request waits, apart from one already on its way when the retry
+    // came.
+    //
+    // A retried sector's beat at the receive pins at stamp E is at the
+    // lane's retry port in the cycle after edge E + 2, and in the lane's
+    // input register a cycle later. A request that the lane issued no later
+    // than the cycle in which the retry stood at its port, before the lane
+    // could see it, passes the lane's request port, the packer's queue and
+    // the transmit register, and is at the transmit pins by E + 6. A later
+    // new request counts as passing a re-request while more retries are
+    // older than that than re-requests have left.
+    localparam int UNDER_WAY_CYCLES = 6;
+
+    task automatic re_requests_first(input int scenes);
+        Descriptor       d;
+        Descriptor       fresh;
+        request_t        items[$];
+        bit              copy[$];
+        int              places[$];
+        int              lane;
+        int              retried;
+        int              sent;
+        int              waiting;
+        int              late;
+        int              under_way;
+        int              between;
+        longint unsigned last_before;
+        longint unsigned first_retry;
+        longint unsigned first_again;
+        longint unsigned last_again;
+        longint unsigned first_late;
+        longint unsigned waited;
+        string           order;
+        for (int scene = 0; scene < scenes; scene++) begin
+            wait_idle(20000);
+            hold_all         = 1'b1;
+            tx_ready_percent = 100;
+
+            // thirty held answers in every lane
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h7D_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd30);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (pending.size() < 240) begin
+                wait_cycles(1);
+            end
+            wait_cycles(20);
+
+            // new sectors into the next lane
+            sent_log.delete();
+            retry_log.delete();
+            order_log_on = 1'b1;
+            fresh = new_descriptor(40'h7E_0000_0000 + 40'(scene << 20), 3'd3, 16'd32);
+            foreach (fresh.indices[k]) begin
+                fresh.indices[k] = k;
+            end
+            push_descriptor(fresh);
+            waited = cycle;
+            while (fresh.lane < 0 && cycle < waited + 2000) begin
+                wait_cycles(1);
+            end
+            if (fresh.lane < 0) begin
+                error("bench: the descriptor of new sectors sent no request");
+                order_log_on = 1'b0;
+                break;
+            end
+            lane = fresh.lane;
+            chiplet_paused = 1'b1;
+            @(negedge core_clk);
+
+            // retries in every beat but beat 0 of each flit
+            items.delete();
+            copy.delete();
+            places.delete();
+            foreach (pending[i]) begin
+                if (pending[i].tag[9:7] == lane && pending[i].address[39:32] == 8'h7D && items.size() < 30) begin
+                    items.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
+                    copy.push_back(1'b0);
+                end
+            end
+            for (int n = 1; n <= 17; n++) begin
+                places.push_back(beat_place(n, 0));
+                if (n % 4 != 0) begin
+                    places.push_back(beat_place(n, 1));
+                end
+            end
+            if (items.size() != 30) begin
+                error($sformatf("bench: lane %0d holds %0d answers, 30 expected", lane, items.size()));
+                order_log_on = 1'b0;
+                break;
+            end
+            compose_sequence(items, copy, places);
+
+            waited = cycle;
+            do begin
+                wait_cycles(1);
+                sent = 0;
+                foreach (sent_log[i]) begin
+                    sent += (sent_log[i].tag[9:7] == lane && sent_log[i].again);
+                end
+            end while (sent < 12 && cycle < waited + 400);
+            wait_cycles(20);
+            order_log_on = 1'b0;
+
+            retried = 0;
+            foreach (retry_log[r]) begin
+                if (retry_log[r].lane == lane) begin
+                    if (retried == 0) begin
+                        first_retry = retry_log[r].stamp;
+                    end
+                    retried++;
+                end
+            end
+            if (retried != 12 || sent != 12) begin
+                error($sformatf("bench: lane %0d had %0d retries and %0d re-requests, 12 expected", lane, retried, sent));
+            end
+
+            // first and last re-request
+            first_again = 0;
+            last_again  = 0;
+            foreach (sent_log[i]) begin
+                if (sent_log[i].tag[9:7] == lane && sent_log[i].again) begin
+                    if (first_again == 0) begin
+                        first_again = sent_log[i].stamp;
+                    end
+                    last_again = sent_log[i].stamp;
+                end
+            end
+
+            // each new request against the re-requests waiting
+            late        = 0;
+            under_way   = 0;
+            between     = 0;
+            last_before = first_retry;
+            order       = "";
+            foreach (sent_log[i]) begin
+                if (sent_log[i].tag[9:7] != lane || retried == 0 || sent_log[i].stamp <= first_retry) begin
+                    continue;
+                end
+                if (sent_log[i].again) begin
+                    order = {order, $sformatf(" %0dR", sent_log[i].stamp - first_retry)};
+                    continue;
+                end
+                order = {order, $sformatf(" %0d", sent_log[i].stamp - first_retry)};
+                waiting = 0;
+                foreach (retry_log[r]) begin
+                    if (retry_log[r].lane == lane && retry_log[r].stamp + UNDER_WAY_CYCLES < sent_log[i].stamp) begin
+                        waiting++;
+                    end
+                end
+                foreach (sent_log[j]) begin
+                    if (sent_log[j].tag[9:7] == lane && sent_log[j].again && sent_log[j].stamp < sent_log[i].stamp) begin
+                        waiting--;
+                    end
+                end
+                if (waiting > 0) begin
+                    if (late == 0) begin
+                        first_late = sent_log[i].stamp;
+                    end
+                    late++;
+                end
+                if (sent_log[i].stamp < first_again) begin
+                    under_way++;
+                    last_before = sent_log[i].stamp;
+                end else if (sent_log[i].stamp < last_again) begin
+                    between++;
+                end
+            end
+            if (late > 0) begin
+                error($sformatf("lane %0d: %0d new requests left while re-requests waited, the first %0d cycles after the first retried sector was at the receive pins",
+                                lane, late, first_late - first_retry));
+            end
+            note($sformatf("lane %0d requests, cycles after the first retry, R for a re-request:%s", lane, order));
+            note($sformatf("lane %0d: first re-request %0d cycles after the first retry, %0d new requests before it, the last at %0d, and %0d between the first and last re-request",
+                           lane, first_again - first_retry, under_way, last_before - first_retry, between));
+
+            hold_all       = 1'b0;
+            chiplet_paused = 1'b0;
+            release_held();
+        end
+        wait_idle(20000);
+        check_counters("after re-requests among new requests");
+    endtask
+
     // Whole flits of returns for each idle lane in turn, back to back. From
     // beat 2 of the first flit on, a delivered sector and a retried one are
     // dropped in one cycle, so the lane's drop backlog grows by three a flit
@@ -4581,6 +5064,108 @@ module sge_tb;
         core_reset_release();
         watch_drain();
         check_irq("after a core reset of an idle engine");
+    endtask
+
+    // A window read taken while a window write is in the sideband domain
+    // starts only once that write's acknowledge has fallen. A second write,
+    // taken as soon as the first one's response is, lands while the read
+    // still waits to start, and replaces the write data that the register
+    // block holds. The read must still return the first write's data, and
+    // both writes must reach the PHY. The read follows the first write by 0
+    // to 54 lite cycles, inside the first write's 70 or so with a PHY
+    // acknowledge of 8 sideband cycles.
+    task automatic window_read_behind_write();
+        int              spacings[8];
+        logic [8:0]      number;
+        logic [31:0]     first_data;
+        logic [31:0]     third_data;
+        logic [31:0]     read_data;
+        logic [1:0]      first_response;
+        logic [1:0]      third_response;
+        logic [1:0]      read_response;
+        bit              abandoned;
+        longint unsigned first_accept;
+        longint unsigned first_done;
+        longint unsigned third_accept;
+        longint unsigned read_accept;
+        real             read_request_ns;
+        int unsigned     log_size;
+        int unsigned     found[3];
+        string           reached;
+        int              shortest;
+        reached  = "";
+        shortest = 0;
+        spacings = '{0, 1, 5, 11, 19, 29, 41, 53};
+        cfg_ack_delay = 8;
+        foreach (spacings[n]) begin
+            number     = 9'(200 + n);
+            first_data = 32'h5EED_0000 | 32'(n << 12) | 32'(number);
+            third_data = 32'hF00D_0000 | 32'(n << 12) | 32'(number + 100);
+            log_size   = cfg_log.size();
+            fork
+                begin
+                    lite_write(REG_PHY_WINDOW + 12'(4 * number), first_data, 4'hF, first_response, abandoned);
+                    first_accept = write_accept_cycle;
+                    first_done   = write_done_cycle;
+                    lite_write(REG_PHY_WINDOW + 12'(4 * (number + 100)), third_data, 4'hF, third_response, abandoned);
+                    third_accept = write_accept_cycle;
+                end
+                begin
+                    if (spacings[n] > 0) begin
+                        while (!write_waiting) begin
+                            @(negedge core_clk);
+                        end
+                        repeat (spacings[n]) @(posedge lite_clk);
+                    end
+                    lite_read(REG_PHY_WINDOW + 12'(4 * number), read_data, read_response, abandoned);
+                    read_accept = read_accept_cycle;
+                end
+            join
+
+            if (first_response !== OKAY || third_response !== OKAY || read_response !== OKAY) begin
+                error($sformatf("window read %0d lite cycles behind a write: responses %b, %b and %b for the writes and the read",
+                                (read_accept - first_accept) / 2, first_response, third_response, read_response));
+            end
+            if (read_data !== first_data) begin
+                error($sformatf("window read %0d lite cycles behind a write returned %h, expected %h",
+                                (read_accept - first_accept) / 2, read_data, first_data));
+            end
+
+            // the PHY saw both writes and the read, once each
+            found = '{0, 0, 0};
+            for (int i = log_size; i < cfg_log.size(); i++) begin
+                if (cfg_log[i].write && cfg_log[i].address == number && cfg_log[i].data == first_data) begin
+                    found[0]++;
+                end else if (!cfg_log[i].write && cfg_log[i].address == number) begin
+                    found[1]++;
+                    read_request_ns = real'(cfg_log[i].ack_time_ps) / 1000.0 - 10.0 * real'(cfg_ack_delay);
+                end else if (cfg_log[i].write && cfg_log[i].address == number + 100 && cfg_log[i].data == third_data) begin
+                    found[2]++;
+                end
+            end
+            if (found[0] != 1 || found[1] != 1 || found[2] != 1 || cfg_log.size() != log_size + 3) begin
+                error($sformatf("window read %0d lite cycles behind a write: the PHY saw the first write %0d times, the read %0d and the second write %0d, of %0d accesses",
+                                (read_accept - first_accept) / 2, found[0], found[1], found[2], cfg_log.size() - log_size));
+            end
+
+            // The read's request reaches the PHY's pins at least two
+            // sideband cycles after the read starts, so the second write
+            // was taken before the read started if it came 20 ns earlier
+            if (read_accept >= first_done) begin
+                error($sformatf("bench: the window read was taken %0d cycles after the write's response", read_accept - first_done));
+            end
+            if (found[1] == 1 && real'(third_accept) * period_ns + 20.0 > read_request_ns) begin
+                error($sformatf("bench: the second write was taken at cycle %0d, when the window read could have started",
+                                third_accept));
+            end
+            reached = {reached, $sformatf(" %0d", (read_accept - first_accept) / 2)};
+            if (shortest == 0 || (first_done - first_accept) / 2 < shortest) begin
+                shortest = (first_done - first_accept) / 2;
+            end
+        end
+        cfg_ack_delay = 3;
+        note($sformatf("window reads taken behind a write by, in lite cycles:%s; the write took at least %0d",
+                       reached, shortest));
     endtask
 
 
