@@ -253,7 +253,8 @@ to probe. When X's slot retires before a late pair is compared, that pair opens
 a new read, so X is read once or twice and never three times, and the fillers
 once each. The smallest gap between X at the receive pins and its second request
 at the transmit pins is the engine's issue and return share of a slot lifetime
-(10 cycles on the present design, 9 when the sweep has single-cycle steps). The
+(13 cycles on the present design in the workload run and 12 in the retire run,
+because re-requests of retried fillers leave ahead of the second request of X). The
 retire run checks every probe's data and counts, and fails unless the sweep
 gives both outcomes.
 
@@ -349,12 +350,12 @@ three ways.
   re-request must be dropped, so ``SECTOR_REQUESTS`` grows by 328, ``RETRIES`` by
   8 and ``RETURNS_DROPPED`` by 8.
 - The two beat 2 sectors come again 4 to 9 cycles after the retry, every
-  distance in every lane. At each distance either the copy cancels the pending
-  re-request or the re-request leaves first and its answer is dropped, and the
-  interface specification gives no cycle for the change. The lanes are copies of
-  one partition, so the run fails unless all eight make the same choice at each
-  distance, and unless the distances give both outcomes (the present design
-  cancels at 4 cycles and sends at 5 and more).
+  distance in every lane, with a request credit free. The re-request then
+  leaves in its retry's own cycle (interface specification, section 6.3), so at
+  every distance it must have left and its answer must be dropped. The lanes
+  are copies of one partition, so the run also fails unless all eight make the
+  same choice at each distance. A copy two cycles behind a retry, in beat 0 of
+  the next flit, is checked the same way in every lane.
 
 Two cases then check the order in which a lane requests again.
 
@@ -596,8 +597,6 @@ The following are not checked by this testbench.
   of each lane saturates at 127 (interface specification, section 8.2), and
   its saturation is the one reachable branch that the runs leave uncovered: a
   trial flood of 50 flits a lane read 2624 drops for 2800 sent.
-- The distance at which a copy of a retried tag stops cancelling the
-  re-request, which is checked only to be the same in every lane.
 - Two requests of one tag outstanding after a copy is retried once its
   re-request has left, which the protocol allows. No run sends such a copy
   (section 2).
