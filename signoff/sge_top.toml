@@ -120,17 +120,6 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
-# Coverage
-# ----------------------------------------------------------------------------
-
-# The re-request state has three codes in use. Reset and every transition
-# lead to one of them, so the fourth code and its default item never occur.
-[[coverage.exclude]]
-module = "lane_sector_table"
-text   = ["default: begin"]
-reason = "the re-request state never holds its unused fourth code"
-
-# ----------------------------------------------------------------------------
 # Bench with checks inside the engine
 # ----------------------------------------------------------------------------
 
