@@ -337,7 +337,7 @@ below.
 The protocol run places two sectors of one lane in each of beats 1 and 2 of a
 flit, in every lane, so that one of the four finds the hold register taken and
 is retried. It then sends copies of the first returns, with their real data, in
-three ways.
+four ways.
 
 - With the transmit port stopped and each lane's request queue full, so that
   the re-request waits in the table, a copy of each of the four returns comes
@@ -356,6 +356,15 @@ three ways.
   are copies of one partition, so the run also fails unless all eight make the
   same choice at each distance. A copy two cycles behind a retry, in beat 0 of
   the next flit, is checked the same way in every lane.
+- With the transmit port stopped behind full request queues, so that each
+  lane's re-request waits for a credit, the port starts again from 6 cycles
+  after to 8 cycles before the beat with copies of both beat 2 sectors, every
+  distance in every lane, so that at one distance the freed credit and the
+  cancelling copy reach the lane in one cycle. A copy that reaches the lane
+  before its re-request has left must cancel it, and otherwise the re-request
+  leaves once and its answer is dropped; all eight lanes must choose alike at
+  each distance, and ``SECTOR_REQUESTS`` and ``RETURNS_DROPPED`` must each grow
+  by one for every re-request seen at the transmit pins.
 
 Two cases then check the order in which a lane requests again.
 

@@ -4241,6 +4241,7 @@ module sge_tb;
         end
         retry_meets_copy(1'b1, lanes_left);
         retry_copy_sweep(6);
+        credit_meets_copy(-6, 8);
         spread_lanes    = 1'b0;
         if (lanes_met.sum() with (int'(item)) < 8) begin
             error($sformatf("a copy met a waiting re-request in %0d lanes only", lanes_met.sum() with (int'(item))));
@@ -4997,6 +4998,235 @@ module sge_tb;
         end
         wait_idle(20000);
         check_counters("after re-requests among new requests");
+    endtask
+
+    // The credit race in every lane. Four sectors a lane reach the chiplet,
+    // the transmit port stops behind full request queues, and two sectors in
+    // each of beats 1 and 2 leave one re-request per lane waiting in the
+    // table for a credit. The port then starts again some cycles before or
+    // after a beat that holds copies of both beat 2 sectors. A copy that
+    // reaches the lane before its re-request has left cancels it, and
+    // otherwise the re-request leaves and its answer is dropped. Lane l takes its copies in beat
+    // COPY_BEATS[l] of the sequence, so each round gives each lane its own
+    // distance, and every lane sees every distance from first to last. At
+    // one distance the credit and the copy reach the lane in one cycle.
+    localparam int COPY_BEATS[8] = '{1, 2, 3, 5, 6, 7, 9, 10};
+
+    // A packer queue of four holds three requests ahead of one that takes a
+    // credit freed by the port, and they leave at one a cycle
+    localparam int QUEUE_AHEAD_CYCLES = 3;
+
+    task automatic credit_meets_copy(input int first, input int last);
+        Descriptor       d;
+        int              entries[$];
+        int              positions[$];
+        request_t        items[$];
+        bit              copy[$];
+        int              places[$];
+        logic [9:0]      lane_tags[8][$];
+        int              lanes[$];
+        int              offset[8];
+        int              outcome[8][int];
+        int              expected[COUNTERS];
+        int              times;
+        int              left;
+        int              restart;
+        int              senders;
+        int              majority;
+        longint unsigned base;
+        longint unsigned arrival;
+        string           text;
+        string           choice[2] = '{"cancelled", "sent"};
+        for (int lead = 1 - last; lead <= COPY_BEATS[7] - first; lead++) begin
+            wait_idle(20000);
+            read_counter_start();
+            hold_all         = 1'b1;
+            tx_ready_percent = 100;
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h7F_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd4);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (pending.size() < 32) begin
+                wait_cycles(1);
+            end
+            wait_cycles(20);
+
+            // Six more sectors a lane: the transmit register and the
+            // packer's queue take five, which hold all four credits, and the
+            // table's queue the last. Each has its slot before the copies
+            // come, so no slot retired by a copy is taken again while the
+            // answer to its re-request is still held.
+            tx_ready_percent = 0;
+            wait_cycles(4);
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h7F_8000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd6);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (!stream_idle()) begin
+                wait_cycles(1);
+            end
+            wait_cycles(100);
+            chiplet_paused = 1'b1;
+            while (rx_queue.size() > 0) begin
+                wait_cycles(1);
+            end
+            @(negedge core_clk);
+
+            // the retries
+            sent_log.delete();
+            order_log_on = 1'b1;
+            lanes.delete();
+            items.delete();
+            copy.delete();
+            places.delete();
+            for (int l = 0; l < 8; l++) begin
+                entries.delete();
+                positions.delete();
+                lane_tags[l].delete();
+                foreach (pending[i]) begin
+                    if (pending[i].tag[9:7] == l && entries.size() < 4) begin
+                        entries.push_back(i);
+                        positions.push_back(entries.size());
+                        if (entries.size() >= 3) begin
+                            items.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
+                            copy.push_back(1'b1);
+                            places.push_back(beat_place(COPY_BEATS[l], entries.size() - 3));
+                            lane_tags[l].push_back(pending[i].tag);
+                        end
+                    end
+                end
+                if (entries.size() < 4) begin
+                    error($sformatf("bench: lane %0d has %0d requests at the chiplet for the credit race", l, entries.size()));
+                    continue;
+                end
+                lanes.push_back(l);
+                offset[l] = COPY_BEATS[l] - lead;
+                compose_placed(entries, positions);
+
+                // the retried copy is the slot's data and the other is late
+                tally_real    += 1;
+                tally_dropped += 1;
+            end
+            expected_irq |= IRQ_DROPPED;
+            while (rx_queue.size() > 0) begin
+                wait_cycles(1);
+            end
+            wait_cycles(24);
+            @(negedge core_clk);
+
+            // copies against the port starting again
+            if (lead < 0) begin
+                tx_ready_percent = 100;
+                restart          = cycle;
+                wait_cycles(-lead);
+                @(negedge core_clk);
+            end
+            base = cycle;
+            compose_sequence(items, copy, places);
+            if (lead >= 0) begin
+                wait_cycles(lead);
+                @(negedge core_clk);
+                tx_ready_percent = 100;
+                restart          = cycle;
+            end
+            wait_cycles(80);
+            order_log_on = 1'b0;
+
+            left = 0;
+            foreach (lanes[n]) begin
+                times = 0;
+                arrival = base + 1 + COPY_BEATS[lanes[n]];
+                foreach (sent_log[i]) begin
+                    foreach (lane_tags[lanes[n]][t]) begin
+                        if (sent_log[i].tag == lane_tags[lanes[n]][t]) begin
+                            times++;
+                            if (sent_log[i].stamp < restart) begin
+                                error($sformatf("lane %0d: tag %h requested again at stamp %0d with the transmit port stopped",
+                                                lanes[n], sent_log[i].tag, sent_log[i].stamp));
+                            end
+                            if (sent_log[i].stamp > arrival + UNDER_WAY_CYCLES + QUEUE_AHEAD_CYCLES) begin
+                                error($sformatf("lane %0d: tag %h requested again %0d cycles after its copy was at the receive pins, %0d cycles from the port's restart",
+                                                lanes[n], sent_log[i].tag, sent_log[i].stamp - arrival, offset[lanes[n]]));
+                            end
+                        end
+                    end
+                end
+                if (times > 1) begin
+                    error($sformatf("lane %0d: a retried tag was requested %0d times, a copy %0d cycles from the port's restart",
+                                    lanes[n], times, offset[lanes[n]]));
+                end
+                if (outcome[lanes[n]].exists(offset[lanes[n]])) begin
+                    error($sformatf("bench: lane %0d met a copy %0d cycles from the port's restart twice", lanes[n], offset[lanes[n]]));
+                end
+                outcome[lanes[n]][offset[lanes[n]]] = times;
+                left += (times > 0);
+                if (times == 0) begin
+                    tally_retried++;
+                end
+                foreach (pending[i]) begin
+                    foreach (lane_tags[lanes[n]][t]) begin
+                        if (pending[i].tag == lane_tags[lanes[n]][t]) begin
+                            pending[i].drop = 1'b1;
+                        end
+                    end
+                end
+            end
+            tx_ready_percent = 100;
+            hold_all         = 1'b0;
+            chiplet_paused   = 1'b0;
+            release_held();
+            wait_idle(20000);
+
+            foreach (expected[k]) begin
+                expected[k] = -1;
+            end
+            expected[C_REQUESTS] = 10 * lanes.size() + left;
+            expected[C_RETURNS]  = 10 * lanes.size();
+            expected[C_RETRIES]  = lanes.size();
+            expected[C_DROPPED]  = lanes.size() + left;
+            expect_growth(expected, $sformatf("copies %0d to %0d cycles from the port's restart, %0d re-requests left",
+                                              COPY_BEATS[0] - lead, COPY_BEATS[7] - lead, left));
+        end
+        check_counters("after copies against the port's restart");
+
+        // one choice a distance, alike in all lanes, and a copy ahead of the
+        // credit always cancels
+        text = "";
+        for (int gap = first; gap <= last; gap++) begin
+            senders = 0;
+            for (int l = 0; l < 8; l++) begin
+                if (!outcome[l].exists(gap)) begin
+                    error($sformatf("bench: lane %0d had no copy %0d cycles from the port's restart", l, gap));
+                end else begin
+                    senders += (outcome[l][gap] > 0);
+                end
+            end
+            majority = (senders > 4);
+            if (senders != 0 && senders != 8) begin
+                for (int l = 0; l < 8; l++) begin
+                    if (outcome[l].exists(gap) && (outcome[l][gap] > 0) != majority) begin
+                        error($sformatf("lane %0d %s the re-request of a slot whose copy came %0d cycles from the port's restart, and %0d other lanes %s it",
+                                        l, choice[!majority], gap, majority ? senders : 8 - senders, choice[majority]));
+                    end
+                end
+            end
+            text = {text, $sformatf(" %0d:%0d", gap, senders)};
+        end
+        for (int l = 0; l < 8; l++) begin
+            if (outcome[l].exists(first) && outcome[l][first] > 0) begin
+                error($sformatf("lane %0d sent a re-request whose copy came %0d cycles before the port started", l, -first));
+            end
+            if (outcome[l].exists(last) && outcome[l][last] == 0) begin
+                error($sformatf("bench: lane %0d still cancelled a re-request with its copy %0d cycles after the port started", l, last));
+            end
+        end
+        note($sformatf("copies against the port's restart, cycles and lanes whose re-request left:%s", text));
     endtask
 
     // Whole flits of returns for each idle lane in turn, back to back. From
