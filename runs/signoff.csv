@@ -23,26 +23,26 @@ sge_lane,synth_cells,28168
 sge_lane,timed_endpoints,32256
 sge_lane,wire_length_um,256259
 sge_top,bench_beats_per_kcycle,1000
-sge_top,bench_cycles,9370
+sge_top,bench_cycles,9362
 sge_top,bench_dense4_bytes_per_kcycle,8000
 sge_top,bench_dense8_bytes_per_kcycle,16000
-sge_top,bench_pin_latency_cycles,205
-sge_top,bench_retire_meet_lane_slots,255
-sge_top,bench_sectors_per_kcycle,1750
-sge_top,bench_sectors_per_kcycle_long,1750
+sge_top,bench_pin_latency_cycles,202
+sge_top,bench_retire_meet_lane_slots,281
+sge_top,bench_sectors_per_kcycle,1747
+sge_top,bench_sectors_per_kcycle_long,1747
 sge_top,bench_sectors_per_kcycle_short,1750
-sge_top,bench_slot_lifetime_cycles,220
-sge_top,bench_slot_overhead_cycles,10
-sge_top,cell_area_um2,10271
+sge_top,bench_slot_lifetime_cycles,223
+sge_top,bench_slot_overhead_cycles,13
+sge_top,cell_area_um2,10652.4
 sge_top,core_area_um2,198938
 sge_top,die_area_um2,198938
 sge_top,excepted_endpoints,1931
 sge_top,exceptions,23
-sge_top,hold_slack_ns,0.013101
+sge_top,hold_slack_ns,0.015415
 sge_top,max_delays_ns,12.829
 sge_top,period_ns,0.943
-sge_top,power_mw,671.581
-sge_top,setup_slack_ns,0.035096
-sge_top,synth_cells,32024
-sge_top,timed_endpoints,54846
-sge_top,wire_length_um,1.25634e+06
+sge_top,power_mw,676.564
+sge_top,setup_slack_ns,0.054461
+sge_top,synth_cells,32034
+sge_top,timed_endpoints,54861
+sge_top,wire_length_um,1.25789e+06
