@@ -131,35 +131,42 @@ pins, and the PHY's internal flops at its clock pin plus 120 ps) is built to
 arrive between 550 and 600 ps after ``core_clk`` at the engine's pin at SS, so
 the grid must drive the engine's pin at the same point of its tree as each
 tile's root. The
-engine delays the root of its tree by a chain of buffers next to the pin until
-its registers' mean arrival is near 585 ps. ``lite_clk`` is delayed to the
+engine delays the root of its tree by a chain of buffers next to the pin,
+sized on the routed tree until the middle of its registers' arrivals is near
+575 ps, the middle of the window. ``lite_clk`` is delayed to the
 same figure, because its registers pass data to and from ``core_clk``
 registers. The skew across both levels of the engine is measured flat with
 5% derates, against a limit of 100 ps.
 
 The timing views of the engine state its insertion as clock tree path arcs on
-each clock pin, which a die's clock tree builder balances. A view's arcs hold
-for the edge at the clock pin that it was written with. The die's grid edge is
-not known to the block, so the engine's views are written with an ideal edge.
-Once the die gives the grid's edges, the views are written again with them
-set in ``VIEW_CLOCK_EDGES_top_SS`` and ``VIEW_CLOCK_EDGES_top_FF``. The next
-table holds the clock figures of the build, from ``make clock-tree`` on T22
-and the views written from T22 (rising edge, the view's minimum and maximum
-clock tree path, the lanes' clock pins included). The sinks and the global
-skew are measured at SS, where the window is set. Both skews pass their
-100 ps (run record, Skew across both levels, section 10).
+each clock pin, which a die's clock tree builder balances. The arcs give the
+earliest and latest arrival over every sink of the clock, with the lanes'
+and the PHY's own insertion added at their clock pins, as their views state
+it. A view's arcs hold for the edge at the clock pin that it was written
+with. The die's grid edge is not known to the block, so the engine's views
+are written with an ideal edge. Once the die gives the grid's edges, the
+views are written again with them set in ``VIEW_CLOCK_EDGES_top_SS`` and
+``VIEW_CLOCK_EDGES_top_FF``. The next table holds the clock figures of the
+build, from ``make clock-tree`` on T25 and the views written from T25
+(rising edge). The sinks and the global skew are measured at SS, where the
+window is set. Flat timing drives the clock port with the sign-off's
+BUFx4_ASAP7_75t_R, and its first and last sinks are those of the view
+(``u_distributor/idx_data[14]`` 24.5 ps after the view's figure,
+``u_merger/g_entry[5].sideband[264]`` 7.4 ps after). The global skew passes
+its 100 ps. The path skew does not: 104.6 ps at SS, into the enable of a
+merger output clock gate, which the sign-off's pending list carries.
 
 .. table:: Clock figures of the build
 
    ============================================  ================  ================
    Figure                                        SS                FF
    ============================================  ================  ================
-   core sinks, earliest and latest arrival       555.6, 587.3 ps   not measured
-   global skew, nominal arrival                  31.7 ps           not measured
-   path skew, with derates, worst                86.1 ps           83.0 ps
-   ``core_clk`` insertion in the engine's view   359.1 to 580.5    299.0 to 401.8
+   core sinks, earliest and latest arrival       562.9, 594.7 ps   not measured
+   global skew, nominal arrival                  31.8 ps           not measured
+   path skew, with derates, worst                104.6 ps          81.3 ps
+   ``core_clk`` insertion in the engine's view   538.4 to 587.3    368.9 to 405.7
                                                  ps                ps
-   ``lite_clk`` insertion in the engine's view   541.1 to 558.5    352.2 to 363.1
+   ``lite_clk`` insertion in the engine's view   544.6 to 560.3    356.3 to 366.1
                                                  ps                ps
    ============================================  ================  ================
 
@@ -407,10 +414,20 @@ below.
 The PHY team's figures are taken as slow-corner figures, because the engine
 closes at SS. At TT and FF the clock to output and the clock insertion are
 scaled by the kit's own ratio for a DFFHQNx2_ASAP7_75t_R (clock to output at
-20 ps slew and 11.52 fF against SS), so that hold at the engine's receive
-registers is checked against an output that changes earlier at the fast corner.
-Setup and hold at the PHY's pins stay as given at every corner, because they
-are the PHY's requirements.
+20 ps slew and 11.52 fF against SS). Setup and hold at the PHY's pins stay as
+given at every corner, because they are the PHY's requirements.
+
+The clock to output arcs give the time at which the outputs are valid. The
+PHY team gives no time from which they may change, so the engine assumes the
+earliest that a flop at the end of the PHY's own tree could give: the
+insertion plus the kit's fastest flop clock to output, over every flop and Vt
+at 20 ps slew and 2.88 fF (163.7 ps at SS, 113.9 ps at TT, 84.3 ps at FF).
+The timer takes one arc for each pin pair, so the engine's constraints of
+both modes derate the PHY's cell delays on data paths by 0.48 for early
+paths, which keeps
+every corner at or below that figure (163.2 ps at SS, 79.8 ps at FF), and
+hold at the receive registers is repaired and checked against it. Each
+Liberty view states both figures in its header.
 
 9.3 Reconciliation
 ------------------
@@ -420,22 +437,24 @@ the views hold it and the value read back from the views by
 ``checks/phy_views.py`` (``make phy-views``, which fails on any figure that
 the views do not hold). The flat slack columns hold the worst slack of the
 flat timing across both levels in functional mode, which times setup at SS
-and hold at FF (``make flat-timing`` on T22).
+and hold at FF (``make flat-timing`` on T25). Receive hold rests on the
+assumed earliest change of section 9.2.
 
 .. table:: PHY team's figures against the views
 
    ========================  ======================================  ===================  ==========  ==========
    PHY team's figure         Where the views hold it                 Read back, SS / FF   Flat SS     Flat FF
    ========================  ======================================  ===================  ==========  ==========
-   transmit setup 300 ps     Liberty ``setup_rising`` on             300.0 / 300.0 ps     +96.7 ps    not timed
+   transmit setup 300 ps     Liberty ``setup_rising`` on             300.0 / 300.0 ps     +94.3 ps    not timed
                              ``tx_valid``, ``tx_data``, related to
                              ``clk``
-   transmit hold 30 ps       Liberty ``hold_rising`` on              30.0 / 30.0 ps       not timed   +81.6 ps
+   transmit hold 30 ps       Liberty ``hold_rising`` on              30.0 / 30.0 ps       not timed   +58.3 ps
                              ``tx_valid``, ``tx_data``, related to
                              ``clk``
-   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps     +121.4 ps   +48.9 ps
-                             ``clk`` to ``rx_valid``, ``rx_sof``,
-                             ``rx_data``
+   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps     +131.2 ps   +25.4 ps
+                             ``clk`` to ``rx_valid``, ``rx_sof``,    (valid); 163.2 /
+                             ``rx_data``, derated by 0.48 for early  79.8 ps (early)
+                             paths in the constraints
    insertion 120 ps          Liberty ``min_clock_tree_path`` and     120.0 / 58.7 ps      n/a         n/a
                              ``max_clock_tree_path`` on ``clk``
    120 mA from VDD           not in the views: no power groups and   none; 84.0 mW in     n/a         n/a
@@ -493,6 +512,8 @@ team.
                                    ``cfg_wdata`` to ``cfg_clk``
    other outputs                   ``cfg_ack``, ``cfg_rdata`` and             as the receive pins
                                    ``tx_ready`` 340 ps after their clocks
+   earliest change of outputs      163.7 ps after the clock pin, carried as   insertion plus the kit's fastest
+                                   an early derate of 0.48 (section 9.2)      flop clock to output
    ``cfg_clk`` insertion           120 ps                                     as ``clk``
    resets                          recovery 300 ps and removal 30 ps of       as a data input
                                    ``rst_n`` and ``cfg_rst_n``
@@ -502,8 +523,6 @@ team.
    output transition               as a BUFx4_ASAP7_75t_R                     drivers as the kit's mid-size buffer
    ==============================  =========================================  ======================================
 
-The receive figure is the latest time at which data is valid. The earliest time
-at which it changes is not given, and the scaled FF figure stands for it.
 
 9.6 Budgets at the PHY's pins
 -----------------------------
@@ -560,7 +579,8 @@ The following points were not checked by any run of the project:
 - four engines on one die: their spacing, the die's clock grid and its edge
   at the engine's pins, and the drop across the die;
 - the PHY's own layout, timing and supply grid, for which the views stand in
-  from the PHY team's figures, and the earliest change of its receive data;
+  from the PHY team's figures, and the earliest change of its outputs, which
+  the engine assumes (section 9.2);
 - the register files at SS and FF, for which the kit gives a typical view
   only, timed with a 10% derate, and their layouts, which are empty cells;
 - a die flow reading the engine's constraints without the sign-off tool's
