@@ -52,6 +52,12 @@ before routing. Utilization is cells, taps and macros over the core.
    T20    top     eaa073f*  feed stage, GDS     +38.2      0         +13.5 (FF)  n/r        0      630.8 x 315.4 um, 64.6%
    T21    top     6b5ffbd*  feed stage, GDS     +32.6      0         +13.6 (FF)  10 edges   0      630.8 x 315.4 um, 64.6%
    T22    top     efc939f*  feed stage, GDS     +32.1      0         +13.6 (FF)  10 edges   0      630.8 x 315.4 um, 64.6%
+   L13    lane    2ca907e*  GDS, routed views   +25.5      0         +10.1 (FF)  624 edges  0      184.9 x 72.4 um, 52.5%
+   T23    top     f7dd036   feed stage, GDS     +46.3      0         +13.8 (FF)  4 edges    0      630.8 x 315.4 um, 64.8%
+   L14    lane    f66375b   GDS, routed views   +8.0       0         +10.0 (FF)  n/r        0      184.9 x 72.4 um, 52.9%
+   L15    lane    b3cb0ea   GDS, routed views   +41.6      0         +10.2 (FF)  n/r        0      184.9 x 72.4 um, 52.3%
+   T24    top     f096dc6*  feed stage, GDS     +45.5      0         +15.9 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
+   T25    top     5fd815d   feed stage, GDS     +45.6      0         +15.9 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
    =====  ======  ========  ==================  =========  ========  ==========  =========  =====  ===========================
 
 L6 to L11 and T8 to T18 give setup at SS and hold at FF after route on
@@ -78,7 +84,15 @@ and n/r marks a figure not recorded. T19 is the top on L12's views with the
 same split at the top and root chains of SLVT buffers; T20 builds the top's
 tree of the three strongest buffer sizes, T21 sizes ``lite_clk``'s chain on
 the routed tree and T22 the core chain too, each from T19's placement at 6
-threads (Skew across both levels, sections 8 to 10). L6's
+threads (Skew across both levels, sections 8 to 10). From L13 on the runs
+are at 8 threads from an empty build folder (Whole sign-off runs, section
+13): L13 is the lane with the two-stage re-request picker, built with the
+view script of bc5e09b before it was committed, and T23 the top on its views
+with the PHY's early arcs and, from f7dd036, the PHY's clock buffers sized in
+the ECO stage; L14 sends a re-request in its retry's cycle through a second
+sector mux, and L15 shares one mux; T24 is the top on L15's views with the
+PHY's early derate on data paths only, and T25 is T24 with the clock gates'
+buffers sized in the ECO stage. L6's
 global route had 341 edges over the 75% capacity it plans with (0.6% of the
 die) and none over full capacity. T4 ran with the chain-input change that
 e66239f commits, and L5 and T5 (commit marked with an asterisk) with all of
@@ -92,4 +106,4 @@ Supply of the PHY at the top (T17), ``signoff_runs.rst`` (the whole
 sign-off runs of both levels) and Survivors of the mutant check (the top's
 mutant runs M1 and M2 and the credit proof). The figures
 in ``signoff.csv`` are written by the sign-off command's ``--record`` (run
-S12 for the lane, S13 for the top).
+S16 for the lane, S17 for the top).

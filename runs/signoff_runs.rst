@@ -54,6 +54,9 @@ report; the whole list of items is in its ``report.json`` under
                                         signoff`` from an empty build folder
    S15    top    rebuilt      92 min    SIGNOFF PASS, 29 checks passed; in the same
                                         ``make signoff``
+   S16    lane   L15          20 min    SIGNOFF PASS, 28 checks passed
+   S17    top    T25          101 min   SIGNOFF OPEN: 28 passed; open: goals
+                                        (``bench_sectors_per_kcycle`` 1747, pending)
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -554,3 +557,105 @@ with a clean tree.
 The whole runs were faster than S12 and S13 (18 and 92 against 39 and 189
 min) on the same settings and with the same items; the machine was a fresh
 one with nothing else running.
+
+13. Rebuilt for the re-request order, the PHY's early arcs and the views (S16, S17)
+===================================================================================
+
+Four faults of release 1.0 changed the RTL, the constraints and the view
+script: a second retry of a slot whose re-request still waited sent a second
+re-request, new requests left between re-requests, the PHY bridge's
+held-fields assertion fired on legal register traffic, hold at the PHY's
+receive pins was timed as if its outputs held still until they were valid,
+and the top's view gave clock tree path arcs that ended at the lanes' clock
+pins. Each fix is in the commit that carries it. Both levels were built again
+from an empty build folder at 8 threads, in the order of the next table.
+
+.. table:: Layouts after release 1.0
+
+   =====  ==============================================  =================================================
+   Run    Change                                          Result
+   =====  ==============================================  =================================================
+   L13    two-stage re-request picker, one a cycle        52.45%, +25.5 ps setup; the workload's probes
+                                                          read 14 cycles of issue and return share
+   T23    PHY early derate on every PHY arc               PHY flops at 601.5 ps (window 600); ECO sizing
+                                                          of the PHY's own buffers: 594.8 ps, path skew
+                                                          94.5 ps, flat timing passes
+   L14    re-request sent in its retry's cycle, second    52.9% (over 52.5), +8.0 ps setup
+          sector mux
+   L15    one shared sector mux                           52.3%, +41.6 ps setup, +10.2 ps hold at FF
+   T24    on L15's views; PHY derate on every arc         PHY flops at 600.4 ps, path skew 104.7 ps
+          (first try), then on data paths only            (PHY into a receive gate); then PHY flops at
+                                                          582.6 ps, path skew 106.7 ps (merger entry gate)
+   T25    T24 with the clock gates' buffers sized in the  path skew 104.6 ps (merger output gate), window
+          ECO stage                                       562.9 to 594.7 ps, global skew 31.8 ps
+   =====  ==============================================  =================================================
+
+The early derate first named every cell delay of the PHY, and the tree
+builder then also derated the PHY's clock tree path arcs and balanced its
+clock pin as if its flops sat up to 62 ps early, which put the pin late
+(481.5 ps in flat timing on T23, 480.4 ps on the first T24). Naming data
+paths alone (f096dc6) brought it to 457.3 ps at the ECO stage. The sizing of
+the buffers that clock the gates (5fd815d) sized 28 of them and lowered
+their gates' skew by 6 to 9 ps each by the stage's own timer, but flat
+timing's worst path moved to a gate whose buffer also drives another leaf,
+which the sizing leaves alone, so the path skew stays over its limit. A first
+version that sized only buffers driving one gate read 103.6 ps on the same
+database.
+
+With re-requests ahead of new requests, the workload run's probes read 13
+cycles of the engine's issue and return share instead of 10, since the
+re-requests of retried fillers leave ahead of the probe's second request.
+The run sets its chiplet latency from that figure, 202 cycles instead of
+205, and its 2 KB window then gives 1747 sectors per kcycle. The same RTL
+gives 1750 with the share held at 10 and 1746 with probes whose flits carry
+no two sectors of one lane (both outside the repository, on a copy of the
+bench), the release 1.0 picker gated while a retry waits gives 1746, and the
+release RTL 1750. The window sits within 1% of what 48 slots can carry at
+the run's round trip, and each retry in it costs a slot a second round trip.
+
+``make signoff SIGNOFF_JOBS=8`` then ran at 762c233 on those layouts,
+rerunning no stage. Its lane steps gave S16. The top's record run failed its
+coverage check 18 minutes in, on an exclusion of the old picker's state that
+the top's configuration still carried, and was stopped there. With the
+exclusion dropped (1c321fd) the top's steps ran again as ``make handoff-top``,
+``make signoff-top SIGNOFF_JOBS=8`` and each of the 17 own checks, with S16's
+``runs/signoff.csv`` committed first, so the top's manifest names 1c321fd
+with a clean tree.
+
+- S16, the lane on L15: ``SIGNOFF PASS sge_lane: 28 passed``, 20 min; setup
+  +43.3 ps at SS, hold +10.1 ps at FF, drop 0.39% (VSS), 69.9 mW, 13,379
+  um2 against 13,520 um2; lines 741 of 741, branches 272 of 274 (the pick
+  stage held while the send stage waits, lane_sector_table.sv:629, and the
+  drop backlog's saturation, line 700); mutants 29 of 30 (survivor 8) and
+  control 19 of 20 (survivor 107).
+- S17, the top on T25 with L15's views: ``SIGNOFF OPEN sge_top (not signed
+  off): 28 passed; open: goals``, 101 min; slack 42 of 42 (setup +54.5 ps at
+  SS, hold +15.4 ps at FF), drop 1.01% VDD and 1.09% VSS, 676.6 mW, 198,938
+  um2 against 199,000 um2, lines 1460 of 1460 and branches 554 of 556 (the
+  same two points as the lane), mutants 29 of 30 (survivor 16) and control
+  19 of 20. The open item is the goal on ``bench_sectors_per_kcycle``::
+
+     fail bench_sectors_per_kcycle: 1747 (at least 1750) [open: ...]
+
+- The control survivor was number 90, ``~retry_cancel`` stuck at 1 in lane 4,
+  which sends a re-request in the cycle in which a copy retires its slot. The
+  bench's protocol run then gained ``credit_meets_copy`` (e944220), which
+  restarts the transmit port at every distance from 6 cycles before to 8
+  after the copy and compares the lanes' choices; it fails on a copy of the
+  RTL with the mutant in lane 4 alone. ``signoff run signoff/sge_top.toml
+  --only mutants`` on the same layout with that bench caught 29 of 30
+  (survivor 16) and 20 of 20 control mutants. S17's whole run predates it.
+- The 17 own checks: 15 passed. ``make clock-tree`` fails on the path skew
+  (104.6 ps at SS, from ``u_merger/reset_n`` into
+  ``u_merger/g_output_slice[3].u_output_gate``), and ``make
+  clock-tree-fault`` fails because its baseline fails. Flat timing passes in
+  both modes (+28.7 ps setup at SS, +10.2 ps hold at FF, PHY receive +131.2 /
+  +25.4 ps), the scan shift passes through all 39 chains, the four-state run
+  and the return path (6 to 8 stages) pass, the figures pass (lane 52.33%,
+  SLVT 2.7%, 11.9% and 4.9%, top 13.8% of its own area, channels 5.976 um,
+  drop 0.35% VDD and 0.19% VSS at the PHY), and make phy-views passes with
+  its new rx_early item. Each fault target other than the clock tree's
+  caught its plants.
+
+Both misses are listed in ``signoff/pending``. The lane is signed off; the
+top is not.
