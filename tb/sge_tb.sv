@@ -5143,7 +5143,7 @@ module sge_tb;
                 times = 0;
                 arrival = base + 1 + COPY_BEATS[lanes[n]];
                 foreach (sent_log[i]) begin
-                    foreach (lane_tags[lanes[n]][t]) begin
+                    for (int t = 0; t < lane_tags[lanes[n]].size(); t++) begin
                         if (sent_log[i].tag == lane_tags[lanes[n]][t]) begin
                             times++;
                             if (sent_log[i].stamp < restart) begin
@@ -5170,7 +5170,7 @@ module sge_tb;
                     tally_retried++;
                 end
                 foreach (pending[i]) begin
-                    foreach (lane_tags[lanes[n]][t]) begin
+                    for (int t = 0; t < lane_tags[lanes[n]].size(); t++) begin
                         if (pending[i].tag == lane_tags[lanes[n]][t]) begin
                             pending[i].drop = 1'b1;
                         end
