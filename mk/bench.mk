@@ -130,3 +130,28 @@ bench-four-state: $(BENCH_DIR)/four_state/files.f
 	@rm -f $(BENCH_DIR)/four_state/run.*.log $(BENCH_DIR)/four_state/run.*.time $(BENCH_DIR)/four_state/run.*.status
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BENCH_RUNS:%=$(BENCH_DIR)/four_state/run.%.log)
 	$(call bench_verdict,$(BENCH_DIR)/four_state)
+
+# ----------------------------------------------------------------------------
+# Workload probe
+# ----------------------------------------------------------------------------
+
+# The bench's own build with tests/probes/workload_probe.sv bound into every
+# lane, and its workload run. It prints figures and judges nothing.
+PROBE_FILES := $(BENCH_FILES) tests/probes/workload_probe.sv
+
+$(BENCH_DIR)/probe/bench: $(PROBE_FILES) mk/bench.mk
+	@mkdir -p $(BENCH_DIR)/probe
+	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/probe/obj -o ../bench \
+	    -CFLAGS -O1 $(PROBE_FILES) > $(BENCH_DIR)/probe/build.log 2>&1 \
+	    || { grep -m5 '%Error' $(BENCH_DIR)/probe/build.log; exit 1; }
+
+bench-probe: $(BENCH_DIR)/probe/bench $(BENCH_DATA)
+	@timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/probe/bench +verilator+seed+1 $(call bench_args,workload) \
+	    > $(BENCH_DIR)/probe/run.workload.log 2>&1 \
+	    || { tail -n 5 $(BENCH_DIR)/probe/run.workload.log; exit 1; }
+	@grep -E '^(PROBE|FIGURE sectors_per_kcycle)' $(BENCH_DIR)/probe/run.workload.log \
+	    | sed 's/sge_tb\.dut\.//; s/\.u_lane\.u_workload_probe//'
+	@test $$(grep -c '^PROBE' $(BENCH_DIR)/probe/run.workload.log) -eq 8 \
+	    || { echo "bench-probe: not eight PROBE lines"; exit 1; }
+
+.PHONY: bench-probe
