@@ -304,6 +304,152 @@ dict for {name gates} $gate_drivers {
     }
 }
 
+# The sizing above moves a gate no later than its buffer's other sinks
+# allow, and the registers that launch into the enables sit on the latest
+# leaves: on T25 flat timing read 104.6 ps at SS from u_merger/reset_n, on a
+# leaf that hangs off another leaf, into three merger output gates, and 99.5
+# and 96.4 ps from merger slot registers on two more late leaves. So each
+# register whose worst enable path skew still exceeds launch_bound moves from
+# its leaf to the net that drives its leaf buffer, which is one buffer
+# earlier and lies inside the same gated or free branch, so the register
+# keeps its clock. The skew is read here as flat timing reads it, at SS
+# without the constraints' uncertainty. A move stays only where the
+# register's arrival stays inside the window (flat timing's offset counted),
+# its worst enable path skew falls, and the setup skew of paths into it and
+# the hold skew of paths from it stay within launch_bound. The moved pins'
+# wires are routed again with the other changed nets below, and the hold
+# repair below sees the earlier launch.
+set launch_bound  85.0
+set window_low    550.0
+set window_margin 5.0
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold  0 [all_clocks]
+set enable_pins {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend enable_pins [get_pins [$inst getName]/ENA]
+    }
+}
+# Worst skew of the paths from one register's clock pin: into gate enables
+# (setup), into the register's own data pins (setup) or to any endpoint (hold)
+proc launch_skew {clock_pin targets} {
+    set worst {}
+    foreach path_end [find_timing_paths -scenes SS -from $clock_pin -to $targets -path_delay max \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+        set skew [expr {[$path_end clk_skew] * 1e12}]
+        if {$worst eq "" || $skew > $worst} {
+            set worst $skew
+        }
+    }
+    return $worst
+}
+proc capture_skew {inst_name} {
+    set pins [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
+    set data [lmap pin $pins {expr {[get_property $pin is_clock] ? [continue] : $pin}}]
+    set worst {}
+    foreach path_end [find_timing_paths -scenes SS -to $data -path_delay max \
+                          -group_path_count 10000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+        set skew [expr {[$path_end clk_skew] * 1e12}]
+        if {$worst eq "" || $skew > $worst} {
+            set worst $skew
+        }
+    }
+    return $worst
+}
+proc hold_skew {clock_pin} {
+    set worst {}
+    foreach path_end [find_timing_paths -scenes SS -from $clock_pin -path_delay min \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+        set skew [expr {[$path_end clk_skew] * 1e12}]
+        if {$worst eq "" || $skew < $worst} {
+            set worst $skew
+        }
+    }
+    return $worst
+}
+set launchers {}
+foreach path_end [find_timing_paths -scenes SS -to $enable_pins -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    set skew [expr {[$path_end clk_skew] * 1e12}]
+    if {$skew <= $launch_bound} {
+        continue
+    }
+    set cell [get_cells -of_objects [get_property $path_end startpoint]]
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    if {![dict exists $launchers $name] || $skew > [dict get $launchers $name]} {
+        dict set launchers $name $skew
+    }
+}
+# Worst first, since every move adds a pin to the net above, and at most
+# launch_per_net moves onto one net, whose other sinks it delays too
+set launch_per_net 4
+set launch_moves {}
+set launch_kept  {}
+set launch_loads {}
+set launch_order {}
+dict for {name skew} $launchers {
+    lappend launch_order [list $name $skew]
+}
+foreach entry [lsort -real -decreasing -index 1 $launch_order] {
+    lassign $entry name before
+    set inst      [$block findInst $name]
+    set iterm     [$inst findITerm CLK]
+    set leaf_net  [$iterm getNet]
+    set leaf_drivers [lmap other [$leaf_net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+    if {[llength $leaf_drivers] != 1} {
+        lappend launch_kept [list $name $before "its clock net has [llength $leaf_drivers] drivers"]
+        continue
+    }
+    set leaf_buffer [[lindex $leaf_drivers 0] getInst]
+    if {[[$leaf_buffer getMaster] getName] ni $leaf_sizes} {
+        lappend launch_kept [list $name $before "its clock comes from a [[$leaf_buffer getMaster] getName]"]
+        continue
+    }
+    set parent_net [[$leaf_buffer findITerm A] getNet]
+    set parent_drivers [lmap other [$parent_net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+    if {[llength $parent_drivers] != 1 || [$parent_net getSigType] ne "CLOCK"} {
+        lappend launch_kept [list $name $before "the net above its leaf is no clock net with one driver"]
+        continue
+    }
+    set parent_name [$parent_net getName]
+    if {[dict exists $launch_loads $parent_name] && [dict get $launch_loads $parent_name] >= $launch_per_net} {
+        lappend launch_kept [list $name $before "$launch_per_net registers moved onto $parent_name already"]
+        continue
+    }
+    set clock_pin   [get_pins $name/CLK]
+    set arrival_before [clock_arrival core_clk $clock_pin SS]
+    $iterm disconnect
+    $iterm connect $parent_net
+    set arrival_after [clock_arrival core_clk $clock_pin SS]
+    set after         [launch_skew $clock_pin $enable_pins]
+    set into          [capture_skew $name]
+    set held          [hold_skew $clock_pin]
+    set reason {}
+    if {$arrival_after + $flat_register_offset < $window_low + $window_margin} {
+        set reason [format "its arrival would be %.1f ps" $arrival_after]
+    } elseif {$after eq "" || $after >= $before - 1.0} {
+        set reason [expr {$after eq "" ? "no enable path from it was found after the move" : [format "its enable path skew would be %.1f ps" $after]}]
+    } elseif {$into ne "" && $into > $launch_bound} {
+        set reason [format "the skew into it would be %.1f ps" $into]
+    } elseif {$held ne "" && $held < -$launch_bound} {
+        set reason [format "its hold skew would be %.1f ps" $held]
+    }
+    if {$reason ne ""} {
+        $iterm disconnect
+        $iterm connect $leaf_net
+        lappend launch_kept [list $name $before $reason]
+        continue
+    }
+    dict incr launch_loads $parent_name
+    lappend launch_moves [list $name [$leaf_net getName] $parent_name \
+        $arrival_before $arrival_after $before $after $into $held]
+}
+with_output_to_variable text { read_sdc $::env(FLOW_SDC) }
+
 # lite_clk enters at a port of its own and shares no part of its tree with
 # core_clk, so the derates act on both whole insertions, and the two trees'
 # means must agree closely for the paths between them. The clock tree stage
@@ -390,6 +536,16 @@ foreach entry $gates_sized {
     lassign $entry name count kept best before after
     puts $out [format "%-28s %s (%d gates): %s to %s, enable path skew %.1f to %.1f ps" "gate clock buffer sized" \
         $name $count $kept $best $before $after]
+}
+foreach entry $launch_moves {
+    lassign $entry name from to arrival_before arrival_after before after into held
+    puts $out [format "%-28s %s: %s to %s, arrival %.1f to %.1f ps, enable path skew %.1f to %.1f ps, into it %s, hold %s" \
+        "gate launch moved" $name $from $to $arrival_before $arrival_after $before $after \
+        [expr {$into eq "" ? "none" : [format "%.1f ps" $into]}] [expr {$held eq "" ? "none" : [format "%.1f ps" $held]}]]
+}
+foreach entry $launch_kept {
+    lassign $entry name before reason
+    puts $out [format "%-28s %s: enable path skew %.1f ps; %s" "gate launch kept" $name $before $reason]
 }
 puts $out [format "%-28s %d of %d" "core chain cells sized" $core_sized $core_cells]
 puts $out [format "%-28s %.1f to %.1f ps, middle %.1f before; aim %.1f, %.1f ps off after" "core_clk registers" \
