@@ -33,16 +33,16 @@ sge_top,bench_sectors_per_kcycle_long,1747
 sge_top,bench_sectors_per_kcycle_short,1750
 sge_top,bench_slot_lifetime_cycles,223
 sge_top,bench_slot_overhead_cycles,13
-sge_top,cell_area_um2,10652.4
+sge_top,cell_area_um2,10652.6
 sge_top,core_area_um2,198938
 sge_top,die_area_um2,198938
 sge_top,excepted_endpoints,1931
 sge_top,exceptions,23
-sge_top,hold_slack_ns,0.015415
+sge_top,hold_slack_ns,0.015417
 sge_top,max_delays_ns,12.829
 sge_top,period_ns,0.943
-sge_top,power_mw,676.564
-sge_top,setup_slack_ns,0.054461
+sge_top,power_mw,676.566
+sge_top,setup_slack_ns,0.054462
 sge_top,synth_cells,32034
 sge_top,timed_endpoints,54861
-sge_top,wire_length_um,1.25789e+06
+sge_top,wire_length_um,1.2579e+06
