@@ -299,6 +299,8 @@ module sge_tb;
         logic [34:0]  sectors[$];
         int           lane;
         longint unsigned order;
+        longint unsigned first_out;
+        longint unsigned last_out;
     endclass
 
     Descriptor   descriptors[int unsigned];
@@ -352,6 +354,8 @@ module sge_tb;
         d.framing      = 1'b0;
         d.lane         = -1;
         d.order        = 0;
+        d.first_out    = 0;
+        d.last_out     = 0;
         d.indices      = new[d.rejected ? 0 : int'(count)];
         foreach (d.indices[k]) begin
             d.indices[k] = '0;
@@ -644,6 +648,7 @@ module sge_tb;
             out_current     = in_flight[key];
             out_beat        = 0;
             out_data_failed = 1'b0;
+            out_current.first_out = cycle;
         end else if (key != out_current.key) begin
             error($sformatf("beat of tdest %h tid %h inside the vector of descriptor %0d (tdest %h tid %h), beat %0d",
                             m_axis_tdest, m_axis_tid, out_current.number, out_current.dest, out_current.id, out_beat));
@@ -689,6 +694,7 @@ module sge_tb;
 
         out_beat++;
         if (m_axis_tlast) begin
+            out_current.last_out = cycle;
             if (out_beat != out_current.out_beats) begin
                 error($sformatf("vector of descriptor %0d ended after %0d beats, expected %0d",
                                 out_current.number, out_beat, out_current.out_beats));
@@ -3006,6 +3012,10 @@ module sge_tb;
         wait_cycles(400);
         measure_window(1000);
         rate = window_beats;
+
+        feed_on = 1'b0;
+        wait_idle(20000);
+        back_to_back_sequences();
         final_checks();
         $display("FIGURE beats_per_kcycle %0d", rate);
     endtask
@@ -5702,6 +5712,150 @@ module sge_tb;
         for (int opened = 44; opened <= 46; opened++) begin
             pending_allocation(0, opened);
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Finished vectors of one lane, back to back
+    // ------------------------------------------------------------------------
+
+    // The vectors of a scene go to one lane, seven spacers apart, and the
+    // chiplet holds the first one's sectors until the others are finished
+    // and every spacer has left. Once the first vector finishes, all of them
+    // wait. An unshifted vector must start in the cycle after the one before
+    // it ends, since every vector but the last has at least four beats. A
+    // shifted vector reads its first row only after the lane has read the
+    // last row of the vector before, so it may start after up to four idle
+    // cycles. Vector v has elements of 4 << sizes[v] bytes at consecutive
+    // indices from firsts[v], so a 4-byte vector with an odd first index is
+    // shifted.
+    localparam int SHIFTED_IDLE_MAX = 4;
+
+    int unsigned back_to_back_pairs   = 0;
+    int unsigned back_to_back_shifted = 0;
+
+    function automatic bit shifted(Descriptor d);
+        logic [39:0] address;
+        address = d.base + 40'(d.indices[0]) * 40'd4;
+        return d.size_code == 0 && address[2];
+    endfunction
+
+    function automatic string shift_text(Descriptor d);
+        return shifted(d) ? ", shifted" : "";
+    endfunction
+
+    task automatic back_to_back_scene(input int sizes[$], input int counts[$], input int firsts[$]);
+        Descriptor       scene[$];
+        Descriptor       d;
+        logic [39:0]     base;
+        int              lane;
+        int unsigned     seen_requests;
+        longint unsigned quiet_since;
+        Descriptor       leader;
+        Descriptor       follower;
+        longint          idle;
+        string           pair;
+
+        if (order_last == null || order_last.lane < 0) begin
+            error("bench: the lane of the last descriptor is not known, so the round robin cannot be followed");
+            return;
+        end
+        lane = (order_last.lane + 1) % 8;
+
+        foreach (sizes[v]) begin
+            order_region++;
+            base = {8'h70, 12'(order_region), 20'h0};
+            d = new_descriptor(base, 3'(sizes[v]), 16'(counts[v]));
+            foreach (d.indices[k]) begin
+                d.indices[k] = firsts[v] + k;
+                if (v == 0) begin
+                    hold_sector[(base + 40'(d.indices[k]) * 40'(4 << sizes[v])) >> 5] = 1'b1;
+                end
+            end
+            if (v > 0) begin
+                order_spacers(7);
+            end
+            order_push(d);
+            scene.push_back(d);
+        end
+
+        // later vectors finished, spacers gone
+        while (!stream_idle()) begin
+            wait_cycles(1);
+        end
+        seen_requests = tally_requests;
+        quiet_since   = cycle;
+        while (cycle < quiet_since + 150 || in_flight.size() > scene.size()) begin
+            wait_cycles(1);
+            if (tally_requests != seen_requests) begin
+                seen_requests = tally_requests;
+                quiet_since   = cycle;
+            end
+        end
+
+        hold_sector.delete();
+        release_held();
+        wait_idle(20000);
+
+        foreach (scene[v]) begin
+            if (scene[v].lane != lane) begin
+                error($sformatf("bench: vector %0d of the back-to-back scene for lane %0d went to lane %0d", v, lane,
+                                scene[v].lane));
+            end
+        end
+        for (int v = 1; v < scene.size(); v++) begin
+            leader   = scene[v - 1];
+            follower = scene[v];
+            idle     = longint'(follower.first_out) - longint'(leader.last_out) - 1;
+            pair     = $sformatf("in lane %0d, descriptor %0d (%0d beats%s) started at cycle %0d after %0d idle cycles, behind descriptor %0d (%0d beats%s, cycles %0d to %0d)",
+                                 lane, follower.number, follower.out_beats, shift_text(follower), follower.first_out,
+                                 idle, leader.number, leader.out_beats, shift_text(leader), leader.first_out,
+                                 leader.last_out);
+            if (leader.out_beats < 4) begin
+                error($sformatf("bench: the back-to-back scene for lane %0d leads with a vector of %0d beats, fewer than four",
+                                lane, leader.out_beats));
+            end
+            if (!shifted(follower) && idle != 0) begin
+                error($sformatf("finished vectors waiting leave with no idle cycle between them: %s", pair));
+            end
+            if (shifted(follower) && idle > SHIFTED_IDLE_MAX) begin
+                error($sformatf("a shifted vector waiting behind a vector of its lane leaves after at most %0d idle cycles: %s",
+                                SHIFTED_IDLE_MAX, pair));
+            end
+            back_to_back_pairs++;
+            if (shifted(follower)) begin
+                back_to_back_shifted++;
+            end
+        end
+    endtask
+
+    // On an idle engine
+    task automatic back_to_back_sequences();
+        latency_min     = 20;
+        latency_max     = 20;
+        m_ready_percent = 100;
+
+        // round robin from a lead descriptor
+        order_push(order_small(8'h67));
+        wait_idle(20000);
+
+        // unshifted, one scene a lane
+        back_to_back_scene('{3, 3}, '{4, 4}, '{0, 0});
+        back_to_back_scene('{2, 2}, '{8, 1}, '{0, 0});
+        back_to_back_scene('{1, 0}, '{16, 3}, '{0, 0});
+        back_to_back_scene('{0, 3}, '{32, 2}, '{0, 0});
+        back_to_back_scene('{3, 1}, '{5, 40}, '{0, 0});
+        back_to_back_scene('{1, 2}, '{17, 9}, '{0, 0});
+        back_to_back_scene('{2, 3, 0}, '{8, 4, 1}, '{0, 0, 0});
+        back_to_back_scene('{2, 3}, '{64, 4}, '{0, 0});
+
+        // shifted 4-byte vectors first, second and both
+        back_to_back_scene('{0, 3}, '{32, 4}, '{1, 0});
+        back_to_back_scene('{2, 0}, '{8, 32}, '{0, 1});
+        back_to_back_scene('{0, 0}, '{33, 7}, '{1, 1});
+        back_to_back_scene('{0, 0, 0}, '{64, 32, 8}, '{1, 1, 0});
+
+        note($sformatf("%0d pairs of waiting vectors checked back to back, %0d of them with a shifted follower",
+                       back_to_back_pairs, back_to_back_shifted));
     endtask
 
     // ========================================================================
