@@ -250,8 +250,12 @@ earlier descriptors.
 The engine can send one beat a cycle with no idle cycle between vectors, as long
 as finished vectors are waiting, except that the merger starts two vectors of
 one lane at least four cycles apart and takes at most one rejection beat every
-six cycles. Beats that already wait in the merger's buffer, up to eight, leave
-back to back.
+six cycles. A vector that is placed 4 bytes late in staging (section 7) reads
+its first row before its first beat, and only once the lane has read the last
+row of its vector before. Behind a vector of the same lane it therefore leaves
+after up to four idle cycles, which the merger fills with vectors of other
+lanes when they wait. Beats that already wait in the merger's buffer, up to
+eight, leave back to back.
 
 6. Chiplet transfers at the PHY
 ===============================
@@ -546,6 +550,8 @@ The lane partition follows these rules at its ports:
 - ``out_avail`` and ``out_beats`` describe the finished vector at the head. A
   pull at the lane's pins in cycle ``t`` gives the beat at the lane's pins in
   cycle ``t + 4``. After the first pull of a vector at cycle ``t``, ``out_avail``
-  and ``out_beats`` describe the next vector from cycle ``t + 2``. The merger
+  and ``out_beats`` describe the next vector from cycle ``t + 2``, except for a
+  next vector placed 4 bytes late in staging, for which ``out_avail`` rises only
+  after the last pull of the vector before it. The merger
   pulls exactly ``out_beats`` beats for each vector, and none while it cannot
   tell a fresh ``out_avail`` from the one it has used.

@@ -57,7 +57,9 @@ serves them oldest first, in the order in which the lanes announced them, and a
 rejection beat from the distributor takes its place in the same order. Vectors
 announced in the same cycle go in lane order, with the rejection beat last. A
 lane's next vector is seen three cycles after the first pull of the one before,
-and joins the order then.
+and joins the order then. A vector placed 4 bytes late in staging is seen only
+after the last pull of the one before, because its first row is read ahead
+once the streamer has read the last row of that vector.
 
 The table below gives the register stages of the return path, counted from the
 PHY's receive pins. A sector reaches its lane's ``ret_`` port three cycles after
