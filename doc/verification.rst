@@ -180,7 +180,10 @@ most and asks for all of them within 40 s.
    workload      random 16-byte gathers, 8-index descriptors then 2 KB       R2, R3, R10  ``sectors_per_kcycle``,       9,400   1.2 s
                  ones, slot lifetime 290 x ``SLOTS`` / 64 without a backlog               ``slot_lifetime_cycles``,
                                                                                           ``pin_latency_cycles``
-   dense32       contiguous 32-byte elements in 2 KB descriptors             output rate  ``beats_per_kcycle``          4,200   0.6 s
+   dense32       contiguous 32-byte elements in 2 KB descriptors; then       output rate  ``beats_per_kcycle``          8,000   0.7 s
+                 finished vectors of one lane held back to back, 14 pairs
+                 in all lanes, 3 with a shifted follower (no idle cycle,
+                 at most four behind a shifted one)
    dense4        contiguous 4-byte then 8-byte elements, odd and even        R2           ``dense4_bytes_per_kcycle``,  4,700   0.6 s
                  word starts                                                              ``dense8_bytes_per_kcycle``
    coalesce      28 directed cases from the reference model: odd starts,     R1, R4, D6,  none                          30,800  4.4 s
