@@ -30,7 +30,7 @@ is timed against the rising edge of ``core_clk``. The rules that set the
 figures are given in the table after it. The flat slack columns hold the worst
 slack through the group's pins over all eight lanes, with the top and the
 lanes linked flat on their extracted parasitics in functional mode (``make
-flat-port-groups`` on T25 with L15's netlist): setup at SS and hold at
+flat-port-groups`` on T26 with L15's netlist): setup at SS and hold at
 FF.
 
 .. table:: Lane port budgets
@@ -50,7 +50,7 @@ FF.
                     (133)
    index out        ``idx_word_credit``,             565.8 / 6000     0       10 fF         as above            B1 B2 B4  +191.5  +103.6
                     ``idx_desc_credit`` (2)                                                                     B5
-   request in       ``req_credit`` (1)               565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +216.3  +112.2
+   request in       ``req_credit`` (1)               565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +216.3  +113.1
                                                                                                                 B5
    request out      ``req_valid``, ``req_tag``,      565.8 / 6000     0       10 fF         as above            B1 B2 B4  +140.7  +48.5
                     ``req_sector`` (43)                                                                         B5
@@ -58,9 +58,9 @@ FF.
                     ``ret_data``,                                                                               B5
                     ``ret_retry_valid``,
                     ``ret_retry_tag`` (272)
-   vector in        ``out_pull`` (1)                 565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +135.7  +154.6
+   vector in        ``out_pull`` (1)                 565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +134.0  +155.4
                                                                                                                 B5
-   vector out       ``out_avail``, ``out_beats``,    565.8 / 6000     0       10 fF         as above            B1 B2 B4  +125.1  +73.2
+   vector out       ``out_avail``, ``out_beats``,    565.8 / 6000     0       10 fF         as above            B1 B2 B4  +125.1  +71.7
                     ``out_valid``, ``out_data``,                                                                B5
                     ``out_keep``, ``out_last``,
                     ``out_dest``, ``out_id`` (314)

@@ -147,24 +147,23 @@ with. The die's grid edge is not known to the block, so the engine's views
 are written with an ideal edge. Once the die gives the grid's edges, the
 views are written again with them set in ``VIEW_CLOCK_EDGES_top_SS`` and
 ``VIEW_CLOCK_EDGES_top_FF``. The next table holds the clock figures of the
-build, from ``make clock-tree`` on T25 and the views written from T25
+build, from ``make clock-tree`` on T26 and the views written from T26
 (rising edge). The sinks and the global skew are measured at SS, where the
 window is set. Flat timing drives the clock port with the sign-off's
 BUFx4_ASAP7_75t_R, and its first and last sinks are those of the view
-(``u_distributor/idx_data[14]`` 24.5 ps after the view's figure,
-``u_merger/g_entry[5].sideband[264]`` 7.4 ps after). The global skew passes
-its 100 ps. The path skew does not: 104.6 ps at SS, into the enable of a
-merger output clock gate, which the sign-off's pending list carries.
+(``u_merger/slot_lane[37]`` 23.2 ps after the view's figure,
+``u_merger/g_entry[5].sideband[264]`` 7.4 ps after). The global skew and the
+path skew pass their 100 ps.
 
 .. table:: Clock figures of the build
 
    ============================================  ================  ================
    Figure                                        SS                FF
    ============================================  ================  ================
-   core sinks, earliest and latest arrival       562.9, 594.7 ps   not measured
-   global skew, nominal arrival                  31.8 ps           not measured
-   path skew, with derates, worst                104.6 ps          81.3 ps
-   ``core_clk`` insertion in the engine's view   538.4 to 587.3    368.9 to 405.7
+   core sinks, earliest and latest arrival       556.3, 594.7 ps   not measured
+   global skew, nominal arrival                  38.5 ps           not measured
+   path skew, with derates, worst                96.6 ps           81.6 ps
+   ``core_clk`` insertion in the engine's view   533.1 to 587.3    368.9 to 406.2
                                                  ps                ps
    ``lite_clk`` insertion in the engine's view   544.6 to 560.3    356.3 to 366.1
                                                  ps                ps
@@ -437,7 +436,7 @@ the views hold it and the value read back from the views by
 ``checks/phy_views.py`` (``make phy-views``, which fails on any figure that
 the views do not hold). The flat slack columns hold the worst slack of the
 flat timing across both levels in functional mode, which times setup at SS
-and hold at FF (``make flat-timing`` on T25). Receive hold rests on the
+and hold at FF (``make flat-timing`` on T26). Receive hold rests on the
 assumed earliest change of section 9.2.
 
 .. table:: PHY team's figures against the views
@@ -451,7 +450,7 @@ assumed earliest change of section 9.2.
    transmit hold 30 ps       Liberty ``hold_rising`` on              30.0 / 30.0 ps       not timed   +58.3 ps
                              ``tx_valid``, ``tx_data``, related to
                              ``clk``
-   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps     +131.2 ps   +25.4 ps
+   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps     +132.4 ps   +25.4 ps
                              ``clk`` to ``rx_valid``, ``rx_sof``,    (valid); 163.2 /
                              ``rx_data``, derated by 0.48 for early  79.8 ps (early)
                              paths in the constraints

@@ -418,7 +418,14 @@ stage's estimate, which the routed tree comes in about 20 ps under. The lane's
 views are written with the 26 ps clock edge that the top's leaf buffers
 deliver. On the routed top a scripted change stage sizes the leaf buffer of
 each pair of lanes to bring the lanes' clock pins toward the registers' mean
-less the lane's insertion.
+less the lane's insertion. A clock gate sits above its registers, so the
+paths into its enable see the most skew. The same stage sizes each buffer
+that clocks gates toward the least enable path skew, as far as its other
+sinks stay inside the window, and then moves each register whose enable path
+skew still exceeds 85 ps from its leaf to the net that drives its leaf
+buffer, one buffer earlier in the same branch, at most four onto one net,
+where the register stays inside the window and the skew of its other paths
+stays within 85 ps.
 
 9. Power
 ========

@@ -58,6 +58,7 @@ before routing. Utilization is cells, taps and macros over the core.
    L15    lane    b3cb0ea   GDS, routed views   +41.6      0         +10.2 (FF)  n/r        0      184.9 x 72.4 um, 52.3%
    T24    top     f096dc6*  feed stage, GDS     +45.5      0         +15.9 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
    T25    top     5fd815d   feed stage, GDS     +45.6      0         +15.9 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
+   T26    top     baf3336   change stage, GDS   +52.2      0         +16.0 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
    =====  ======  ========  ==================  =========  ========  ==========  =========  =====  ===========================
 
 L6 to L11 and T8 to T18 give setup at SS and hold at FF after route on
@@ -92,7 +93,10 @@ with the PHY's early arcs and, from f7dd036, the PHY's clock buffers sized in
 the ECO stage; L14 sends a re-request in its retry's cycle through a second
 sector mux, and L15 shares one mux; T24 is the top on L15's views with the
 PHY's early derate on data paths only, and T25 is T24 with the clock gates'
-buffers sized in the ECO stage. L6's
+buffers sized in the ECO stage. T26 is T25's routed database with the ECO
+stage run again, which now also moves the registers that launch into gate
+enables one buffer up the tree; its slacks are those of its final report.
+L6's
 global route had 341 edges over the 75% capacity it plans with (0.6% of the
 die) and none over full capacity. T4 ran with the chain-input change that
 e66239f commits, and L5 and T5 (commit marked with an asterisk) with all of
@@ -106,4 +110,4 @@ Supply of the PHY at the top (T17), ``signoff_runs.rst`` (the whole
 sign-off runs of both levels) and Survivors of the mutant check (the top's
 mutant runs M1 and M2 and the credit proof). The figures
 in ``signoff.csv`` are written by the sign-off command's ``--record`` (run
-S16 for the lane, S17 for the top).
+S16 for the lane, S18 for the top).

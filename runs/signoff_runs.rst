@@ -57,6 +57,8 @@ report; the whole list of items is in its ``report.json`` under
    S16    lane   L15          20 min    SIGNOFF PASS, 28 checks passed
    S17    top    T25          101 min   SIGNOFF OPEN: 28 passed; open: goals
                                         (``bench_sectors_per_kcycle`` 1747, pending)
+   S18    top    T26          102 min   SIGNOFF OPEN: 28 passed; open: goals
+                                        (``bench_sectors_per_kcycle`` 1747, pending)
    =====  =====  ===========  ========  ==================================================
 
 Partial runs (``--only``) checked fixes between the whole runs and are not
@@ -659,3 +661,108 @@ with a clean tree.
 
 Both misses are listed in ``signoff/pending``. The lane is signed off; the
 top is not.
+
+
+14. Gate enable launches moved (T26, S18)
+=========================================
+
+On T25 the path skew of ``make clock-tree`` read 104.6 ps at SS, from
+``u_merger/reset_n`` into three merger output gates. A look at the paths into
+all 681 gate enables in flat timing (a script outside the repository) found
+every path over 85 ps launched from registers on the latest leaves: the
+reset register and merger slot registers on leaves that hang off another
+leaf, and unpacker registers on late leaves under the trunk. The ECO stage
+now moves each such register to the net that drives its leaf buffer
+(baf3336), which is one buffer earlier in the same branch, and keeps the move
+only where the register stays in the window and its other skews stay within
+85 ps. T26 is T25's routed database with the ECO stage and the stages after
+it run again at 8 threads.
+
+A first version took the registers in the timer's order. Seven had moved onto
+``clknet_leaf_69_core_clk`` before the reset register came up, and the
+stage's estimate of that net then gave the reset register 121.3 ps after a
+move, so the move was undone. It was stopped before routing. The version
+committed takes the worst first and moves at most four registers onto one
+net.
+
+.. table:: Clock figures before and after the moves (``make clock-tree``, SS)
+
+   ===============================  ==================  ==================
+   Figure                           T25                 T26
+   ===============================  ==================  ==================
+   registers moved                  none                9
+   path skew, worst                 104.6 ps            96.6 ps
+   global skew                      31.8 ps             38.5 ps
+   core sinks                       562.9 to 594.7 ps   556.3 to 594.7 ps
+   flat setup (SS) / hold (FF)      +28.7 / +10.2 ps    +28.7 / +10.2 ps
+   ===============================  ==================  ==================
+
+The worst path left runs from ``u_merger/slot_lane[35]``, which the limit of
+four a net kept on its leaf. Three merger registers (``write_pointer``) were
+kept because their arrival would fall under the window's 550 ps.
+
+``make handoff-top`` and ``make signoff-top SIGNOFF_JOBS=8`` then ran at
+5abf1cc with a clean tree, S16 standing for the lane, whose layout did not
+change:
+
+- S18, the top on T26: ``SIGNOFF OPEN sge_top (not signed off): 28 passed;
+  open: goals``, 102 min; slack 42 of 42 (setup +54.5 ps at SS, hold +15.4 ps
+  at FF), drop 1.01% VDD and 1.09% VSS, 676.6 mW, 198,938 um2, lines 1460 of
+  1460 and branches 554 of 556, mutants 29 of 30 (survivor 16) and control 20
+  of 20, with the bench that holds ``credit_meets_copy``. The open item is
+  again the goal on ``bench_sectors_per_kcycle``, 1747 against 1750.
+
+15. Throughput of the 2 KB window
+=================================
+
+The workload run's 2 KB window counts the sectors in the return flits at the
+PHY's receive pins over 3000 cycles, seven places a flit. It gives 1750 only
+if every place of every flit carries a sector, so one filler costs the
+figure. ``make bench-probe`` (690004a) binds counters into each lane for the
+window (cycles 4600 to 7500 of the run):
+
+.. table:: Lanes in the 2 KB window (``make bench-probe``, present RTL)
+
+   ======  =======  ========  ======  =======  ===========  ============
+   Lane    No slot  No pair   Taken   Waiting  Allocation   Of them, the
+           free     (cycles)          slots    waits        merger's pull
+   ======  =======  ========  ======  =======  ===========  ============
+   0       2275     0         625     47.78    76           0
+   1       2253     0         647     47.78    70           0
+   2 to 6  2260 to  0         630 to  47.78    0            0
+           2270               640
+   7       2173     103       624     47.33    251          107
+   ======  =======  ========  ======  =======  ===========  ============
+
+Every lane is bound by its 48 slots. Lane 7 alone lost cycles, 103 with a
+free slot and no element, because its next 2 KB vector waited for staging
+rows: an allocation needs all 64 rows of its half of staging, and they free
+only as the oldest vector leaves, behind the vectors of lanes 4, 0 and 1 in
+the merger's order (a trace of the merger's choices on a copy of the RTL
+outside the repository). A copy of the bench that printed each flit with a
+filler in the window (outside the repository) gave fillers at cycles 5630 to
+5638 (seven) and 7462 (two), about one round trip after lane 7's two stalls
+at 5399 to 5480 and 7133 to 7250.
+
+Two changes were tried on copies of the RTL outside the repository, to bound
+what each could give before any is designed:
+
+.. table:: Trials on the 2 KB window (same seed)
+
+   ===============================================  ==========  ===========================
+   Copy of the RTL                                  2 KB        Lane 7
+   ===============================================  ==========  ===========================
+   present                                          1747        103 cycles without element
+   allocation taken with one free row (unsafe,      1749        37 cycles without element,
+   for the bound only)                                          107 of the merger's pull
+   the same, and the merger serving first a lane    1749        as above
+   whose allocation waits
+   the merger change alone                          1747        as present
+   ===============================================  ==========  ===========================
+
+Neither reaches 1750. The merger serves whole vectors one beat a cycle at
+seven eighths of its rate here, and the lanes finish their 2 KB vectors in a
+chain about 64 cycles apart, so the last lane's vector waits for the others
+and its next allocation waits in turn. Staging holds two 2 KB vectors, and no
+change within the lane's allocation or the merger's order gave the slack that
+takes. The goal stays in ``signoff/pending``.
