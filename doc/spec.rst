@@ -57,7 +57,9 @@ serves them oldest first, in the order in which the lanes announced them, and a
 rejection beat from the distributor takes its place in the same order. Vectors
 announced in the same cycle go in lane order, with the rejection beat last. A
 lane's next vector is seen three cycles after the first pull of the one before,
-and joins the order then.
+and joins the order then. A vector placed 4 bytes late in staging is seen only
+after the last pull of the one before, because its first row is read ahead
+once the streamer has read the last row of that vector.
 
 The table below gives the register stages of the return path, counted from the
 PHY's receive pins. A sector reaches its lane's ``ret_`` port three cycles after
@@ -416,7 +418,14 @@ stage's estimate, which the routed tree comes in about 20 ps under. The lane's
 views are written with the 26 ps clock edge that the top's leaf buffers
 deliver. On the routed top a scripted change stage sizes the leaf buffer of
 each pair of lanes to bring the lanes' clock pins toward the registers' mean
-less the lane's insertion.
+less the lane's insertion. A clock gate sits above its registers, so the
+paths into its enable see the most skew. The same stage sizes each buffer
+that clocks gates toward the least enable path skew, as far as its other
+sinks stay inside the window, and then moves each register whose enable path
+skew still exceeds 85 ps from its leaf to the net that drives its leaf
+buffer, one buffer earlier in the same branch, at most four onto one net,
+where the register stays inside the window and the skew of its other paths
+stays within 85 ps.
 
 9. Power
 ========
