@@ -760,9 +760,39 @@ what each could give before any is designed:
    the merger change alone                          1747        as present
    ===============================================  ==========  ===========================
 
-Neither reaches 1750. The merger serves whole vectors one beat a cycle at
-seven eighths of its rate here, and the lanes finish their 2 KB vectors in a
-chain about 64 cycles apart, so the last lane's vector waits for the others
-and its next allocation waits in turn. Staging holds two 2 KB vectors, and no
-change within the lane's allocation or the merger's order gave the slack that
-takes. The goal stays in ``signoff/pending``.
+Neither reaches 1750 at the run's own latency. The merger serves whole
+vectors one beat a cycle at seven eighths of its rate here, and the lanes
+finish their 2 KB vectors in a chain about 64 cycles apart, so the last
+lane's vector waits for the others and its next allocation waits in turn.
+
+The figure also moves with the chiplet latency that the run sets. A copy of
+the bench that adds a given number of cycles to that latency (outside the
+repository) ran the workload on each copy of the RTL. The release 1.0 RTL,
+whose probe reads 10 cycles of share, sets 205 cycles, the others 202:
+
+.. table:: 2 KB window against the chiplet latency at the pins (sectors per kcycle)
+
+   =======  ============  ========  ====================  ==================
+   Latency  Release 1.0   Present   Allocation with one   The same and the
+                                    free row              merger's order
+   =======  ============  ========  ====================  ==================
+   198                    1750      1750                  1750
+   199                    1744      1750                  1750
+   200                    1747      1750                  1750
+   201      1742          1746      1750                  1750
+   202      1743          1747      1749                  1749
+   203      1739          1739      1747                  1750
+   204      1745          1750      1750                  1750
+   205      1750          1750      1750                  1750
+   206      1743          1750      1750                  1750
+   207      1741
+   208      1737
+   209      1732
+   =======  ============  ========  ====================  ==================
+
+One cycle of latency moves the figure by up to 11 on every copy. The release
+RTL gave 1750 at its own latency alone, and the present RTL gives it at four
+of nine latencies, not at its own. The two trials together give it at eight
+of nine, all but 202, the latency the run sets for them. The short window
+gives 1750 on every copy and latency in the table, except the release RTL
+from 207 on (1745, 1740, 1733). The goal stays in ``signoff/pending``.
