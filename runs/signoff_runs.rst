@@ -796,3 +796,40 @@ of nine latencies, not at its own. The two trials together give it at eight
 of nine, all but 202, the latency the run sets for them. The short window
 gives 1750 on every copy and latency in the table, except the release RTL
 from 207 on (1745, 1740, 1733). The goal stays in ``signoff/pending``.
+
+16. Vectors of one lane back to back (control mutant 107)
+=========================================================
+
+S16 left control mutant 107 of the lane alive, ``u_streamer.follow_shift``
+stuck at 1, which makes the streamer offer a lane's next vector later. The
+dense32 run gained a case (5c6b4b6) that holds the answers of a lane's first
+vector until its later vectors are finished and every other lane is idle,
+and then checks the gap between them, in every lane. On the first version,
+which asked for no idle cycle after every vector of at least four beats,
+the present RTL failed on each shifted follower (4-byte elements whose first
+element has address bit 2 set), with exactly four idle cycles:
+
+.. table:: Shifted followers in the first version of the case
+
+   ====  ===========================  ===================  ===================  ====
+   Lane  First vector                 Its beats (cycles)   Second vector        Idle
+   ====  ===========================  ===================  ===================  ====
+   2     16-byte x 8, 4 beats         7123 to 7126         shifted 4-byte x 32  4
+   3     shifted 4-byte x 33, 5 beats 7439 to 7443         shifted 4-byte x 7   4
+   4     shifted 4-byte x 64, 8 beats 7803 to 7810         shifted 4-byte x 32  4
+   ====  ===========================  ===================  ===================  ====
+
+A shifted vector reads its first row ahead once the streamer has read the
+last row of the vector before, by design, and the specification had left
+that out. The interface specification now states it (751afa7), and the case
+allows up to four idle cycles behind a shifted follower and none elsewhere.
+A copy of the bench that allowed three fails on each of the three pairs.
+Twelve of twelve runs pass in both simulators. On a copy of the RTL with
+mutant 107 put in by hand, dense32 fails::
+
+   ERROR at 4187.863 ns (cycle 4441): finished vectors waiting leave with no idle cycle between them: in lane 1, descriptor 59 (4 beats) started at cycle 4397 after 1 idle cycles, behind descriptor 58 (4 beats, cycles 4392 to 4395)
+
+``signoff run signoff/sge_lane.toml --only mutants`` on the present bench
+(9 min) then caught 29 of 30 (survivor 8, a power-only scan enable of a
+clock gate, section 4 of Survivors of the mutant check) and 20 of 20 control
+mutants, 107 by dense32. S16 and S18 predate the case.
