@@ -22,7 +22,7 @@ set port_groups {
     request_outputs {req_valid req_tag[*] req_sector[*]}
     return_inputs   {ret_valid ret_tag[*] ret_data[*] ret_retry_valid ret_retry_tag[*]}
     vector_inputs   {out_pull}
-    vector_outputs  {out_avail out_beats[*] out_valid out_data[*] out_keep[*] out_last out_dest[*] out_id[*]}
+    vector_outputs  {out_avail out_beats[*] out_due[*] out_valid out_data[*] out_keep[*] out_last out_dest[*] out_id[*]}
     status_outputs  {stat_busy stat_returned stat_dropped stat_reread stat_retry}
     scan_inputs     {scan_en scan_in[*]}
     scan_outputs    {scan_out[*]}

@@ -46,7 +46,7 @@ set request_inputs  [get_ports {req_credit}]
 set request_outputs [get_ports {req_valid req_tag req_sector}]
 set return_inputs   [get_ports {ret_valid ret_tag ret_data ret_retry_valid ret_retry_tag}]
 set vector_inputs   [get_ports {out_pull}]
-set vector_outputs  [get_ports {out_avail out_beats out_valid out_data out_keep out_last
+set vector_outputs  [get_ports {out_avail out_beats out_due out_valid out_data out_keep out_last
                                 out_dest out_id}]
 set status_outputs  [get_ports {stat_busy stat_returned stat_dropped stat_reread stat_retry}]
 set scan_inputs     [get_ports {scan_en scan_in}]

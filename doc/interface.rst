@@ -521,6 +521,8 @@ protocol.
    ``ret_retry_tag``       in     7       {generation, slot}
    ``out_avail``           out    1       a finished vector is at the head of the lane
    ``out_beats``           out    7       beats of that vector, 1 to 64
+   ``out_due``             out    8       index words left before the next vector needs the
+                                          head vector's rows, 255 for none
    ``out_pull``            in     1       send one beat
    ``out_valid``           out    1       one vector beat
    ``out_data``            out    256
@@ -555,3 +557,8 @@ The lane partition follows these rules at its ports:
   after the last pull of the vector before it. The merger
   pulls exactly ``out_beats`` beats for each vector, and none while it cannot
   tell a fresh ``out_avail`` from the one it has used.
+- ``out_due`` is 255 while the lane has 64 or more free staging rows or reads
+  no descriptor. Otherwise it is the number of index words of the descriptor
+  being read that are not yet read, or 0 while a vector waits for its staging
+  allocation or the descriptor being read has none yet. It only orders the merger's service and
+  carries no obligation.

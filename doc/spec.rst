@@ -56,6 +56,10 @@ finished vectors from all lanes onto the output stream, one beat a cycle. It
 serves them oldest first, in the order in which the lanes announced them, and a
 rejection beat from the distributor takes its place in the same order. Vectors
 announced in the same cycle go in lane order, with the rejection beat last. A
+lane whose staging has fewer than 64 free rows also announces how many index
+words it can still expand before its next vector needs rows that its head
+vector holds. The lanes that announce the fewest words are served first, with a
+waiting rejection beat, in the same order among themselves. A
 lane's next vector is seen three cycles after the first pull of the one before,
 and joins the order then. A vector placed 4 bytes late in staging is seen only
 after the last pull of the one before, because its first row is read ahead
@@ -137,7 +141,14 @@ generation differs from the slot's is dropped and counted.
 
 Staging holds 128 rows of 32 bytes in four banks of 64-bit words. Rows are
 allocated as a ring, by vector length, and up to 16 vectors a lane are in
-flight, each with its own completion, ``tdest`` and ``tid``. The index buffer
+flight, each with its own completion, ``tdest`` and ``tid``. A vector is
+allocated once one row is free, provided that its rows reach no vector that is
+still incomplete. Its rows beyond the free ones belong to complete vectors that
+are leaving. An element whose row is not yet free waits in the expander until
+the streamer has read that row, and the vector's tail padding is marked then.
+The next allocation waits until all rows of the vector before it are free. A
+lane so starts the reads of its next 2 KB vector while its oldest vector is
+leaving, not after it has left. The index buffer
 (128 words of two indices) is a ring too, and up to four descriptors wait in a
 lane for expansion. A vector of 4-byte elements whose first element has address
 bit 2 set is placed 4 bytes late, and the streamer shifts it back, so that a
@@ -302,6 +313,17 @@ every 32 cycles, so about nine vectors a lane are in flight over a 290-cycle
 lifetime. Long vectors are limited by staging rows instead. A 2 KB vector takes
 64 rows, so two fit in a lane's staging at once, and a vector of 4-byte elements
 is at most 1 KB, 33 rows with the shift.
+
+With every lane on 2 KB vectors of 16-byte elements, a lane finishes a vector
+about every 585 cycles, and the merger is busy 7 cycles in 8. The lanes run at
+one rate, so they finish their vectors within about 150 cycles of each other,
+and the last vector in the merger's order waits up to 450 cycles. A lane wants
+its next allocation about 250 to 370 cycles after its oldest vector is
+complete. Had it waited for that vector to leave whole, it would have lost up
+to 100 cycles with free slots, and the return flits of the next round trip would
+carry fillers. The allocation on the first free row and the merger's service
+by announced words remove those losses in the workload run (Whole sign-off
+runs, section 17).
 
 7. Floorplan
 ============

@@ -10,6 +10,7 @@ module sge_merger (
     // Lane outputs
     input  logic [7:0]           out_avail,
     input  logic [7:0][6:0]      out_beats,
+    input  logic [7:0][7:0]      out_due,
     output logic [7:0]           out_pull,
     input  logic [7:0]           out_valid,
     input  logic [7:0][255:0]    out_data,
@@ -76,13 +77,17 @@ module sge_merger (
     logic [7:0]                  single;
     logic [7:0][2:0]             blind;
 
+    logic [7:0][7:0]             due;
+
     // Registered at the merger, because the far lanes sit about 250 um away
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             avail <= '0;
+            due   <= '1;
         end
         else begin
             avail <= out_avail;
+            due   <= out_due;
         end
     end
 
@@ -164,11 +169,35 @@ module sge_merger (
 
     end
 
-    // The oldest source is ahead of every other source that asks. The
+    // Lanes whose staging is nearly full announce how many index words they
+    // can still expand before their next allocation waits for the rows of
+    // the vector they offer. Among the lanes that ask, those with the
+    // fewest words left are served first, and a rejection stands with them.
+    logic [7:0]                  due_asking;
+    logic [7:0]                  due_first;
+    logic [8:0]                  pool;
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            due_asking[k] = request[k] & (due[k] != 8'hff);
+        end
+        for (int k = 0; k < 8; k++) begin
+            due_first[k] = due_asking[k];
+            for (int j = 0; j < 8; j++) begin
+                if (due_asking[j] && due[j] < due[k]) begin
+                    due_first[k] = 1'b0;
+                end
+            end
+        end
+    end
+
+    assign pool = (|due_asking) ? {request[8], due_first} : request;
+
+    // The oldest source of the pool is ahead of every other one in it. The
     // choice comes from registers alone, and the decision only gates it.
     always_comb begin
         for (int i = 0; i < 9; i++) begin
-            choice[i] = request[i] & (&(ahead[i] | ~request));
+            choice[i] = pool[i] & (&(ahead[i] | ~pool));
         end
     end
 

@@ -120,6 +120,7 @@ module sge_top (
 
     logic [7:0]           out_avail;
     logic [7:0][6:0]      out_beats;
+    logic [7:0][7:0]      out_due;
     logic [7:0]           out_pull;
     logic [7:0]           out_valid;
     logic [7:0][255:0]    out_data;
@@ -167,6 +168,7 @@ module sge_top (
             .ret_retry_tag    (ret_retry_tag[k]),
             .out_avail        (out_avail[k]),
             .out_beats        (out_beats[k]),
+            .out_due          (out_due[k]),
             .out_pull         (out_pull[k]),
             .out_valid        (out_valid[k]),
             .out_data         (out_data[k]),
@@ -233,6 +235,7 @@ module sge_top (
         .scan_en       (scan_en),
         .out_avail     (out_avail),
         .out_beats     (out_beats),
+        .out_due       (out_due),
         .out_pull      (out_pull),
         .out_valid     (out_valid),
         .out_data      (out_data),

@@ -33,6 +33,9 @@ module lane_expand (
     output logic [7:0]       alloc_id,
     input  logic             alloc_ready,
     input  logic [6:0]       alloc_row_start,
+    input  logic [6:0]       open_rows,
+    input  logic             rows_short,
+    output logic [7:0]       rows_due,
 
     // Padding preset
     output logic             preset_valid,
@@ -210,6 +213,7 @@ module lane_expand (
 
     // One stall for the whole pipeline, from flops alone, so that no ready
     // ripples back through the stages
+    logic        alloc_held;
     logic        advance;
     logic        address_stall;
     logic        flush;
@@ -258,7 +262,7 @@ module lane_expand (
     assign shift_now   = ram_first ? first_shift : pairing_shift;
 
     assign advance       = ~(pair_valid & ~pair_ready) & ~(address_valid & address_stall);
-    assign first_allowed = ~ram_first | ~alloc_valid;
+    assign first_allowed = ~ram_first | ~alloc_held;
     assign flush         = advance & flush_pending;
     assign consume       = advance & ~flush_pending & ram_valid & first_allowed;
 
@@ -377,13 +381,13 @@ module lane_expand (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            alloc_valid <= 1'b0;
+            alloc_held <= 1'b0;
         end
         else if (consume && ram_first) begin
-            alloc_valid <= 1'b1;
+            alloc_held <= 1'b1;
         end
         else if (alloc_take) begin
-            alloc_valid <= 1'b0;
+            alloc_held <= 1'b0;
         end
     end
 
@@ -402,10 +406,49 @@ module lane_expand (
 
     // Row start of each context, taken at the allocation
     logic [6:0]  row_start [2];
+    logic        newest_parity;
 
     always_ff @(posedge clk) begin
         if (alloc_take) begin
             row_start[alloc_parity] <= alloc_row_start;
+            newest_parity           <= alloc_parity;
+        end
+    end
+
+    // ========================================================================
+    // Rows due
+    // ========================================================================
+
+    // Index words left before the next allocation is wanted: zero once the
+    // descriptor being read has no allocation yet, all ones with no
+    // descriptor being read. The merger serves the smallest first.
+    logic [1:0]  context_claimed;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            context_claimed <= 2'b00;
+        end
+        else begin
+            for (int c = 0; c < 2; c++) begin
+                if (read_start && context_next == c[0]) begin
+                    context_claimed[c] <= 1'b0;
+                end
+                else if (alloc_take && alloc_parity == c[0]) begin
+                    context_claimed[c] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        if (alloc_held || (read_active && !context_claimed[read_parity])) begin
+            rows_due = 8'd0;
+        end
+        else if (read_active) begin
+            rows_due = read_words;
+        end
+        else begin
+            rows_due = 8'hff;
         end
     end
 
@@ -413,8 +456,8 @@ module lane_expand (
     // Padding preset
     // ========================================================================
 
-    // Allocations are at least two cycles apart, so both presets of one
-    // vector leave before the next allocation is taken
+    // The next allocation waits for both presets of a vector. The tail
+    // preset waits until the vector's last row is free.
     logic        preset_first_pending;
     logic        preset_tail_pending;
     logic        preset_single_row;
@@ -423,6 +466,9 @@ module lane_expand (
     logic        preset_shift;
     logic [7:1]  preset_tail_words;
 
+    // The allocation is offered once both presets of the vector before have left
+    assign alloc_valid = alloc_held & ~preset_first_pending & ~preset_tail_pending;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             preset_first_pending <= 1'b0;
@@ -430,14 +476,14 @@ module lane_expand (
             preset_valid         <= 1'b0;
         end
         else begin
-            preset_valid <= preset_first_pending | preset_tail_pending;
+            preset_valid <= preset_first_pending | (preset_tail_pending & ~rows_short);
             if (preset_first_pending) begin
                 preset_first_pending <= 1'b0;
                 if (preset_single_row) begin
                     preset_tail_pending <= 1'b0;
                 end
             end
-            else if (preset_tail_pending) begin
+            else if (preset_tail_pending && !rows_short) begin
                 preset_tail_pending <= 1'b0;
             end
             if (alloc_take) begin
@@ -535,11 +581,10 @@ module lane_expand (
     // Staging placement
     // ========================================================================
 
-    // Wait for the row start of this pair's vector; no bypass from the streamer
-    assign address_stall = alloc_valid & (alloc_parity == address_parity);
-
     logic [10:2] place_word [2];
     logic [6:0]  place_row  [2];
+    logic [5:0]  place_last;
+    logic        row_wait;
 
     always_comb begin
         place_word[0] = address_offset;
@@ -548,6 +593,12 @@ module lane_expand (
             place_row[e] = row_start[address_parity] + 7'(place_word[e][10:5]);
         end
     end
+
+    // Wait for the row start of this pair's vector, with no bypass from the
+    // streamer, and for the rows that an older vector still holds
+    assign place_last    = address_second ? place_word[1][10:5] : place_word[0][10:5];
+    assign row_wait      = rows_short & (address_parity == newest_parity) & (7'(place_last) >= open_rows);
+    assign address_stall = (alloc_held & (alloc_parity == address_parity)) | row_wait;
 
     // Output pair, fields kept compact and decoded below. A pair with one
     // element has it in position 0.
@@ -635,7 +686,7 @@ module lane_expand (
     assign elem_dest[0] = own_dest[0] | (pair_shared ? own_dest[1] : 64'd0);
     assign elem_dest[1] = own_dest[1] | (pair_shared ? own_dest[0] : 64'd0);
 
-    assign busy = read_active | ram_valid | index_valid | address_valid | pair_valid | alloc_valid
+    assign busy = read_active | ram_valid | index_valid | address_valid | pair_valid | alloc_held
                 | preset_first_pending | preset_tail_pending | preset_valid | (|context_busy);
 
 endmodule

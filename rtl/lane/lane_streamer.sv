@@ -30,6 +30,9 @@ module lane_streamer (
     input  logic [7:0]   alloc_id,
     output logic         alloc_ready,
     output logic [6:0]   alloc_row_start,
+    output logic [6:0]   open_rows,
+    output logic         rows_short,
+    output logic         ring_tight,
 
     // Staging
     input  logic [127:0] row_complete,
@@ -78,26 +81,41 @@ module lane_streamer (
     // Staging ring
     // ========================================================================
 
-    logic [6:0]  ring_head;
-    logic [7:0]  free_rows;
-    logic [8:0]  free_after;
-    logic        row_freed;
-    logic        mark_valid;
-    logic [6:0]  mark_row;
-    logic [6:0]  mark_rows;
+    logic        [6:0]  ring_head;
+    logic signed [8:0]  free_rows;
+    logic signed [8:0]  free_taken;
+    logic        [8:0]  free_freed;
+    logic        [8:0]  ring_span;
+    logic        [6:0]  open_taken;
+    logic               row_freed;
+    logic               mark_valid;
+    logic        [6:0]  mark_row;
+    logic        [6:0]  mark_rows;
+    logic        [7:0]  pending_rows;
 
-    // The borrow of the difference is the room test, so the new count is
-    // only chosen by the take
-    assign free_after      = {1'b0, free_rows} - {1'b0, alloc_rows};
-    assign alloc_ready     = ~queue_full & ~free_after[8];
+    // A vector is allocated once one row is free, and its rows behind the
+    // free ones are those of complete vectors still leaving. The count of
+    // free rows then goes negative, the vector's elements wait for their
+    // rows, and no allocation follows until the count is positive again.
+    // The span test keeps the new vector off rows that are not yet complete.
+    assign free_taken      = free_rows - 9'(alloc_rows) + 9'(row_freed);
+    assign free_freed      = 9'(free_rows) + 9'(row_freed);
+    assign ring_span       = 9'(alloc_rows) + 9'(pending_rows);
+    assign open_taken      = (free_freed < 9'(alloc_rows)) ? free_freed[6:0] : alloc_rows[6:0];
+    assign alloc_ready     = ~queue_full & (free_rows > 9'sd0) & (ring_span <= 9'd128);
     assign alloc_row_start = ring_head;
     assign alloc_take      = alloc_valid & alloc_ready;
+
+    // Rows of the newest vector free to be written
+    assign rows_short = free_rows[8];
+    assign ring_tight = free_rows < 9'sd64;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             queue_write <= 5'd0;
             ring_head   <= 7'd0;
-            free_rows   <= 8'd128;
+            free_rows   <= 9'sd128;
+            open_rows   <= 7'd0;
             mark_valid  <= 1'b0;
         end
         else begin
@@ -105,7 +123,13 @@ module lane_streamer (
                 queue_write <= queue_write + 5'd1;
                 ring_head   <= ring_head + alloc_rows[6:0];
             end
-            free_rows  <= alloc_take ? free_after[7:0] + 8'(row_freed) : free_rows + 8'(row_freed);
+            free_rows <= alloc_take ? free_taken : free_rows + 9'(row_freed);
+            if (alloc_take) begin
+                open_rows <= open_taken;
+            end
+            else if (rows_short && row_freed) begin
+                open_rows <= open_rows + 7'd1;
+            end
             mark_valid <= alloc_take;
         end
     end
@@ -114,7 +138,7 @@ module lane_streamer (
     always_ff @(posedge clk) begin
         if (alloc_valid) begin
             mark_row  <= ring_head + alloc_rows[6:0] - 7'd1;
-            mark_rows <= alloc_rows[6:0];
+            mark_rows <= open_taken;
         end
     end
 
@@ -123,11 +147,12 @@ module lane_streamer (
     // ========================================================================
 
     // One-hot ready pointer over the ring, advanced by up to two complete
-    // rows a cycle; the last row of every vector is marked at allocation
+    // rows a cycle; the last row of every vector is marked at allocation.
+    // Pending rows are allocated, free and not yet passed, so the pointer
+    // stops at the first row that an older vector still holds.
     logic [127:0] scan_position;
     logic [127:0] scan_second;
     logic [127:0] last_rows;
-    logic [7:0]   pending_rows;
     logic [7:0]   pending_marked;
     logic         scan_first_done;
     logic         scan_second_done;
@@ -142,7 +167,7 @@ module lane_streamer (
     assign first_ends       = |(scan_position & last_rows);
     assign second_ends      = |(scan_second & last_rows);
     assign vectors_done     = 2'(scan_first_done & first_ends) + 2'(scan_second_done & second_ends);
-    assign pending_marked   = pending_rows + (mark_valid ? {1'b0, mark_rows} : 8'd0);
+    assign pending_marked   = pending_rows + (mark_valid ? {1'b0, mark_rows} : 8'd0) + 8'(rows_short & row_freed);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -46,6 +46,7 @@ module sge_lane #(
     // Vectors
     output logic          out_avail,
     output logic [6:0]    out_beats,
+    output logic [7:0]    out_due,
     input  logic          out_pull,
     output logic          out_valid,
     output logic [255:0]  out_data,
@@ -169,6 +170,10 @@ module sge_lane #(
     logic [7:0]           alloc_id;
     logic                 alloc_ready;
     logic [6:0]           alloc_row_start;
+    logic [6:0]           open_rows;
+    logic                 rows_short;
+    logic                 ring_tight;
+    logic [7:0]           rows_due;
     logic                 preset_valid;
     logic [6:0]           preset_row;
     logic [7:0]           preset_words;
@@ -206,6 +211,9 @@ module sge_lane #(
         .alloc_id           (alloc_id),
         .alloc_ready        (alloc_ready),
         .alloc_row_start    (alloc_row_start),
+        .open_rows          (open_rows),
+        .rows_short         (rows_short),
+        .rows_due           (rows_due),
         .preset_valid       (preset_valid),
         .preset_row         (preset_row),
         .preset_words       (preset_words),
@@ -350,6 +358,9 @@ module sge_lane #(
         .alloc_id         (alloc_id),
         .alloc_ready      (alloc_ready),
         .alloc_row_start  (alloc_row_start),
+        .open_rows        (open_rows),
+        .rows_short       (rows_short),
+        .ring_tight       (ring_tight),
         .row_complete     (row_complete),
         .read_enable      (read_enable),
         .read_row         (read_row),
@@ -366,6 +377,7 @@ module sge_lane #(
     always_ff @(posedge core_clk) begin
         if (!reset_n) begin
             req_valid     <= 1'b0;
+            out_due       <= 8'hff;
             stat_busy     <= 1'b0;
             stat_returned <= 1'b0;
             stat_dropped  <= 1'b0;
@@ -374,6 +386,7 @@ module sge_lane #(
         end
         else begin
             req_valid     <= request_valid;
+            out_due       <= ring_tight ? rows_due : 8'hff;
             stat_busy     <= ingress_busy | expand_busy | streamer_busy;
             stat_returned <= event_returned;
             stat_dropped  <= event_dropped;
