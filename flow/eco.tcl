@@ -103,12 +103,15 @@ set core_aim   [expr {[clock_arrival core_clk $core_probe SS] + 575.0 - $flat_re
 lassign [size_chain core_clk $core_probe $core_aim] core_sized core_cells core_gap
 
 # The routed tree left the lanes' clock pins 10 to 12 ps apart, which the
-# skew across both levels counts in full, and flat timing put the lanes'
-# sinks 14 to 17 ps after the pin plus the view's insertion (run T11). Each
-# pair of lanes has a leaf buffer of its own, so that buffer takes the size
-# that brings its pins nearest the top's registers' mean less the lane's
-# insertion so counted. A new size keeps the wires, so the extracted values
-# still hold.
+# skew across both levels counts in full. Each pair of lanes has a leaf
+# buffer of its own, so that buffer takes the size that brings its pins
+# nearest the aim, at which the lanes' sinks are centred on the top's
+# registers as flat timing reads both. Flat timing put the lanes' mean sink
+# 9.6 ps (T26) and 5.5 ps (T27) after the pin plus the middle of the view's
+# two clock tree path arcs, and the top's registers 8.7 ps after this stage.
+# The aim from the longest arc alone and a 15 ps offset, set on run T11,
+# put T27's lanes 22 ps ahead of the top's registers. A new size keeps the
+# wires, so the extracted values still hold.
 set lane_view {}
 foreach lib $::env(MACRO_LIBS) {
     if {[string match *${lane_master}_SS.lib $lib]} {
@@ -121,10 +124,14 @@ if {$lane_view eq ""} {
 set source [open $lane_view]
 set text   [read $source]
 close $source
-if {![regexp {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.]+)"} $text -> view_insertion]} {
+if {![regexp {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.]+)"} $text -> view_longest]} {
     error "no max_clock_tree_path in $lane_view"
 }
-set flat_offset 15.0
+if {![regexp {min_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.]+)"} $text -> view_shortest]} {
+    error "no min_clock_tree_path in $lane_view"
+}
+set view_insertion [expr {($view_longest + $view_shortest) / 2.0}]
+set flat_offset    [expr {7.5 - $flat_register_offset}]
 lassign [arrival_figures [dict get [clock_sinks core_clk SS] register]] count least top_mean most
 set lane_aim [expr {$top_mean - $view_insertion - $flat_offset}]
 set leaf_sizes [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx${size}_ASAP7_75t_SL}]
@@ -248,8 +255,10 @@ set phy_after [clock_arrival core_clk $phy_pin SS]
 # limit). The buffer that drives a gate's clock pin takes the size that
 # brings the worst enable path skew of its gates nearest zero, where that
 # skew exceeds 90 ps by this stage's timer (about 25 ps over flat timing's
-# figure), and only as late as keeps the latest core register inside the
-# window, flat timing's 8.7 ps included. The size moves every sink of the
+# figure), and only as late as keeps the latest core register 5 ps inside
+# the window, flat timing's 8.7 ps included. Without the 5 ps, T27's gated
+# registers of the return select stages came to 602.0 ps in flat timing,
+# whose offset is larger at the late end. The size moves every sink of the
 # buffer alike.
 proc enable_skew {gates} {
     set worst {}
@@ -264,7 +273,8 @@ proc enable_skew {gates} {
 }
 set gate_bound  90.0
 lassign [arrival_figures [dict get [clock_sinks core_clk SS] register]] count least mean core_latest
-set gate_room   [expr {600.0 - $flat_register_offset - $core_latest}]
+set gate_margin 5.0
+set gate_room   [expr {600.0 - $gate_margin - $flat_register_offset - $core_latest}]
 set gate_drivers {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
