@@ -301,6 +301,7 @@ module sge_tb;
         longint unsigned order;
         longint unsigned first_out;
         longint unsigned last_out;
+        longint unsigned beat_cycles[$];
     endclass
 
     Descriptor   descriptors[int unsigned];
@@ -597,6 +598,9 @@ module sge_tb;
     longint unsigned bytes_out        = 0;
     longint unsigned first_out_cycle  = 0;
 
+    // staging scene records
+    bit              staging_log_on   = 1'b0;
+
     // throughput windows
     longint unsigned window_start     = FOREVER;
     longint unsigned window_end       = FOREVER;
@@ -692,6 +696,9 @@ module sge_tb;
             end
         end
 
+        if (staging_log_on) begin
+            out_current.beat_cycles.push_back(cycle);
+        end
         out_beat++;
         if (m_axis_tlast) begin
             out_current.last_out = cycle;
@@ -851,6 +858,8 @@ module sge_tb;
     sent_t       sent_log[$];
     retry_mark_t retry_log[$];
 
+    longint unsigned first_request[logic [34:0]];
+
     function automatic bit in_drain(longint unsigned stamp);
         return stamp >= release_stamp && stamp < drain_end + 2;
     endfunction
@@ -939,6 +948,10 @@ module sge_tb;
                 end
                 returned_at.delete({request.tag[9:7], sector});
             end
+        end
+
+        if (staging_log_on && !retry && !first_request.exists(sector)) begin
+            first_request[sector] = request.cycle;
         end
 
         if (count_sectors && !retry) begin
@@ -1673,6 +1686,7 @@ module sge_tb;
     // ========================================================================
 
     int unsigned m_ready_percent = 100;
+    int unsigned m_ready_period  = 0;
     int          feed_kind       = 0;
     bit          feed_on         = 1'b0;
     bit          feed_rejects    = 1'b0;
@@ -1731,7 +1745,12 @@ module sge_tb;
             s_axis_tlast  <= 1'b0;
         end
 
-        m_axis_tready <= ($urandom_range(99) < m_ready_percent);
+        // single beats with gaps
+        if (m_ready_period > 0) begin
+            m_axis_tready <= (cycle % m_ready_period == 0);
+        end else begin
+            m_axis_tready <= ($urandom_range(99) < m_ready_percent);
+        end
     end
 
     function automatic logic [39:0] random_base(int unsigned size);
@@ -4326,6 +4345,7 @@ module sge_tb;
             m_ready_percent  = (n % 3) ? 55 : 15;
         end
         watch_stop();
+        early_allocation();
         final_checks();
     endtask
 
@@ -5856,6 +5876,190 @@ module sge_tb;
 
         note($sformatf("%0d pairs of waiting vectors checked back to back, %0d of them with a shifted follower",
                        back_to_back_pairs, back_to_back_shifted));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Staging allocation while the oldest vector leaves
+    // ------------------------------------------------------------------------
+
+    // Every lane takes three 2 KB vectors of 16-byte elements with m_axis
+    // stalled and one sector of its first vector held at the chiplet. Each
+    // vector takes 64 rows of the 128-row ring, so the third vector's row r
+    // is the first vector's row r, which the first vector's beat r reads,
+    // and element k of the third vector lies in row k / 2. The merger holds
+    // up to eight beats that have not left m_axis, so row r cannot be read
+    // before beat r - 8 has left. A lane that waited for all rows of its
+    // first vector would start the third one only after beat 55 had left.
+    localparam int MERGER_AHEAD = 8;
+    localparam int EARLY_PERIOD = 6;
+
+    bit scene_sectors[logic [34:0]];
+
+    function automatic logic [34:0] element_sector(Descriptor d, int k);
+        logic [39:0] address;
+        address = d.base + 40'(d.indices[k]) * 40'(4 << d.size_code);
+        return address[39:5];
+    endfunction
+
+    // one sector an element
+    function automatic Descriptor wide_descriptor();
+        Descriptor d;
+        d = new_descriptor(random_base(16), 3'd2, 16'd128);
+        foreach (d.indices[k]) begin
+            do begin
+                d.indices[k] = $urandom;
+            end while (scene_sectors.exists(element_sector(d, k)));
+            scene_sectors[element_sector(d, k)] = 1'b1;
+        end
+        return d;
+    endfunction
+
+    task automatic wait_requests_quiet(int span);
+        int unsigned     seen_requests;
+        longint unsigned quiet_since;
+        while (!stream_idle()) begin
+            wait_cycles(1);
+        end
+        seen_requests = tally_requests;
+        quiet_since   = cycle;
+        while (cycle < quiet_since + span) begin
+            wait_cycles(1);
+            if (tally_requests != seen_requests) begin
+                seen_requests = tally_requests;
+                quiet_since   = cycle;
+            end
+        end
+    endtask
+
+    task automatic early_allocation();
+        Descriptor       scene[3][8];
+        Descriptor       lead;
+        Descriptor       third;
+        bit              lane_taken[int];
+        longint unsigned released;
+        longint unsigned complete_from;
+        longint unsigned stamp;
+        longint unsigned first;
+        int              first_element;
+        int              row;
+        int              gone;
+        int              lanes_ahead;
+
+        // an idle engine, m_axis stalled
+        feed_on = 1'b0;
+        wait_idle(20000);
+        tx_ready_percent   = 100;
+        stream_gap_percent = 0;
+        latency_min        = 40;
+        latency_max        = 40;
+        shuffle            = 1'b0;
+        partial_percent    = 0;
+        m_ready_percent    = 0;
+        scene_sectors.delete();
+        first_request.delete();
+        staging_log_on     = 1'b1;
+
+        // two vectors a lane
+        for (int round = 0; round < 2; round++) begin
+            for (int n = 0; n < 8; n++) begin
+                scene[round][n] = wide_descriptor();
+                if (round == 0) begin
+                    hold_sector[element_sector(scene[round][n], $urandom_range(127))] = 1'b1;
+                end
+                push_descriptor(scene[round][n]);
+            end
+        end
+        wait_requests_quiet(200);
+
+        // third vector a lane
+        for (int n = 0; n < 8; n++) begin
+            scene[2][n] = wide_descriptor();
+            push_descriptor(scene[2][n]);
+        end
+        wait_requests_quiet(300);
+
+        // A held sector reaches the receive pins no sooner than latency_min
+        // after its release, and its vector is incomplete until then
+        released      = cycle;
+        complete_from = released + latency_min;
+        hold_sector.delete();
+        release_held();
+
+        // stalled, then single beats
+        wait_cycles(latency_max + 300);
+        m_ready_period = EARLY_PERIOD;
+        wait_idle(30000);
+        m_ready_period  = 0;
+        m_ready_percent = 100;
+        staging_log_on  = 1'b0;
+
+        lanes_ahead = 0;
+        for (int n = 0; n < 8; n++) begin
+            lead  = scene[0][n];
+            third = scene[2][n];
+            if (lead.lane < 0 || scene[1][n].lane != lead.lane || third.lane != lead.lane
+                || lane_taken.exists(lead.lane)) begin
+                error($sformatf("bench: the staging scene's descriptors %0d, %0d and %0d went to lanes %0d, %0d and %0d",
+                                lead.number, scene[1][n].number, third.number, lead.lane, scene[1][n].lane,
+                                third.lane));
+                continue;
+            end
+            lane_taken[lead.lane] = 1'b1;
+            if (lead.beat_cycles.size() != 64) begin
+                error($sformatf("bench: %0d beats of descriptor %0d were seen, expected 64",
+                                lead.beat_cycles.size(), lead.number));
+                continue;
+            end
+
+            first         = FOREVER;
+            first_element = -1;
+            for (int k = 0; k < 128; k++) begin
+                if (!first_request.exists(element_sector(third, k))) begin
+                    error($sformatf("bench: element %0d of descriptor %0d was never requested", k, third.number));
+                    continue;
+                end
+                stamp = first_request[element_sector(third, k)];
+                row   = k / 2;
+                if (stamp < first) begin
+                    first         = stamp;
+                    first_element = k;
+                end
+
+                // rows of an incomplete vector
+                if (stamp < complete_from) begin
+                    error($sformatf("lane %0d requested element %0d of descriptor %0d at cycle %0d, while descriptor %0d, which holds its row %0d, lacked a sector until cycle %0d",
+                                    lead.lane, k, third.number, stamp, lead.number, row, complete_from));
+                end
+
+                // rows beyond the merger's reach
+                if (row >= MERGER_AHEAD && stamp <= lead.beat_cycles[0]) begin
+                    error($sformatf("lane %0d requested element %0d of descriptor %0d (row %0d) at cycle %0d, before the first beat of descriptor %0d left at cycle %0d",
+                                    lead.lane, k, third.number, row, stamp, lead.number, lead.beat_cycles[0]));
+                end else if (row >= MERGER_AHEAD && stamp <= lead.beat_cycles[row - MERGER_AHEAD]) begin
+                    error($sformatf("lane %0d requested element %0d of descriptor %0d (row %0d) at cycle %0d, by cycle %0d when beat %0d of descriptor %0d left",
+                                    lead.lane, k, third.number, row, stamp, lead.beat_cycles[row - MERGER_AHEAD],
+                                    row - MERGER_AHEAD, lead.number));
+                end
+            end
+
+            // reads ahead of the whole vector
+            gone = 0;
+            foreach (lead.beat_cycles[b]) begin
+                if (lead.beat_cycles[b] < first) begin
+                    gone++;
+                end
+            end
+            if (first >= lead.beat_cycles[63 - MERGER_AHEAD]) begin
+                error($sformatf("lane %0d requested descriptor %0d first at cycle %0d (element %0d), after %0d of 64 beats of descriptor %0d had left (beat %0d at cycle %0d, last at cycle %0d)",
+                                lead.lane, third.number, first, first_element, gone, lead.number,
+                                63 - MERGER_AHEAD, lead.beat_cycles[63 - MERGER_AHEAD], lead.beat_cycles[63]));
+            end else begin
+                lanes_ahead++;
+            end
+            note($sformatf("lane %0d: descriptor %0d first requested at cycle %0d with %0d of 64 beats of descriptor %0d gone (cycles %0d to %0d)",
+                           lead.lane, third.number, first, gone, lead.number, lead.beat_cycles[0], lead.beat_cycles[63]));
+        end
+        note($sformatf("%0d of 8 lanes started their third 2 KB vector while their first was leaving", lanes_ahead));
     endtask
 
     // ========================================================================
