@@ -169,8 +169,9 @@ that each covers. The times are those of one Verilator run on the full design;
 all twelve take about 24 s of processor time together (``make bench`` on the
 commit that added section 12, 24.1 s). The protocol and registers rows were
 measured again when those runs gained the cases of sections 8 and 13, on a
-machine where all twelve took 12.6 s. The sign-off allows twelve runs at
-most and asks for all of them within 40 s.
+machine where all twelve took 12.6 s, and the backpressure row when it gained
+the case of section 14, on a machine where all twelve took 17.1 s. The
+sign-off allows twelve runs at most and asks for all of them within 40 s.
 
 .. table:: Runs
 
@@ -223,10 +224,12 @@ most and asks for all of them within 40 s.
                  requests (section 8), 3,000 cycles of retry storm with
                  every table full, partly filled flits, junk in invalid
                  fields
-   backpressure  ``tx_ready`` at 35 to 80%, ``m_axis_tready`` at 15 to 55%,  D7           none                          6,700   0.9 s
+   backpressure  ``tx_ready`` at 35 to 80%, ``m_axis_tready`` at 15 to 55%,  D7           none                          19,000  2.0 s
                  gaps on ``s_axis``, random latency 5 to 200 and order,
                  random register timing, rejections in the mix, counters
-                 read in traffic
+                 read in traffic; then three 2 KB vectors a lane with
+                 ``m_axis`` stalled and single beats one cycle in six
+                 (section 14)
    registers     reset values, read-only writes, SLVERR addresses, RW1C,     R9 (part)    none                          11,900  1.0 s
                  masking, ``STATS_CLEAR``, a write and a read in one cycle,
                  the PHY window at both ends, partial strobes,
@@ -579,7 +582,64 @@ run also fails if the read was taken after the first write's response, or if
 the second write was taken later than 20 ns before the read's request could
 have reached the PHY, because the sequence would then not be the one above.
 
-14. Not checked
+14. Staging allocation while a vector leaves
+============================================
+
+The backpressure run ends with a case for the staging allocation on the first
+free row (specification, section 2.5). On an idle engine with
+``m_axis_tready`` low, every lane takes two 2 KB descriptors of 16-byte
+elements at 128 random indices, each element in a sector of its own, and the
+chiplet holds one sector of the first. Once the other sectors have returned, a
+third such descriptor follows in each lane. The held sectors are then released
+at a latency of 40 cycles, ``m_axis_tready`` stays low for 340 more cycles and
+then rises for one cycle in six. A vector takes 64 rows of the ring of 128, so
+the third vector's row r is the first vector's row r, which beat r of the first
+vector reads, and element k lies in row k / 2. The run checks each lane at the
+transmit pins and on ``m_axis`` as follows.
+
+.. table:: Checks of the staging case
+
+   ==============================  ===========================================================
+   Check                           Expectation
+   ==============================  ===========================================================
+   First vector incomplete         no sector of the third descriptor is requested before the
+                                   first vector's held sector can have returned
+   Rows not yet read               an element in row r of the third vector is requested only
+                                   after beat r - 8 of the first vector has left, so before
+                                   the first beat has left only the first eight rows are asked
+   Start ahead of the whole        the third descriptor's first request comes before beat 55
+   vector                          of the first vector has left
+   ==============================  ===========================================================
+
+The merger holds up to eight beats that have not left (interface
+specification, section 5), and with ``m_axis_tready`` low it takes the first
+eight beats of a finished vector. A lane may therefore start its third vector
+before any beat of the first has left, and a lane that waited for all 64 rows
+starts it once beat 55 has left, before the last beat. The expectations allow
+for those eight beats, so they hold for any merger that keeps to the interface
+specification and still tell the two allocations apart. The specification
+does not say whether beats pulled but still on their way to the merger count
+among the eight. The case counts them, and on the present RTL each element in
+row r was requested 12 or 13 cycles after beat r - 8 had left, in a copy of the
+bench that printed these gaps and was not committed.
+
+Each check was seen to fail once on a bad input, in four-state runs of the
+backpressure run.
+
+.. table:: Bad inputs of the staging case
+
+   ===================================================  ================================================
+   Input                                                Result
+   ===================================================  ================================================
+   RTL of commit 33738e4, allocation on all 64 rows     start ahead fails in all eight lanes, the first
+                                                        request after 58 of 64 beats had left
+   first vector taken as incomplete 400 cycles longer   first vector incomplete fails, 46 errors
+   no request before the first beat has left            rows not yet read fails, 107 errors, row 0
+                                                        requested 35 cycles before beat 0 left
+   an allowance of four beats instead of eight          rows not yet read fails, 960 errors
+   ===================================================  ================================================
+
+15. Not checked
 ===============
 
 The following are not checked by this testbench.
