@@ -802,6 +802,19 @@ module sge_tb;
     int unsigned     hold_count[8];
     longint unsigned hold_stamp      = 0;
 
+    // Drop backlog of one lane, for a case that sends it only returns to
+    // drop. It is stepped once a stamp and adds its passed drops to
+    // tally_dropped.
+    localparam int   BACKLOG_LIMIT   = 127;
+
+    bit              backlog_on      = 1'b0;
+    int              backlog_lane    = 0;
+    int              backlog_level   = 0;
+    longint unsigned backlog_stamp   = 0;
+    int unsigned     backlog_in      = 0;
+    int unsigned     backlog_lost    = 0;
+    int unsigned     backlog_full    = 0;
+
     // current flit on the receive pins
     flit_info_t      rx_flit;
     int              rx_beat         = 4;
@@ -1478,6 +1491,33 @@ module sge_tb;
         flit_infos.push_back(info);
     endfunction
 
+    // One cycle of the lane's drop backlog. A cycle with a drop or a
+    // backlog passes one drop to RETURNS_DROPPED, and a drop beyond the
+    // limit is lost.
+    function automatic void backlog_step(int drops);
+        bit passed;
+        passed = drops > 0 || backlog_level > 0;
+        backlog_in    += drops;
+        backlog_level += drops - int'(passed);
+        if (backlog_level > BACKLOG_LIMIT) begin
+            backlog_lost  += backlog_level - BACKLOG_LIMIT;
+            backlog_level  = BACKLOG_LIMIT;
+        end
+        if (backlog_level == BACKLOG_LIMIT) begin
+            backlog_full++;
+        end
+        tally_dropped += int'(passed);
+    endfunction
+
+    // Stamps without a beat up to and including the given one. In the first
+    // of them the lane writes the sector left in its hold register.
+    function automatic void backlog_idle(longint unsigned last_stamp);
+        while (backlog_stamp < last_stamp) begin
+            backlog_stamp++;
+            backlog_step((backlog_stamp == hold_stamp + 1) ? int'(hold_count[backlog_lane]) : 0);
+        end
+    endfunction
+
     // Follow every beat that the PHY drove: drops, the retry model, latency
     function automatic void follow_receive();
         rx_record_t      record;
@@ -1488,6 +1528,7 @@ module sge_tb;
         int              waiting;
         int              probe;
         int              retried;
+        int              written;
         logic [9:0]      copy_tags[8][$];
         int              index;
         while (rx_log.size() > 0) begin
@@ -1538,11 +1579,16 @@ module sge_tb;
                     continue;
                 end
                 arrivals[rx_flit.tag[p][9:7]]++;
+                if (backlog_on && rx_flit.tag[p][9:7] == backlog_lane && rx_flit.kind[p] != KIND_POISONED) begin
+                    error($sformatf("bench: tag %h, not one to drop, reached the lane of the backlog model", rx_flit.tag[p]));
+                end
                 if (rx_flit.kind[p] == KIND_COPY) begin
                     copy_tags[rx_flit.tag[p][9:7]].push_back(rx_flit.tag[p]);
                     continue;
                 end else if (rx_flit.kind[p] == KIND_POISONED) begin
-                    tally_dropped++;
+                    if (!backlog_on || rx_flit.tag[p][9:7] != backlog_lane) begin
+                        tally_dropped++;
+                    end
                     expected_irq |= IRQ_DROPPED;
                 end else begin
                     tally_real++;
@@ -1565,6 +1611,9 @@ module sge_tb;
             if (in_drain(stamp)) begin
                 continue;
             end
+            if (backlog_on) begin
+                backlog_idle(stamp - 1);
+            end
             if (stamp > hold_stamp + 1) begin
                 for (int l = 0; l < 8; l++) begin
                     hold_count[l] = 0;
@@ -1572,11 +1621,18 @@ module sge_tb;
             end
             for (int l = 0; l < 8; l++) begin
                 waiting = hold_count[l] + arrivals[l];
-                if (waiting > 0) begin
-                    waiting--;
-                end
+                written = (waiting > 0) ? 1 : 0;
+                waiting -= written;
                 hold_count[l] = (waiting > 0) ? 1 : 0;
                 retried = waiting - hold_count[l];
+
+                // In the backlog model's lane every sector is dropped, the
+                // retried ones too
+                if (backlog_on && l == backlog_lane) begin
+                    backlog_step(written + retried);
+                    backlog_stamp = stamp;
+                    retried       = 0;
+                end
                 tally_retries += retried;
                 if (retried > 0 && order_log_on) begin
                     retry_log.push_back('{stamp: stamp, lane: l});
@@ -1634,6 +1690,9 @@ module sge_tb;
                 compose_flit();
             end
             follow_receive();
+            if (backlog_on) begin
+                backlog_idle(cycle);
+            end
             record_history();
 
             if (cycle > max_cycles) begin
@@ -4259,8 +4318,12 @@ module sge_tb;
         check_counters("after copies of retried tags");
         copy_meets_picked_retry();
         second_retry_of_waiting_slot(2, 13);
+        retries_wait_for_credit(2, 3);
+        retries_wait_for_credit(5, 1);
         re_requests_first(4);
         drop_flood(12);
+        drop_backlog_fill(0, 43, 2);
+        drop_backlog_fill(5, 60, 2);
 
         // retry storm with every table full
         clear_slot_counts();
@@ -4817,6 +4880,229 @@ module sge_tb;
         note($sformatf("second retries while the re-request waited, beats apart and re-requests sent:%s", outcome));
     endtask
 
+    // Re-requests of several slots wait for credits together. Every lane
+    // takes a descriptor whose answers the chiplet holds, the transmit port
+    // stops, and ten more sectors a lane take its credits and fill its
+    // request queue. The held sectors then come back as a pair that takes
+    // the lane's hold register and one more pair for each retry, gap beats
+    // apart, with single sectors between them to keep the hold register
+    // taken. Once the port runs, every retried tag is requested once, and no
+    // new request of the lane leaves among its re-requests.
+    localparam int CREDIT_FILL_SECTORS = 10;
+
+    task automatic retries_wait_for_credit(input int retries, input int gap);
+        Descriptor       d;
+        request_t        lane_requests[$];
+        request_t        items[$];
+        bit              copy[$];
+        int              places[$];
+        int              layout_beats[$];
+        bit              layout_pair[$];
+        int              lanes[$];
+        int              needed;
+        int              previous;
+        int              target;
+        int              origin;
+        int              used;
+        int              retried;
+        int              again;
+        int              ahead;
+        int              among;
+        int              behind;
+        int              tag_times[logic [9:0]];
+        longint unsigned first_again;
+        longint unsigned last_again;
+        int              expected[COUNTERS];
+        string           outcome;
+
+        // one lane's beats from beat 1 of a flit, pairs never in a beat 0
+        previous = 1;
+        layout_beats.push_back(1);
+        layout_pair.push_back(1'b1);
+        for (int r = 0; r < retries; r++) begin
+            target = previous + gap;
+            while (target % 4 == 0) begin
+                target++;
+            end
+            for (int n = previous + 1; n < target; n++) begin
+                layout_beats.push_back(n);
+                layout_pair.push_back(1'b0);
+            end
+            layout_beats.push_back(target);
+            layout_pair.push_back(1'b1);
+            previous = target;
+        end
+        needed = 0;
+        foreach (layout_pair[b]) begin
+            needed += layout_pair[b] ? 2 : 1;
+        end
+
+        wait_idle(20000);
+        read_counter_start();
+        hold_all         = 1'b1;
+        tx_ready_percent = 100;
+
+        // held answers in every lane
+        for (int n = 0; n < 8; n++) begin
+            d = new_descriptor(40'h76_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'(needed));
+            foreach (d.indices[k]) begin
+                d.indices[k] = 3 * k;
+            end
+            push_descriptor(d);
+        end
+        while (pending.size() < 8 * needed) begin
+            wait_cycles(1);
+        end
+        wait_cycles(20);
+
+        // no credit left behind a stopped port
+        tx_ready_percent = 0;
+        wait_cycles(4);
+        for (int n = 0; n < 8; n++) begin
+            d = new_descriptor(40'h75_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3,
+                               16'(CREDIT_FILL_SECTORS));
+            foreach (d.indices[k]) begin
+                d.indices[k] = 3 * k;
+            end
+            push_descriptor(d);
+        end
+        while (!stream_idle()) begin
+            wait_cycles(1);
+        end
+        wait_cycles(200);
+        chiplet_paused = 1'b1;
+        while (rx_queue.size() > 0) begin
+            wait_cycles(1);
+        end
+        @(negedge core_clk);
+
+        // the retries, lane after lane
+        sent_log.delete();
+        retry_log.delete();
+        order_log_on = 1'b1;
+        origin = 0;
+        for (int l = 0; l < 8; l++) begin
+            lane_requests.delete();
+            foreach (pending[i]) begin
+                if (pending[i].tag[9:7] == l && pending[i].address[39:32] == 8'h76) begin
+                    lane_requests.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
+                end
+            end
+            if (lane_requests.size() < needed) begin
+                error($sformatf("bench: lane %0d holds %0d answers for %0d retries %0d beats apart, %0d needed",
+                                l, lane_requests.size(), retries, gap, needed));
+                continue;
+            end
+            lanes.push_back(l);
+            used = 0;
+            foreach (layout_beats[b]) begin
+                for (int half = 0; half < (layout_pair[b] ? 2 : 1); half++) begin
+                    items.push_back(lane_requests[used]);
+                    copy.push_back(1'b0);
+                    places.push_back(beat_place(origin + layout_beats[b], half));
+                    used++;
+                end
+            end
+            origin += 4 * ((previous + 4) / 4);
+        end
+        compose_sequence(items, copy, places);
+        while (rx_queue.size() > 0) begin
+            wait_cycles(1);
+        end
+        wait_cycles(40);
+
+        // the port runs again
+        tx_ready_percent = 100;
+        wait_cycles(200);
+        order_log_on = 1'b0;
+
+        outcome = "";
+        foreach (lanes[n]) begin
+            retried = 0;
+            foreach (retry_log[r]) begin
+                retried += (retry_log[r].lane == lanes[n]);
+            end
+            if (retried != retries) begin
+                error($sformatf("bench: the lane model gives lane %0d %0d retries, %0d intended", lanes[n], retried, retries));
+            end
+
+            again = 0;
+            tag_times.delete();
+            foreach (sent_log[i]) begin
+                if (sent_log[i].tag[9:7] == lanes[n] && sent_log[i].again) begin
+                    if (again == 0) begin
+                        first_again = sent_log[i].stamp;
+                    end
+                    last_again = sent_log[i].stamp;
+                    again++;
+                    if (tag_times.exists(sent_log[i].tag)) begin
+                        tag_times[sent_log[i].tag]++;
+                    end else begin
+                        tag_times[sent_log[i].tag] = 1;
+                    end
+                end
+            end
+            if (again != retried) begin
+                error($sformatf("lane %0d sent %0d re-requests for %0d retries taken while it had no request credit",
+                                lanes[n], again, retried));
+            end
+            foreach (tag_times[tag]) begin
+                if (tag_times[tag] > 1) begin
+                    error($sformatf("lane %0d requested retried tag %h %0d times", lanes[n], tag, tag_times[tag]));
+                end
+            end
+
+            // new requests against the re-requests at the pins
+            ahead  = 0;
+            among  = 0;
+            behind = 0;
+            foreach (sent_log[i]) begin
+                if (sent_log[i].tag[9:7] != lanes[n] || sent_log[i].again || again == 0) begin
+                    continue;
+                end
+                if (sent_log[i].stamp < first_again) begin
+                    ahead++;
+                end else if (sent_log[i].stamp > last_again) begin
+                    behind++;
+                end else if (sent_log[i].stamp > first_again && sent_log[i].stamp < last_again) begin
+                    among++;
+                end
+            end
+            if (among > 0) begin
+                error($sformatf("lane %0d: %0d new requests left among its %0d re-requests, between stamps %0d and %0d",
+                                lanes[n], among, again, first_again, last_again));
+            end
+
+            // the four requests that took the lane's credits leave first,
+            // and new requests wait in the lane behind the re-requests
+            if (again > 0 && ahead < 4) begin
+                error($sformatf("bench: lane %0d sent its re-requests behind %0d new requests, so it had a credit when the retries came",
+                                lanes[n], ahead));
+            end
+            if (again > 0 && behind == 0) begin
+                error($sformatf("bench: lane %0d had no new request left to send after its re-requests", lanes[n]));
+            end
+            outcome = {outcome, $sformatf(" %0d:%0d/%0d/%0d", lanes[n], ahead, again, behind)};
+        end
+
+        hold_all       = 1'b0;
+        chiplet_paused = 1'b0;
+        release_held();
+        wait_idle(20000);
+
+        foreach (expected[k]) begin
+            expected[k] = -1;
+        end
+        expected[C_REQUESTS] = lanes.size() * (needed + CREDIT_FILL_SECTORS + retries);
+        expected[C_RETURNS]  = lanes.size() * (needed + CREDIT_FILL_SECTORS);
+        expected[C_RETRIES]  = lanes.size() * retries;
+        expected[C_DROPPED]  = 0;
+        expect_growth(expected, $sformatf("%0d retries a lane without a credit, gap %0d", retries, gap));
+        check_counters("after re-requests that waited for credits");
+        note($sformatf("%0d retries a lane without a credit, gap %0d; lane, new requests ahead, re-requests, new requests behind:%s",
+                       retries, gap, outcome));
+    endtask
+
     // Re-requests leave ahead of new requests. One lane holds 30 slots whose
     // answers the chiplet keeps, and a descriptor of 32 new sectors enters
     // it. As its first request reaches the transmit pins, the held sectors
@@ -5285,6 +5571,86 @@ module sge_tb;
         expected[C_REREADS] = -1;
         expect_growth(expected, $sformatf("flood of %0d flits a lane", flits));
         check_counters("after a flood of dropped returns");
+    endtask
+
+    // Unrequested returns for one idle lane, back to back, until its drop
+    // backlog fills. Whole flits make the lane drop a written and a retried
+    // sector in one cycle in three beats of four. Pads of flits with one
+    // sector a beat keep a written sector in every cycle around the
+    // retries, so the count does not depend on the cycle in which a retry
+    // reaches the lane. RETURNS_DROPPED must grow by the drops that the
+    // backlog model passes, and reads in traffic must follow it.
+    task automatic drop_backlog_fill(input int lane, input int flits, input int pad);
+        request_t        drops[$];
+        int              positions[$];
+        int unsigned     sent;
+        int unsigned     tag;
+        bit              single;
+        longint unsigned start;
+        int              expected[COUNTERS];
+        wait_idle(20000);
+        reg_write(REG_IRQ_STATUS, 32'(IRQ_DROPPED));
+        expected_irq = expected_irq & ~IRQ_DROPPED;
+        check_irq("before the drop backlog fills");
+        read_counter_start();
+        chiplet_paused = 1'b1;
+        while (rx_queue.size() > 0) begin
+            wait_cycles(1);
+        end
+        @(negedge core_clk);
+
+        backlog_lane  = lane;
+        backlog_level = 0;
+        backlog_in    = 0;
+        backlog_lost  = 0;
+        backlog_full  = 0;
+        backlog_stamp = cycle;
+        backlog_on    = 1'b1;
+
+        // tags run through the lane's 128 in turn
+        sent = 0;
+        tag  = 0;
+        for (int f = 0; f < flits + 2 * pad; f++) begin
+            single = f < pad || f >= pad + flits;
+            drops.delete();
+            positions.delete();
+            for (int p = 0; p < 7; p++) begin
+                if (single && p % 2 == 0 && p != 0) begin
+                    continue;
+                end
+                drops.push_back('{cycle: 0, address: {$urandom, 8'h0} & 40'hFF_FFFF_FFE0, tag: {3'(lane), 7'(tag)}});
+                positions.push_back(p);
+                tag++;
+                sent++;
+            end
+            compose_poisoned(drops, positions);
+        end
+        watch_counters('{C_DROPPED});
+        chiplet_paused = 1'b0;
+        start = cycle;
+        while ((rx_queue.size() > 0 || backlog_in < sent || backlog_level > 0) && cycle < start + 4 * sent) begin
+            wait_cycles(1);
+        end
+        wait_cycles(20);
+        watch_stop();
+        backlog_on = 1'b0;
+
+        if (backlog_in != sent || backlog_level != 0) begin
+            error($sformatf("bench: the backlog model took %0d of %0d drops and holds %0d", backlog_in, sent, backlog_level));
+        end
+        if (backlog_full == 0) begin
+            error($sformatf("bench: %0d flits did not fill the drop backlog of lane %0d", flits, lane));
+        end
+        foreach (expected[k]) begin
+            expected[k] = 0;
+        end
+        expected[C_DROPPED] = sent - backlog_lost;
+        expected[C_REREADS] = -1;
+        expect_growth(expected, $sformatf("%0d drops in lane %0d with %0d beyond the backlog", sent, lane, backlog_lost));
+        check_irq("after the drop backlog filled");
+        check_counters("after the drop backlog filled");
+        note($sformatf("lane %0d: %0d returns dropped back to back, %0d counted and %0d lost, the backlog full for %0d cycles",
+                       lane, sent, sent - backlog_lost, backlog_lost, backlog_full));
     endtask
 
     // IRQ_STATUS reads zero while the core domain is in reset, with bits set
