@@ -169,8 +169,10 @@ that each covers. The times are those of one Verilator run on the full design;
 all twelve take about 24 s of processor time together (``make bench`` on the
 commit that added section 12, 24.1 s). The protocol and registers rows were
 measured again when those runs gained the cases of sections 8 and 13, on a
-machine where all twelve took 12.6 s. The sign-off allows twelve runs at
-most and asks for all of them within 40 s.
+machine where all twelve took 12.6 s. The protocol row was measured again when
+it gained the re-requests that wait together for credits and the drop backlog
+at its limit, on a machine where all twelve took 17.3 s. The sign-off allows
+twelve runs at most and asks for all of them within 40 s.
 
 .. table:: Runs
 
@@ -216,13 +218,14 @@ most and asks for all of them within 40 s.
                  while the access waits in the sideband domain
    sb_reset      sideband reset while a PHY access waits, SLVERR at once     R6 case A    none                          2,100   0.2 s
                  while held, an access in the first cycle after it
-   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          20,900  2.0 s
+   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          41,300  5.0 s
                  retries), repeated tags after reuse, idle-slot tags,        D1, D2
                  retried tags met by copies of their returns in every lane,
-                 a second retry of a waiting slot, re-requests among new
-                 requests (section 8), 3,000 cycles of retry storm with
-                 every table full, partly filled flits, junk in invalid
-                 fields
+                 a second retry of a waiting slot, re-requests of several
+                 slots waiting for credits, re-requests among new
+                 requests, a lane's drop backlog filled (section 8),
+                 3,000 cycles of retry storm with every table full,
+                 partly filled flits, junk in invalid fields
    backpressure  ``tx_ready`` at 35 to 80%, ``m_axis_tready`` at 15 to 55%,  D7           none                          6,700   0.9 s
                  gaps on ``s_axis``, random latency 5 to 200 and order,
                  random register timing, rejections in the mix, counters
@@ -383,6 +386,22 @@ the port runs again, the lane must send one request of the pair's tags, behind
 the four that hold its credits. Both retries count in ``RETRIES``, and the copy
 of the other half finds its slot retired and counts in ``RETURNS_DROPPED``.
 
+Re-requests of several slots waiting for credits. Every lane takes 12 or 13
+sectors whose answers the chiplet holds, the transmit port stops, and ten more
+sectors a lane take the lane's four credits and fill its request queue. The
+held sectors then come back lane by lane, as a pair that takes the hold
+register and one more pair for each retry, with single sectors in the beats
+between to keep the hold register taken. The case runs with two retries a lane
+three beats apart and with five retries a lane in consecutive beats, and a pair
+that would fall in a beat 0 moves to the next beat. Every re-request then waits
+in the lane for a credit. Once the port runs again, each retried tag must be
+requested once, and no new request of the lane may reach the transmit pins in a
+beat after its first re-request and before its last. The interface
+specification gives no order among waiting re-requests, so none is checked.
+``RETRIES`` must grow by the retries of the lane model and ``RETURNS_DROPPED``
+not at all. On the present design four requests of each lane, five in one lane,
+leave ahead of the re-requests and the rest behind them.
+
 Re-requests ahead of new requests. A lane holds 30 slots whose answers the
 chiplet keeps, and a descriptor of 32 new 32-byte sectors enters it. When the
 first new request is at the transmit pins, the held sectors come back in five
@@ -399,6 +418,43 @@ leaves 7 cycles after the first retried beat, the last new request before it 6
 cycles after, and one new request leaves between the re-requests, 13 cycles
 after the first retried beat, when the five re-requests then due have left and
 the next retry is 6 cycles old.
+
+A lane's drop backlog at its limit. A lane passes one drop a cycle to
+``RETURNS_DROPPED`` and holds the rest in a backlog of up to 127 (interface
+specification, section 8.2). An idle lane takes unrequested returns back to
+back. Two flits with one sector in each beat come first, then whole flits of
+seven sectors, then two more flits of one sector a beat. In beats 1 to 3 of a
+whole flit the lane drops a delivered sector and a retried one in the same
+cycle, so its backlog grows by one in each of those beats. The testbench keeps
+the backlog cycle by cycle as the specification states it, and counts a drop
+that finds the backlog at 127 as lost. The specification does not give the
+cycle in which a retry reaches the lane against the sector delivered beside it.
+The padding flits deliver a sector to the lane in every cycle from their first
+beat to their last, so a retry that comes up to eight cycles early or late
+still meets a dropped sector, and the count is the same. Lane 0 takes 43 whole
+flits, whose 128th retry is the first drop lost, and lane 5 takes 60 and loses
+52 of 436. ``RETURNS_DROPPED`` must grow by the drops that the model passes,
+reads of it in traffic must follow the model within the lag of section 7, no
+other counter may move, and the DROPPED bit of ``IRQ_STATUS``, cleared before
+the flood, must be set after it. In whole flits the first drop is lost with
+the lane's 301st sector, well above the specification's figure of about 250.
+
+These two cases reach the last two branches of the lane that the runs left
+uncovered, both in its sector table. One is the pick stage holding a
+re-request while the send stage waits for a credit, and the other is the drop
+backlog held at 127. The lane sign-off's coverage step runs this testbench,
+without the clock gate check, and takes the lane through its eight instances
+in the engine. It gave the figures below on the commit before the cases and on
+the commit that added them.
+
+.. table:: Lane coverage in the sign-off's coverage step
+
+   =======  ============================  ==========  ==========
+   Commit   Bench                         Lines       Branches
+   =======  ============================  ==========  ==========
+   33738e4  without the two cases         741 of 741  272 of 274
+   ab5426e  with both cases               741 of 741  274 of 274
+   =======  ============================  ==========  ==========
 
 The retry storm then runs for 3,000 cycles with 8-index descriptors of random
 16-byte elements and a latency of 60 to 160 cycles, which keeps every table
@@ -605,10 +661,11 @@ The following are not checked by this testbench.
   there drops the item at both ends of its path. ``+pulse_cycles=N`` with
   ``+test=core_reset`` makes every pulse N cycles long, and pulses of one to
   six cycles pass.
-- ``RETURNS_DROPPED`` under a flood of unrequested returns. The drop backlog
-  of each lane saturates at 127 (interface specification, section 8.2), and
-  its saturation is the one reachable branch that the runs leave uncovered: a
-  trial flood of 50 flits a lane read 2624 drops for 2800 sent.
+- The order in which re-requests that wait together for credits leave, which
+  the interface specification leaves open.
+- Whether drops that the backlog passes to ``RETURNS_DROPPED`` after the
+  DROPPED bit was cleared set it again. The interface specification ties the
+  bit to the drop and does not say.
 - Two requests of one tag outstanding after a copy is retried once its
   re-request has left, which the protocol allows. No run sends such a copy
   (section 2).
