@@ -145,7 +145,8 @@ flight, each with its own completion, ``tdest`` and ``tid``. A vector is
 allocated once one row is free, provided that its rows reach no vector that is
 still incomplete. Its rows beyond the free ones belong to complete vectors that
 are leaving. An element whose row is not yet free waits in the expander until
-the streamer has read that row, and the vector's tail padding is marked then.
+the streamer has read that row, and goes on two cycles after that read. The
+vector's tail padding is marked once its last row is free.
 The next allocation waits until all rows of the vector before it are free. A
 lane so starts the reads of its next 2 KB vector while its oldest vector is
 leaving, not after it has left. The index buffer
