@@ -266,8 +266,19 @@ def top_geometry(config, sizes, lane_master):
     lines += [f"set phy_master    {phy['master']}",
               f"set phy_slot      {{{tcl_number(phy_x)} {tcl_number(phy_y)} R0}}",
               f"set macro_halo    {tcl_number(top['lane_halo_um'])}",
+              f"set pin_room      {tcl_number(top['pin_room_um'])}",
               "set density_blockages {}",
-              f"set hard_blockages {{{box(max(0, phy_x - keep), max(0, phy_y - keep), phy_x + phy_w + keep, phy_y + phy_h + keep)}}}",
+              "set hard_blockages {",
+              f"    {box(max(0, phy_x - keep), max(0, phy_y - keep), phy_x + phy_w + keep, phy_y + phy_h + keep)}"]
+
+    # Rows stop short of both side edges of each lane, where the power grid
+    # keeps its straps back too
+    room = top["pin_room_um"]
+    lane_w, lane_h = lane_size
+    for index, x, y, orient in slots:
+        lines.append(f"    {box(x - room, y, x, y + lane_h)}")
+        lines.append(f"    {box(x + lane_w, y, x + lane_w + room, y + lane_h)}")
+    lines += ["}",
               "set routing_obstructions {"]
     for layer in phy["blocked_layers"]:
         lines.append(f"    {{{layer} {box(phy_x, phy_y, phy_x + phy_w, phy_y + phy_h)}}}")

@@ -75,7 +75,13 @@ if {$level eq "top"} {
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-    define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [list $lane_master]
+    # The core's M6 straps ran up to the lanes' pin edges, where a strap pair
+    # covers 0.67 um of every 5.4 um at a phase that differs from row to row
+    # of lanes, so the pins in front of it could not be reached (T29: 202
+    # router violations, all at the west lanes' pin edge). The straps and
+    # the rows stop short of both side edges of each lane.
+    define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [list $lane_master] \
+        -halo [list $pin_room 0 $pin_room 0]
     add_pdn_stripe  -grid lanes -layer M7 -width $m7_width \
         -spacing [expr {$lane_m7_pitch / 2 - $m7_width}] -pitch $lane_m7_pitch -offset 0.272
     add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
