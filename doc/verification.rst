@@ -666,6 +666,10 @@ transmit pins and on ``m_axis`` as follows.
                                    the first beat has left only the first eight rows are asked
    Start ahead of the whole        the third descriptor's first request comes before beat 55
    vector                          of the first vector has left
+   Rows read in time               an element in row r of the third vector, for r of 8 and
+                                   more, is requested at most 24 cycles after beat r - 8 of
+                                   the first vector has left, while the lane has two slots
+                                   free
    ==============================  ===========================================================
 
 The merger holds up to eight beats that have not left (interface
@@ -676,9 +680,48 @@ starts it once beat 55 has left, before the last beat. The expectations allow
 for those eight beats, so they hold for any merger that keeps to the interface
 specification and still tell the two allocations apart. The specification
 does not say whether beats pulled but still on their way to the merger count
-among the eight. The case counts them, and on the present RTL each element in
-row r was requested 12 or 13 cycles after beat r - 8 had left, in a copy of the
-bench that printed these gaps and was not committed.
+among the eight. The case counts them.
+
+The last check bounds the wait from the other side. An element whose row is not
+yet free goes on two cycles after the streamer has read that row, and row r is
+read once beat r - 8 has left and the merger has pulled beat r in its place.
+Rows 0 to 7 are left out, because the beat that frees them may belong to a
+vector of another lane. The bound of 24 cycles is the sum of the steps below.
+
+.. table:: Steps from a beat leaving to the request of a waiting element
+
+   ==========================================  ======  ===================================================
+   Step                                        Cycles  Basis
+   ==========================================  ======  ===================================================
+   beat r - 8 leaves, beat r is pulled         13      merger of six to eight beats
+   pull to the read of row r                   3       beat at the lane's pins four cycles after its pull
+                                                       (interface specification, section 9)
+   read to the element going on                2       specification, section 2.5
+   element to the transmit pins                6       one compare cycle and the request stages
+   ==========================================  ======  ===================================================
+
+A merger that sends one beat a cycle needs as many beats in hand as its loop
+has cycles. The loop is at least six cycles, four from a pull to the beat at
+the lane's pins, one on to ``m_axis`` and one from a beat leaving to the next
+pull. With eight beats the merger pulls beat r at most three cycles after beat
+r - 8 has left. With six it pulls beat r one cycle after beat r - 6 has left,
+which at one beat in six cycles is 13 cycles after beat r - 8. The request
+stages take 5 of the engine's 10 cycles of a slot lifetime, since the return
+stages up to the slot retire take the other 5 (specification, sections 2.2 and
+6.1).
+
+The bound holds while the lane has free slots and request credits. The
+transmit pins take a beat every cycle in this case, so the lane's four credits
+come back ahead of its next request. A lane asks two sectors every six cycles
+at a latency of 40 cycles, and at most 12 of its 48 slots were open when a beat
+of its first vector left. The bench counts the lane's unanswered requests as
+each beat leaves and judges a row only with two slots free. It fails if no row
+of a lane was judged.
+
+On the present RTL each element in rows 8 to 63 was requested 12 or 13 cycles
+after beat r - 8 had left, in every lane, in both simulators. A design whose
+waiting elements went on only once the whole older vector had been read would
+request row r about 6 x (63 - r) cycles later than that.
 
 Each check was seen to fail once on a bad input, in four-state runs of the
 backpressure run.
@@ -694,6 +737,9 @@ backpressure run.
    no request before the first beat has left            rows not yet read fails, 107 errors, row 0
                                                         requested 35 cycles before beat 0 left
    an allowance of four beats instead of eight          rows not yet read fails, 960 errors
+   RTL with the streamer's count of open rows held      rows read in time fails in all eight lanes, 896
+   while the newest vector's allocation is short        errors, elements requested 164 to 360 cycles
+                                                        after beat r - 8 had left
    ===================================================  ================================================
 
 15. Not checked

@@ -600,6 +600,7 @@ module sge_tb;
 
     // staging scene records
     bit              staging_log_on   = 1'b0;
+    int unsigned     staging_beat_open[int][$];
 
     // throughput windows
     longint unsigned window_start     = FOREVER;
@@ -698,6 +699,9 @@ module sge_tb;
 
         if (staging_log_on) begin
             out_current.beat_cycles.push_back(cycle);
+            if (out_current.lane >= 0) begin
+                staging_beat_open[out_current.number].push_back(lane_open_slots(out_current.lane));
+            end
         end
         out_beat++;
         if (m_axis_tlast) begin
@@ -881,6 +885,18 @@ module sge_tb;
     // return lands where the engine may count it either way
     function automatic bit near_drain_end(longint unsigned stamp);
         return stamp + 12 >= drain_end && stamp <= drain_end + 12;
+    endfunction
+
+    // requests of a lane not yet answered at the receive pins
+    function automatic int unsigned lane_open_slots(int lane);
+        int unsigned open;
+        open = 0;
+        for (int slot = 0; slot < 64; slot++) begin
+            if (slot_state[{3'(lane), 6'(slot)}].valid && !slot_state[{3'(lane), 6'(slot)}].answered) begin
+                open++;
+            end
+        end
+        return open;
     endfunction
 
     function automatic int unsigned pick_latency();
@@ -6256,8 +6272,14 @@ module sge_tb;
     // up to eight beats that have not left m_axis, so row r cannot be read
     // before beat r - 8 has left. A lane that waited for all rows of its
     // first vector would start the third one only after beat 55 had left.
+    //
+    // Once beat r - 8 has left, row r is read and its waiting elements go on
+    // within RESUME_BOUND cycles at the transmit pins. The bound allows 13
+    // cycles to the pull of beat r, for a merger that keeps six to eight
+    // beats, 3 to the read, 2 to the element going on and 6 to the pins.
     localparam int MERGER_AHEAD = 8;
     localparam int EARLY_PERIOD = 6;
+    localparam int RESUME_BOUND = 24;
 
     bit scene_sectors[logic [34:0]];
 
@@ -6310,6 +6332,14 @@ module sge_tb;
         int              row;
         int              gone;
         int              lanes_ahead;
+        longint unsigned freed;
+        longint unsigned gap;
+        longint unsigned gap_most;
+        longint unsigned gap_least;
+        int              late;
+        int              judged;
+        int unsigned     open;
+        int unsigned     open_most;
 
         // an idle engine, m_axis stalled
         feed_on = 1'b0;
@@ -6323,6 +6353,7 @@ module sge_tb;
         m_ready_percent    = 0;
         scene_sectors.delete();
         first_request.delete();
+        staging_beat_open.delete();
         staging_log_on     = 1'b1;
 
         // two vectors a lane
@@ -6371,14 +6402,19 @@ module sge_tb;
                 continue;
             end
             lane_taken[lead.lane] = 1'b1;
-            if (lead.beat_cycles.size() != 64) begin
-                error($sformatf("bench: %0d beats of descriptor %0d were seen, expected 64",
-                                lead.beat_cycles.size(), lead.number));
+            if (lead.beat_cycles.size() != 64 || staging_beat_open[lead.number].size() != 64) begin
+                error($sformatf("bench: %0d beats of descriptor %0d were seen, %0d with a lane, expected 64",
+                                lead.beat_cycles.size(), lead.number, staging_beat_open[lead.number].size()));
                 continue;
             end
 
             first         = FOREVER;
             first_element = -1;
+            gap_most      = 0;
+            gap_least     = FOREVER;
+            late          = 0;
+            judged        = 0;
+            open_most     = 0;
             for (int k = 0; k < 128; k++) begin
                 if (!first_request.exists(element_sector(third, k))) begin
                     error($sformatf("bench: element %0d of descriptor %0d was never requested", k, third.number));
@@ -6406,6 +6442,32 @@ module sge_tb;
                                     lead.lane, k, third.number, row, stamp, lead.beat_cycles[row - MERGER_AHEAD],
                                     row - MERGER_AHEAD, lead.number));
                 end
+
+                // rows read in place of a beat that left, with two slots free
+                if (row >= MERGER_AHEAD) begin
+                    freed = lead.beat_cycles[row - MERGER_AHEAD];
+                    open  = staging_beat_open[lead.number][row - MERGER_AHEAD];
+                    if (open > open_most) begin
+                        open_most = open;
+                    end
+                    if (open + 2 > slots) begin
+                        continue;
+                    end
+                    judged++;
+                    gap = (stamp > freed) ? stamp - freed : 0;
+                    if (gap > gap_most) begin
+                        gap_most = gap;
+                    end
+                    if (gap < gap_least) begin
+                        gap_least = gap;
+                    end
+                    if (stamp > freed + RESUME_BOUND) begin
+                        late++;
+                        error($sformatf("lane %0d requested element %0d of descriptor %0d (row %0d) at cycle %0d, %0d cycles after beat %0d of descriptor %0d left at cycle %0d, more than %0d",
+                                        lead.lane, k, third.number, row, stamp, gap, row - MERGER_AHEAD,
+                                        lead.number, freed, RESUME_BOUND));
+                    end
+                end
             end
 
             // reads ahead of the whole vector
@@ -6424,6 +6486,13 @@ module sge_tb;
             end
             note($sformatf("lane %0d: descriptor %0d first requested at cycle %0d with %0d of 64 beats of descriptor %0d gone (cycles %0d to %0d)",
                            lead.lane, third.number, first, gone, lead.number, lead.beat_cycles[0], lead.beat_cycles[63]));
+            if (judged == 0) begin
+                error($sformatf("bench: no element of descriptor %0d was judged against its row's read, the lane's slots were full",
+                                third.number));
+            end
+            note($sformatf("lane %0d: %0d elements of descriptor %0d in rows %0d to 63 requested %0d to %0d cycles after beat r - %0d left, %0d late, at most %0d of %0d slots open",
+                           lead.lane, judged, third.number, MERGER_AHEAD, gap_least, gap_most, MERGER_AHEAD, late,
+                           open_most, slots));
         end
         note($sformatf("%0d of 8 lanes started their third 2 KB vector while their first was leaving", lanes_ahead));
     endtask
