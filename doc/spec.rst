@@ -370,9 +370,14 @@ the spine's west side by the middle channel.
 The first synthesis gave the sizes in the next table, from which the outline
 was set and frozen with the RTL. The lane was then narrowed, at the same
 height, until the routed lane reached 52%: L11 routes 6,975 um2 of cells, taps
-and macros in 184.9 x 72.4 um. The top keeps its frozen outline, and the
-lanes stand against the spine, so the margins at the west and east edges
-grow to 16.5 and 16.4 um.
+and macros in 184.9 x 72.4 um. The staging allocation on the first free row
+and the announcement of rows due (section 2.5) then brought the routed lane to
+52.55% (L16), so it was widened by one step of the common grid of sites and
+M4 to M7 tracks (1.728 um) to 186.6 x 72.4 um, where L17 routes 7,053 um2 at
+52.2%. The top keeps its frozen outline, and the lanes stand against the
+spine, so the margins at the west and east edges are 14.8 and 14.7 um. Rows
+and the core's M6 straps stop 1.08 um from each side of every lane, so the
+router can reach the lane pins at two-track spacing in front of the straps.
 
 .. table:: Floorplan from the first synthesis
 
@@ -381,7 +386,7 @@ grow to 16.5 and 16.4 um.
    ==========================  ===============  ==============================================
    Lane cells                  27,507           synthesis at 48 slots, 4,219 um2
    Lane macro area             1,639 um2        as planned
-   Lane core                   184.9 x 72.4 um  routed cells, taps and macros / 0.52
+   Lane core                   186.6 x 72.4 um  routed cells, taps and macros / 0.52
    Top outline                 630.8 x 315.4    frozen: 2 x 193.4 + 228 + 16 wide at freeze,
                                                 4 x 72.4 + 26 high
    PHY                         180 x 60 um      at x 225.4, y 0, 24 um from each spine edge

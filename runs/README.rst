@@ -59,6 +59,12 @@ before routing. Utilization is cells, taps and macros over the core.
    T24    top     f096dc6*  feed stage, GDS     +45.5      0         +15.9 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
    T25    top     5fd815d   feed stage, GDS     +45.6      0         +15.9 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
    T26    top     baf3336   change stage, GDS   +52.2      0         +16.0 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
+   L16    lane    f0101b0   GDS, routed views   +40.6      0         +10.5 (FF)  n/r        0      184.9 x 72.4 um, 52.5%
+   T27    top     f0101b0*  change stage, GDS   +45.1      0         +14.9 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
+   T28    top     8289a46   change stage, GDS   +45.5      0         +14.9 (FF)  n/r        0      630.8 x 315.4 um, 64.8%
+   L17    lane    93a39a6   GDS, routed views   +58.0      0         +10.8 (FF)  n/r        0      186.6 x 72.4 um, 52.2%
+   T29    top     93a39a6*  detailed route      n/r        n/r       n/r         n/r        204    630.8 x 315.4 um, failed
+   T30    top     01d518c   change stage, GDS   +51.0      0         +13.9 (FF)  n/r        0      630.8 x 315.4 um, 65.4%
    =====  ======  ========  ==================  =========  ========  ==========  =========  =====  ===========================
 
 L6 to L11 and T8 to T18 give setup at SS and hold at FF after route on
@@ -96,6 +102,14 @@ PHY's early derate on data paths only, and T25 is T24 with the clock gates'
 buffers sized in the ECO stage. T26 is T25's routed database with the ECO
 stage run again, which now also moves the registers that launch into gate
 enables one buffer up the tree; its slacks are those of its final report.
+L16 is the lane with the staging allocation on the first free row and the
+rows due at its port, and T27 the top on its views with the merger's service
+by rows due; T27 failed the clock tree window (Whole sign-off runs, section
+17). T28 is T27's routed database with the ECO stage of 8289a46. L17 is the
+lane widened to 186.624 um for its 52%. T29, the top on L17's views, left 204
+router violations at the west lanes' pin edge, and 202 with a placement strip
+in front of the pins that was never committed. T30 keeps the rows and the
+core's straps 1.08 um off the lanes' sides.
 L6's
 global route had 341 edges over the 75% capacity it plans with (0.6% of the
 die) and none over full capacity. T4 ran with the chain-input change that
