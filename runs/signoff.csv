@@ -1,27 +1,27 @@
 name,figure,value
 sge_lane,bench_beats_per_kcycle,1000
-sge_lane,bench_cycles,9362
+sge_lane,bench_cycles,9354
 sge_lane,bench_dense4_bytes_per_kcycle,8000
 sge_lane,bench_dense8_bytes_per_kcycle,16000
 sge_lane,bench_pin_latency_cycles,202
 sge_lane,bench_retire_meet_lane_slots,281
-sge_lane,bench_sectors_per_kcycle,1747
-sge_lane,bench_sectors_per_kcycle_long,1747
+sge_lane,bench_sectors_per_kcycle,1750
+sge_lane,bench_sectors_per_kcycle_long,1750
 sge_lane,bench_sectors_per_kcycle_short,1750
 sge_lane,bench_slot_lifetime_cycles,223
 sge_lane,bench_slot_overhead_cycles,13
-sge_lane,cell_area_um2,5298.34
-sge_lane,core_area_um2,13379.1
-sge_lane,die_area_um2,13379.1
+sge_lane,cell_area_um2,5350.13
+sge_lane,core_area_um2,13504.1
+sge_lane,die_area_um2,13504.1
 sge_lane,excepted_endpoints,0
 sge_lane,exceptions,2
-sge_lane,hold_slack_ns,0.010121
+sge_lane,hold_slack_ns,0.010674
 sge_lane,period_ns,0.943
-sge_lane,power_mw,69.9105
-sge_lane,setup_slack_ns,0.043348
-sge_lane,synth_cells,28168
-sge_lane,timed_endpoints,32256
-sge_lane,wire_length_um,256259
+sge_lane,power_mw,69.8373
+sge_lane,setup_slack_ns,0.078608
+sge_lane,synth_cells,28395
+sge_lane,timed_endpoints,32348
+sge_lane,wire_length_um,262608
 sge_top,bench_beats_per_kcycle,1000
 sge_top,bench_cycles,9362
 sge_top,bench_dense4_bytes_per_kcycle,8000
