@@ -191,7 +191,22 @@ waiting for rows and the sector table full.
 The lane's whole run S12 (commit 9384ca2) then caught 29 of the 30 (96.7%,
 against 85%), with survivor 8 alone left (Whole sign-off runs, section 9).
 
-5. Not checked
+5. The merger's order (S21)
+===========================
+
+The top's whole run S21 (commit 2ef8c30) caught 28 of 30 mutants. Besides
+survivor 16, which ``make credit-proof`` covers, survivor 4 sets bit 2 of
+lane 7's ``read_words`` to 1 where it feeds ``rows_due``. The lane then
+announces up to four index words more than it has left, and the merger may
+serve another lane's vector first. The interface specification leaves the
+order of vectors free at the ports, so no check of the bench can fail on
+it; only the workload's rate can move, and the bench prints that figure
+without judging it. The lane's control mutant 100 in the same logic is
+caught by the bound of the staging case (Whole sign-off runs, section 17).
+A bound on the workload's rate in the bench is the next step and was not
+written.
+
+6. Not checked
 ==============
 
 - The engine's behaviour after a core reset taken with ``test_mode`` high,

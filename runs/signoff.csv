@@ -23,26 +23,26 @@ sge_lane,synth_cells,28395
 sge_lane,timed_endpoints,32348
 sge_lane,wire_length_um,262608
 sge_top,bench_beats_per_kcycle,1000
-sge_top,bench_cycles,9362
+sge_top,bench_cycles,9354
 sge_top,bench_dense4_bytes_per_kcycle,8000
 sge_top,bench_dense8_bytes_per_kcycle,16000
 sge_top,bench_pin_latency_cycles,202
 sge_top,bench_retire_meet_lane_slots,281
-sge_top,bench_sectors_per_kcycle,1747
-sge_top,bench_sectors_per_kcycle_long,1747
+sge_top,bench_sectors_per_kcycle,1750
+sge_top,bench_sectors_per_kcycle_long,1750
 sge_top,bench_sectors_per_kcycle_short,1750
 sge_top,bench_slot_lifetime_cycles,223
 sge_top,bench_slot_overhead_cycles,13
-sge_top,cell_area_um2,10652.6
+sge_top,cell_area_um2,10822.6
 sge_top,core_area_um2,198938
 sge_top,die_area_um2,198938
 sge_top,excepted_endpoints,1931
 sge_top,exceptions,23
-sge_top,hold_slack_ns,0.015417
+sge_top,hold_slack_ns,0.013691
 sge_top,max_delays_ns,12.829
 sge_top,period_ns,0.943
-sge_top,power_mw,676.566
-sge_top,setup_slack_ns,0.054462
-sge_top,synth_cells,32034
-sge_top,timed_endpoints,54861
-sge_top,wire_length_um,1.2579e+06
+sge_top,power_mw,676.362
+sge_top,setup_slack_ns,0.050112
+sge_top,synth_cells,32470
+sge_top,timed_endpoints,55101
+sge_top,wire_length_um,1.26581e+06
