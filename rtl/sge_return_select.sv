@@ -46,6 +46,10 @@ module sge_return_select #(
     logic [1:0]                  deliver;
     logic [1:0]                  hold_load;
     logic [1:0]                  retry;
+    logic [1:0]                  repeat_valid;
+    logic [1:0][6:0]             repeat_tag;
+    logic [1:0]                  swap;
+    logic [1:0]                  hold_high;
 
     assign low_data  = spine_data[255:0];
     assign high_data = spine_data[511:256];
@@ -69,6 +73,32 @@ module sge_return_select #(
         assign hold_load[j] = (hold_full[j] & (low_match[j] | high_match[j])) | (low_match[j] & high_match[j]);
         assign retry[j]     = hold_full[j] & low_match[j] & high_match[j];
 
+        // The low half is retried unless it carries the lane's last retried
+        // tag. Its re-request leaves beside the requests that refill its
+        // neighbours' slots, so without the swap the same sector can meet
+        // the same crowd and be retried round trip after round trip.
+        assign swap[j]      = repeat_valid[j] & (spine_tag[0] == repeat_tag[j]);
+        assign hold_high[j] = high_match[j] & ~(retry[j] & swap[j]);
+
+        // ====================================================================
+        // Last retried tag
+        // ====================================================================
+
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                repeat_valid[j] <= 1'b0;
+            end
+            else if (retry[j]) begin
+                repeat_valid[j] <= 1'b1;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (retry[j]) begin
+                repeat_tag[j] <= swap[j] ? spine_tag[1] : spine_tag[0];
+            end
+        end
+
         // ====================================================================
         // Hold register
         // ====================================================================
@@ -86,7 +116,7 @@ module sge_return_select #(
 
         always_ff @(posedge clk) begin
             if (hold_load[j]) begin
-                hold_tag[j] <= high_match[j] ? spine_tag[1] : spine_tag[0];
+                hold_tag[j] <= hold_high[j] ? spine_tag[1] : spine_tag[0];
             end
         end
 
@@ -105,7 +135,7 @@ module sge_return_select #(
             );
 
             always_ff @(posedge slice_clk) begin
-                slice <= high_match[j] ? high_data[64*s +: 64] : low_data[64*s +: 64];
+                slice <= hold_high[j] ? high_data[64*s +: 64] : low_data[64*s +: 64];
             end
 
             assign held[64*s +: 64] = slice;
@@ -135,7 +165,7 @@ module sge_return_select #(
                 ret_tag[j] <= hold_full[j] ? hold_tag[j] : (low_match[j] ? spine_tag[0] : spine_tag[1]);
             end
             if (retry[j]) begin
-                ret_retry_tag[j] <= spine_tag[0];
+                ret_retry_tag[j] <= swap[j] ? spine_tag[1] : spine_tag[0];
             end
         end
 
