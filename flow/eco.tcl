@@ -394,6 +394,38 @@ foreach path_end [find_timing_paths -scenes SS -to $enable_pins -path_delay max 
         dict set launchers $name $skew
     }
 }
+# The core reset's release register sits on a late leaf and reaches the
+# PHY's tx_valid through the reset tree and the test-mode gate. On T31 that
+# path missed setup by 6.9 ps at SS with 245.7 ps of setup skew, after the
+# gate sizing above had made its leaf later. Registers whose paths into the
+# PHY's inputs keep less than phy_launch_margin (uncertainty left out, as
+# above) join the candidates, judged by their skew into those inputs.
+set phy_launch_margin 40.0
+set phy_inputs {}
+foreach iterm [[[lindex $phy_pins 0] getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $iterm ne [lindex $phy_pins 0]} {
+        lappend phy_inputs [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+set launch_targets {}
+foreach path_end [find_timing_paths -scenes SS -to $phy_inputs -path_delay max \
+                      -group_path_count 1000 -endpoint_path_count 10 -unique_paths_to_endpoint] {
+    set skew [expr {[$path_end clk_skew] * 1e12}]
+    if {[$path_end slack] * 1e12 >= $phy_launch_margin || $skew <= $launch_bound} {
+        continue
+    }
+    set cell [get_cells -of_objects [get_property $path_end startpoint]]
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    if {![dict exists $launchers $name] || $skew > [dict get $launchers $name]} {
+        dict set launchers $name $skew
+        dict set launch_targets $name $phy_inputs
+    }
+}
+
 # Worst first, since every move adds a pin to the net above, and at most
 # launch_per_net moves onto one net, whose other sinks it delays too
 set launch_per_net 4
@@ -435,7 +467,8 @@ foreach entry [lsort -real -decreasing -index 1 $launch_order] {
     $iterm disconnect
     $iterm connect $parent_net
     set arrival_after [clock_arrival core_clk $clock_pin SS]
-    set after         [launch_skew $clock_pin $enable_pins]
+    set targets       [expr {[dict exists $launch_targets $name] ? [dict get $launch_targets $name] : $enable_pins}]
+    set after         [launch_skew $clock_pin $targets]
     set into          [capture_skew $name]
     set held          [hold_skew $clock_pin]
     set reason {}
