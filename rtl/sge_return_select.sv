@@ -46,7 +46,6 @@ module sge_return_select #(
     logic [1:0]                  deliver;
     logic [1:0]                  hold_load;
     logic [1:0]                  retry;
-    logic [1:0]                  repeat_valid;
     logic [1:0][6:0]             repeat_tag;
     logic [1:0]                  swap;
     logic [1:0]                  hold_high;
@@ -77,24 +76,21 @@ module sge_return_select #(
         // tag. Its re-request leaves beside the requests that refill its
         // neighbours' slots, so without the swap the same sector can meet
         // the same crowd and be retried round trip after round trip.
-        assign swap[j]      = repeat_valid[j] & (spine_tag[0] == repeat_tag[j]);
+        assign swap[j]      = spine_tag[0] == repeat_tag[j];
         assign hold_high[j] = high_match[j] & ~(retry[j] & swap[j]);
 
         // ====================================================================
         // Last retried tag
         // ====================================================================
 
+        // Reset to slot 63, which a table of fewer than 64 slots never
+        // uses. A valid bit instead would put a register on the return
+        // path's count of stages that holds no sector.
         always_ff @(posedge clk) begin
             if (!reset_n) begin
-                repeat_valid[j] <= 1'b0;
+                repeat_tag[j] <= 7'h3f;
             end
             else if (retry[j]) begin
-                repeat_valid[j] <= 1'b1;
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            if (retry[j]) begin
                 repeat_tag[j] <= swap[j] ? spine_tag[1] : spine_tag[0];
             end
         end
