@@ -95,20 +95,20 @@ protocol prevents it. A lane writes one sector a cycle, so its select stage has
 one hold register. In each cycle the lane takes the held sector if there is one,
 else an arriving one, and an arriving sector that the lane does not take enters
 the hold register if it is free. The hold register emptied by this cycle's take
-counts as free. When two sectors for one lane arrive while a sector is held, one
-of them is held and the other is retried. The select stage keeps the tag of each
-lane's last retry (after a reset the tag of slot 63, which no slot of the table
-carries), and retries the low-half sector unless it carries that tag, in which
-case the low-half sector is held and the high-half one retried. The sectors that
-meet in one beat are requested again within a few cycles of each other and tend
-to meet again one round trip later, and without the kept tag the same sector
-could be retried round after round while its vector holds the lane's staging and
-vector queue. A retried sector is not dropped. Its tag goes to the lane as a
-retry, the slot stays open and waiting, and the lane requests the sector again
-with the same tag, in the order that the interface specification gives (section
-6.3). The retry costs one more round trip for that sector and is counted. A held
-sector takes the spare stage of the return path, so the eight-cycle bound holds
-for every sector that is written.
+counts as free. Of two sectors for one lane in one beat, the low-half one comes
+first, unless it carries the tag of the lane's last retry, which the select
+stage keeps (after a reset the tag of slot 63, which no slot of the table
+carries). With the hold register free, the lane takes the first and the second
+is held. With a sector held, the second is held and the first is retried. The
+sectors that meet in one beat are requested again within a few cycles of each
+other and tend to meet again one round trip later, so without the kept tag the
+same sector could be retried round after round while its vector holds the lane's
+staging and vector queue. A retried sector is not dropped. Its tag goes to the
+lane as a retry, the slot stays open and waiting, and the lane requests the
+sector again with the same tag, in the order that the interface specification
+gives (section 6.3). The retry costs one more round trip for that sector and is
+counted. A held sector takes the spare stage of the return path, so the
+eight-cycle bound holds for every sector that is written.
 
 2.4 Sector table
 ----------------

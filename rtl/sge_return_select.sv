@@ -47,8 +47,9 @@ module sge_return_select #(
     logic [1:0]                  hold_load;
     logic [1:0]                  retry;
     logic [1:0][6:0]             repeat_tag;
-    logic [1:0]                  swap;
+    logic [1:0]                  first_high;
     logic [1:0]                  hold_high;
+    logic [1:0]                  take_low;
 
     assign low_data  = spine_data[255:0];
     assign high_data = spine_data[511:256];
@@ -72,12 +73,15 @@ module sge_return_select #(
         assign hold_load[j] = (hold_full[j] & (low_match[j] | high_match[j])) | (low_match[j] & high_match[j]);
         assign retry[j]     = hold_full[j] & low_match[j] & high_match[j];
 
-        // The low half is retried unless it carries the lane's last retried
-        // tag. Its re-request leaves beside the requests that refill its
-        // neighbours' slots, so without the swap the same sector can meet
-        // the same crowd and be retried round trip after round trip.
-        assign swap[j]      = spine_tag[0] == repeat_tag[j];
-        assign hold_high[j] = high_match[j] & ~(retry[j] & swap[j]);
+        // Of a pair, the low half goes first, and is retried if the hold is
+        // taken, unless it carries the lane's last retried tag. A retried
+        // sector's re-request leaves beside the requests that refill its
+        // neighbours' slots, so it can meet the same crowd again one round
+        // trip later. The hold flag stays out of the choice, so the hold
+        // register's data comes from the spine alone.
+        assign first_high[j] = low_match[j] & high_match[j] & (spine_tag[0] == repeat_tag[j]);
+        assign hold_high[j]  = high_match[j] & ~first_high[j];
+        assign take_low[j]   = low_match[j] & ~first_high[j];
 
         // ====================================================================
         // Last retried tag
@@ -91,7 +95,7 @@ module sge_return_select #(
                 repeat_tag[j] <= 7'h3f;
             end
             else if (retry[j]) begin
-                repeat_tag[j] <= swap[j] ? spine_tag[1] : spine_tag[0];
+                repeat_tag[j] <= first_high[j] ? spine_tag[1] : spine_tag[0];
             end
         end
 
@@ -158,10 +162,10 @@ module sge_return_select #(
 
         always_ff @(posedge clk) begin
             if (deliver[j]) begin
-                ret_tag[j] <= hold_full[j] ? hold_tag[j] : (low_match[j] ? spine_tag[0] : spine_tag[1]);
+                ret_tag[j] <= hold_full[j] ? hold_tag[j] : (take_low[j] ? spine_tag[0] : spine_tag[1]);
             end
             if (retry[j]) begin
-                ret_retry_tag[j] <= swap[j] ? spine_tag[1] : spine_tag[0];
+                ret_retry_tag[j] <= first_high[j] ? spine_tag[1] : spine_tag[0];
             end
         end
 
@@ -178,7 +182,7 @@ module sge_return_select #(
             );
 
             always_ff @(posedge slice_clk) begin
-                slice <= hold_full[j] ? hold_data[j][64*s +: 64] : (low_match[j] ? low_data[64*s +: 64] : high_data[64*s +: 64]);
+                slice <= hold_full[j] ? hold_data[j][64*s +: 64] : (take_low[j] ? low_data[64*s +: 64] : high_data[64*s +: 64]);
             end
 
             assign port_data[64*s +: 64] = slice;
