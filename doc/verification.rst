@@ -173,17 +173,18 @@ machine where all twelve took 12.6 s. The protocol row was measured again when
 it gained the re-requests that wait together for credits and the drop backlog
 at its limit, on a machine where all twelve took 17.3 s, and the backpressure
 row when it gained the case of section 14, on a machine where all twelve took
-17.1 s. The sign-off allows twelve runs at most and asks for all of them
-within 40 s.
+17.1 s, and the workload row when its windows grew to 20,000 cycles, on a
+machine where all twelve took 29.2 s. The sign-off allows twelve runs at most
+and asks for all of them within 40 s.
 
 .. table:: Runs
 
    ============  ==========================================================  ===========  ============================  ======  =====
    Run           Covers                                                      Review       Figure                        Cycles  Time
    ============  ==========================================================  ===========  ============================  ======  =====
-   workload      random 16-byte gathers, 8-index descriptors then 2 KB       R2, R3, R10  ``sectors_per_kcycle``,       9,400   1.2 s
-                 ones, slot lifetime 290 x ``SLOTS`` / 64 without a backlog               ``slot_lifetime_cycles``,
-                                                                                          ``pin_latency_cycles``
+   workload      random 16-byte gathers, 8-index descriptors then 2 KB       R2, R3, R10  ``sectors_per_kcycle``,       46,300  7.6 s
+                 ones, slot lifetime 290 x ``SLOTS`` / 64 without a                       ``slot_lifetime_cycles``,
+                 backlog; the link full for 20,000 cycles with each                       ``pin_latency_cycles``
    dense32       contiguous 32-byte elements in 2 KB descriptors; then       output rate  ``beats_per_kcycle``          8,000   0.7 s
                  finished vectors of one lane held back to back, 14 pairs
                  in all lanes, 3 with a shifted follower (no idle cycle,
@@ -245,13 +246,36 @@ Every run also prints ``FIGURE cycles``. The workload measures the engine's own
 share of a slot lifetime first, by the probe of the retire run (section 5), and
 sets the chiplet latency so that the lifetime without a chiplet backlog is
 ``290 x SLOTS / 64`` cycles: the measured share, the latency, and 3 cycles of
-flit framing (the wait for the next flit and for the sector's beat). The sector
-rate counts whole flits whose first beat falls in a window of 1200 cycles for
-8-index descriptors and 3000 cycles for 2 KB descriptors, after warm-ups of 700
-and 1800 cycles. The figure ``sectors_per_kcycle`` is the lower of the two. The
-dense rates count whole vectors between the first and last one completed in a
-window of 1500 cycles, and the beat rate counts beats in a window of 1000 cycles
-with the output saturated.
+flit framing (the wait for the next flit and for the sector's beat). On the
+present design that is 218 cycles, a share of 13 and a latency of 202 cycles
+from the transmit edge, so about 205 cycles between the pins. The
+specification (section 6.1) quotes a share of 10 cycles and about 207 cycles
+between the pins; the run keeps its own measurement. The chiplet answers
+oldest first and takes every transmit beat at once, and the output is always
+ready.
+
+The run then feeds 8-index descriptors and, once no 8-index vector is left,
+2 KB descriptors, with a descriptor beat offered whenever one waits. For each
+feed it waits until the link has carried full flits back to back for 1000
+cycles, and counts the sectors in the flits that start in the next 20,000
+cycles. A full link carries 35,000, seven sectors every four cycles, and any
+other count fails the run with the feed, the count and the first flits that
+were short or missing. The run also fails if the link is not full for 1000
+cycles in a row within 10,000 cycles, or if 8-index vectors are still in flight
+10,000 cycles after the feed turned to 2 KB descriptors.
+
+The engine's timing does not depend on the gathered addresses, so a feed that
+is back to back from its start gave every seed the same flits, and only the
+data changed. Each feed therefore starts with 256 to 767 cycles, drawn from
+the seed, in which 30% of the cycles offer no descriptor beat.
+
+The figures ``sectors_per_kcycle_short`` and ``sectors_per_kcycle_long`` are the
+two counts per 1000 cycles, and ``sectors_per_kcycle`` is the lower of them.
+``window_sectors_short``, ``window_sectors_long``, ``window_retries_short`` and
+``window_retries_long`` give each window's sectors and the retries of the lane
+model in it. The dense rates count whole vectors between the first and last one
+completed in a window of 1500 cycles, and the beat rate counts beats in a window
+of 1000 cycles with the output saturated.
 
 5. Probe of the slot lifetime
 =============================

@@ -613,6 +613,7 @@ module sge_tb;
     longint unsigned window_first_end = 0;
     longint unsigned window_last_end  = 0;
     longint unsigned window_ended     = 0;
+    longint unsigned window_retries   = 0;
 
     function automatic void vector_beat();
         int unsigned key;
@@ -1547,6 +1548,66 @@ module sge_tb;
         end
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Full-rate watch
+    // ------------------------------------------------------------------------
+
+    localparam int RATE_SETTLE   = 1000;
+    localparam int RATE_WINDOW   = 20000;
+    localparam int RATE_SEARCH   = 10000;
+    localparam int RATE_FULL     = 7 * RATE_WINDOW / 4;
+    localparam int RATE_SHOWN    = 6;
+
+    localparam int RATE_IDLE     = 0;
+    localparam int RATE_SETTLING = 1;
+    localparam int RATE_COUNTING = 2;
+
+    int              rate_state      = RATE_IDLE;
+    bit              rate_in_run     = 1'b0;
+    longint unsigned rate_run_start  = 0;
+    longint unsigned rate_next       = 0;
+    int unsigned     rate_misses     = 0;
+    string           rate_places     = "";
+
+    function automatic void rate_missed(string place);
+        rate_misses++;
+        if (rate_misses == 1) begin
+            rate_places = place;
+        end else if (rate_misses <= RATE_SHOWN) begin
+            rate_places = {rate_places, "; ", place};
+        end else if (rate_misses == RATE_SHOWN + 1) begin
+            rate_places = {rate_places, "; ..."};
+        end
+    endfunction
+
+    // While settling, a run of full flits back to back opens the window once
+    // it covers RATE_SETTLE cycles. In the window every flit start is
+    // expected 4 cycles after the last one.
+    function automatic void rate_flit(longint unsigned stamp, int sectors);
+        if (rate_state == RATE_SETTLING) begin
+            if (sectors < 7) begin
+                rate_in_run = 1'b0;
+            end else if (!rate_in_run || stamp != rate_next) begin
+                rate_in_run    = 1'b1;
+                rate_run_start = stamp;
+            end
+            rate_next = stamp + 4;
+            if (rate_in_run && rate_next >= rate_run_start + RATE_SETTLE) begin
+                window_start = rate_next;
+                window_end   = rate_next + RATE_WINDOW;
+                rate_state   = RATE_COUNTING;
+            end
+        end else if (rate_state == RATE_COUNTING && stamp >= window_start && stamp < window_end) begin
+            if (stamp > rate_next) begin
+                rate_missed($sformatf("no flit from %0d to %0d", rate_next, stamp - 1));
+            end
+            if (sectors < 7) begin
+                rate_missed($sformatf("%0d sectors at %0d", sectors, stamp));
+            end
+            rate_next = stamp + 4;
+        end
+    endfunction
+
     // Follow every beat that the PHY drove: drops, the retry model, latency
     function automatic void follow_receive();
         rx_record_t      record;
@@ -1560,6 +1621,7 @@ module sge_tb;
         int              written;
         logic [9:0]      copy_tags[8][$];
         int              index;
+        int              sectors;
         while (rx_log.size() > 0) begin
             record = rx_log.pop_front();
             stamp  = record.cycle + 1;
@@ -1570,13 +1632,16 @@ module sge_tb;
                 end
                 rx_flit = flit_infos.pop_front();
                 rx_beat = 0;
-                if (stamp >= window_start && stamp < window_end) begin
-                    for (int p = 0; p < 7; p++) begin
-                        if (rx_flit.kind[p] == KIND_REAL) begin
-                            window_sectors++;
-                        end
+                sectors = 0;
+                for (int p = 0; p < 7; p++) begin
+                    if (rx_flit.kind[p] == KIND_REAL) begin
+                        sectors++;
                     end
                 end
+                if (stamp >= window_start && stamp < window_end) begin
+                    window_sectors += sectors;
+                end
+                rate_flit(stamp, sectors);
             end else begin
                 rx_beat++;
             end
@@ -1663,6 +1728,9 @@ module sge_tb;
                     retried       = 0;
                 end
                 tally_retries += retried;
+                if (stamp >= window_start && stamp < window_end) begin
+                    window_retries += retried;
+                end
                 if (retried > 0 && order_log_on) begin
                     retry_log.push_back('{stamp: stamp, lane: l});
                 end
@@ -3029,20 +3097,98 @@ module sge_tb;
         window_end   = FOREVER;
     endtask
 
+    // Settle on RATE_SETTLE cycles of full flits, then count the sectors of
+    // the flits that start in the next RATE_WINDOW cycles
+    task automatic measure_full_rate(input string feed, output longint unsigned sectors,
+                                     output longint unsigned retries, output longint unsigned latency);
+        longint unsigned search_end;
+        window_sectors   = 0;
+        window_latency   = 0;
+        window_latency_n = 0;
+        window_retries   = 0;
+        rate_misses      = 0;
+        rate_places      = "";
+        rate_in_run      = 1'b0;
+        rate_state       = RATE_SETTLING;
+        sectors          = 0;
+        retries          = 0;
+        latency          = 0;
+
+        search_end = cycle + RATE_SEARCH;
+        while (rate_state == RATE_SETTLING && cycle < search_end) begin
+            wait_cycles(1);
+        end
+        if (rate_state == RATE_SETTLING) begin
+            rate_state = RATE_IDLE;
+            error($sformatf("%s: the link did not carry full flits for %0d cycles in a row within %0d cycles",
+                            feed, RATE_SETTLE, RATE_SEARCH));
+            return;
+        end
+
+        while (cycle < window_end + 16) begin
+            wait_cycles(1);
+        end
+        follow_receive();
+        if (rate_next < window_end) begin
+            rate_missed($sformatf("no flit from %0d to %0d", rate_next, window_end - 1));
+        end
+        sectors = window_sectors;
+        retries = window_retries;
+        latency = window_latency_n ? window_latency / window_latency_n : 0;
+        note($sformatf("%s: window from cycle %0d to %0d, %0d sectors, %0d retries", feed, window_start,
+                       window_end - 1, sectors, retries));
+        if (sectors != RATE_FULL) begin
+            error($sformatf("%s: %0d sectors in the flits starting in cycles %0d to %0d, expected %0d (7 every 4 cycles); flits not full (%0d): %s",
+                            feed, sectors, window_start, window_end - 1, RATE_FULL, rate_misses, rate_places));
+        end
+        rate_state   = RATE_IDLE;
+        window_start = FOREVER;
+        window_end   = FOREVER;
+    endtask
+
+    // The engine's timing does not depend on the gathered addresses, so a
+    // feed that is back to back from its start gives every seed the same
+    // flits. Random gaps on the stream for a few hundred cycles make the
+    // seed choose the lanes' phases.
+    task automatic stagger_feed();
+        stream_gap_percent = 30;
+        wait_cycles(256 + $urandom_range(511));
+        stream_gap_percent = 0;
+    endtask
+
+    function automatic bit short_vectors_left();
+        foreach (in_flight[key]) begin
+            if (in_flight[key].count != 16'd128) begin
+                return 1'b1;
+            end
+        end
+        foreach (stream_queue[i]) begin
+            if (descriptors.exists(stream_queue[i].number) && descriptors[stream_queue[i].number].count != 16'd128) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Sustained random gather, slot lifetime of 290 x SLOTS / 64 cycles
     // ------------------------------------------------------------------------
 
     task automatic run_workload();
-        int          overhead;
-        int          outcomes_one;
-        int          outcomes_two;
-        int unsigned lifetime;
-        int unsigned latency;
-        longint unsigned short_rate;
-        longint unsigned long_rate;
+        int              overhead;
+        int              outcomes_one;
+        int              outcomes_two;
+        int unsigned     lifetime;
+        int unsigned     latency;
+        longint unsigned short_sectors;
+        longint unsigned long_sectors;
+        longint unsigned short_retries;
+        longint unsigned long_retries;
         longint unsigned short_latency;
         longint unsigned long_latency;
+        longint unsigned short_rate;
+        longint unsigned long_rate;
+        longint unsigned switch_end;
         startup(32);
         latency_min = 12;
         latency_max = 12;
@@ -3061,21 +3207,29 @@ module sge_tb;
         note($sformatf("slot lifetime %0d cycles: issue and return stages %0d, chiplet latency %0d at the pins",
                        lifetime, overhead, latency));
 
+        // 8-index descriptors
         feed_kind = FEED_SHORT16;
         feed_on   = 1'b1;
-        wait_cycles(lifetime + 500);
-        measure_window(1200);
-        short_rate    = window_sectors * 1000 / 1200;
-        short_latency = window_latency_n ? window_latency / window_latency_n : 0;
+        stagger_feed();
+        measure_full_rate("8-index descriptors", short_sectors, short_retries, short_latency);
 
-        // the lanes take about 1,600 cycles to trade their short vectors for 2 KB ones
+        // 2 KB descriptors, once no short vector is left
         feed_kind = FEED_LONG16;
-        wait_cycles(lifetime + 1600);
-        measure_window(3000);
-        long_rate    = window_sectors * 1000 / 3000;
-        long_latency = window_latency_n ? window_latency / window_latency_n : 0;
+        stagger_feed();
+        switch_end = cycle + RATE_SEARCH;
+        while (short_vectors_left() && cycle < switch_end) begin
+            wait_cycles(1);
+        end
+        if (short_vectors_left()) begin
+            error($sformatf("8-index vectors still in flight %0d cycles after the feed turned to 2 KB descriptors",
+                            RATE_SEARCH));
+        end else begin
+            measure_full_rate("2 KB descriptors", long_sectors, long_retries, long_latency);
+        end
 
         final_checks();
+        short_rate = short_sectors * 1000 / RATE_WINDOW;
+        long_rate  = long_sectors * 1000 / RATE_WINDOW;
         note($sformatf("8-index descriptors: %0d sectors per kcycle, mean pin-to-pin latency %0d, slot lifetime %0d",
                        short_rate, short_latency, short_latency + overhead));
         note($sformatf("2 KB descriptors: %0d sectors per kcycle, mean pin-to-pin latency %0d, slot lifetime %0d",
@@ -3086,6 +3240,10 @@ module sge_tb;
         $display("FIGURE slot_overhead_cycles %0d", overhead);
         $display("FIGURE pin_latency_cycles %0d", latency);
         $display("FIGURE slot_lifetime_cycles %0d", (short_latency > long_latency ? short_latency : long_latency) + overhead);
+        $display("FIGURE window_sectors_short %0d", short_sectors);
+        $display("FIGURE window_sectors_long %0d", long_sectors);
+        $display("FIGURE window_retries_short %0d", short_retries);
+        $display("FIGURE window_retries_long %0d", long_retries);
     endtask
 
     // ------------------------------------------------------------------------
