@@ -50,7 +50,8 @@ The parts are listed below.
                                                          rise, which the clock process stamps in ``core_rise``,
                                                          and a rise with ``ENA`` and the bench's ``scan_en``
                                                          low in the low phase before it
-   Build and runs        mk/bench.mk                     ``make bench`` and ``make bench-four-state``
+   Build and runs        mk/bench.mk                     ``make bench``, ``make bench-rate`` and ``make
+                                                         bench-four-state``
    ====================  ==============================  =====================================================
 
 The clocks are generated as the specification gives them. ``core_clk`` takes its
@@ -519,6 +520,19 @@ extra bench are added to the same build and list, so the clock gate check is
 in every run. ``make bench-four-state`` runs the same runs in the four-state
 simulator under build/bench/four_state. Both print a table of results and
 figures and fail unless every run ends with ``BENCH PASS``.
+
+``make bench-rate`` runs the workload on seeds 1 to 32 (``RATE_SEEDS``) with the
+same build, ``BENCH_THREADS`` at a time, one log a seed under build/bench/rate.
+It prints each seed's result, the sectors and retries of both windows and the
+run's time, and fails if any seed fails. A seed fails unless its log exists,
+ends with ``BENCH PASS``, holds no error and gives all four window figures, and
+its run exits with 0. The target also fails if every seed ended on the same
+cycle, since the seeds then did not change the stimulus. One seed takes about
+6 to 8 s of processor time, and the 32 take about 45 s on six threads.
+
+On the present RTL seed 30 fails, with 34,995 sectors in its 2 KB window and
+flits of 5, 5 and 6 sectors at cycles 25,062 to 25,078, and the other 31 seeds
+count 35,000 in both windows.
 
 ``make credit-proof`` runs the proof of section 11 under build/formal, and
 ``make credit-proof-fault`` runs it with ``test_mode`` left free, where it must
