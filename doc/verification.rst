@@ -255,6 +255,17 @@ between the pins; the run keeps its own measurement. The chiplet answers
 oldest first and takes every transmit beat at once, and the output is always
 ready.
 
+With ``+flit_fields=random`` the chiplet still answers the oldest due requests,
+up to seven a flit, but puts them in fields drawn from the seed rather than
+field 0 first. The interface specification (section 6.2) lets any tag take any
+field, and random fields bring two sectors of one lane into one beat far more
+often, so the retry rule of the select stage (specification, section 2.3) is
+exercised at full rate. The probes that set the latency keep the field order.
+Without the plusarg, as in the sign-off, the answers fill the fields in order.
+At its end the run notes how many sectors were retried twice in a row, that is
+a tag requested a third time with no new allocation of its slot in between,
+and the longest run of retries of one tag.
+
 The run then feeds 8-index descriptors and, once no 8-index vector is left,
 2 KB descriptors, with a descriptor beat offered whenever one waits. For each
 feed it waits until the link has carried full flits back to back for 1000

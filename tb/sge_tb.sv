@@ -802,6 +802,7 @@ module sge_tb;
     int unsigned slow_max            = 500;
     bit          storm               = 1'b0;
     int          storm_lane          = 0;
+    bit          random_fields       = 1'b0;
 
     // reset and drain bookkeeping, in stamps (edge number minus one)
     bit              in_core_reset   = 1'b1;
@@ -854,6 +855,9 @@ module sge_tb;
 
     int unsigned  slot_allocs[512];
     int unsigned  slot_retries[512];
+    int unsigned  slot_retry_run[512];
+    int unsigned  retried_twice       = 0;
+    int unsigned  retry_run_most      = 0;
     int unsigned  slot_meets[512];
     bit           meet_tracking       = 1'b0;
     int           meet_gap            = 10;
@@ -968,10 +972,19 @@ module sge_tb;
             sent_log.push_back('{stamp: request.cycle, tag: request.tag, again: retry});
         end
 
+        // runs of retries of one tag between allocations
         if (retry) begin
             slot_retries[index]++;
+            slot_retry_run[index]++;
+            if (slot_retry_run[index] == 2) begin
+                retried_twice++;
+            end
+            if (slot_retry_run[index] > retry_run_most) begin
+                retry_run_most = slot_retry_run[index];
+            end
         end else begin
             slot_allocs[index]++;
+            slot_retry_run[index] = 0;
             if (meet_tracking && returned_at.exists({request.tag[9:7], sector})) begin
                 if (request.cycle <= returned_at[{request.tag[9:7], sector}].stamp + longint'(meet_gap)) begin
                     slot_meets[{request.tag[9:7], 6'(returned_at[{request.tag[9:7], sector}].slot)}]++;
@@ -1285,7 +1298,7 @@ module sge_tb;
                     end
                 end
             end
-        end else if (partial_percent > 0) begin
+        end else if (partial_percent > 0 || random_fields) begin
             foreach (chosen[i]) begin
                 pick = $urandom_range(free_positions.size() - 1);
                 position_of[free_positions[pick]] = chosen[i];
@@ -3189,6 +3202,16 @@ module sge_tb;
         longint unsigned short_rate;
         longint unsigned long_rate;
         longint unsigned switch_end;
+        string           fields;
+
+        // placement of the answers in a flit, for the feeds
+        fields = "order";
+        void'($value$plusargs("flit_fields=%s", fields));
+        if (fields != "order" && fields != "random") begin
+            error($sformatf("+flit_fields=%s names no placement (order or random)", fields));
+            return;
+        end
+
         startup(32);
         latency_min = 12;
         latency_max = 12;
@@ -3206,6 +3229,11 @@ module sge_tb;
         latency_max = latency;
         note($sformatf("slot lifetime %0d cycles: issue and return stages %0d, chiplet latency %0d at the pins",
                        lifetime, overhead, latency));
+
+        // The probes above measure with answers in field order. From here
+        // the oldest due answers may go to random fields.
+        random_fields = (fields == "random");
+        note($sformatf("answers in flit fields: %s", fields));
 
         // 8-index descriptors
         feed_kind = FEED_SHORT16;
@@ -3228,6 +3256,8 @@ module sge_tb;
         end
 
         final_checks();
+        note($sformatf("sectors retried twice in a row: %0d, longest run of retries of one tag: %0d",
+                       retried_twice, retry_run_most));
         short_rate = short_sectors * 1000 / RATE_WINDOW;
         long_rate  = long_sectors * 1000 / RATE_WINDOW;
         note($sformatf("8-index descriptors: %0d sectors per kcycle, mean pin-to-pin latency %0d, slot lifetime %0d",
