@@ -175,7 +175,8 @@ release-top: bumps-check
 .PHONY: help
 help:
 	@echo "make bench          testbench runs on RTL"
-	@echo "make bench-rate     the workload run on seeds 1 to 32, judged on its full-rate windows"
+	@echo "make bench-rate     the workload run on seeds 1 to 32, answers in random flit fields,"
+	@echo "                    judged on its full-rate windows"
 	@echo "make model          protocol models (outside CI)"
 	@echo "make credit-proof   proof that lane 1's req_credit register needs no reset"
 	@echo "make lane-place     lane from synthesis to detailed placement"

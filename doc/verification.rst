@@ -532,18 +532,46 @@ in every run. ``make bench-four-state`` runs the same runs in the four-state
 simulator under build/bench/four_state. Both print a table of results and
 figures and fail unless every run ends with ``BENCH PASS``.
 
-``make bench-rate`` runs the workload on seeds 1 to 32 (``RATE_SEEDS``) with the
-same build, ``BENCH_THREADS`` at a time, one log a seed under build/bench/rate.
-It prints each seed's result, the sectors and retries of both windows and the
-run's time, and fails if any seed fails. A seed fails unless its log exists,
-ends with ``BENCH PASS``, holds no error and gives all four window figures, and
-its run exits with 0. The target also fails if every seed ended on the same
-cycle, since the seeds then did not change the stimulus. One seed takes about
-6 to 8 s of processor time, and the 32 take about 45 s on six threads.
+``make bench-rate`` runs the workload with the answers in random flit fields
+(``RATE_ARGS``, by default ``+flit_fields=random``) on seeds 1 to 32
+(``RATE_SEEDS``) with the same build, ``BENCH_THREADS`` at a time, one log a
+seed under build/bench/rate. It prints each seed's result, the sectors and
+retries of both windows, the sectors retried twice in a row and the run's time,
+and fails if any seed fails. A seed fails unless its log exists, ends with
+``BENCH PASS``, holds no error, gives all four window figures and the count of
+sectors retried twice in a row, and its run exits with 0. The target also fails
+if every seed ended on the same cycle, since the seeds then did not change the
+stimulus. With ``RATE_ARGS=`` the seeds run with the answers in field order. One
+seed takes 5 to 8 s of processor time, and the 32 take about 40 s on six
+threads.
 
-On the present RTL seed 30 fails, with 34,995 sectors in its 2 KB window and
-flits of 5, 5 and 6 sectors at cycles 25,062 to 25,078, and the other 31 seeds
-count 35,000 in both windows.
+The figures below were measured with ``make bench-rate``, with random and with
+in-order fields, on two builds of this testbench: the present RTL, whose select
+stage keeps each lane's last retried tag (specification, section 2.3), and the
+RTL before that change. Short windows name the seed, the feed and the count.
+
+.. table:: Workload windows on seeds 1 to 32
+
+   ===================  ========  ======  ==============================  ========  ========  =============
+   RTL                  Fields    Passed  Short windows                   Retries,  Retries,  Retried twice
+                                                                          8-index   2 KB      in a row
+   ===================  ========  ======  ==============================  ========  ========  =============
+   present              random    31      seed 30, 2 KB: 34,999           8 to 23   16 to 57  once in seeds
+                                                                                              30 and 32
+   present              in order  31      seed 30, 2 KB: 34,995           3 to 10   0 to 6    never
+   before the kept tag  random    26      seeds 1, 22, 24 and 26,         8 to 25   16 to 57  12 times in
+                                          8-index: 34,988 to 34,991;                          10 seeds
+                                          seeds 26 and 30, 2 KB: 34,999;
+                                          seed 31, 2 KB: 34,970
+   before the kept tag  in order  31      seed 30, 2 KB: 34,995           3 to 10   0 to 6    never
+   ===================  ========  ======  ==============================  ========  ========  =============
+
+With random fields, the two RTLs give the same windows in every seed but 1, 22,
+24, 26 and 31, all of which retried a sector twice in a row before the change.
+Seed 30 falls one sector short on both, with a flit of 6 at cycle 30,342. In
+field order both RTLs give the same figures in every seed, and seed 30 falls
+short with flits of 5, 5 and 6 sectors at cycles 25,062 to 25,078 and no
+sector retried twice.
 
 ``make credit-proof`` runs the proof of section 11 under build/formal, and
 ``make credit-proof-fault`` runs it with ``test_mode`` left free, where it must

@@ -115,25 +115,29 @@ bench: bench-build
 # ----------------------------------------------------------------------------
 
 # The workload run of the two-state build on seeds 1 to RATE_SEEDS, one log
-# a seed. A seed passes only on an exit status of 0, BENCH PASS as the last
-# line, no failure or error line and all four window figures. The seeds must
-# also end on different cycles, or they did not change the stimulus.
+# a seed, with the chiplet's answers in random flit fields. A seed passes
+# only on an exit status of 0, BENCH PASS as the last line, no failure or
+# error line, all four window figures and the count of tags retried twice
+# in a row. The seeds must also end on different cycles, or they did not
+# change the stimulus.
 RATE_SEEDS   ?= 32
+RATE_ARGS    ?= +flit_fields=random
 RATE_DIR      = $(BENCH_DIR)/rate
 RATE_FIGURES := window_sectors_short window_sectors_long window_retries_short window_retries_long
+RATE_TWICE   := sectors retried twice in a row
 
 $(RATE_DIR)/run.seed-%.log: $(BENCH_DIR)/verilator/bench $(BENCH_DATA)
 	@mkdir -p $(RATE_DIR)
 	-@/usr/bin/time -f '%e' -o $(RATE_DIR)/run.seed-$*.time \
 	    timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/verilator/bench +verilator+seed+$* \
-	    $(call bench_args,workload) > $@ 2>&1; echo $$? > $(RATE_DIR)/run.seed-$*.status
+	    $(call bench_args,workload) $(RATE_ARGS) > $@ 2>&1; echo $$? > $(RATE_DIR)/run.seed-$*.status
 
 bench-rate: bench-build
 	@rm -f $(RATE_DIR)/run.seed-*
 	@$(MAKE) --no-print-directory -j $(BENCH_THREADS) -f $(firstword $(MAKEFILE_LIST)) \
 	    $(foreach seed,$(shell seq 1 $(RATE_SEEDS)),$(RATE_DIR)/run.seed-$(seed).log)
-	@printf '%-5s %-6s %13s %13s %13s %13s %8s\n' seed result sectors_short sectors_long retries_short \
-	    retries_long seconds; \
+	@printf '%-5s %-6s %13s %13s %13s %13s %13s %8s\n' seed result sectors_short sectors_long retries_short \
+	    retries_long retried_twice seconds; \
 	status=0; passed=0; \
 	for seed in $$(seq 1 $(RATE_SEEDS)); do \
 	    log=$(RATE_DIR)/run.seed-$$seed.log; \
@@ -145,13 +149,16 @@ bench-rate: bench-build
 	        if [ -z "$$value" ]; then value=-; parsed=0; fi; \
 	        values="$$values $$value"; \
 	    done; \
+	    value=$$(sed -n "s/^NOTE .*: $(RATE_TWICE): \([0-9][0-9]*\),.*$$/\1/p" $$log 2>/dev/null | tail -n 1); \
+	    if [ -z "$$value" ]; then value=-; parsed=0; fi; \
+	    values="$$values $$value"; \
 	    if [ "$$last" = "BENCH PASS" ] && [ "$$code" = 0 ] && [ $$parsed = 1 ] \
 	        && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|^ERROR' $$log; then \
 	        result=PASS; passed=$$((passed + 1)); \
 	    else \
 	        result=FAIL; status=1; \
 	    fi; \
-	    printf '%-5s %-6s %13s %13s %13s %13s %8s\n' $$seed $$result $$values \
+	    printf '%-5s %-6s %13s %13s %13s %13s %13s %8s\n' $$seed $$result $$values \
 	        "$$(tail -n 1 $(RATE_DIR)/run.seed-$$seed.time 2>/dev/null || echo -)"; \
 	    if [ $$result = FAIL ]; then \
 	        { grep -m2 -E '^ERROR|BENCH FAIL|%Error' $$log 2>/dev/null || echo "no verdict in $$log"; } \
