@@ -50,7 +50,8 @@ The parts are listed below.
                                                          rise, which the clock process stamps in ``core_rise``,
                                                          and a rise with ``ENA`` and the bench's ``scan_en``
                                                          low in the low phase before it
-   Build and runs        mk/bench.mk                     ``make bench`` and ``make bench-four-state``
+   Build and runs        mk/bench.mk                     ``make bench``, ``make bench-rate`` and ``make
+                                                         bench-four-state``
    ====================  ==============================  =====================================================
 
 The clocks are generated as the specification gives them. ``core_clk`` takes its
@@ -173,17 +174,18 @@ machine where all twelve took 12.6 s. The protocol row was measured again when
 it gained the re-requests that wait together for credits and the drop backlog
 at its limit, on a machine where all twelve took 17.3 s, and the backpressure
 row when it gained the case of section 14, on a machine where all twelve took
-17.1 s. The sign-off allows twelve runs at most and asks for all of them
-within 40 s.
+17.1 s, and the workload row when its windows grew to 20,000 cycles, on a
+machine where all twelve took 29.2 s. The sign-off allows twelve runs at most
+and asks for all of them within 40 s.
 
 .. table:: Runs
 
    ============  ==========================================================  ===========  ============================  ======  =====
    Run           Covers                                                      Review       Figure                        Cycles  Time
    ============  ==========================================================  ===========  ============================  ======  =====
-   workload      random 16-byte gathers, 8-index descriptors then 2 KB       R2, R3, R10  ``sectors_per_kcycle``,       9,400   1.2 s
-                 ones, slot lifetime 290 x ``SLOTS`` / 64 without a backlog               ``slot_lifetime_cycles``,
-                                                                                          ``pin_latency_cycles``
+   workload      random 16-byte gathers, 8-index descriptors then 2 KB       R2, R3, R10  ``sectors_per_kcycle``,       46,300  7.6 s
+                 ones, slot lifetime 290 x ``SLOTS`` / 64 without a                       ``slot_lifetime_cycles``,
+                 backlog; the link full for 20,000 cycles with each                       ``pin_latency_cycles``
    dense32       contiguous 32-byte elements in 2 KB descriptors; then       output rate  ``beats_per_kcycle``          8,000   0.7 s
                  finished vectors of one lane held back to back, 14 pairs
                  in all lanes, 3 with a shifted follower (no idle cycle,
@@ -245,13 +247,47 @@ Every run also prints ``FIGURE cycles``. The workload measures the engine's own
 share of a slot lifetime first, by the probe of the retire run (section 5), and
 sets the chiplet latency so that the lifetime without a chiplet backlog is
 ``290 x SLOTS / 64`` cycles: the measured share, the latency, and 3 cycles of
-flit framing (the wait for the next flit and for the sector's beat). The sector
-rate counts whole flits whose first beat falls in a window of 1200 cycles for
-8-index descriptors and 3000 cycles for 2 KB descriptors, after warm-ups of 700
-and 1800 cycles. The figure ``sectors_per_kcycle`` is the lower of the two. The
-dense rates count whole vectors between the first and last one completed in a
-window of 1500 cycles, and the beat rate counts beats in a window of 1000 cycles
-with the output saturated.
+flit framing (the wait for the next flit and for the sector's beat). On the
+present design that is 218 cycles, a share of 13 and a latency of 202 cycles
+from the transmit edge, so about 205 cycles between the pins. The
+specification (section 6.1) quotes a share of 10 cycles and about 207 cycles
+between the pins; the run keeps its own measurement. The chiplet answers
+oldest first and takes every transmit beat at once, and the output is always
+ready.
+
+With ``+flit_fields=random`` the chiplet still answers the oldest due requests,
+up to seven a flit, but puts them in fields drawn from the seed rather than
+field 0 first. The interface specification (section 6.2) lets any tag take any
+field, and random fields bring two sectors of one lane into one beat far more
+often, so the retry rule of the select stage (specification, section 2.3) is
+exercised at full rate. The probes that set the latency keep the field order.
+Without the plusarg, as in the sign-off, the answers fill the fields in order.
+At its end the run notes how many sectors were retried twice in a row, that is
+a tag requested a third time with no new allocation of its slot in between,
+and the longest run of retries of one tag.
+
+The run then feeds 8-index descriptors and, once no 8-index vector is left,
+2 KB descriptors, with a descriptor beat offered whenever one waits. For each
+feed it waits until the link has carried full flits back to back for 1000
+cycles, and counts the sectors in the flits that start in the next 20,000
+cycles. A full link carries 35,000, seven sectors every four cycles, and any
+other count fails the run with the feed, the count and the first flits that
+were short or missing. The run also fails if the link is not full for 1000
+cycles in a row within 10,000 cycles, or if 8-index vectors are still in flight
+10,000 cycles after the feed turned to 2 KB descriptors.
+
+The engine's timing does not depend on the gathered addresses, so a feed that
+is back to back from its start gave every seed the same flits, and only the
+data changed. Each feed therefore starts with 256 to 767 cycles, drawn from
+the seed, in which 30% of the cycles offer no descriptor beat.
+
+The figures ``sectors_per_kcycle_short`` and ``sectors_per_kcycle_long`` are the
+two counts per 1000 cycles, and ``sectors_per_kcycle`` is the lower of them.
+``window_sectors_short``, ``window_sectors_long``, ``window_retries_short`` and
+``window_retries_long`` give each window's sectors and the retries of the lane
+model in it. The dense rates count whole vectors between the first and last one
+completed in a window of 1500 cycles, and the beat rate counts beats in a window
+of 1000 cycles with the output saturated.
 
 5. Probe of the slot lifetime
 =============================
@@ -495,6 +531,47 @@ extra bench are added to the same build and list, so the clock gate check is
 in every run. ``make bench-four-state`` runs the same runs in the four-state
 simulator under build/bench/four_state. Both print a table of results and
 figures and fail unless every run ends with ``BENCH PASS``.
+
+``make bench-rate`` runs the workload with the answers in random flit fields
+(``RATE_ARGS``, by default ``+flit_fields=random``) on seeds 1 to 32
+(``RATE_SEEDS``) with the same build, ``BENCH_THREADS`` at a time, one log a
+seed under build/bench/rate. It prints each seed's result, the sectors and
+retries of both windows, the sectors retried twice in a row and the run's time,
+and fails if any seed fails. A seed fails unless its log exists, ends with
+``BENCH PASS``, holds no error, gives all four window figures and the count of
+sectors retried twice in a row, and its run exits with 0. The target also fails
+if every seed ended on the same cycle, since the seeds then did not change the
+stimulus. With ``RATE_ARGS=`` the seeds run with the answers in field order. One
+seed takes 5 to 8 s of processor time, and the 32 take about 40 s on six
+threads.
+
+The figures below were measured with ``make bench-rate``, with random and with
+in-order fields, on two builds of this testbench: the present RTL, whose select
+stage keeps each lane's last retried tag (specification, section 2.3), and the
+RTL before that change. Short windows name the seed, the feed and the count.
+
+.. table:: Workload windows on seeds 1 to 32
+
+   ===================  ========  ======  ==============================  ========  ========  =============
+   RTL                  Fields    Passed  Short windows                   Retries,  Retries,  Retried twice
+                                                                          8-index   2 KB      in a row
+   ===================  ========  ======  ==============================  ========  ========  =============
+   present              random    31      seed 30, 2 KB: 34,999           8 to 23   16 to 57  once in seeds
+                                                                                              30 and 32
+   present              in order  31      seed 30, 2 KB: 34,995           3 to 10   0 to 6    never
+   before the kept tag  random    26      seeds 1, 22, 24 and 26,         8 to 25   16 to 57  12 times in
+                                          8-index: 34,988 to 34,991;                          10 seeds
+                                          seeds 26 and 30, 2 KB: 34,999;
+                                          seed 31, 2 KB: 34,970
+   before the kept tag  in order  31      seed 30, 2 KB: 34,995           3 to 10   0 to 6    never
+   ===================  ========  ======  ==============================  ========  ========  =============
+
+With random fields, the two RTLs give the same windows in every seed but 1, 22,
+24, 26 and 31, all of which retried a sector twice in a row before the change.
+Seed 30 falls one sector short on both, with a flit of 6 at cycle 30,342. In
+field order both RTLs give the same figures in every seed, and seed 30 falls
+short with flits of 5, 5 and 6 sectors at cycles 25,062 to 25,078 and no
+sector retried twice.
 
 ``make credit-proof`` runs the proof of section 11 under build/formal, and
 ``make credit-proof-fault`` runs it with ``test_mode`` left free, where it must
