@@ -809,9 +809,12 @@ module sge_tb;
     longint unsigned drain_end       = 0;
     longint unsigned tx_allowed_from = 0;
 
-    // retry model of the lanes: one write a cycle and one hold register
+    // retry model of the lanes: one write a cycle, one hold register, and
+    // the {generation, slot} of each lane's last retry
     int unsigned     hold_count[8];
     longint unsigned hold_stamp      = 0;
+    bit              kept_valid[8];
+    logic [6:0]      kept_tag[8];
 
     // Drop backlog of one lane, for a case that sends it only returns to
     // drop. It is stepped once a stamp and adds its passed drops to
@@ -869,6 +872,7 @@ module sge_tb;
     typedef struct {
         longint unsigned stamp;
         int              lane;
+        logic [9:0]      tag;
     } retry_mark_t;
 
     bit          order_log_on        = 1'b0;
@@ -876,6 +880,12 @@ module sge_tb;
     retry_mark_t retry_log[$];
 
     longint unsigned first_request[logic [34:0]];
+
+    // A lane whose hold register is taken retries the low half of a beat
+    // unless it carries the lane's last retried tag
+    function automatic bit retries_high(int lane, logic [9:0] low_tag);
+        return kept_valid[lane] && low_tag[6:0] == kept_tag[lane];
+    endfunction
 
     function automatic bit in_drain(longint unsigned stamp);
         return stamp >= release_stamp && stamp < drain_end + 2;
@@ -1551,13 +1561,15 @@ module sge_tb;
     function automatic void follow_receive();
         rx_record_t      record;
         longint unsigned stamp;
-        int              arrivals[8];
+        logic [9:0]      lane_tags[8][$];
+        bit              draining;
         int              first;
         int              last;
         int              waiting;
         int              probe;
         int              retried;
         int              written;
+        logic [9:0]      retried_tag;
         logic [9:0]      copy_tags[8][$];
         int              index;
         while (rx_log.size() > 0) begin
@@ -1589,7 +1601,7 @@ module sge_tb;
             first = (rx_beat == 0) ? 0 : 2 * rx_beat - 1;
             last  = (rx_beat == 0) ? 0 : 2 * rx_beat;
             for (int l = 0; l < 8; l++) begin
-                arrivals[l] = 0;
+                lane_tags[l].delete();
                 copy_tags[l].delete();
             end
 
@@ -1602,12 +1614,12 @@ module sge_tb;
                 if (rx_flit.kind[p] == KIND_NONE) begin
                     continue;
                 end
+                lane_tags[rx_flit.tag[p][9:7]].push_back(rx_flit.tag[p]);
                 if (in_drain(stamp)) begin
                     tally_dropped++;
                     expected_irq |= IRQ_DROPPED;
                     continue;
                 end
-                arrivals[rx_flit.tag[p][9:7]]++;
                 if (backlog_on && rx_flit.tag[p][9:7] == backlog_lane && rx_flit.kind[p] != KIND_POISONED) begin
                     error($sformatf("bench: tag %h, not one to drop, reached the lane of the backlog model", rx_flit.tag[p]));
                 end
@@ -1637,10 +1649,10 @@ module sge_tb;
                 end
             end
 
-            if (in_drain(stamp)) begin
-                continue;
-            end
-            if (backlog_on) begin
+            // The select stage runs through the drain and keeps the tags it
+            // retries there, although the lanes drop every sector
+            draining = in_drain(stamp);
+            if (backlog_on && !draining) begin
                 backlog_idle(stamp - 1);
             end
             if (stamp > hold_stamp + 1) begin
@@ -1649,11 +1661,22 @@ module sge_tb;
                 end
             end
             for (int l = 0; l < 8; l++) begin
-                waiting = hold_count[l] + arrivals[l];
+                waiting = hold_count[l] + lane_tags[l].size();
                 written = (waiting > 0) ? 1 : 0;
                 waiting -= written;
                 hold_count[l] = (waiting > 0) ? 1 : 0;
                 retried = waiting - hold_count[l];
+
+                // retried half
+                retried_tag = '0;
+                if (retried > 0) begin
+                    retried_tag   = retries_high(l, lane_tags[l][0]) ? lane_tags[l][1] : lane_tags[l][0];
+                    kept_valid[l] = 1'b1;
+                    kept_tag[l]   = retried_tag[6:0];
+                end
+                if (draining) begin
+                    continue;
+                end
 
                 // In the backlog model's lane every sector is dropped, the
                 // retried ones too
@@ -1664,7 +1687,7 @@ module sge_tb;
                 end
                 tally_retries += retried;
                 if (retried > 0 && order_log_on) begin
-                    retry_log.push_back('{stamp: stamp, lane: l});
+                    retry_log.push_back('{stamp: stamp, lane: l, tag: retried_tag});
                 end
 
                 // A copy retried while its tag's request is out lets the
@@ -2465,6 +2488,7 @@ module sge_tb;
         end
         for (int l = 0; l < 8; l++) begin
             hold_count[l] = 0;
+            kept_valid[l] = 1'b0;
         end
         clear_tallies();
         expected_irq = 4'h0;
@@ -4353,6 +4377,8 @@ module sge_tb;
         check_counters("after copies of retried tags");
         copy_meets_picked_retry();
         second_retry_of_waiting_slot(2, 13);
+        kept_tag_rule();
+        kept_tag_after_reset();
         retries_wait_for_credit(2, 3);
         retries_wait_for_credit(5, 1);
         re_requests_first(4);
@@ -4642,16 +4668,17 @@ module sge_tb;
         end
     endtask
 
-    // In every lane, two sectors in each of beats 1 and 2 of a flit, so the
-    // low sector of beat 2 is retried, and in beat 0 of the next flit a copy
-    // of that sector. With a request credit free, the re-request leaves in
-    // the retry's own cycle, so the copy two cycles behind retires the slot
+    // In every lane, two sectors in each of beats 1 and 2 of a flit, so one
+    // sector of beat 2 is retried, and in beat 0 of the next flit a copy of
+    // that sector. With a request credit free, the re-request leaves in the
+    // retry's own cycle, so the copy two cycles behind retires the slot
     // after it has left, and the answer to the re-request is dropped.
     task automatic copy_meets_picked_retry();
         Descriptor  d;
         int         entries[$];
         int         positions[$];
         request_t   copy[$];
+        int         retried;
         logic [9:0] retried_tags[$];
         int         expected[COUNTERS];
         wait_idle(20000);
@@ -4682,14 +4709,13 @@ module sge_tb;
                 if (pending[i].tag[9:7] == l && entries.size() < 4) begin
                     entries.push_back(i);
                     positions.push_back(entries.size());
-                    if (entries.size() == 3) begin
-                        copy.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
-                    end
                 end
             end
             if (entries.size() < 4) begin
                 continue;
             end
+            retried = retries_high(l, pending[entries[2]].tag) ? entries[3] : entries[2];
+            copy.push_back('{cycle: 0, address: pending[retried].address, tag: pending[retried].tag});
             retried_tags.push_back(copy[0].tag);
             compose_placed(entries, positions);
             compose_copies(copy, '{0});
@@ -4737,24 +4763,31 @@ module sge_tb;
 
     // A retry for a slot whose re-request still waits changes nothing. With
     // the transmit port stopped behind full tables, no lane has a request
-    // credit. In each lane a pair of sectors meets the taken hold register,
-    // and copies of both meet it again gap beats later, so that whichever
-    // half the lane retries, its slot is retried twice before its
-    // re-request can leave. Once the port runs, one re-request may follow.
+    // credit. In each lane a pair T (low) and C (high) meets the taken hold
+    // register and T is retried. A pair Z (low) and W (high) follows, so Z
+    // is retried and becomes the lane's kept tag, and copies of T and C as a
+    // pair come gap beats after the first, so T is retried again before its
+    // re-request can leave. Once the port runs, T and Z are requested once.
     task automatic second_retry_of_waiting_slot(input int first_gap, input int gaps);
         Descriptor   d;
         request_t    lane_requests[$];
+        request_t    swapped;
         request_t    items[$];
         bit          copy[$];
         int          places[$];
         int          lanes[$];
         int          gap[8];
         logic [9:0]  pair_tags[8][2];
+        logic [9:0]  between_tag[8];
+        logic [9:0]  model_tags[$];
         int          origin;
         int          first;
+        int          fill;
+        int          between;
+        int          used;
         int          retries_growth;
         int          dropped_growth;
-        int          times;
+        int          times[3];
         int          ahead;
         logic [9:0]  retried_tag;
         bit          seen;
@@ -4800,12 +4833,14 @@ module sge_tb;
             end
             @(negedge core_clk);
 
-            // Per lane, back to back: a pair that fills the hold register,
-            // the pair T (low) and C (high), gap - 1 single sectors that
-            // keep the hold register taken, and copies of T and C as a pair.
-            // The first retry moves from beat 2 to beat 3 where the copies
-            // would otherwise fall on a beat 0, which holds one sector.
+            // Per lane, in beats of its own: a pair that takes the hold
+            // register, T and C, Z and W in the first beat after them that
+            // can hold a pair, single sectors in the other beats up to the
+            // copies of T and C, gap beats after T and C. A beat 0 holds one
+            // sector, so the layout starts late enough to keep the pairs out
+            // of it, with a single sector in a beat 0 before T and C.
             sent_log.delete();
+            retry_log.delete();
             order_log_on = 1'b1;
             items.delete();
             copy.delete();
@@ -4814,40 +4849,60 @@ module sge_tb;
             origin = 0;
             for (int l = 0; l < 8; l++) begin
                 gap[l] = first_gap + (8 * round + l) % gaps;
+                first  = origin + 2;
+                while (first % 4 == 0 || (first + gap[l]) % 4 == 0
+                       || (gap[l] == 2 && (first + 1) % 4 == 0)) begin
+                    first++;
+                end
+                fill    = ((first - 1) % 4 == 0) ? first - 2 : first - 1;
+                between = ((first + 1) % 4 == 0) ? first + 2 : first + 1;
+
                 lane_requests.delete();
                 foreach (pending[i]) begin
                     if (pending[i].tag[9:7] == l) begin
                         lane_requests.push_back('{cycle: 0, address: pending[i].address, tag: pending[i].tag});
                     end
                 end
-                if (lane_requests.size() < gap[l] + 3) begin
+                if (lane_requests.size() < first + gap[l] - fill + 3) begin
                     error($sformatf("bench: lane %0d has %0d requests at the chiplet for a second retry %0d beats behind",
                                     l, lane_requests.size(), gap[l]));
                     continue;
                 end
                 lanes.push_back(l);
-                first = ((2 + gap[l]) % 4 == 0) ? 3 : 2;
+
+                // T must not carry the lane's kept tag, or C is retried first
+                if (retries_high(l, lane_requests[2].tag)) begin
+                    swapped          = lane_requests[2];
+                    lane_requests[2] = lane_requests[3];
+                    lane_requests[3] = swapped;
+                end
                 pair_tags[l][0] = lane_requests[2].tag;
                 pair_tags[l][1] = lane_requests[3].tag;
-                for (int i = 0; i < 4; i++) begin
+                between_tag[l]  = lane_requests[4].tag;
+
+                for (int i = 0; i < 6; i++) begin
                     items.push_back(lane_requests[i]);
                     copy.push_back(1'b0);
-                    places.push_back(beat_place(origin + first - 1 + i / 2, i % 2));
+                    places.push_back(beat_place((i < 2) ? fill : (i < 4) ? first : between, i % 2));
                 end
-                for (int n = 1; n < gap[l]; n++) begin
-                    items.push_back(lane_requests[3 + n]);
-                    copy.push_back(1'b0);
-                    places.push_back(beat_place(origin + first + n, 0));
+                used = 6;
+                for (int b = fill + 1; b < first + gap[l]; b++) begin
+                    if (b != first && b != between) begin
+                        items.push_back(lane_requests[used]);
+                        copy.push_back(1'b0);
+                        places.push_back(beat_place(b, 0));
+                        used++;
+                    end
                 end
                 for (int i = 2; i < 4; i++) begin
                     items.push_back(lane_requests[i]);
                     copy.push_back(1'b1);
-                    places.push_back(beat_place(origin + first + gap[l], i % 2));
+                    places.push_back(beat_place(first + gap[l], i % 2));
                 end
-                origin += 4 * ((first + gap[l] + 4) / 4);
+                origin = 4 * ((first + gap[l]) / 4 + 1);
 
-                // the retried half's copy closes the lane model's retry, and
-                // the other copy finds its slot retired
+                // T's copy closes the lane model's second retry, and C's
+                // finds its slot retired
                 tally_real++;
                 tally_retried++;
                 tally_dropped++;
@@ -4864,45 +4919,66 @@ module sge_tb;
             retries_growth = value - counter_start[C_RETRIES];
             reg_read(REG_RETURNS_DROPPED, value);
             dropped_growth = value - counter_start[C_DROPPED];
-            if (retries_growth != 2 * lanes.size() || dropped_growth != lanes.size()) begin
+            if (retries_growth != 3 * lanes.size() || dropped_growth != lanes.size()) begin
                 error($sformatf("second retries in %0d lanes: RETRIES grew by %0d and RETURNS_DROPPED by %0d, expected %0d and %0d",
-                                lanes.size(), retries_growth, dropped_growth, 2 * lanes.size(), lanes.size()));
+                                lanes.size(), retries_growth, dropped_growth, 3 * lanes.size(), lanes.size()));
             end
 
             // re-requests once the port runs
             tx_ready_percent = 100;
             wait_cycles(150);
             foreach (lanes[n]) begin
-                times = 0;
+                model_tags.delete();
+                foreach (retry_log[r]) begin
+                    if (retry_log[r].lane == lanes[n]) begin
+                        model_tags.push_back(retry_log[r].tag);
+                    end
+                end
+                if (model_tags.size() != 3 || model_tags[0] != pair_tags[lanes[n]][0]
+                    || model_tags[1] != between_tag[lanes[n]] || model_tags[2] != pair_tags[lanes[n]][0]) begin
+                    error($sformatf("bench: the lane model retried %s in lane %0d, not T %h, Z %h and T again",
+                                    tag_list(model_tags), lanes[n], pair_tags[lanes[n]][0], between_tag[lanes[n]]));
+                end
+
+                times = '{0, 0, 0};
                 ahead = 0;
                 seen  = 1'b0;
                 foreach (sent_log[i]) begin
-                    if (sent_log[i].tag == pair_tags[lanes[n]][0] || sent_log[i].tag == pair_tags[lanes[n]][1]) begin
-                        times++;
-                        retried_tag = sent_log[i].tag;
+                    if (sent_log[i].tag == pair_tags[lanes[n]][0] || sent_log[i].tag == pair_tags[lanes[n]][1]
+                        || sent_log[i].tag == between_tag[lanes[n]]) begin
+                        times[0] += (sent_log[i].tag == pair_tags[lanes[n]][0]);
+                        times[1] += (sent_log[i].tag == pair_tags[lanes[n]][1]);
+                        times[2] += (sent_log[i].tag == between_tag[lanes[n]]);
                         seen = 1'b1;
                     end else if (!seen && sent_log[i].tag[9:7] == lanes[n]) begin
                         ahead++;
                     end
                 end
-                if (times != 1) begin
-                    error($sformatf("lane %0d: tags %h and %h, one retried twice %0d beats apart while its re-request waited, were requested %0d times, expected once",
-                                    lanes[n], pair_tags[lanes[n]][0], pair_tags[lanes[n]][1], gap[lanes[n]], times));
+                if (times[0] != 1 || times[1] != 0) begin
+                    error($sformatf("lane %0d: T %h, retried twice %0d beats apart while its re-request waited, was requested %0d times, and C %0d times, expected once and never",
+                                    lanes[n], pair_tags[lanes[n]][0], gap[lanes[n]], times[0], times[1]));
+                end
+                if (times[2] != 1) begin
+                    error($sformatf("lane %0d: Z %h, retried between the two retries of T, was requested %0d times, expected once",
+                                    lanes[n], between_tag[lanes[n]], times[2]));
                 end
 
                 // the four requests that took the lane's credits leave first
-                if (times > 0 && ahead < 4) begin
-                    error($sformatf("bench: lane %0d sent its re-request behind %0d requests, so it had a credit when the copies came",
+                if (seen && ahead < 4) begin
+                    error($sformatf("bench: lane %0d sent its re-requests behind %0d requests, so it had a credit when the copies came",
                                     lanes[n], ahead));
                 end
-                outcome = {outcome, $sformatf(" %0d:%0d", gap[lanes[n]], times)};
+                outcome = {outcome, $sformatf(" %0d:%0d", gap[lanes[n]], times[0])};
 
                 // answers to extra re-requests are dropped as stale
-                seen = 1'b0;
-                foreach (pending[i]) begin
-                    if (times > 1 && pending[i].tag == retried_tag) begin
-                        pending[i].drop = seen;
-                        seen = 1'b1;
+                for (int t = 0; t < 3; t++) begin
+                    retried_tag = (t == 2) ? between_tag[lanes[n]] : pair_tags[lanes[n]][t];
+                    seen = 1'b0;
+                    foreach (pending[i]) begin
+                        if (times[t] > 1 && pending[i].tag == retried_tag) begin
+                            pending[i].drop = seen;
+                            seen = 1'b1;
+                        end
                     end
                 end
             end
@@ -4913,7 +4989,343 @@ module sge_tb;
         end
         wait_idle(20000);
         check_counters("after second retries of waiting slots");
-        note($sformatf("second retries while the re-request waited, beats apart and re-requests sent:%s", outcome));
+        note($sformatf("second retries while the re-request waited, beats apart and re-requests of T sent:%s", outcome));
+    endtask
+
+    function automatic string tag_list(logic [9:0] tags[$]);
+        string text;
+        text = (tags.size() == 0) ? "none" : "";
+        foreach (tags[t]) begin
+            text = {text, (t > 0) ? " " : "", $sformatf("%h", tags[t])};
+        end
+        return text;
+    endfunction
+
+    // A request of the tag that waits at the chiplet
+    function automatic bit waiting_request(logic [9:0] tag, output request_t request);
+        foreach (pending[i]) begin
+            if (pending[i].tag == tag && !pending[i].stale) begin
+                request = '{cycle: 0, address: pending[i].address, tag: tag};
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // One flit a lane, lane after lane: in beat 1 a pair that takes the hold
+    // register, in beat 2 the pair low and high, of which the lane must
+    // retry the one that the case expects and the lane model retries. With
+    // a request credit free, the retried tag is requested again at once.
+    task automatic kept_tag_step(input logic [9:0] fills[8][2], input logic [9:0] lows[8], input logic [9:0] highs[8],
+                                 input logic [9:0] expected[8], ref bit active[8], input string what);
+        request_t   items[$];
+        bit         copy[$];
+        int         places[$];
+        request_t   request;
+        logic [9:0] tags[4];
+        logic [9:0] model_tags[$];
+        logic [9:0] sent_tags[$];
+        int         origin;
+        int         lanes;
+        bit         ready;
+        int         growth[COUNTERS];
+        read_counter_start();
+        sent_log.delete();
+        retry_log.delete();
+        order_log_on = 1'b1;
+        origin = 0;
+        lanes  = 0;
+        for (int l = 0; l < 8; l++) begin
+            if (!active[l]) begin
+                continue;
+            end
+            tags  = '{fills[l][0], fills[l][1], lows[l], highs[l]};
+            ready = 1'b1;
+            foreach (tags[t]) begin
+                if (ready && !waiting_request(tags[t], request)) begin
+                    error($sformatf("%s: lane %0d: tag %h has no request at the chiplet", what, l, tags[t]));
+                    ready = 1'b0;
+                end
+            end
+            if (!ready) begin
+                active[l] = 1'b0;
+                continue;
+            end
+            foreach (tags[t]) begin
+                void'(waiting_request(tags[t], request));
+                items.push_back(request);
+                copy.push_back(1'b0);
+                places.push_back(beat_place(origin + 1 + t / 2, t % 2));
+            end
+            origin += 4;
+            lanes++;
+        end
+        compose_sequence(items, copy, places);
+        while (rx_queue.size() > 0) begin
+            wait_cycles(1);
+        end
+        wait_cycles(40);
+        order_log_on = 1'b0;
+
+        // the retried tag of the lane model, requested again at the pins
+        for (int l = 0; l < 8; l++) begin
+            if (!active[l]) begin
+                continue;
+            end
+            model_tags.delete();
+            sent_tags.delete();
+            foreach (retry_log[r]) begin
+                if (retry_log[r].lane == l) begin
+                    model_tags.push_back(retry_log[r].tag);
+                end
+            end
+            foreach (sent_log[i]) begin
+                if (sent_log[i].tag[9:7] == l && sent_log[i].again) begin
+                    sent_tags.push_back(sent_log[i].tag);
+                end
+            end
+            if (model_tags.size() != 1 || model_tags[0] != expected[l]) begin
+                error($sformatf("bench: %s: the lane model retried %s in lane %0d, the case expects %h",
+                                what, tag_list(model_tags), l, expected[l]));
+            end
+            if (sent_tags.size() != 1 || sent_tags[0] != expected[l]) begin
+                error($sformatf("%s: lane %0d, low %h and high %h with the hold register taken, requested %s again, expected %h",
+                                what, l, lows[l], highs[l], tag_list(sent_tags), expected[l]));
+            end
+        end
+
+        foreach (growth[k]) begin
+            growth[k] = -1;
+        end
+        growth[C_REQUESTS] = lanes;
+        growth[C_RETURNS]  = 3 * lanes;
+        growth[C_RETRIES]  = lanes;
+        growth[C_DROPPED]  = 0;
+        expect_growth(growth, what);
+    endtask
+
+    // The kept tag in every lane. Each step gives each lane one flit in
+    // turn, so between two steps of a lane every other lane retries a
+    // sector, its neighbour in the pair among them. X is retried, then X
+    // beside Y must be delivered and Y retried. V and then Z are retried,
+    // so V in the low half is retried again, and then V, kept once more,
+    // is delivered.
+    localparam int KEPT_SECTORS = 21;
+
+    task automatic kept_tag_rule();
+        Descriptor  d;
+        logic [9:0] fresh[8][$];
+        logic [9:0] fills[8][2];
+        logic [9:0] lows[8];
+        logic [9:0] highs[8];
+        logic [9:0] expected[8];
+        logic [9:0] x_tag[8];
+        logic [9:0] y_tag[8];
+        logic [9:0] v_tag[8];
+        bit         active[8];
+        int         pick;
+        wait_idle(20000);
+        hold_all         = 1'b1;
+        tx_ready_percent = 100;
+        for (int n = 0; n < 8; n++) begin
+            d = new_descriptor(40'h7D_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3,
+                               16'(KEPT_SECTORS));
+            foreach (d.indices[k]) begin
+                d.indices[k] = 3 * k;
+            end
+            push_descriptor(d);
+        end
+        while (pending.size() < 8 * KEPT_SECTORS) begin
+            wait_cycles(1);
+        end
+        wait_cycles(20);
+        chiplet_paused = 1'b1;
+        while (rx_queue.size() > 0) begin
+            wait_cycles(1);
+        end
+        wait_cycles(4);
+
+        for (int l = 0; l < 8; l++) begin
+            fresh[l].delete();
+            foreach (pending[i]) begin
+                if (pending[i].tag[9:7] == l) begin
+                    fresh[l].push_back(pending[i].tag);
+                end
+            end
+            active[l] = fresh[l].size() == KEPT_SECTORS;
+            if (!active[l]) begin
+                error($sformatf("bench: lane %0d has %0d requests at the chiplet for the kept tag case, %0d needed",
+                                l, fresh[l].size(), KEPT_SECTORS));
+            end
+        end
+
+        // X retried, which must not be the lane's kept tag
+        for (int l = 0; l < 8; l++) begin
+            if (!active[l]) begin
+                continue;
+            end
+            fills[l][0] = fresh[l].pop_front();
+            fills[l][1] = fresh[l].pop_front();
+            pick = retries_high(l, fresh[l][0]) ? 1 : 0;
+            x_tag[l] = fresh[l][pick];
+            fresh[l].delete(pick);
+            lows[l]     = x_tag[l];
+            highs[l]    = fresh[l].pop_front();
+            expected[l] = x_tag[l];
+        end
+        kept_tag_step(fills, lows, highs, expected, active, "kept tag, X retried");
+
+        // X in the low half beside Y
+        for (int l = 0; l < 8; l++) begin
+            if (active[l]) begin
+                fills[l][0] = fresh[l].pop_front();
+                fills[l][1] = fresh[l].pop_front();
+                y_tag[l]    = fresh[l].pop_front();
+                lows[l]     = x_tag[l];
+                highs[l]    = y_tag[l];
+                expected[l] = y_tag[l];
+            end
+        end
+        kept_tag_step(fills, lows, highs, expected, active, "kept tag X in the low half, after retries in all other lanes");
+
+        // V and then Z retried, then V in the low half
+        for (int l = 0; l < 8; l++) begin
+            if (active[l]) begin
+                fills[l][0] = fresh[l].pop_front();
+                fills[l][1] = fresh[l].pop_front();
+                v_tag[l]    = fresh[l].pop_front();
+                lows[l]     = v_tag[l];
+                highs[l]    = fresh[l].pop_front();
+                expected[l] = v_tag[l];
+            end
+        end
+        kept_tag_step(fills, lows, highs, expected, active, "kept tag, V retried");
+        for (int l = 0; l < 8; l++) begin
+            if (active[l]) begin
+                fills[l][0] = fresh[l].pop_front();
+                fills[l][1] = fresh[l].pop_front();
+                lows[l]     = fresh[l].pop_front();
+                highs[l]    = fresh[l].pop_front();
+                expected[l] = lows[l];
+            end
+        end
+        kept_tag_step(fills, lows, highs, expected, active, "kept tag, Z retried after V");
+        for (int l = 0; l < 8; l++) begin
+            if (active[l]) begin
+                fills[l][0] = fresh[l].pop_front();
+                fills[l][1] = fresh[l].pop_front();
+                lows[l]     = v_tag[l];
+                highs[l]    = fresh[l].pop_front();
+                expected[l] = v_tag[l];
+            end
+        end
+        kept_tag_step(fills, lows, highs, expected, active, "V in the low half, retried again after Z");
+
+        // V, the kept tag again
+        for (int l = 0; l < 8; l++) begin
+            if (active[l]) begin
+                fills[l][0] = fresh[l].pop_front();
+                fills[l][1] = fresh[l].pop_front();
+                lows[l]     = v_tag[l];
+                highs[l]    = fresh[l].pop_front();
+                expected[l] = highs[l];
+            end
+        end
+        kept_tag_step(fills, lows, highs, expected, active, "kept tag V in the low half, after its second retry");
+
+        hold_all       = 1'b0;
+        chiplet_paused = 1'b0;
+        release_held();
+        wait_idle(20000);
+        check_counters("after the kept tag case");
+        note($sformatf("kept tag held and its neighbour retried in %0d lanes", active.sum() with (int'(item))));
+    endtask
+
+    // Nothing is kept over a core reset. Each lane retries the low half
+    // after a reset, and after a second reset takes the same descriptor,
+    // whose slots carry the same generations again, so a low half with the
+    // tag retried before the reset must be retried. Every answer is in
+    // before each reset, so the drain returns nothing.
+    task automatic kept_tag_after_reset();
+        Descriptor  d;
+        logic [9:0] fresh[8][$];
+        logic [9:0] fills[8][2];
+        logic [9:0] lows[8];
+        logic [9:0] highs[8];
+        logic [9:0] expected[8];
+        logic [6:0] kept_before[8];
+        bit         active[8];
+        int         pick;
+        for (int l = 0; l < 8; l++) begin
+            active[l] = 1'b1;
+        end
+        for (int round = 0; round < 2; round++) begin
+            wait_idle(20000);
+            core_reset_assert();
+            wait_cycles(4);
+            core_reset_release();
+            watch_drain();
+
+            hold_all         = 1'b1;
+            tx_ready_percent = 100;
+            for (int n = 0; n < 8; n++) begin
+                d = new_descriptor(40'h74_0000_0000 + 40'(n << 20) + 40'($urandom_range(255) << 12), 3'd3, 16'd4);
+                foreach (d.indices[k]) begin
+                    d.indices[k] = 3 * k;
+                end
+                push_descriptor(d);
+            end
+            while (pending.size() < 32) begin
+                wait_cycles(1);
+            end
+            wait_cycles(20);
+            chiplet_paused = 1'b1;
+            while (rx_queue.size() > 0) begin
+                wait_cycles(1);
+            end
+            wait_cycles(4);
+
+            for (int l = 0; l < 8; l++) begin
+                fresh[l].delete();
+                foreach (pending[i]) begin
+                    if (pending[i].tag[9:7] == l) begin
+                        fresh[l].push_back(pending[i].tag);
+                    end
+                end
+                if (!active[l]) begin
+                    continue;
+                end
+                pick = (round == 0) ? 2 : -1;
+                foreach (fresh[l][t]) begin
+                    if (round == 1 && fresh[l][t][6:0] == kept_before[l]) begin
+                        pick = t;
+                    end
+                end
+                if (fresh[l].size() != 4 || pick < 0) begin
+                    error($sformatf("bench: lane %0d has %0d requests at the chiplet after a core reset, none of tag %h",
+                                    l, fresh[l].size(), kept_before[l]));
+                    active[l] = 1'b0;
+                    continue;
+                end
+                lows[l]     = fresh[l][pick];
+                expected[l] = lows[l];
+                fresh[l].delete(pick);
+                fills[l] = '{fresh[l][0], fresh[l][1]};
+                highs[l] = fresh[l][2];
+                kept_before[l] = lows[l][6:0];
+            end
+            kept_tag_step(fills, lows, highs, expected, active,
+                          (round == 0) ? "first retry after a core reset"
+                                       : "first retry after a second core reset, of the tag retried before it");
+
+            hold_all       = 1'b0;
+            chiplet_paused = 1'b0;
+            release_held();
+        end
+        wait_idle(20000);
+        check_counters("after retries around core resets");
+        note($sformatf("low half retried after a core reset with the tag kept before it in %0d lanes",
+                       active.sum() with (int'(item))));
     endtask
 
     // Re-requests of several slots wait for credits together. Every lane
