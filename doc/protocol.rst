@@ -288,9 +288,10 @@ beat.
   in ``RETURNS_DROPPED``, DRAIN_DONE must be set, and the first requests after
   the drain, which use generation 1 again, must get their own data.
 - **Retry and re-request.** Place two sectors of lane L in each of two
-  consecutive beats of one flit. The low-half sector of the second beat finds
-  the hold register taken, and its tag goes back to the lane as a retry. The
-  same tag must leave again on the transmit port before any new request that
+  consecutive beats of one flit. One sector of the second beat finds the hold
+  register taken, the low-half one unless it carries the tag of the lane's last
+  retry (specification, section 2.3), and its tag goes back to the lane as a
+  retry. The same tag must leave again on the transmit port before any new request that
   leaves lane L from the second cycle after the retry on, ``RETRIES`` must
   count one, and the vector must leave with its data and ``tuser`` low.
   In a second run the chiplet model also repeats the first copy of that tag

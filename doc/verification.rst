@@ -106,7 +106,12 @@ and follows the following rules.
 The retry rule of the specification is followed beat by beat. Each lane takes
 one sector a cycle and holds one more, and a sector that finds both taken is
 expected back as a request with its own tag. The count this gives must equal both
-the requests seen again with an answered tag and ``RETRIES``.
+the requests seen again with an answered tag and ``RETRIES``. Of two sectors of
+one lane that find the hold register taken, the model retries the low half
+unless it carries the generation and slot of the lane's last retry, and then the
+high half. A core reset clears the kept tags. The model also follows the beats
+of the drain, where the lanes drop every sector but the select stage still
+retries and keeps tags.
 
 A copy in a beat that has a retry for its lane may be the retried sector. If its
 tag's request is out at that time, the lane may then request the tag a second
@@ -173,8 +178,9 @@ machine where all twelve took 12.6 s. The protocol row was measured again when
 it gained the re-requests that wait together for credits and the drop backlog
 at its limit, on a machine where all twelve took 17.3 s, and the backpressure
 row when it gained the case of section 14, on a machine where all twelve took
-17.1 s. The sign-off allows twelve runs at most and asks for all of them
-within 40 s.
+17.1 s. The protocol row was measured again when it gained the kept retry tag
+cases, on a machine where all twelve took 19.5 s. The sign-off allows twelve
+runs at most and asks for all of them within 40 s.
 
 .. table:: Runs
 
@@ -220,12 +226,14 @@ within 40 s.
                  while the access waits in the sideband domain
    sb_reset      sideband reset while a PHY access waits, SLVERR at once     R6 case A    none                          2,100   0.2 s
                  while held, an access in the first cycle after it
-   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          41,300  5.0 s
+   protocol      two sectors of one lane in a beat, a flooded lane (eight    R7, R8,      none                          44,500  5.0 s
                  retries), repeated tags after reuse, idle-slot tags,        D1, D2
                  retried tags met by copies of their returns in every lane,
-                 a second retry of a waiting slot, re-requests of several
-                 slots waiting for credits, re-requests among new
-                 requests, a lane's drop backlog filled (section 8),
+                 a second retry of a waiting slot, the kept retry tag
+                 across other lanes' retries and core resets,
+                 re-requests of several slots waiting for credits,
+                 re-requests among new requests, a lane's drop backlog
+                 filled (section 8),
                  3,000 cycles of retry storm with every table full,
                  partly filled flits, junk in invalid fields
    backpressure  ``tx_ready`` at 35 to 80%, ``m_axis_tready`` at 15 to 55%,  D7           none                          19,000  2.0 s
@@ -380,15 +388,77 @@ Two cases then check the order in which a lane requests again.
 
 A second retry of a waiting slot. Every lane takes 40 sectors whose answers the
 chiplet holds, the transmit port stops, and 13 more sectors fill each table
-behind it, so that no lane has a request credit left. In each lane a pair of
-held sectors meets the taken hold register, and copies of the same pair meet it
-again 2 to 14 beats later, with one sector in each beat between to keep the
-hold register taken. Each lane takes its own distance, and two rounds give
-every distance. Whichever half the lane retries is retried twice while its
-re-request waits in the lane, and the second retry must change nothing. Once
-the port runs again, the lane must send one request of the pair's tags, behind
-the four that hold its credits. Both retries count in ``RETRIES``, and the copy
-of the other half finds its slot retired and counts in ``RETURNS_DROPPED``.
+behind it, so that no lane has a request credit left. In each lane a pair T
+(low) and C (high) of held sectors meets the taken hold register, and T is
+retried; where T would carry the lane's kept tag, the two change places. In the
+next beat that can hold a pair, a pair Z and W meets it again and Z is retried,
+so that Z and not T is the kept tag when copies of T and C, as a pair, meet the
+hold register 2 to 14 beats after T and C. Single sectors fill the other beats
+and keep the hold register taken. Each lane takes its own distance, and two
+rounds give every distance. T is thus retried twice while its re-request waits
+in the lane, and the second retry must change nothing. Once the port runs
+again, the lane must request T and Z once each and C never, behind the four
+requests that hold its credits. ``RETRIES`` must grow by three a lane, and the
+copy of C finds its slot retired and counts in ``RETURNS_DROPPED``. The lane
+model must have retried T, Z and T.
+
+The kept retry tag. Every lane takes 21 sectors whose answers the chiplet
+holds, with the transmit port running. Six steps follow, and in each step
+every lane in turn takes one flit: a pair that takes the hold register in beat
+1 and a pair in beat 2, one of which the lane must retry. Between two steps of
+a lane, the seven other lanes, its neighbour in the pair among them, each
+retry a sector. The steps are listed below.
+
+.. table:: Steps of the kept tag case
+
+   ====  ==========================================  =======  ==========================================
+   Step  Beat 2, low and high                        Retried  Shows
+   ====  ==========================================  =======  ==========================================
+   1     X and P, X not the lane's kept tag          X        the low half
+   2     the answer to X's re-request and Y          Y        the kept tag held, per lane
+   3     V and Q                                     V        the low half
+   4     Z and W                                     Z        the low half
+   5     the answer to V's re-request and R          V        the kept tag follows the last retry
+   6     the answer to V's second re-request and S   S        V kept again after its retry in step 5
+   ====  ==========================================  =======  ==========================================
+
+In each step the tag that each lane requests again at the transmit pins must
+be the one in the table and the one that the lane model retried, with no other
+re-request. ``RETRIES`` must grow by one a lane, ``SECTOR_RETURNS`` by three,
+``SECTOR_REQUESTS`` by one and ``RETURNS_DROPPED`` not at all. Once the answers
+are released, every vector must leave with its data, X's from its delivery in
+step 2.
+
+Nothing kept over a core reset. With nothing in flight, the core is reset, so
+that the drain returns nothing, and every lane takes a descriptor of four held
+sectors, which after the reset take generation 1. Each lane retries the low
+half of its beat 2, the tag of which it now keeps. After a second reset the
+same descriptors follow, their slots take the same tags again, and the sector
+with the tag retried before the reset is placed in the low half. The lane must
+retry it, with the same counts as in the steps above.
+
+On the select stage before the kept tag, which always retries the low half,
+built in place of the present one in a hand build of this testbench, the
+protocol run fails in steps 2 and 6 of the kept tag case, in all eight lanes,
+with 16 errors and no other failure. The after-reset case and the second retry
+of a waiting slot pass there, since they expect the low half to be retried.
+
+.. table:: Protocol run on the select stage without the kept tag
+
+   ==============================  ===================================================================
+   Check                           Result
+   ==============================  ===================================================================
+   second retry of a waiting slot  passes
+   kept tag, step 2                each lane requests X again in place of Y, for example lane 0: "low
+                                   041 and high 005 with the hold register taken, requested 041
+                                   again, expected 005"
+   kept tag, step 6                each lane requests V again in place of S, for example lane 0: "low
+                                   049 and high 014 with the hold register taken, requested 049
+                                   again, expected 014"
+   kept tag, other steps           pass
+   after a core reset              passes
+   counters and vectors            pass
+   ==============================  ===================================================================
 
 Re-requests of several slots waiting for credits. Every lane takes 12 or 13
 sectors whose answers the chiplet holds, the transmit port stops, and ten more
