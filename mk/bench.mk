@@ -119,9 +119,11 @@ bench: bench-build
 # only on an exit status of 0, BENCH PASS as the last line, no failure or
 # error line, all four window figures and the count of tags retried twice
 # in a row. The seeds must also end on different cycles, or they did not
-# change the stimulus.
+# change the stimulus. RATE_LATENCY, if set, is the chiplet's latency in
+# the rate windows, and a seed then fails unless its run used it.
 RATE_SEEDS   ?= 32
 RATE_ARGS    ?= +flit_fields=random
+RATE_LATENCY ?=
 RATE_DIR      = $(BENCH_DIR)/rate
 RATE_FIGURES := window_sectors_short window_sectors_long window_retries_short window_retries_long
 RATE_TWICE   := sectors retried twice in a row
@@ -130,13 +132,15 @@ $(RATE_DIR)/run.seed-%.log: $(BENCH_DIR)/verilator/bench $(BENCH_DATA)
 	@mkdir -p $(RATE_DIR)
 	-@/usr/bin/time -f '%e' -o $(RATE_DIR)/run.seed-$*.time \
 	    timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/verilator/bench +verilator+seed+$* \
-	    $(call bench_args,workload) $(RATE_ARGS) > $@ 2>&1; echo $$? > $(RATE_DIR)/run.seed-$*.status
+	    $(call bench_args,workload) $(RATE_ARGS) $(if $(strip $(RATE_LATENCY)),+chiplet_latency=$(strip $(RATE_LATENCY))) \
+	    > $@ 2>&1; echo $$? > $(RATE_DIR)/run.seed-$*.status
 
 bench-rate: bench-build
 	@rm -f $(RATE_DIR)/run.seed-*
 	@$(MAKE) --no-print-directory -j $(BENCH_THREADS) -f $(firstword $(MAKEFILE_LIST)) \
 	    $(foreach seed,$(shell seq 1 $(RATE_SEEDS)),$(RATE_DIR)/run.seed-$(seed).log)
-	@printf '%-5s %-6s %13s %13s %13s %13s %13s %8s\n' seed result sectors_short sectors_long retries_short \
+	@printf 'chiplet latency: %s\n' "$(if $(strip $(RATE_LATENCY)),$(strip $(RATE_LATENCY)) cycles (RATE_LATENCY),derived by the run)"; \
+	printf '%-5s %-6s %13s %13s %13s %13s %13s %8s\n' seed result sectors_short sectors_long retries_short \
 	    retries_long retried_twice seconds; \
 	status=0; passed=0; \
 	for seed in $$(seq 1 $(RATE_SEEDS)); do \
@@ -152,6 +156,9 @@ bench-rate: bench-build
 	    value=$$(sed -n "s/^NOTE .*: $(RATE_TWICE): \([0-9][0-9]*\),.*$$/\1/p" $$log 2>/dev/null | tail -n 1); \
 	    if [ -z "$$value" ]; then value=-; parsed=0; fi; \
 	    values="$$values $$value"; \
+	    used=$$(sed -n 's/^FIGURE pin_latency_cycles \([0-9][0-9]*\)\s*$$/\1/p' $$log 2>/dev/null | tail -n 1); \
+	    other=0; \
+	    if [ -n "$(strip $(RATE_LATENCY))" ] && [ "$$used" != "$(strip $(RATE_LATENCY))" ]; then parsed=0; other=1; fi; \
 	    if [ "$$last" = "BENCH PASS" ] && [ "$$code" = 0 ] && [ $$parsed = 1 ] \
 	        && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|^ERROR' $$log; then \
 	        result=PASS; passed=$$((passed + 1)); \
@@ -163,6 +170,7 @@ bench-rate: bench-build
 	    if [ $$result = FAIL ]; then \
 	        { grep -m2 -E '^ERROR|BENCH FAIL|%Error' $$log 2>/dev/null || echo "no verdict in $$log"; } \
 	            | cut -c1-300 | sed 's/^/    /'; \
+	        if [ $$other = 1 ]; then echo "    chiplet latency $${used:-unknown}, not $(strip $(RATE_LATENCY))"; fi; \
 	    fi; \
 	done; \
 	endings=$$(cat $(RATE_DIR)/run.seed-*.log 2>/dev/null | grep -c -E '^FIGURE cycles '); \

@@ -3227,6 +3227,9 @@ module sge_tb;
         longint unsigned long_rate;
         longint unsigned switch_end;
         string           fields;
+        string           latency_text;
+        bit              latency_given;
+        bit              latency_valid;
 
         // placement of the answers in a flit, for the feeds
         fields = "order";
@@ -3234,6 +3237,19 @@ module sge_tb;
         if (fields != "order" && fields != "random") begin
             error($sformatf("+flit_fields=%s names no placement (order or random)", fields));
             return;
+        end
+
+        // chiplet latency of the rate windows, if given
+        latency_given = $value$plusargs("chiplet_latency=%s", latency_text);
+        if (latency_given) begin
+            latency_valid = latency_text.len() >= 1 && latency_text.len() <= 4;
+            for (int i = 0; i < latency_text.len(); i++) begin
+                latency_valid &= latency_text[i] >= "0" && latency_text[i] <= "9";
+            end
+            if (!latency_valid || latency_text.atoi() < 1) begin
+                error($sformatf("+chiplet_latency=%s is not a latency of 1 to 9999 cycles", latency_text));
+                return;
+            end
         end
 
         startup(32);
@@ -3248,11 +3264,17 @@ module sge_tb;
 
         // A sector waits for the next flit and then for its beat, three cycles
         // on average, so that much of the lifetime is framing at the pins
-        latency     = lifetime - overhead - 3;
+        latency = lifetime - overhead - 3;
+        if (latency_given) begin
+            note($sformatf("slot lifetime %0d cycles: issue and return stages %0d, chiplet latency %0d at the pins (%0d derived, set by +chiplet_latency)",
+                           lifetime, overhead, latency_text.atoi(), latency));
+            latency = latency_text.atoi();
+        end else begin
+            note($sformatf("slot lifetime %0d cycles: issue and return stages %0d, chiplet latency %0d at the pins",
+                           lifetime, overhead, latency));
+        end
         latency_min = latency;
         latency_max = latency;
-        note($sformatf("slot lifetime %0d cycles: issue and return stages %0d, chiplet latency %0d at the pins",
-                       lifetime, overhead, latency));
 
         // The probes above measure with answers in field order. From here
         // the oldest due answers may go to random fields.
