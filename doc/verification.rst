@@ -264,6 +264,21 @@ between the pins; the run keeps its own measurement. The chiplet answers
 oldest first and takes every transmit beat at once, and the output is always
 ready.
 
+With ``+chiplet_latency=N`` the rate windows use a chiplet latency of N cycles
+from the transmit edge instead. The probes still run, the run notes the derived
+latency beside the one it used, and ``pin_latency_cycles`` gives the one used.
+A value that is not a whole number from 1 to 9999 fails the run. Without the
+plusarg, as in the sign-off, the run sets the derived latency.
+
+The probe takes one sector's smallest gap behind waiting re-requests, so it
+reads more than the engine's mean share. At full rate a full table gives a slot
+lifetime of 8 x 48 / 1.75 = 219.4 cycles (specification, section 6.1), and the
+run's sectors spend a mean of 210 cycles between the pins, which puts the mean
+share near 9.4 cycles. With that share the requirements' 217.5 cycles leave the
+chiplet about 208 cycles between the pins, or about 205 from the transmit edge,
+3 cycles more than the derived latency. Section 10 gives the windows at 203 to
+205.
+
 With ``+flit_fields=random`` the chiplet still answers the oldest due requests,
 up to seven a flit, but puts them in fields drawn from the seed rather than
 field 0 first. The interface specification (section 6.2) lets any tag take any
@@ -612,9 +627,11 @@ and fails if any seed fails. A seed fails unless its log exists, ends with
 ``BENCH PASS``, holds no error, gives all four window figures and the count of
 sectors retried twice in a row, and its run exits with 0. The target also fails
 if every seed ended on the same cycle, since the seeds then did not change the
-stimulus. With ``RATE_ARGS=`` the seeds run with the answers in field order. One
-seed takes 5 to 8 s of processor time, and the 32 take about 40 s on six
-threads.
+stimulus. With ``RATE_ARGS=`` the seeds run with the answers in field order.
+``RATE_LATENCY=N`` gives every seed ``+chiplet_latency=N`` (section 4), the line
+above the table names the latency, and a seed whose ``pin_latency_cycles`` is
+not N fails. Unset, the seeds run at the derived latency. One seed takes 5 to
+8 s of processor time, and the 32 take about 40 s on six threads.
 
 The figures below were measured with ``make bench-rate``, with random and with
 in-order fields, on two builds of this testbench: the present RTL, whose select
@@ -643,6 +660,34 @@ Seed 30 falls one sector short on both, with a flit of 6 at cycle 30,342. In
 field order both RTLs give the same figures in every seed, and seed 30 falls
 short with flits of 5, 5 and 6 sectors at cycles 25,062 to 25,078 and no
 sector retried twice.
+
+The present RTL was measured again at the chiplet latencies that the
+requirements allow, on commit 5c86179 with ``make bench-rate``, random fields,
+four seeds at a time, and ``RATE_LATENCY`` unset, 203, 204 and 205. The
+unset row repeats the first row of the table above.
+
+.. table:: Workload windows of the present RTL by chiplet latency, seeds 1 to 32
+
+   =============  ======  ==============================  ========  ========  =============
+   Latency        Passed  Short windows                   Retries,  Retries,  Retried twice
+                                                          8-index   2 KB      in a row
+   =============  ======  ==============================  ========  ========  =============
+   202 (derived)  31      seed 30, 2 KB: 34,999           8 to 23   16 to 57  once in seeds
+                                                                              30 and 32
+   203            28      seed 12, 8-index: 34,986;       7 to 35   21 to 67  once in seeds
+                          seeds 16, 23 and 32, 2 KB:                          3, 11 and 12
+                          34,997, 34,996 and 34,999
+   204            30      seed 18, 8-index: 34,986;       5 to 32   19 to 50  once in seeds
+                          seed 21, 2 KB: 34,994                               4 and 18
+   205            29      seeds 2, 26 and 27, 2 KB:       8 to 21   20 to 57  once in seed 26
+                          34,999, 34,996 and 34,990
+   =============  ======  ==============================  ========  ========  =============
+
+No latency passes every seed, and the seeds that fall short differ from one
+latency to the next. The mean pin-to-pin latency that the run notes is 210
+cycles in both windows of every seed at all four latencies. A build of the same
+bench on the RTL before the kept tag passes 21, 28 and 23 seeds at 203, 204 and
+205, and retries a sector twice in a row in 19, 13 and 18 seeds.
 
 ``make credit-proof`` runs the proof of section 11 under build/formal, and
 ``make credit-proof-fault`` runs it with ``test_mode`` left free, where it must
