@@ -3264,17 +3264,16 @@ module sge_tb;
 
         // A sector waits for the next flit and then for its beat, three cycles
         // on average, so that much of the lifetime is framing at the pins
-        latency = lifetime - overhead - 3;
+        latency     = lifetime - overhead - 3;
         if (latency_given) begin
-            note($sformatf("slot lifetime %0d cycles: issue and return stages %0d, chiplet latency %0d at the pins (%0d derived, set by +chiplet_latency)",
-                           lifetime, overhead, latency_text.atoi(), latency));
+            note($sformatf("chiplet latency %0d from +chiplet_latency in place of the derived %0d",
+                           latency_text.atoi(), latency));
             latency = latency_text.atoi();
-        end else begin
-            note($sformatf("slot lifetime %0d cycles: issue and return stages %0d, chiplet latency %0d at the pins",
-                           lifetime, overhead, latency));
         end
         latency_min = latency;
         latency_max = latency;
+        note($sformatf("slot lifetime %0d cycles: issue and return stages %0d, chiplet latency %0d at the pins",
+                       lifetime, overhead, latency));
 
         // The probes above measure with answers in field order. From here
         // the oldest due answers may go to random fields.
