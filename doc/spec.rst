@@ -272,10 +272,21 @@ trip is counted as the slot lifetime, and it scales with the slot count.
 ``SLOTS`` is 48, the value within the accepted 48 to 80 that brings the lane
 nearest its cell estimate. The engine then covers a lifetime of
 8 x 48 / 1.75 = 219.4 cycles, against the requirements' 290 x 48 / 64 = 217.5.
-The engine's own request and return stages take 10 cycles of it (measured by the
-testbench), so the chiplet may take about 207 cycles between the PHY's pins. A
-released slot must be allocated again within two cycles while the table is
-full, or the rate falls below 1.75 sectors a cycle.
+The engine's own request and return stages take about 9 cycles of it. With the
+link full every slot waits, so the lifetime is the full 219.4 cycles, and the
+workload run's sectors then spend a mean of 210 cycles between the PHY's pins.
+So the chiplet may take about 208 cycles between the PHY's pins, about 205 after
+the transmit edge that carries a request. A released slot must be allocated
+again within two cycles while the table is full, or the rate falls below 1.75
+sectors a cycle.
+
+The margin is 1.9 cycles of lifetime, about three sectors at the chiplet. Every
+retry keeps its slot for one more round trip, and a lane whose next allocation
+waits leaves its freed slots unused, so either can empty a few flit fields one
+round trip later. Over 20,000-cycle windows with the answers in random flit
+fields, 28 to 31 of 32 seeds keep the link full at 202 to 205 cycles after the
+transmit edge, and the others fall 1 to 14 sectors short (Whole sign-off runs,
+section 19). That rate is not met in every window.
 
 6.2 Rates
 ---------
@@ -329,8 +340,10 @@ its next allocation about 250 to 370 cycles after its oldest vector is
 complete. Had it waited for that vector to leave whole, it would have lost up
 to 100 cycles with free slots, and the return flits of the next round trip would
 carry fillers. The allocation on the first free row and the merger's service
-by announced words remove those losses in the workload run (Whole sign-off
-runs, section 17).
+by announced words remove most of those losses (Whole sign-off runs, section
+17). A lane's allocation can still wait for the merger while it drains other
+lanes' vectors of 64 beats, which in one seed of 32 left a 20,000-cycle window
+5 sectors short (Whole sign-off runs, section 19).
 
 7. Floorplan
 ============

@@ -65,6 +65,10 @@ before routing. Utilization is cells, taps and macros over the core.
    L17    lane    93a39a6   GDS, routed views   +58.0      0         +10.8 (FF)  n/r        0      186.6 x 72.4 um, 52.2%
    T29    top     93a39a6*  detailed route      n/r        n/r       n/r         n/r        204    630.8 x 315.4 um, failed
    T30    top     01d518c   change stage, GDS   +51.0      0         +13.9 (FF)  n/r        0      630.8 x 315.4 um, 65.4%
+   T31    top     43378f3   change stage, GDS   -6.9       -6.9      +13.4 (FF)  n/r        0      630.8 x 315.4 um, 65.6%
+   T32    top     71af5a2   change stage, GDS   +18.5      0         +13.4 (FF)  n/r        0      630.8 x 315.4 um, 65.6%
+   T33    top     6d64c7b   change stage, GDS   +47.5      0         +12.2 (FF)  n/r        0      630.8 x 315.4 um, 65.5%
+   T34    top     e077511   change stage, GDS   +44.9      0         +15.2 (FF)  n/r        0      630.8 x 315.4 um, 65.5%
    =====  ======  ========  ==================  =========  ========  ==========  =========  =====  ===========================
 
 L6 to L11 and T8 to T18 give setup at SS and hold at FF after route on
@@ -109,7 +113,12 @@ by rows due; T27 failed the clock tree window (Whole sign-off runs, section
 lane widened to 186.624 um for its 52%. T29, the top on L17's views, left 204
 router violations at the west lanes' pin edge, and 202 with a placement strip
 in front of the pins that was never committed. T30 keeps the rows and the
-core's straps 1.08 um off the lanes' sides.
+core's straps 1.08 um off the lanes' sides. T31 to T34 are the top on L17's
+views with the select stage's kept retry tag (Whole sign-off runs, section
+19). T31 missed setup from the core reset's release register into the PHY,
+and T32 is its routed database with the ECO stage of 71af5a2. T33 drops the
+kept tag's valid bit, and T34 takes the kept tag out of the hold register's
+data select; T34 is the present layout.
 L6's
 global route had 341 edges over the 75% capacity it plans with (0.6% of the
 die) and none over full capacity. T4 ran with the chain-input change that
