@@ -3007,7 +3007,7 @@ module sge_tb;
             end
         end
         met_lanes = 0;
-        foreach (met[0][l]) begin
+        for (int l = 0; l < $size(met, 2); l++) begin
             met_lanes += (met[0][l] && met[1][l]);
         end
         note($sformatf("top-slot probes: a late pair met X's retire in slot %0d in %0d lanes and in slot %0d in %0d lanes",
@@ -4292,7 +4292,7 @@ module sge_tb;
             end
             foreach (lanes[n]) begin
                 foreach (pending[i]) begin
-                    foreach (copies[lanes[n]][c]) begin
+                    for (int c = 0; c < copies[lanes[n]].size(); c++) begin
                         if (pending[i].tag == copies[lanes[n]][c].tag) begin
                             pending[i].drop = 1'b1;
                             one.delete();
@@ -4419,7 +4419,7 @@ module sge_tb;
                 end
                 seen = 1'b0;
                 foreach (pending[i]) begin
-                    foreach (lane_tags[l][t]) begin
+                    for (int t = 0; t < lane_tags[l].size(); t++) begin
                         if (pending[i].tag == lane_tags[l][t]) begin
                             pending[i].drop = 1'b1;
                             seen = 1'b1;
@@ -5484,7 +5484,7 @@ module sge_tb;
                     continue;
                 end
                 pick = (round == 0) ? 2 : -1;
-                foreach (fresh[l][t]) begin
+                for (int t = 0; t < fresh[l].size(); t++) begin
                     if (round == 1 && fresh[l][t][6:0] == kept_before[l]) begin
                         pick = t;
                     end
