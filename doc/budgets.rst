@@ -30,7 +30,7 @@ is timed against the rising edge of ``core_clk``. The rules that set the
 figures are given in the table after it. The flat slack columns hold the worst
 slack through the group's pins over all eight lanes, with the top and the
 lanes linked flat on their extracted parasitics in functional mode (``make
-flat-port-groups`` on T30 with L17's netlist): setup at SS and hold at
+flat-port-groups`` on T34 with L17's netlist): setup at SS and hold at
 FF.
 
 .. table:: Lane port budgets
@@ -41,31 +41,31 @@ FF.
    ===============  ===============================  ===============  ======  ============  ==================  ========  ======  ======
    clock            ``core_clk`` (1)                 none             none    BUFx4         26 ps SS, 13 ps FF  B6        n/a     n/a
                                                                                             in the views
-   control in       ``core_rst_n``,                  565.8 / 6000     0       BUFx4         ``core_clk`` rise,  B1 B2 B3  +104.0  +154.3
+   control in       ``core_rst_n``,                  565.8 / 6000     0       BUFx4         ``core_clk`` rise,  B1 B2 B3  +77.4   +182.7
                     ``cfg_issue_enable`` (2)                                                mean arrival        B5
-   index in         ``idx_desc_valid``,              565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +28.8   +65.5
+   index in         ``idx_desc_valid``,              565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +25.1   +65.5
                     ``idx_desc_base``, ``_size``,                                                               B5
                     ``_count``, ``_dest``, ``_id``,
                     ``idx_valid``, ``idx_data``
                     (133)
-   index out        ``idx_word_credit``,             565.8 / 6000     0       10 fF         as above            B1 B2 B4  +224.4   +87.1
+   index out        ``idx_word_credit``,             565.8 / 6000     0       10 fF         as above            B1 B2 B4  +105.4  +83.9
                     ``idx_desc_credit`` (2)                                                                     B5
-   request in       ``req_credit`` (1)               565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +418.4   +81.0
+   request in       ``req_credit`` (1)               565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +214.8  +93.3
                                                                                                                 B5
-   request out      ``req_valid``, ``req_tag``,      565.8 / 6000     0       10 fF         as above            B1 B2 B4  +101.8  +73.8
+   request out      ``req_valid``, ``req_tag``,      565.8 / 6000     0       10 fF         as above            B1 B2 B4  +79.3   +71.5
                     ``req_sector`` (43)                                                                         B5
-   return in        ``ret_valid``, ``ret_tag``,      565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +312.8  +52.6
+   return in        ``ret_valid``, ``ret_tag``,      565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +323.5  +62.5
                     ``ret_data``,                                                                               B5
                     ``ret_retry_valid``,
                     ``ret_retry_tag`` (272)
-   vector in        ``out_pull`` (1)                 565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +180.1  +119.2
+   vector in        ``out_pull`` (1)                 565.8 / 6000     0       BUFx4         as above            B1 B2 B3  +141.1  +141.6
                                                                                                                 B5
-   vector out       ``out_avail``, ``out_beats``,    565.8 / 6000     0       10 fF         as above            B1 B2 B4  +105.8  +91.6
+   vector out       ``out_avail``, ``out_beats``,    565.8 / 6000     0       10 fF         as above            B1 B2 B4  +68.5   +89.8
                     ``out_due``, ``out_valid``,                                                                 B5
                     ``out_data``, ``out_keep``,
                     ``out_last``, ``out_dest``,
                     ``out_id`` (322)
-   status out       ``stat_busy``,                   565.8 / 6000     0       10 fF         as above            B1 B2 B4  +78.1   +92.3
+   status out       ``stat_busy``,                   565.8 / 6000     0       10 fF         as above            B1 B2 B4  +68.9   +94.1
                     ``stat_returned``,                                                                          B5
                     ``stat_dropped``,
                     ``stat_reread``,

@@ -147,12 +147,12 @@ with. The die's grid edge is not known to the block, so the engine's views
 are written with an ideal edge. Once the die gives the grid's edges, the
 views are written again with them set in ``VIEW_CLOCK_EDGES_top_SS`` and
 ``VIEW_CLOCK_EDGES_top_FF``. The next table holds the clock figures of the
-build, from ``make clock-tree`` on T30 and the views written from T30
+build, from ``make clock-tree`` on T34 and the views written from T34
 (rising edge). The sinks and the global skew are measured at SS, where the
 window is set. Flat timing drives the clock port with the sign-off's
-BUFx4_ASAP7_75t_R. Its first sink, ``u_merger/slot_lane[36]``, arrives 23.3 ps
-after the view's earliest figure, and its last,
-``g_pair[2].u_select/g_lane[0].g_hold_slice[3].slice[36]``, 7.6 ps after the
+BUFx4_ASAP7_75t_R. Its first sink, ``u_distributor/active_lane[7]``, arrives
+23.4 ps after the view's earliest figure, and its last,
+``g_pair[2].u_select/g_lane[0].g_port_slice[3].slice[27]``, 7.3 ps after the
 view's latest. The global skew and the path skew pass their 100 ps.
 
 .. table:: Clock figures of the build
@@ -160,12 +160,12 @@ view's latest. The global skew and the path skew pass their 100 ps.
    ============================================  ================  ================
    Figure                                        SS                FF
    ============================================  ================  ================
-   core sinks, earliest and latest arrival       557.8, 598.0 ps   not measured
-   global skew, nominal arrival                  40.2 ps           not measured
-   path skew, with derates, worst                96.8 ps           76.4 ps
-   ``core_clk`` insertion in the engine's view   534.5 to 590.4    357.5 to 403.9
+   core sinks, earliest and latest arrival       564.8, 596.9 ps   not measured
+   global skew, nominal arrival                  32.1 ps           not measured
+   path skew, with derates, worst                94.4 ps           71.2 ps
+   ``core_clk`` insertion in the engine's view   541.4 to 589.6    354.3 to 401.8
                                                  ps                ps
-   ``lite_clk`` insertion in the engine's view   546.2 to 560.5    358.1 to 367.0
+   ``lite_clk`` insertion in the engine's view   545.7 to 560.9    356.2 to 365.8
                                                  ps                ps
    ============================================  ================  ================
 
@@ -436,7 +436,7 @@ the views hold it and the value read back from the views by
 ``checks/phy_views.py`` (``make phy-views``, which fails on any figure that
 the views do not hold). The flat slack columns hold the worst slack of the
 flat timing across both levels in functional mode, which times setup at SS
-and hold at FF (``make flat-timing`` on T30). Receive hold rests on the
+and hold at FF (``make flat-timing`` on T34). Receive hold rests on the
 assumed earliest change of section 9.2.
 
 .. table:: PHY team's figures against the views
@@ -444,13 +444,13 @@ assumed earliest change of section 9.2.
    ========================  ======================================  ===================  ==========  ==========
    PHY team's figure         Where the views hold it                 Read back, SS / FF   Flat SS     Flat FF
    ========================  ======================================  ===================  ==========  ==========
-   transmit setup 300 ps     Liberty ``setup_rising`` on             300.0 / 300.0 ps     +81.7 ps    not timed
+   transmit setup 300 ps     Liberty ``setup_rising`` on             300.0 / 300.0 ps     +92.1 ps    not timed
                              ``tx_valid``, ``tx_data``, related to
                              ``clk``
-   transmit hold 30 ps       Liberty ``hold_rising`` on              30.0 / 30.0 ps       not timed   +71.4 ps
+   transmit hold 30 ps       Liberty ``hold_rising`` on              30.0 / 30.0 ps       not timed   +69.5 ps
                              ``tx_valid``, ``tx_data``, related to
                              ``clk``
-   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps     +144.3 ps   +23.9 ps
+   receive valid 340 ps      Liberty ``rising_edge`` arcs from       340.0 / 166.2 ps     +120.0 ps   +25.1 ps
                              ``clk`` to ``rx_valid``, ``rx_sof``,    (valid); 163.2 /
                              ``rx_data``, derated by 0.48 for early  79.8 ps (early)
                              paths in the constraints
